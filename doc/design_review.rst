@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults that they could show. A second review of the plan added cases R2-1
+to R2-5, and a review of this specification added the rows marked S. Every
+finding below has been fixed in the plan and the specification as written in
+the fix column. The last column names the test or run that covers it; a run
+is a plusargs entry of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Seeds sent after the beat put lane 0's first read 6 to 8 cycles after it, so a frame's reads run to about beat+19. Beat k+2 rewrites address k-126 at +17 and +18 while lane 3 still reads it, so delay 126 returns new samples.
+     - serious
+     - Seeds go one frame ahead into next-frame seed registers, and a frame's first read follows its writes at once (t+4). The integer delay is clamped to 0 to 125, derived in the specification under "Delay limit".
+     - run ``test=limits``: user 3 at delays 0, 125 and 126 (clamped) at full rate, against the model
+   * - DR-2
+     - Beats at 0, 9 and 17: during the third beat's two write cycles, frames 0 and 1 read banks of both parities, so a write by parity group is lost or corrupts a read.
+     - serious
+     - Each bank is written in whichever of the two cycles after the beat it is not read. No bank is read in two consecutive cycles for beats 8 or more apart.
+     - run ``test=spacing``: random spacing 8 to 13 and early beats, against the model; RTL assertion that no bank is read and written in one cycle
+   * - DR-3
+     - Unsigned delays wrap: v0 = 100 and d1 = +1.25 give 130 at partition 3, read as 2.0 and not flagged; a small negative delay reads as 127.94 and clamps to the wrong end.
+     - serious
+     - Delay is signed 8.16. The seed generator saturates with guard bits and sets SEED_SAT; the lane's adds saturate; a delay below 0 or above 125 is clamped to that end and marks the partial with ``psum_clamp``, which sets STATUS.CLAMP.
+     - run ``test=limits``: delays below 0, above 125 and out of range only in the far partition, with STATUS read and cleared over AXI4-Lite
+   * - DR-4
+     - Registered ``scan_en`` and ``test_mode`` join the chains and load chain data in shift, and lag the top by two cycles at each mode change.
+     - serious
+     - ``scan_en`` and ``test_mode`` are static buffered nets, never registered; the scan ports are the chain ends.
+     - scan shift simulation through every chain at both levels (layout stage, not built yet)
+   * - DR-5
+     - In reset no beat or AXI write arrives, so gated registers never see their synchronous reset and valid flags stay unknown; after a mid-traffic reset, beat 0's word still holds three pre-reset samples.
+     - serious
+     - The clock gate opens while its domain is in reset, valid flags are never gated, the history is cleared by reset, and a word older than the beats since reset reads as zero.
+     - run ``test=resets`` against the model; four-state reset simulation (layout stage, not built yet)
+   * - DR-6
+     - The seed words (4 x 131 wires) were to run east over the partitions on M7, which runs north-south, and about 575 wires under ``u_part0`` exceed a 20 um strip's tracks.
+     - serious
+     - Each seed bus is 64 bits wide and carries a word in two beats (4 x 68 wires); the south strip is about 25 um.
+     - global route of the top with no overflow (layout stage, not run yet)
+   * - DR-7
+     - Port registers within 37 ps of the mean arrival cannot hold with a 120 ps skew plan over a 430 um strip, and 300 ps inside a 65,000-cell partition is below what stock trees reach.
+     - serious
+     - Port registers get balanced branches of their own within 25 ps of their level's mean at SS and FF; insertion is budgeted 200 ps at the top and 350 ps in the partition.
+     - sign-off clock check at both levels; own flat insertion and skew script (clock tree stage, not run yet)
+   * - DR-8
+     - The accumulator split over two stages skips elements.
+     - minor
+     - S is a single-cycle loop like R and must not be retimed.
+     - run ``test=workload`` against the model
+   * - DR-9
+     - SRAM hold needs about five buffers an input, about 2,900 cells a partition and 2,800 at the top, left out of the estimates.
+     - minor
+     - The buffers are counted in the sizes and get a band along each macro's pin edge.
+     - cell counts after synthesis and after hold repair in the run table
+   * - R2-1
+     - Two focus points with a dwell of 100 frames, enable writes 40 cycles apart in 16 subsystems: the last starts 75 frames after the first, and the summed beam is wrong in 75 of every 100 frames.
+     - serious
+     - Each user has a START frame register. A write to it arms the user, and the schedule is applied at the first decided frame F+1 with (F+1 - START) mod 2^32 < 2^31. Software writes the same future frame to all subsystems.
+     - run ``test=schedule``: two users armed for one future frame, and a START in the past
+   * - R2-2
+     - ``rst_n`` falls just before an edge while a table write loads its port registers; the synchroniser clears at once, some address bits load 0 while the write enable loads 1, and the wrong entry is written.
+     - serious
+     - Each reset pin drives the D input of a two-flop synchroniser with no asynchronous clear, so assertion is clocked too; the minimum reset lengths include the delay.
+     - run ``test=resets``: resets in each cycle of a table write, entry read back; sign-off crossings check
+   * - R2-3
+     - A one-cycle clamp event launched at an ``axi_aclk`` low phase is missed by the AXI block, and at full rate every clamp has the same parity; a one-cycle AXI request is seen twice by the core.
+     - serious
+     - Core events set sticky bits and a counter in the core domain, which the AXI block reads; a clear is a toggle detected once; table accesses and arms are level request and acknowledge.
+     - run ``test=limits`` (clamps at odd and even beat parity) and run ``test=spacing`` (drop count)
+   * - R2-4
+     - A table read accepted by the AXI block waits behind a seed read when ``rst_n`` is asserted alone; the core drops the request and ``s_axi_rvalid`` never rises.
+     - serious
+     - The AXI block holds an accepted request stable until the core acknowledges it; a core reset clears only the acknowledge, and the core serves the still pending request after the reset.
+     - run ``test=resets``: core reset in each cycle of a table access
+   * - R2-5
+     - An AXI reset clears the schedule controls, yet the plan says the datapath keeps running, so the model and the RTL can disagree on the beam.
+     - serious
+     - One outcome: an AXI reset deactivates and disarms every user from the next decided frame, seen by the core within 6 cycles; tables, sample history and ``beam_valid`` continue.
+     - run ``test=resets``: AXI reset alone in mid-traffic
+   * - S-1
+     - A subsystem whose reset release lands one edge later than another's takes the next beat as frame 0, and its frame count stays one behind, so a common START applies one frame apart.
+     - serious
+     - The specification states the chip's rule: all 16 ``rst_n`` pins are released from one register, the first beat comes at least 8 cycles later, and a lone core reset of one subsystem needs a reset of all before schedules are armed again.
+     - integration rule, not testable in one subsystem
+   * - S-2
+     - An AXI reset returns the STATUS clear toggle to 0, which the core takes for a clear, so DROP and DROP_COUNT are lost depending on the parity of past clears.
+     - serious
+     - While the core sees the AXI reset it follows the toggle without acting.
+     - run ``test=resets``: AXI reset with STATUS set, read back after it
+   * - S-3
+     - An arm written after an AXI reset could be disarmed at the next beat if the reset's effect is latched until then.
+     - serious
+     - The core sees the AXI reset as a level and holds users disarmed only while it sees it; arms after it act normally.
+     - run ``test=resets``: arm after an AXI reset
+   * - S-4
+     - A START arm pending across a core reset is served afterwards and compared with the new frame count, which the plan did not say.
+     - minor
+     - Stated in the specification as the outcome.
+     - none yet; listed in the testbench's open items
+   * - S-5
+     - Beats sampled between the top's reset release and edge m+6 were neither accepted nor dropped.
+     - minor
+     - Beats at edges n+2 to m+5 are ignored and not counted.
+     - run ``test=resets``: beats at m+5 and m+6
+   * - S-6
+     - "When c reaches the dwell" with DWELL stored as frames minus one never advances at DWELL = 0.
+     - minor
+     - Each entry serves DWELL+1 frames; the count is compared before it is incremented.
+     - run ``test=schedule``
+   * - S-7
+     - Partial strobes on a table word had no defined source for the unstrobed bytes.
+     - minor
+     - Table writes go through a 128-bit staging register whose strobed bytes are updated; word 3 commits the whole register.
+     - run ``test=registers``
+   * - S-8
+     - An address without write data could hold up a read, and a read after a write to a staged word or STATUS does not return the written value.
+     - minor
+     - A write waits only with both address and data valid; the exceptions are stated.
+     - run ``test=registers``
+   * - S-9
+     - A table write whose response comes just after a beat can already be seen by the seed read of that beat.
+     - minor
+     - The specification gives a window of response edges (t-2 to t+4) in which either content may be used.
+     - run ``test=traffic``: writes kept out of the window
+   * - S-10
+     - A START written late to some subsystems applies there at a later frame, and no register shows it.
+     - minor
+     - Sticky STATUS.LATE_START is set when an arm applies at a frame other than its START.
+     - run ``test=schedule``: START in the past
+   * - S-11
+     - The clear of STATUS had no defined edge, and a drop at that edge left DROP_COUNT undefined.
+     - minor
+     - The clear acts at one edge before the write response; an event at that edge keeps the bit, and DROP_COUNT becomes 1.
+     - run ``test=spacing``
+   * - S-12
+     - With ``LANES`` = 2 the acceptance rule and the timing table no longer hold.
+     - minor
+     - The value 2 is not implemented; the specification says so.
+     - none
+   * - S-13
+     - The farthest partition clock pin is about 170 um from the top clock pin, not 150 um.
+     - minor
+     - The clocking plan is restated with 170 um; the 200 ps budget is kept and checked after the clock tree.
+     - own insertion and skew script (clock tree stage, not run yet)

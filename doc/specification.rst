@@ -1,0 +1,530 @@
+Whitby-BF specification
+=======================
+
+Whitby-BF forms four near-field user beams as partial sums over 32 antenna
+elements. A radio unit carries 16 of these subsystems for its 512 elements, and
+the chip's combiner adds their outputs. The subsystem takes one 16-bit complex
+sample per element every 8 cycles of the 1.35 GHz core clock (168.75 Msps) and
+gives one 32-bit complex sample per user beam at the same rate.
+
+The design is built on ASAP7 as a top level, ``whitby_bf``, that holds four
+instances of one hardened partition, ``bf_partition`` (``u_part0`` to
+``u_part3``, west to east). Partition p serves elements 8p to 8p+7. Ports and
+registers are listed in the interface specification (``doc/interface.rst``);
+this document gives the function, the number formats, the timing and the
+physical plan.
+
+Function
+--------
+
+Each user u (0 to 3) has a focus table of 256 entries and a schedule that picks
+one entry per frame. A frame is one accepted beat of the sample bus. For frame
+F and user u the schedule gives an entry with a delay seed, its first and
+second differences, and a phase seed with its first and second differences.
+Over the 32 elements n = 0 to 31 these give the delay D(n) and the phase P(n)
+of element n by second-order recurrences. The beam sample of user u in frame F
+is the sum over n of the element's delayed sample, interpolated at the
+fraction of D(n) and rotated by P(n).
+
+We keep the last 128 samples of each element in a delay-line bank, so an
+integer delay of 0 to 125 samples can be addressed directly.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - format
+   * - element sample x
+     - 16
+     - I in bits 7:0, Q in bits 15:8, each signed two's complement
+   * - delay D, delay difference
+     - 24
+     - signed 8.16 fixed point, in samples
+   * - delay second difference
+     - 16
+     - signed, same LSB as D (2^-16 samples)
+   * - phase P, phase difference
+     - 24
+     - unsigned turns, LSB 2^-24 turn, arithmetic modulo 2^24
+   * - phase second difference
+     - 16
+     - signed, same LSB as P, sign-extended to 24 bits
+   * - partial sum (``psum_data``)
+     - 40
+     - I in bits 19:0, Q in bits 39:20, each signed
+   * - beam sample (``beam_data`` slice)
+     - 32
+     - I in bits 15:0, Q in bits 31:16, each signed
+
+A table entry and a seed word share one 128-bit layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23:0
+     - delay value (signed 8.16)
+   * - 47:24
+     - delay first difference (signed 8.16)
+   * - 63:48
+     - delay second difference (signed, 16 bits)
+   * - 87:64
+     - phase value (turns)
+   * - 111:88
+     - phase first difference (turns)
+   * - 127:112
+     - phase second difference (signed, 16 bits)
+
+Bits 63:0 are called the delay half and bits 127:64 the phase half.
+
+Sample writer and banks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Accepted beats are numbered from 0 after each core reset. Beat k carries the
+samples x_e[k] of the 32 elements. For each element the writer writes the
+64-bit word
+
+  W_e[k] = {x_e[k-3], x_e[k-2], x_e[k-1], x_e[k]}
+
+(x_e[k] in bits 15:0, x_e[k-j] in bits 16j+15:16j) at address k mod 128 of
+element e's bank. The writer's history registers are cleared by a core reset,
+so x_e[j] reads as 0 for j < 0.
+
+The word at address a is valid for frame k when it was written at or after the
+last core reset. We count the beats accepted since the core reset, including
+beat k, as c_k = min(k+1, 128). A read at integer delay m (address (k-m) mod
+128) is valid when m < c_k. An invalid word reads as zero. The bank contents
+after a core reset are therefore never seen.
+
+Delay and phase recurrences
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For element n the recurrences are
+
+  D(n+1) = sat24(D(n) + dD(n)),   dD(n+1) = sat24(dD(n) + ddD)
+
+  P(n+1) = (P(n) + dP(n)) mod 2^24,   dP(n+1) = (dP(n) + sx(ddP)) mod 2^24
+
+where sat24 saturates to the signed 24-bit range [-2^23, 2^23-1] and sx
+sign-extends the 16-bit second difference to 24 bits. A saturation in a delay
+add whose result reaches one of the partition's eight elements marks the
+partial as clamped: the adds of D(n0+1) to D(n0+7) and of dD(n0+1) to
+dD(n0+6).
+
+Each partition starts its recurrences at its first element n0 = 8p from seeds
+that the seed generator computes in closed form from the table entry (v0, d1,
+d2):
+
+  v(n0) = v0 + n0*d1 + n0*(n0-1)/2 * d2,   d(n0) = d1 + n0*d2
+
+with n0*(n0-1)/2 = 0, 28, 120 and 276 for p = 0 to 3. The delay seeds are
+computed exactly and then saturated to the signed 24-bit range; a saturation
+sets the sticky status bit SEED_SAT. The phase seeds are computed modulo 2^24.
+In the absence of saturation the closed form equals the recurrence.
+
+Clamp
+~~~~~
+
+The delay used by element n is D'(n):
+
+- D(n) < 0 gives D'(n) = 0 and marks the partial as clamped.
+- D(n) > 125.0 (125 * 2^16) gives D'(n) = 125.0 and marks it as clamped.
+- Otherwise D'(n) = D(n).
+
+The integer delay m is D'(n) bits 23:16 (0 to 125), and the fraction mu is
+D'(n) bits 15:6, a 10-bit unsigned value. The limit of 125 is derived under
+Timing below.
+
+Interpolator
+~~~~~~~~~~~~
+
+The word read for element n at integer delay m holds P0 = x[k-m],
+P1 = x[k-m-1], P2 = x[k-m-2] and P3 = x[k-m-3]. The cubic Lagrange interpolator
+evaluates the polynomial through the four points at position 1 + mu/1024
+between P1 and P2, so the realised delay is D'(n) + 1 samples. For each of I
+and Q separately, with signed integers and floor division:
+
+  a3 = -P0 + 3*P1 - 3*P2 + P3
+
+  a2 = 3*P0 - 6*P1 + 3*P2
+
+  a1 = -2*P0 - 3*P1 + 6*P2 - P3
+
+  a0 = 6*P1
+
+  h2 = floor(a3*mu / 1024) + a2
+
+  h1 = floor(h2*mu / 1024) + a1
+
+  y  = floor(h1*mu / 1024) + a0
+
+y is six times the interpolated sample. Its magnitude is below 1024, so 12 bits
+suffice; intermediate values fit in 14 bits.
+
+Rotator
+~~~~~~~
+
+The phase of element n is quantised to 9 bits, q = P(n) bits 23:15, which
+stands for the angle (q + 1/2) * 2*pi/512. A quarter-wave table gives
+
+  T[i] = round(2047 * sin(pi*(2i+1)/512)),   i = 0 to 127
+
+(round half away from zero; T[0] = 13 and T[127] = 2047). With quadrant
+r = q bits 8:7 and index i = q bits 6:0, s = T[i] and c = T[127-i]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - C
+     - S
+   * - 0
+     - c
+     - s
+   * - 1
+     - -s
+     - c
+   * - 2
+     - -c
+     - -s
+   * - 3
+     - s
+     - -c
+
+The rotated sample is
+
+  zI = floor((yI*C - yQ*S + 128) / 256)
+
+  zQ = floor((yI*S + yQ*C + 128) / 256)
+
+Each magnitude is below 2^14.
+
+Partial sum
+~~~~~~~~~~~
+
+The lane of user u in partition p adds zI and zQ over the partition's eight
+elements n = 8p to 8p+7, in 20-bit signed accumulators that cannot overflow
+(each term is below 2^14 in magnitude). The partial carries a clamp flag, set
+when any of its eight elements was clamped or any delay add of the lane
+saturated. A user that is not active in the frame gives a partial of zero with
+the clamp flag clear.
+
+Combiner
+~~~~~~~~
+
+For each user the top adds the four partitions' partials and rounds and
+saturates to 16 bits:
+
+  bI = sat16(floor((sum over p of AI_p + 4) / 8))
+
+and the same for Q, where sat16 saturates to [-32768, 32767]. A coherent
+full-scale sum over 32 elements gives about 24,000, so saturation only happens
+beyond that. The beam bus carries user u in ``beam_data[32u+31:32u]``.
+
+Frames and beats
+----------------
+
+A beat is a cycle in which ``smp_valid`` is sampled high. It is accepted when
+the core is out of reset (see Resets) and either it is the first beat since the
+core reset or it comes at least 8 cycles after the last accepted beat (the edge
+numbers differ by 8 or more). Otherwise it is dropped: the drop counter
+DROP_COUNT is incremented (saturating at 65,535) and the sticky status bit DROP
+is set. A dropped beat has no effect on the frame count, the banks or the
+schedules.
+
+Frame F is accepted beat F. It produces exactly one ``beam_valid`` pulse,
+carrying the four users' beam samples of frame F, so the beam rate equals the
+beat rate. At one beat every 8 cycles this is 168.75 Msps per element and per
+beam, which serves a carrier of 100 MHz bandwidth.
+
+Latency
+~~~~~~~
+
+If beat F's ``smp_valid`` is sampled at rising edge t of ``clk``,
+``beam_valid`` is high in the cycle that starts at edge t + 36 and carries
+frame F. The latency is the same for every frame and every user, which the
+chip's combiner relies on when it adds 16 subsystems. ``beam_data`` holds its
+value between pulses, and is zero after a core reset until the first pulse.
+
+Schedules
+---------
+
+Each user has these AXI4-Lite registers: CTRL.ENABLE, LENGTH (entries minus
+one, 1 to 256 entries), DWELL (frames minus one, 1 to 65,536 frames) and START
+(a 32-bit frame number). A write to START arms the user. Writing the other
+registers alone changes nothing in the datapath.
+
+For each user the core keeps a schedule state: active, the entry index e, the
+dwell count c, and the copies of LENGTH and DWELL taken when it was applied.
+The state of frame F+1 is decided when beat F is accepted:
+
+1. If the user is armed and (F+1 - START) mod 2^32 < 2^31, the registers are
+   applied: active = CTRL.ENABLE, e = 0, c = 0, and the user is disarmed.
+2. Otherwise, if the user is active: when c equals the applied DWELL, c = 0
+   and e moves to the next entry, from the applied LENGTH back to 0; else
+   c = c + 1. So each entry serves DWELL+1 consecutive frames.
+
+Frame F+1 of an active user uses table entry e. A START write arms the user
+between its address handshake and its write response: a beat sampled before
+the handshake never sees the arm, and a beat sampled at least 4 cycles after
+the response always does. CTRL, LENGTH and DWELL are read when the arm applies,
+so software writes them before START. So software writes the same future frame
+number to all 16 subsystems, and all start or change the schedule in the same
+frame. A START in the past applies at the next frame.
+
+An arm that applies at a frame other than START sets the sticky status bit
+LATE_START, so software sees that a subsystem started late.
+
+Frame 0 after a core reset has no active user, since no beat decided it. A
+core reset disarms and deactivates every user; the AXI registers keep their
+values, and software arms the users again. A START write that the AXI block
+had accepted but the core had not yet acknowledged when the reset came is
+served after the reset, and compared with the new frame count.
+
+The 16 subsystems of a chip count the same frames only if their core resets
+end together and no beat is sent until every one of them accepts beats. The
+chip therefore releases all 16 ``rst_n`` pins from one register, and sends its
+first beat at least 8 cycles after the release. A core reset of one subsystem
+alone restarts its frame count, and the chip must then reset all 16 before it
+arms schedules again.
+
+Seed generator
+~~~~~~~~~~~~~~
+
+When beat F is accepted, the seed generator reads each active user's entry for
+frame F+1 from its table, computes the seeds of each partition's first element
+and sends them on the partition's seed bus in eight beats: user 0 delay half,
+user 0 phase half, user 1 delay half and so on. Each lane keeps them in a
+next-frame seed register and takes them at the start of frame F+1. A user that
+is not active for frame F+1 gets no seeds, and its lanes give zero partials.
+
+The table read for frame F+1 takes place in the second cycle after beat F is
+captured at edge t. An entry whose write response is given at edge t-2 or
+earlier is used by frame F+1, and one whose response is given at edge t+4 or
+later is not. Between the two, either content may be used.
+
+Timing inside the partition
+---------------------------
+
+Cycles are counted from the rising edge t at which the top samples the beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - t
+     - top capture register (north strip)
+   * - t+1
+     - partition input register
+   * - t+2, t+3
+     - bank writes of beat F (each bank in whichever of the two cycles it is not read)
+   * - t+2+2l+e
+     - lane l, element e: recurrence stage R
+   * - t+4+2l+e
+     - address at bank (B1) for lane l, element e
+   * - t+26+2l
+     - partition output register of lane l's partial (``psum_valid``)
+   * - t+36
+     - ``beam_valid``
+
+Lane l visits element e in cycle t+2+2l+e, so in every cycle the four lanes
+address four different banks of equal parity. A frame's reads take 14 cycles,
+from t+4 to t+17. A bank is never read in two consecutive cycles, because that
+would need two frames whose beats are an odd number of cycles below 8 apart.
+So each bank is free in one of the two write cycles of every beat, and beats
+may come any number of cycles from 8 on.
+
+The bank access takes exactly 5 cycles for every bank, from the lane address
+register (A, edge t+3+2l+e) to the interpolator input register (B5): address
+register at the bank, SRAM read, bank output register, return multiplexer,
+interpolator input register.
+
+Delay limit
+~~~~~~~~~~~
+
+Frame F's reads reach the banks from t+4 to t+17, and at delay m they read
+address (F-m) mod 128. At m = 125 that is address F+3 (mod 128), which beat F+3
+rewrites from t+26 at the earliest (beats 8 cycles apart), 9 cycles after frame
+F's last read. At m = 126 it would be address F+2, which beat F+2 rewrites from
+t+18, with no cycle to spare. The limit of 125 is therefore safe for a first
+read up to 12 cycles after the beat, and our first read is at t+4.
+
+Resets
+------
+
+``rst_n`` (core) and ``axi_aresetn`` (AXI) are active low and asynchronous at
+the pins. Each goes into the D input of a two-flop synchroniser in its own
+clock domain, with no asynchronous clear, so that both assertion and release
+are clocked. Every other register resets synchronously. In ``test_mode`` each
+synchroniser is bypassed by its reset pin.
+
+Core reset
+~~~~~~~~~~
+
+Let n be the first rising edge of ``clk`` at which ``rst_n`` is sampled low,
+and m the first at which it is sampled high again.
+
+- From edge n+2 the top's logic is in reset: ``beam_valid`` is low from the
+  cycle that starts at edge n+2, and beats sampled at edges n+2 onward are
+  ignored (not counted as dropped). A frame whose ``beam_valid`` would fall at
+  edge n+2 or later is lost.
+- The partitions take the reset through an equal pipeline and are in reset from
+  edge n+4.
+- The reset clears the frame count, the bank write pointer and beat count, the
+  history registers, the pipelines, the schedule states (every user inactive
+  and disarmed), the seed registers, STATUS, DROP_COUNT and FRAME. The tables,
+  the AXI4-Lite registers and the sample history in the banks are left as they
+  are; the banks' old words are masked.
+- Beats sampled at edges n+2 to m+5 are ignored and not counted as dropped.
+  The first beat accepted after the reset is one sampled at edge m+6 or later.
+- While the core is in reset, the AXI4-Lite block holds ``s_axi_awready``,
+  ``s_axi_wready`` and ``s_axi_arready`` low. A table access that it had
+  accepted before the reset stays pending and is served after the reset ends,
+  with its normal response.
+- The minimum length of ``rst_n`` low is 8 cycles of ``clk``.
+
+AXI reset
+~~~~~~~~~
+
+Let a be the first rising edge of ``axi_aclk`` at which ``axi_aresetn`` is
+sampled low.
+
+- From edge a+2 of ``axi_aclk`` the AXI4-Lite block is in reset: every output
+  is low, the registers take their reset values and a half-staged table entry
+  is cleared.
+- The core sees the AXI reset as a level, from at most 6 ``clk`` cycles after
+  edge a until at most 6 cycles after edge a'. While it sees it, every user is
+  held disarmed and inactive, and the STATUS clear toggle is followed without
+  acting. A beat accepted 6 or more ``clk`` cycles after edge a therefore
+  decides the next frame with every user inactive, and a beat accepted before
+  edge a+4 decides it as usual. Frames already decided keep their seeds. The
+  tables, the sample history, STATUS and ``beam_valid`` continue, and users
+  start again when software arms them after the reset.
+- A table write in flight when the AXI reset arrives leaves the entry either
+  fully written or unchanged, and gives no response.
+- The first request after the reset is accepted from edge a'+2 of ``axi_aclk``,
+  where a' is the first edge at which ``axi_aresetn`` is sampled high again.
+- The minimum length of ``axi_aresetn`` low is 4 cycles of ``axi_aclk``.
+
+Both resets together act as each alone.
+
+Clocks and crossings
+--------------------
+
+``clk`` (740.7 ps) drives everything except the AXI4-Lite block, which
+``axi_aclk`` (1481.4 ps) drives. Both come from the same source, and every
+rising edge of ``axi_aclk`` coincides with a rising edge of ``clk``. The
+crossing is synchronous and fully timed, with no synchroniser and no false
+path. A path between them is timed at its real edge pair, one ``clk`` period.
+
+A one-cycle event of the core would be missed by ``axi_aclk`` in every other
+cycle, and a one-cycle request of the AXI block would be seen twice by the
+core. So:
+
+- Core events (drops, clamps, seed saturation) set sticky bits and a counter
+  in the core domain, which the AXI block reads. A write of 1 to a STATUS bit
+  clears it once, through a toggle that the core detects, at one edge before
+  the write response. An event at that same edge wins: the bit stays set, and
+  a drop at the edge that clears DROP leaves DROP_COUNT at 1.
+- A table access and a START arm are held by the AXI block as a level request,
+  with address and data stable, until the core answers with a level
+  acknowledge; the AXI block then drops the request and the core drops the
+  acknowledge. A core reset clears the acknowledge, and the core then serves a
+  request that is still pending; a repeated table write or read is harmless.
+
+Physical plan
+-------------
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - size
+   * - partition
+     - four lanes, the sample writer, the crossbar and 8 banks (16.72 x 21.6 um each)
+     - about 85 x 190 um at 62% utilisation
+   * - row of partitions
+     - ``u_part0`` to ``u_part3`` west to east, channels of at most 12 um
+     - about 377 x 190 um
+   * - west column
+     - AXI4-Lite block, four focus tables (16.72 x 84 um), seed generator, reset synchronisers
+     - about 53 um wide
+   * - south strip
+     - seed bus pipeline, partial capture, combiner, beam output register
+     - about 25 um
+   * - north strip
+     - sample capture registers
+     - about 5 um
+   * - outline
+     -
+     - about 440 x 220 um
+
+These sizes use 0.11 um2 per cell and will be replaced by the first synthesis.
+Hold into the SRAMs needs about five buffers on each input (50 ps at every
+corner, typical view only), which is 8 x 73 inputs in a partition and 4 x 138
+at the top. Each macro gets a band for them along its pin edge.
+
+In a partition the banks stand in two columns of four on the west and east
+sides, pins facing the lane logic in the middle. The sample writer lies along
+the north edge and the accumulators along the south edge. The seed buses
+(4 x 68 wires), the partials (4 x 44) and the scan returns run east-west in the
+south strip on M4 and M6, because M7 runs north-south and no top wire can cross
+a partition east-west. That is about 320 wires at the densest point, which sets
+the strip at about 25 um.
+
+Partitions route up to M6 and carry their supply on M6 pins. The top routes up
+to M7 and may run over the partitions on M7. M8 and M9 carry power only. The
+static drop limit of 2% per rail is shared as 1% in the partition and 1% at the
+top, with 2.5 mW for each bank and 4 mW for each focus table.
+
+Clocking
+~~~~~~~~
+
+The insertion delay is at most 650 ps from either clock pin to every flop and
+SRAM clock pin through both levels, and the skew at most 120 ps. We budget
+200 ps from the top pin to a partition clock pin (the farthest, ``u_part0`` or
+``u_part3``, is about 170 um from the pin under the gap between ``u_part1`` and
+``u_part2``) and 350 ps inside the partition, and balance the top's own sinks and the
+``axi_aclk`` tree to the same total of about 550 ps. Registers on port paths
+stay within 25 ps of their level's mean clock arrival at SS and FF, on branches
+of their own: the 513 capture registers of the north strip, the beam and AXI
+port registers, and in each partition its port registers on the north and south
+edges.
+
+Every functional partition port is registered inside the partition next to its
+pin, and the top drives and captures it from its own registers. A boundary path
+is register, wire, register, and we split its period as 60% outside the
+partition and 40% inside. The test ports are static (``scan_en``,
+``test_mode``) or chain ends (``scan_in``, ``scan_out``).
+
+Clock gates are ``ICGx*_ASAP7_75t_L`` behind the wrapper ``clock_gate``, with
+the test enable on ``scan_en``. A gate opens while its domain is in reset, so
+that synchronous reset reaches its registers, and valid flags are kept out of
+gated groups.
+
+Scan
+~~~~
+
+Full scan in shift mode with both clocks at 10 ns and ``scan_en`` and
+``test_mode`` at 1: 8 chains in each partition, from ``scan_in[7:0]`` on its
+west edge to ``scan_out[7:0]`` on its east edge, and 9 at the top. Top chain k
+(0 to 7) runs through top registers and then through chain k of ``u_part0`` to
+``u_part3``. Chain 8 holds the ``axi_aclk`` registers.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``bf_pkg::LANES`` sets the lanes per partition: 4 planned, 2 accepted. With L
+lanes a frame takes 32/L cycles. The RTL implements 4 lanes, one per user. The
+value 2 is not implemented, since it would change the acceptance rule to 16
+cycles and every edge of the timing table.
