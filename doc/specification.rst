@@ -114,7 +114,8 @@ where sat24 saturates to the signed 24-bit range [-2^23, 2^23-1] and sx
 sign-extends the 16-bit second difference to 24 bits. A saturation in a delay
 add whose result reaches one of the partition's eight elements marks the
 partial as clamped: the adds of D(n0+1) to D(n0+7) and of dD(n0+1) to
-dD(n0+6).
+dD(n0+7). A saturation of dD(n0+7) never shows alone, since it always puts
+D(n0+7) outside 0 to 125.
 
 Each partition starts its recurrences at its first element n0 = 8p from seeds
 that the seed generator computes in closed form from the table entry (v0, d1,
@@ -163,8 +164,8 @@ and Q separately, with signed integers and floor division:
 
   y  = floor(h1*mu / 1024) + a0
 
-y is six times the interpolated sample. Its magnitude is below 1024, so 12 bits
-suffice; intermediate values fit in 14 bits.
+y is six times the interpolated sample. Its magnitude is at most 963, and h2
+and h1 stay within 1,724, so every value fits 12 signed bits.
 
 Rotator
 ~~~~~~~
