@@ -23,3 +23,42 @@ model = ["models/fakeram7_128x64.v"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
+
+# PORT BUDGETS
+# Each functional port is registered next to its pin, and the boundary period is split 60% outside and 40% inside.
+[[timing.port]]
+name = ["rst_n", "smp_*", "seed_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+
+[[timing.port]]
+name = ["psum_*"]
+modes = ["func"]
+output_ns = [0.0, 0.4444]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan and stitched after placement"

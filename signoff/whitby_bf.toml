@@ -23,3 +23,32 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchroniser of its own clock that clocks assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronisers, and the tester drives both resets on the shift clock"
+
+# Scan ports in the functional mode, which the locked limits leave out
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.370]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan and stitched after placement"

@@ -1,0 +1,29 @@
+# CLOCKS
+create_clock -name clk -period 740.7 [get_ports clk]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# TEST CONTROLS
+# test_mode is 0 in functional operation.
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is 0 in functional operation, which holds the scan muxes and the clock gates' test enables off.
+set_case_analysis 0 [get_ports scan_en]
+
+source /opt/signoff/sdc.tcl
+
+# BOUNDARY PORTS (clk)
+# Every functional port is registered next to its pin on both sides, and the outside takes 60% of the period.
+set core_edge [at_mean_arrival clk]
+set boundary_inputs [get_ports {rst_n smp_valid smp_data[*] seed_valid seed_lane[*] seed_half seed_data[*]}]
+set boundary_outputs [get_ports {psum_valid psum_lane[*] psum_clamp psum_data[*]}]
+set_input_delay {*}$core_edge -max 444.4 $boundary_inputs
+set_input_delay {*}$core_edge -min 0 $boundary_inputs
+set_output_delay {*}$core_edge -max 444.4 $boundary_outputs
+set_output_delay {*}$core_edge -min 0 $boundary_outputs
+
+# SCAN PORTS
+# The chains are idle in this mode, so the scan ports get about half a period each way.
+set_input_delay {*}$core_edge -max 370 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -max 370 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
