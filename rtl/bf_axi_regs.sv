@@ -21,7 +21,7 @@ module bf_axi_regs (
   output logic [1:0]       s_axi_rresp,
   output logic             s_axi_rvalid,
   input  logic             s_axi_rready,
-  input  logic [2:0]       status,
+  input  logic [3:0]       status,
   input  logic [15:0]      drop_count,
   input  logic [31:0]      frame,
   input  logic [7:0]       user_state,
@@ -31,7 +31,7 @@ module bf_axi_regs (
   output logic [3:0][7:0]  length,
   output logic [3:0][15:0] dwell,
   output logic [3:0][31:0] start,
-  output logic [2:0]       clear_toggle,
+  output logic [3:0]       clear_toggle,
   output logic             request,
   output logic             request_arm,
   output logic             request_write,
@@ -245,7 +245,7 @@ module bf_axi_regs (
         endcase
       end
       if (core_space && (address[4:2] == 3'd1) && strobe[0])
-        clear_toggle <= clear_toggle ^ write_data[2:0];
+        clear_toggle <= clear_toggle ^ write_data[3:0];
     end
   end
 
@@ -255,7 +255,7 @@ module bf_axi_regs (
     if (core_space) begin
       case (address[4:2])
         3'd0: register_value = IDENTITY;
-        3'd1: register_value = {29'd0, status};
+        3'd1: register_value = {28'd0, status};
         3'd2: register_value = {16'd0, drop_count};
         3'd3: register_value = frame;
         default: register_value = {24'd0, user_state};

@@ -12,6 +12,7 @@ module bf_schedule (
   input  logic [31:0] frame,
   output logic        armed,
   output logic        active,
+  output logic        late,
   output logic        read,
   output logic [7:0]  read_entry
 );
@@ -25,6 +26,8 @@ module bf_schedule (
   logic [7:0]  next_entry;
   logic [7:0]  entry;
   logic [15:0] count;
+  logic [15:0] count_next;
+  logic        exact;
   logic [7:0]  length_copy;
   logic [15:0] dwell_copy;
   // Only the sign of the distance to START is used.
@@ -39,15 +42,22 @@ module bf_schedule (
 
   always_ff @(posedge clk) begin
     due <= !distance[31];
+    exact <= (distance == '0);
   end
 
   // NEXT FRAME
   assign apply = armed && due;
+  assign late = decide && apply && !exact;
 
   // The dwell and length compares are registered, since count and entry change only at decisions.
   always_ff @(posedge clk) begin
     advance <= (count == dwell_copy);
     wrap <= (entry == length_copy);
+  end
+
+  // The increment is registered ahead of the decision, since decisions are at least 8 edges apart.
+  always_ff @(posedge clk) begin
+    count_next <= count + 16'd1;
   end
 
   always_comb begin
@@ -94,7 +104,7 @@ module bf_schedule (
         if (apply || pending_clear || advance)
           count <= '0;
         else if (active)
-          count <= count + 16'd1;
+          count <= count_next;
       end
     end
   end

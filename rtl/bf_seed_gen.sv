@@ -34,6 +34,7 @@ module bf_seed_gen (
   logic             term_clk;
   logic [3:0][63:0] calc_seed;
   logic [3:0]       calc_saturated;
+  logic [3:0]       saturated_flags;
   logic             seed_clk;
 
   // TABLE READ TAGS
@@ -159,6 +160,16 @@ module bf_seed_gen (
     );
   end
 
+  // SATURATION FLAGS
+  // Each calculator's flag is registered beside it, and the four are joined one edge later.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      saturated_flags <= '0;
+    end else begin
+      saturated_flags <= {4{term_valid && !term_half}} & calc_saturated;
+    end
+  end
+
   // SEED REGISTERS
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -170,7 +181,7 @@ module bf_seed_gen (
       seed_valid <= term_valid;
       seed_lane <= term_lane;
       seed_half <= term_half;
-      seed_saturated <= term_valid && !term_half && (calc_saturated != '0);
+      seed_saturated <= (saturated_flags != '0);
     end
   end
 

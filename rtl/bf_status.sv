@@ -7,15 +7,16 @@ module bf_status (
   input  logic        drop,
   input  logic        clamp,
   input  logic        seed_saturated,
-  input  logic [2:0]  clear_toggle,
-  output logic [2:0]  status,
+  input  logic        late_start,
+  input  logic [3:0]  clear_toggle,
+  output logic [3:0]  status,
   output logic [15:0] drop_count,
   output logic [31:0] frame
 );
 
-  logic [2:0] clear_seen;
-  logic [2:0] clear;
-  logic [2:0] events;
+  logic [3:0] clear_seen;
+  logic [3:0] clear;
+  logic [3:0] events;
 
   // CLEAR DETECTION
   // The copy follows the toggles in every cycle, and an AXI reset that returns them to zero is no clear.
@@ -23,8 +24,8 @@ module bf_status (
     clear_seen <= clear_toggle;
   end
 
-  assign clear = axi_reset_n ? (clear_toggle ^ clear_seen) : 3'b000;
-  assign events = {seed_saturated, clamp, drop};
+  assign clear = axi_reset_n ? (clear_toggle ^ clear_seen) : 4'b0000;
+  assign events = {late_start, seed_saturated, clamp, drop};
 
   // STICKY BITS AND COUNTERS
   always_ff @(posedge clk) begin

@@ -41,7 +41,8 @@ module whitby_bf (
   logic              drop;
   logic              clamp;
   logic              seed_saturated;
-  logic [2:0]        status;
+  logic [3:0]        status;
+  logic [3:0]        late_start;
   logic [15:0]       drop_count;
   logic [31:0]       frame;
   logic [3:0]        armed;
@@ -52,7 +53,7 @@ module whitby_bf (
   logic [3:0][7:0]   length;
   logic [3:0][15:0]  dwell;
   logic [3:0][31:0]  start;
-  logic [2:0]        clear_toggle;
+  logic [3:0]        clear_toggle;
   logic              request;
   logic              request_arm;
   logic              request_write;
@@ -126,6 +127,7 @@ module whitby_bf (
     .drop(drop),
     .clamp(clamp),
     .seed_saturated(seed_saturated),
+    .late_start(late_start != '0),
     .clear_toggle(clear_toggle),
     .status(status),
     .drop_count(drop_count),
@@ -147,6 +149,7 @@ module whitby_bf (
       .frame(frame),
       .armed(armed[user]),
       .active(active[user]),
+      .late(late_start[user]),
       .read(seed_read[user]),
       .read_entry(seed_entry[user])
     );

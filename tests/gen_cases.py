@@ -225,7 +225,7 @@ class Case:
             self.registers[address] = value
             self.timed_event(edge, ("reg_write", bound, address, value))
         elif kind == "core" and address == STATUS and strobe & 1:
-            self.timed_event(edge, ("status_clear", bound, data & 0x7))
+            self.timed_event(edge, ("status_clear", bound, data & 0xF))
         elif kind == "table" and word < 3:
             self.staging[word] = strobe_merge(self.staging[word], data, strobe)
         elif kind == "table":
@@ -769,7 +769,14 @@ def build_traffic(case):
     bound = arm(case, bound, [2], 3)
     bound = case.read(bound + 12, USER_STATE)
     last = case.traffic(bound + 6, 80)
-    case.end(last + 44)
+
+    # the late arm stays in STATUS until its own bit is cleared
+    bound = case.read(even(last + 60), STATUS)
+    bound = case.write(bound + 12, STATUS, 0x7)
+    bound = case.read(bound + 12, STATUS)
+    bound = case.write(bound + 12, STATUS, 0x8)
+    bound = case.read(bound + 12, STATUS)
+    case.end(bound + 4)
 
 
 def build_registers(case):
@@ -928,7 +935,7 @@ def main():
         write_files(folder, whitby_model)
         fresh = sorted(os.listdir(folder))
         committed = sorted(name for name in os.listdir(CASES)
-                           if name.endswith((".stim", ".beam"))) if os.path.isdir(CASES) else []
+                           if name.endswith((".stim", ".beam")) and not name.startswith("partition_")) if os.path.isdir(CASES) else []
         if fresh != committed:
             print(f"tests/cases holds {committed}, the generator makes {fresh}")
             return 1
