@@ -1,0 +1,50 @@
+# FLOORPLAN
+set core_utilization 0.62
+set utilization_tolerance 0.03
+set aspect_ratio 2.235                  ;# 190 um tall by 85 um wide
+set core_margin 1.08
+set die_step_x 0.432                    ;# sites (0.054) and M5 tracks (0.048)
+set die_step_y 2.16                     ;# rows (0.27) and M4 tracks (0.048)
+set site asap7sc7p5t
+
+# MACROS
+set macro_masters {fakeram7_128x64}
+set bank_master fakeram7_128x64
+set bank_columns {west MY east R0}      ;# pins on the master's west edge, so the west column is mirrored
+set bank_gap 2.16
+set macro_halo 1.08
+set hold_band 4.32                      ;# about 5 buffers on each of 73 inputs
+set hold_band_density 50
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_sides {
+    south {clk rst_n seed_valid seed_lane* seed_half seed_data* psum_valid psum_lane* psum_clamp psum_data* test_mode scan_en}
+    north {smp_valid smp_data*}
+    west {scan_in*}
+    east {scan_out*}
+}
+set pin_corner_keepout 2.16
+
+# POWER GRID
+set supply_pin_layer M6
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_bank {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}   ;# clear of the bank edges
+
+# ROUTING
+set min_routing_layer M2
+set top_routing_layer M6
+set min_clock_layer M4
+set routing_adjustment 0.25
+
+# PLACEMENT
+set place_density 0.70
+set scan_flops {DFFHQNx SDFHx DFFLQNx SDFLx}

@@ -1,0 +1,114 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(LEVEL)
+source $::env(FLOW_DIR)/$level/settings.tcl
+
+# LIBRARIES
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef }]
+
+# Liberty per corner: cells first, because the first file read sets the time unit.
+proc corner_libs {corner} {
+    global platform macro_masters
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+            lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+        }
+    }
+    foreach master $macro_masters {
+        if {[file exists $platform/lib/NLDM/$master.lib]} {
+            lappend files $platform/lib/NLDM/$master.lib
+        }
+    }
+    return $files
+}
+
+proc read_lefs {} {
+    global tech_lef cell_lefs platform macro_masters
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    foreach master $macro_masters {
+        if {[file exists $platform/lef/$master.lef]} {
+            read_lef $platform/lef/$master.lef
+        }
+    }
+    if {[info exists ::env(BLOCK_LEFS)]} {
+        foreach lef $::env(BLOCK_LEFS) { read_lef $lef }
+    }
+}
+
+proc read_libs {corner} {
+    foreach lib [corner_libs $corner] { read_liberty $lib }
+    if {[info exists ::env(BLOCK_LIBS_$corner)]} {
+        foreach lib $::env(BLOCK_LIBS_$corner) { read_liberty $lib }
+    }
+}
+
+# TIMING SET-UP
+proc read_constraints {} {
+    global platform
+    read_sdc $::env(SDC)
+    source $platform/setRC.tcl
+
+    # The platform gives M8 and M9 no resistance, which stops supply analysis (PSM-0021).
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+}
+
+# STAGE DATABASES
+proc open_stage {corner} {
+    read_db $::env(PREVIOUS_DB)
+    read_libs $corner
+}
+
+proc save_stage {name} {
+    write_db $name.odb
+    write_def $name.def
+}
+
+# Options of add_pdn_stripe from a settings dict
+proc strap_options {settings} {
+    concat {*}[lmap {key value} $settings { list -$key $value }]
+}
+
+# QUERIES
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+    string compare -nocase [$a getName] [$b getName]
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+}
+
+proc snap_down {value step} {
+    expr {floor($value / $step + 1e-9) * $step}
+}
+
+proc core_box {} {
+    set core [[ord::get_db_block] getCoreArea]
+    list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]
+}
+
+proc die_box {} {
+    set die [[ord::get_db_block] getDieArea]
+    list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]
+}

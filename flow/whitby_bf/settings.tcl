@@ -1,0 +1,55 @@
+# FLOORPLAN
+set core_margin 1.08
+set die_step_x 0.432                    ;# sites (0.054) and M5 tracks (0.048)
+set die_step_y 2.16                     ;# rows (0.27) and M4 tracks (0.048)
+set site asap7sc7p5t
+set south_strip 25.0
+set north_strip 5.0
+set channel_max 12.0
+
+# MACROS
+set macro_masters {fakeram_256x128}
+set partition_master bf_partition
+set partition_instances {u_part0 u_part1 u_part2 u_part3}
+set table_master fakeram_256x128
+set table_logic 15.12                   ;# rows east of each table column; pieces of 14.1 um were still dropped
+set macro_halo 1.08
+set hold_band 4.32                      ;# about 5 buffers on each of 138 inputs
+set hold_band_density 50
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_sides {
+    north {smp_valid smp_data*}
+    south {clk beam_valid beam_data*}
+    west {s_axi_* axi_aclk rst_n axi_aresetn test_mode scan_en scan_in* scan_out*}
+}
+set pin_corner_keepout 2.16
+set sample_element_bits 16
+set sample_elements_per_partition 8
+
+# POWER GRID
+set supply_pin_layer M9
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 1.0}
+set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+set strap_bank {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}   ;# clear of the table edges
+
+# ROUTING
+set min_routing_layer M2
+set top_routing_layer M7
+set min_clock_layer M4
+set routing_adjustment 0.25
+
+# PLACEMENT
+set place_density 0.65
+set scan_flops {DFFHQNx SDFHx DFFLQNx SDFLx}
