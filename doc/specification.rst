@@ -470,7 +470,30 @@ Sizes
      -
      - about 440 x 220 um
 
-These sizes use 0.11 um2 per cell and will be replaced by the first synthesis.
+These sizes used 0.11 um2 per cell. The first synthesis and placement (runs
+s1 and p1) replaced them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - die (um)
+     - utilisation after placement
+   * - ``bf_partition``
+     - 35,919
+     - 82.08 x 181.44
+     - 62.9%
+   * - ``whitby_bf``
+     - 10,909, with 4 partitions and 4 tables
+     - 434.59 x 213.84
+     - 73.7%, partitions and tables included
+
+The partition die is derived from its cell and macro area at 62%. The west
+column is 69.12 um rather than 53 um, because each of its two table columns
+needs rows at least 14 um wide on its pin side for taps and hold buffers. The
+channels between partitions are 11.66 um, and the partitions start 25.92 um
+above the south edge.
 Hold into the SRAMs needs about five buffers on each input (50 ps at every
 corner, typical view only), which is 8 x 73 inputs in a partition and 4 x 138
 at the top. Each macro gets a band for them along its pin edge.
