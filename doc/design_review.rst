@@ -22,17 +22,17 @@ is a plusargs entry of the top-level testbench.
      - Seeds sent after the beat put lane 0's first read 6 to 8 cycles after it, so a frame's reads run to about beat+19. Beat k+2 rewrites address k-126 at +17 and +18 while lane 3 still reads it, so delay 126 returns new samples.
      - serious
      - Seeds go one frame ahead into next-frame seed registers, and a frame's first read follows its writes at once (t+4). The integer delay is clamped to 0 to 125, derived in the specification under "Delay limit".
-     - run ``test=limits``: user 3 at delays 0, 125 and 126 (clamped) at full rate, against the model
+     - run ``test=delay_limit``: user 3 at delays 0, 125 and 126 (clamped) at full rate, against the model
    * - DR-2
      - Beats at 0, 9 and 17: during the third beat's two write cycles, frames 0 and 1 read banks of both parities, so a write by parity group is lost or corrupts a read.
      - serious
      - Each bank is written in whichever of the two cycles after the beat it is not read. No bank is read in two consecutive cycles for beats 8 or more apart.
-     - run ``test=spacing``: random spacing 8 to 13 and early beats, against the model; RTL assertion that no bank is read and written in one cycle
+     - run ``test=drops``: random spacing 8 to 13 and early beats, against the model; RTL assertion that no bank is read and written in one cycle
    * - DR-3
      - Unsigned delays wrap: v0 = 100 and d1 = +1.25 give 130 at partition 3, read as 2.0 and not flagged; a small negative delay reads as 127.94 and clamps to the wrong end.
      - serious
      - Delay is signed 8.16. The seed generator saturates with guard bits and sets SEED_SAT; the lane's adds saturate; a delay below 0 or above 125 is clamped to that end and marks the partial with ``psum_clamp``, which sets STATUS.CLAMP.
-     - run ``test=limits``: delays below 0, above 125 and out of range only in the far partition, with STATUS read and cleared over AXI4-Lite
+     - run ``test=clamp``: delays below 0, above 125 and out of range only in the far partition, with STATUS read and cleared over AXI4-Lite
    * - DR-4
      - Registered ``scan_en`` and ``test_mode`` join the chains and load chain data in shift, and lag the top by two cycles at each mode change.
      - serious
@@ -42,7 +42,7 @@ is a plusargs entry of the top-level testbench.
      - In reset no beat or AXI write arrives, so gated registers never see their synchronous reset and valid flags stay unknown; after a mid-traffic reset, beat 0's word still holds three pre-reset samples.
      - serious
      - The clock gate opens while its domain is in reset, valid flags are never gated, the history is cleared by reset, and a word older than the beats since reset reads as zero.
-     - run ``test=resets`` against the model; four-state reset simulation (layout stage, not built yet)
+     - runs ``test=core_reset`` and ``test=axi_reset`` against the model; four-state reset simulation (layout stage, not built yet)
    * - DR-6
      - The seed words (4 x 131 wires) were to run east over the partitions on M7, which runs north-south, and about 575 wires under ``u_part0`` exceed a 20 um strip's tracks.
      - serious
@@ -67,27 +67,27 @@ is a plusargs entry of the top-level testbench.
      - Two focus points with a dwell of 100 frames, enable writes 40 cycles apart in 16 subsystems: the last starts 75 frames after the first, and the summed beam is wrong in 75 of every 100 frames.
      - serious
      - Each user has a START frame register. A write to it arms the user, and the schedule is applied at the first decided frame F+1 with (F+1 - START) mod 2^32 < 2^31. Software writes the same future frame to all subsystems.
-     - run ``test=schedule``: two users armed for one future frame, and a START in the past
+     - runs ``test=traffic`` and ``test=workload``: users armed for one common future frame, and a START in the past
    * - R2-2
      - ``rst_n`` falls just before an edge while a table write loads its port registers; the synchroniser clears at once, some address bits load 0 while the write enable loads 1, and the wrong entry is written.
      - serious
      - Each reset pin drives the D input of a two-flop synchroniser with no asynchronous clear, so assertion is clocked too; the minimum reset lengths include the delay.
-     - run ``test=resets``: resets in each cycle of a table write, entry read back; sign-off crossings check
+     - run ``test=both_resets``: each reset at 12 offsets of a table write, entry read back; sign-off crossings check
    * - R2-3
      - A one-cycle clamp event launched at an ``axi_aclk`` low phase is missed by the AXI block, and at full rate every clamp has the same parity; a one-cycle AXI request is seen twice by the core.
      - serious
      - Core events set sticky bits and a counter in the core domain, which the AXI block reads; a clear is a toggle detected once; table accesses and arms are level request and acknowledge.
-     - run ``test=limits`` (clamps at odd and even beat parity) and run ``test=spacing`` (drop count)
+     - runs ``test=clamp`` and ``test=delay_limit`` (clamps read over AXI4-Lite), ``test=drops`` and ``test=drop_limit`` (drop count)
    * - R2-4
      - A table read accepted by the AXI block waits behind a seed read when ``rst_n`` is asserted alone; the core drops the request and ``s_axi_rvalid`` never rises.
      - serious
      - The AXI block holds an accepted request stable until the core acknowledges it; a core reset clears only the acknowledge, and the core serves the still pending request after the reset.
-     - run ``test=resets``: core reset in each cycle of a table access
+     - run ``test=both_resets``: core reset at 12 offsets of a table write, with its normal response
    * - R2-5
      - An AXI reset clears the schedule controls, yet the plan says the datapath keeps running, so the model and the RTL can disagree on the beam.
      - serious
      - One outcome: an AXI reset deactivates and disarms every user from the next decided frame, seen by the core within 6 cycles; tables, sample history and ``beam_valid`` continue.
-     - run ``test=resets``: AXI reset alone in mid-traffic
+     - run ``test=axi_reset``: AXI reset alone in mid-traffic
    * - S-1
      - A subsystem whose reset release lands one edge later than another's takes the next beat as frame 0, and its frame count stays one behind, so a common START applies one frame apart.
      - serious
@@ -97,27 +97,27 @@ is a plusargs entry of the top-level testbench.
      - An AXI reset returns the STATUS clear toggle to 0, which the core takes for a clear, so DROP and DROP_COUNT are lost depending on the parity of past clears.
      - serious
      - While the core sees the AXI reset it follows the toggle without acting.
-     - run ``test=resets``: AXI reset with STATUS set, read back after it
+     - run ``test=axi_reset``: registers read back after the AXI reset
    * - S-3
      - An arm written after an AXI reset could be disarmed at the next beat if the reset's effect is latched until then.
      - serious
      - The core sees the AXI reset as a level and holds users disarmed only while it sees it; arms after it act normally.
-     - run ``test=resets``: arm after an AXI reset
+     - run ``test=axi_reset``: users armed again after the reset
    * - S-4
      - A START arm pending across a core reset is served afterwards and compared with the new frame count, which the plan did not say.
      - minor
      - Stated in the specification as the outcome.
-     - none yet; listed in the testbench's open items
+     - not tested; the model declines such cases as ambiguous
    * - S-5
      - Beats sampled between the top's reset release and edge m+6 were neither accepted nor dropped.
      - minor
      - Beats at edges n+2 to m+5 are ignored and not counted.
-     - run ``test=resets``: beats at m+5 and m+6
+     - run ``test=core_reset``: beats at m+5 (ignored) and m+6 (accepted)
    * - S-6
      - "When c reaches the dwell" with DWELL stored as frames minus one never advances at DWELL = 0.
      - minor
      - Each entry serves DWELL+1 frames; the count is compared before it is incremented.
-     - run ``test=schedule``
+     - runs ``test=workload`` and ``test=traffic``
    * - S-7
      - Partial strobes on a table word had no defined source for the unstrobed bytes.
      - minor
@@ -137,12 +137,12 @@ is a plusargs entry of the top-level testbench.
      - A START written late to some subsystems applies there at a later frame, and no register shows it.
      - minor
      - Sticky STATUS.LATE_START is set when an arm applies at a frame other than its START.
-     - run ``test=schedule``: START in the past
+     - run ``test=traffic``: START in the past
    * - S-11
      - The clear of STATUS had no defined edge, and a drop at that edge left DROP_COUNT undefined.
      - minor
      - The clear acts at one edge before the write response; an event at that edge keeps the bit, and DROP_COUNT becomes 1.
-     - run ``test=spacing``
+     - run ``test=drops``
    * - S-12
      - With ``LANES`` = 2 the acceptance rule and the timing table no longer hold.
      - minor

@@ -52,3 +52,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan and stitched after placement"
+
+# The hardened partition, by its abstract and its timing views, each corner written in a session of its own
+[[macro]]
+name = "bf_partition"
+lef = "build/bf_partition/abstract/bf_partition.lef"
+lib = { slow = "build/bf_partition/abstract/bf_partition_SS.lib", typical = "build/bf_partition/abstract/bf_partition_TT.lib", fast = "build/bf_partition/abstract/bf_partition_FF.lib" }
