@@ -62,3 +62,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan and stitched after placement"
+
+# PARTITION BENCH
+# Drives the partition pins directly: seeds anywhere in their window, partials and held outputs checked every cycle.
+[[extra_bench]]
+top = "bf_partition_tb"
+files = ["tb/bf_partition_tb.sv"]
+plusargs = ["+test=seeds", "+test=clamp", "+test=reset", "+test=wrap"]
