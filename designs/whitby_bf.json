@@ -84,7 +84,8 @@
   "model": "model/whitby_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "bf_partition"
   ],
   "platform": "asap7",
   "flow": {
