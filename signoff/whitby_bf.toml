@@ -36,16 +36,16 @@ from = ["rst_n", "axi_aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronisers, and the tester drives both resets on the shift clock"
 
-# Scan ports in the functional mode, which the locked limits leave out
+# Scan ports in the functional mode, which the locked limits leave out; the chains carry no data there
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.370]
+input_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.370]
+output_ns = [0.0, 0.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
