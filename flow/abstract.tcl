@@ -10,8 +10,11 @@ if {$view eq "LEF"} {
 
 # TIMING VIEW
 # The SDC leaves out the port drivers under timing_views, because a view would carry them into every arc.
+# The routed partition is timed with its tree and extracted wires, so every arc holds the clock's insertion delay.
 set ::timing_views 1
+set ::clock_tree_built 1
 open_stage $view
 read_constraints
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 write_timing_model -library_name ${level}_$view ${level}_$view.lib

@@ -423,7 +423,7 @@ class Checker:
                 pin_net[(inst, pin)] = net
                 if inst == "PIN":
                     drivers.setdefault(net, ("PIN", pin))
-                elif pin in ("Y", "QN", "GCLK", "L", "H"):
+                elif pin in ("Y", "QN", "GCLK", "L", "H") or pin.startswith("scan_out["):
                     drivers[net] = (inst, pin)
         loose = 0
         for flop in flops:
@@ -448,12 +448,13 @@ class Checker:
         self.chains(flops, pin_net, drivers)
 
     def chains(self, flops, pin_net, drivers):
+        """Trace each chain from scan_out back to scan_in, through buffers, inverters and blocks' own chain k."""
         ports = sorted((n for n in self.d["pins"] if n.startswith("scan_out[")),
                        key=lambda n: int(n[9:-1]))
         seen = set()
         for port in ports:
             k = port[9:-1]
-            net, length = self.d["pins"][port]["net"], 0
+            net, length, inverters, blocks = self.d["pins"][port]["net"], 0, 0, []
             while True:
                 driver = drivers.get(net)
                 if driver is None:
@@ -461,7 +462,8 @@ class Checker:
                     break
                 inst, pin = driver
                 if inst == "PIN":
-                    self.expect(pin == f"scan_in[{k}]", f"scan: chain {k} starts at {pin} after {length} flops")
+                    self.expect(pin == f"scan_in[{k}]", f"scan: chain {k} starts at {pin} after {length} flops, "
+                                f"{inverters} inverters, blocks {list(reversed(blocks))}")
                     break
                 master = self.d["components"][inst]["master"]
                 if inst in flops:
@@ -471,7 +473,11 @@ class Checker:
                     seen.add(inst)
                     length += 1
                     net = pin_net.get((inst, "SI"))
+                elif pin == f"scan_out[{k}]" and self.sizes.get(master, {}).get("class", "").startswith("BLOCK"):
+                    blocks.append(inst)
+                    net = pin_net.get((inst, f"scan_in[{k}]"))
                 elif master.startswith(("BUF", "INV", "HB")):
+                    inverters += master.startswith("INV")
                     net = pin_net.get((inst, "A"))
                 else:
                     self.misses.append(f"scan: chain {k} passes {master} {inst}")

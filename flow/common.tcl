@@ -53,6 +53,9 @@ proc read_constraints {} {
     # The platform gives M8 and M9 no resistance, which stops supply analysis (PSM-0021).
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+
+    # Read last, since any later set_layer_rc or set_wire_rc takes the estimates back from the rules.
+    set_extraction_rules_file $platform/rcx_patterns.rules
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 }
 
@@ -111,4 +114,70 @@ proc core_box {} {
 proc die_box {} {
     set die [[ord::get_db_block] getDieArea]
     list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]
+}
+
+# Both repair corners in one session, each with its own Liberty
+proc open_stage_corners {corners} {
+    read_db $::env(PREVIOUS_DB)
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+        if {[info exists ::env(BLOCK_LIBS_$corner)]} {
+            foreach lib $::env(BLOCK_LIBS_$corner) { read_liberty -corner $corner $lib }
+        }
+    }
+}
+
+# STAGE FIGURES
+proc cell_figures {} {
+    set area 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller] || [$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        incr count
+    }
+    list $area $count
+}
+
+proc write_stage_report {name corners {extra {}}} {
+    lassign [cell_figures] cell_area cells
+    set fixed 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+            set fixed [expr {$fixed + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+    }
+    lassign [core_box] x0 y0 x1 y1
+    set utilization [expr {100 * ($cell_area + $fixed) / (($x1 - $x0) * ($y1 - $y0))}]
+    set report [open $name.rpt w]
+    puts $report "corners $corners, propagated clocks"
+    foreach corner $corners {
+        puts $report [format "wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]]
+        puts $report [format "hold_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+    }
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts $report [format "wns_ps %.1f" $wns]
+    puts $report [format "tns_ps %.1f" $tns]
+    puts $report [format "hold_ps %.1f" $hold]
+    puts $report [format "cell_area_um2 %.1f" $cell_area]
+    puts $report [format "cells %d" $cells]
+    puts $report [format "utilization_pct %.1f" $utilization]
+    foreach line $extra { puts $report $line }
+    close $report
+    puts [format "%s setup wns %.1f ps, tns %.1f ps, hold %.1f ps, %d cells, %.1f um2, utilization %.1f%%" \
+        [string toupper $name] $wns $tns $hold $cells $cell_area $utilization]
+}
+
+# Port delays count from the mean clock arrival, which the SDC reads from the parasitics at hand,
+# so it is read again after each change of parasitics. Its loads then need the parasitics again.
+proc read_port_budgets {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_propagated_clock [all_clocks]
 }

@@ -48,3 +48,23 @@ set routing_adjustment 0.25
 # PLACEMENT
 set place_density 0.70
 set scan_flops {DFFHQNx SDFHx DFFLQNx SDFLx}
+
+# SCAN CHAINS
+set scan_chain_clocks {clk clk clk clk clk clk clk clk}
+set scan_chain_blocks {}
+set block_chain_count 0
+set synchroniser_inputs {}
+set scan_column_width 2.0
+
+# CLOCK TREE AND REPAIR
+set repair_corners {SS FF}
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_memories {fakeram7_128x64}
+set clock_memory_pin clk
+set setup_margin 0
+set hold_margin 8
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# FILL
+set fill_cells {FILLER*_ASAP7_75t_*}   ;# every flavour; no decap, which after routing can break spacing to wires

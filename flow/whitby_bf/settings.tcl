@@ -53,3 +53,27 @@ set routing_adjustment 0.25
 # PLACEMENT
 set place_density 0.65
 set scan_flops {DFFHQNx SDFHx DFFLQNx SDFLx}
+
+# SCAN CHAINS
+set scan_chain_clocks {clk clk clk clk clk clk clk clk axi_aclk}
+set scan_chain_blocks {u_part0 u_part1 u_part2 u_part3}
+set block_chain_count 8
+set synchroniser_inputs {rst_n axi_aresetn}
+set scan_column_width 4.0
+
+# CLOCK TREE AND REPAIR
+set repair_corners {SS FF}
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_memories {fakeram_256x128}
+set clock_memory_pin clk
+set setup_margin 0
+set hold_margin 8
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# FILL
+set fill_cells {FILLER*_ASAP7_75t_*}   ;# every flavour; no decap, which after routing can break spacing to wires
+set balanced_clocks {clk axi_aclk}
+set balance_tolerance 10
+set balance_buffers_max 40
+set repair_effort high                  ;# the combiner's adders miss by up to 80 ps at normal effort

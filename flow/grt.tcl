@@ -1,0 +1,67 @@
+source $::env(FLOW_DIR)/common.tcl
+open_stage_corners $repair_corners
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+unset_dont_use $hold_cells
+set_thread_count $::env(THREADS)
+if {[info exists repair_effort]} {
+    set_effort $repair_effort
+}
+
+# ROUTING LAYERS
+set_routing_layers \
+    -signal $min_routing_layer-$top_routing_layer \
+    -clock $min_clock_layer-$top_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$top_routing_layer $routing_adjustment
+
+# GLOBAL ROUTE
+file delete congestion_map.rpt
+set start [clock seconds]
+global_route -allow_congestion -verbose -congestion_report_file congestion_map.rpt
+puts "ROUTE global route [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+read_port_budgets
+estimate_parasitics -global_routing
+puts "ROUTE before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file congestion_map.rpt
+
+# ANTENNAS
+# The kit has no diode cell, so repairs go by jumpers alone.
+set antennas [check_antennas -report_file antenna.rpt]
+if {$antennas > 0} {
+    repair_antennas "" -jumper_only
+    set antennas [check_antennas -report_file antenna.rpt]
+}
+puts "ROUTE antenna violations $antennas"
+estimate_parasitics -global_routing
+read_port_budgets
+estimate_parasitics -global_routing
+
+# REPORTS
+# The congestion map lists one marker a line for each gcell edge left over capacity.
+set overflow 0
+if {[file exists congestion_map.rpt]} {
+    set markers [open congestion_map.rpt]
+    set overflow [llength [regexp -all -inline {(?n)^violation type:} [read $markers]]]
+    close $markers
+}
+puts "ROUTE overflow markers $overflow"
+source $::env(FLOW_DIR)/clock_figures.tcl
+write_stage_report grt $repair_corners [concat [list "overflow $overflow" "antennas $antennas"] [clock_figures $repair_corners]]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > timing_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > timing_hold.rpt
+
+save_stage grt
+write_guides grt.guide

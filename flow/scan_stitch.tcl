@@ -1,0 +1,243 @@
+source $::env(FLOW_DIR)/common.tcl
+open_stage SS
+
+set block [ord::get_db_block]
+
+# NETLIST QUERIES
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_repeater {master} {
+    string match {[BI][UN][FV]*} [$master getName]
+}
+
+# Source port of a register's clock, through buffers, inverters and clock gates
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set master [[$driver getInst] getMaster]
+        if {[string match ICG* [$master getName]]} {
+            set net [[[$driver getInst] findITerm CLK] getNet]
+        } elseif {[is_repeater $master]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+# Net behind buffers and inverters
+proc source_net {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_repeater [[$driver getInst] getMaster]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_y {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    microns [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Column by column from west to east, up and down in turn
+proc snake {insts column_width} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        set column [expr {int(floor($x / $column_width))}]
+        set key [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $key $inst]
+    }
+    lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }
+}
+
+# REGISTERS BY CLOCK
+set flops_of [dict create]
+set input_nets [dict create]
+foreach name $synchroniser_inputs {
+    dict set input_nets [[$block findBTerm $name] getNet] $name
+}
+set first_stages {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match {SDF*} $name]} continue
+    set clock [clock_source $inst]
+    if {$clock eq ""} {
+        error "no clock port found for [$inst getName]"
+    }
+    dict lappend flops_of $clock $inst
+    if {[dict exists $input_nets [source_net [[$inst findITerm D] getNet]]]} {
+        lappend first_stages $inst
+    }
+}
+dict for {clock flops} $flops_of {
+    puts "SCAN [llength $flops] registers on $clock"
+}
+
+# A synchroniser's second stage follows its first in the chain, so that no chain ends on a first stage.
+set second_of [dict create]
+foreach first $first_stages {
+    set output [[$first findITerm QN] getNet]
+    foreach inst [$block getInsts] {
+        if {![string match {SDF*} [[$inst getMaster] getName]] || $inst eq $first} continue
+        if {[source_net [[$inst findITerm D] getNet]] eq $output} {
+            dict set second_of $first $inst
+        }
+    }
+    if {![dict exists $second_of $first]} {
+        error "no second stage found behind [$first getName]"
+    }
+    puts "SCAN synchroniser [$first getName] -> [[dict get $second_of $first] getName]"
+}
+set seconds [dict values $second_of]
+
+# CHAINS BY LOCATION
+# The chains of one clock take bands of equal register count, from south to north in the order of their scan_in pins.
+set chains [dict create]
+set clocks_used [lsort -unique $scan_chain_clocks]
+foreach clock $clocks_used {
+    set indices {}
+    for {set k 0} {$k < [llength $scan_chain_clocks]} {incr k} {
+        if {[lindex $scan_chain_clocks $k] eq $clock} {
+            lappend indices [list $k [pin_y [$block findBTerm "scan_in\[$k\]"]]]
+        }
+    }
+    set indices [lmap item [lsort -real -index 1 $indices] { lindex $item 0 }]
+    set flops [lmap inst [dict get $flops_of $clock] { expr {$inst in $seconds ? [continue] : $inst} }]
+    set flops [lmap item [lsort -real -index 1 [lmap inst $flops { list $inst [lindex [centre $inst] 1] }]] { lindex $item 0 }]
+    set count [llength $indices]
+    set total [llength $flops]
+    for {set band 0} {$band < $count} {incr band} {
+        set begin [expr {$band * $total / $count}]
+        set end [expr {($band + 1) * $total / $count - 1}]
+        set order {}
+        foreach inst [snake [lrange $flops $begin $end] $scan_column_width] {
+            lappend order $inst
+            if {[dict exists $second_of $inst]} {
+                lappend order [dict get $second_of $inst]
+            }
+        }
+        dict set chains [lindex $indices $band] $order
+    }
+}
+foreach clock [dict keys $flops_of] {
+    if {$clock ni $clocks_used} {
+        error "registers on $clock, which no chain takes"
+    }
+}
+
+# STITCHING
+# Each scan flop's SI is taken off its own QN and joined to the QN of the flop before it.
+proc remove_if_unloaded {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+            return
+        }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            $iterm disconnect
+            odb::dbNet_destroy $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        set driver [driver_of $net]
+        if {$driver ne "" && [is_repeater [[$driver getInst] getMaster]]} {
+            remove_if_unloaded [$driver getInst]
+        }
+    }
+}
+
+set report [open scan_chains.rpt w]
+dict for {k order} [lsort -integer -stride 2 -index 0 $chains] {
+    set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    # The chain goes on into the blocks' chain k, whose links the netlist already holds, or out at scan_out.
+    set blocks [lmap name $scan_chain_blocks { expr {$k < $block_chain_count ? $name : [continue]} }]
+    if {[llength $blocks]} {
+        set sink [[$block findInst [lindex $blocks 0]] findITerm "scan_in\[$k\]"]
+        set old [$sink getNet]
+        $sink disconnect
+        $sink connect $previous
+    } else {
+        set sink [$block findBTerm "scan_out\[$k\]"]
+        set old [$sink getNet]
+        $sink connect $previous
+    }
+    if {$old ne "NULL"} {
+        set driver [driver_of $old]
+        if {$driver ne ""} {
+            remove_if_unloaded [$driver getInst]
+        } elseif {[llength [$old getITerms]] + [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+    puts $report "chain $k scan_in\[$k\] registers [llength $order] blocks {$blocks}"
+    puts "SCAN chain $k: [llength $order] registers, then {$blocks}"
+}
+close $report
+
+# FLOP ORDER
+# One line a register: chain, position from scan_in, instance. Every register inverts (QN to SI).
+set order_file [open scan_order.tsv w]
+puts $order_file "chain\tposition\tinstance"
+dict for {k order} [lsort -integer -stride 2 -index 0 $chains] {
+    set position 0
+    foreach inst $order {
+        puts $order_file "$k\t$position\t[$inst getName]"
+        incr position
+    }
+}
+close $order_file
+
+# REPAIR AND LEGALISATION
+read_constraints
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_thread_count $::env(THREADS)
+set_routing_layers \
+    -signal $min_routing_layer-$top_routing_layer \
+    -clock $min_clock_layer-$top_routing_layer
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+save_stage stitch
+write_verilog stitch.v
