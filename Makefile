@@ -8,6 +8,7 @@ include tools/tools.mk
 ifndef PNR
 include tools/pnr.mk
 endif
+include tools/equiv.mk
 
 LEVELS := bf_partition whitby_bf
 CORNERS := SS TT FF
@@ -32,6 +33,7 @@ FLOW_COMMON := flow/common.tcl
 comma := ,
 
 .PHONY: all place FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level) early-$(level))
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) drt-$(level) final-$(level))
 .PHONY: abstract-bf_partition test-check-floorplan
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%.image.sha256 $(BUILD)/%.png
@@ -63,7 +65,7 @@ $(BUILD)/$(1)/$(2)/inputs.sha256: FORCE $(if $(3),$(BUILD)/$(1)/$(3)/$(3).odb) $
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
 	$$(call run_pnr,$(1),$(2),$(4),$(if $(3),$(BUILD)/$(1)/$(3)/$(3).odb))
-	@grep -h "^\(FLOORPLAN\|SCAN\|PLACE\)" $(BUILD)/$(1)/$(2)/$(2).log || true
+	@grep -h "^\(FLOORPLAN\|SCAN\|PLACE\|CTS\|CLOCK\|ROUTE\|FINAL\)" $(BUILD)/$(1)/$(2)/$(2).log || true
 	$(if $(filter place,$(2)),@sed -n '/Final congestion report/$(comma)/Total wirelength/p' $(BUILD)/$(1)/$(2)/$(2).log \
 	  | tee $(BUILD)/$(1)/$(2)/congestion.rpt | grep -v "^-")
 endef
@@ -75,16 +77,25 @@ $(call stage,$(1),pins,macros,flow/pins.tcl)
 $(call stage,$(1),pdn,pins,flow/pdn.tcl)
 $(call stage,$(1),scan,pdn,flow/scan_swap.tcl)
 $(call stage,$(1),place,scan,flow/place.tcl,$(call sdc,$(1)))
+$(call stage,$(1),stitch,place,flow/scan_stitch.tcl,$(call sdc,$(1)))
+$(call stage,$(1),cts,stitch,flow/cts.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
+$(call stage,$(1),grt,cts,flow/grt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
+$(call stage,$(1),drt,grt,flow/drt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
+$(call stage,$(1),final,drt,flow/final.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 
 synth-$(1): $(call netlist,$(1))
 floorplan-$(1): $(BUILD)/$(1)/scan/scan.odb $(BUILD)/$(1)/pdn/pdn.png
 place-$(1): $(BUILD)/$(1)/place/place.odb $(BUILD)/$(1)/place/place.png check-$(1)
+cts-$(1): $(BUILD)/$(1)/cts/cts.odb
+grt-$(1): $(BUILD)/$(1)/grt/grt.odb
+drt-$(1): $(BUILD)/$(1)/drt/drt.odb
+final-$(1): $(BUILD)/$(1)/final/final.odb
 
 early-$(1): $(BUILD)/$(1)/place/place.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place/place.def --out $(BUILD)/$(1)/early -j $(THREADS)
 
-check-$(1): $(BUILD)/$(1)/place/place.odb
-	$(PYTHON) flow/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place/place.def \
+check-$(1): $(BUILD)/$(1)/stitch/stitch.odb
+	$(PYTHON) flow/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/stitch/stitch.def --chains \
 	  --settings flow/$(1)/settings.tcl $(if $(BLOCKS_$(1)),--lef $(ABSTRACT)/bf_partition.lef)
 endef
 
@@ -106,8 +117,8 @@ $(BUILD)/%.png: $(BUILD)/%.image.sha256
 # Each corner's timing view is written in a session of its own, so that no view takes another corner's delays.
 abstract-bf_partition: $(ABSTRACT_FILES)
 
-$(ABSTRACT)/inputs.sha256: FORCE $(BUILD)/bf_partition/place/place.odb $(call sdc,bf_partition)
-	$(call hash_inputs,$(FLOW_COMMON) flow/abstract.tcl flow/bf_partition/settings.tcl $(call sdc,bf_partition) $(BUILD)/bf_partition/place/inputs.sha256)
+$(ABSTRACT)/inputs.sha256: FORCE $(BUILD)/bf_partition/final/final.odb $(call sdc,bf_partition)
+	$(call hash_inputs,$(FLOW_COMMON) flow/abstract.tcl flow/bf_partition/settings.tcl $(call sdc,bf_partition) $(BUILD)/bf_partition/final/inputs.sha256)
 
 $(ABSTRACT)/bf_partition.lef: $(ABSTRACT)/inputs.sha256
 	$(foreach view,LEF $(CORNERS),$(call run_abstract,$(view)))
@@ -116,11 +127,31 @@ $(foreach corner,$(CORNERS),$(ABSTRACT)/bf_partition_$(corner).lib): $(ABSTRACT)
 
 define run_abstract
 	cd $(ABSTRACT) && env LEVEL=bf_partition FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) VIEW=$(1) \
-	  SDC=$(abspath $(firstword $(call sdc,bf_partition))) PREVIOUS_DB=$(abspath $(BUILD)/bf_partition/place/place.odb) \
+	  SDC=$(abspath $(firstword $(call sdc,bf_partition))) PREVIOUS_DB=$(abspath $(BUILD)/bf_partition/final/final.odb) \
 	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/abstract.tcl > abstract_$(1).log 2>&1 \
 	  || { tail -n 40 abstract_$(1).log; exit 1; }
 
 endef
+
+# GDS
+# The cells' layouts are merged into the final DEF. The memories have no layout and stay empty.
+.PHONY: gds-bf_partition gds-whitby_bf
+GDS_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_CELLS = $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_bf_partition := $(ASAP7_DIR)/lef/fakeram7_128x64.lef
+GDS_LEFS_whitby_bf := $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ABSTRACT)/bf_partition.lef
+GDS_BLOCKS_bf_partition :=
+GDS_BLOCKS_whitby_bf := $(BUILD)/bf_partition/final/final.gds
+
+gds-bf_partition gds-whitby_bf: gds-%: $(BUILD)/%/final/final.gds
+
+$(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.odb flow/merge_gds.py $$(GDS_BLOCKS_$$*)
+	cd $(@D) && klayout -zz -r $(ROOT)/flow/merge_gds.py -rd def_file=final.def -rd top=$* \
+	  -rd lyt=$(ASAP7_DIR)/KLayout/asap7.lyt -rd out=final.gds \
+	  -rd lefs="$(GDS_LEFS) $(abspath $(GDS_LEFS_$*))" \
+	  -rd gds_files="$(abspath $(GDS_BLOCKS_$*)) $(GDS_CELLS)" > final_gds.log 2>&1 \
+	  || { tail -n 20 final_gds.log; rm -f final.gds; exit 1; }
+	@grep "^merge_gds" $(@D)/final_gds.log
 
 # CHECK OF THE CHECK
 # The floorplan check must reject a layout that breaks the plan.
@@ -131,3 +162,343 @@ test-check-floorplan:
 	else echo "check_floorplan.py rejected the bad floorplan, as it must"; fi
 
 FORCE:
+
+# EQUIVALENCE
+# The last netlist of the flow is proved equal to the RTL.
+EQUIV_NETLIST_bf_partition ?= $(BUILD)/bf_partition/final/final.v
+EQUIV_NETLIST_whitby_bf ?= $(BUILD)/whitby_bf/final/final.v
+.PHONY: equiv equiv-bf_partition equiv-whitby_bf test-equiv
+
+$(BUILD)/%/place/place.v: $(BUILD)/%/place/place.odb ;
+$(BUILD)/%/final/final.v: $(BUILD)/%/final/final.odb ;
+
+equiv: equiv-bf_partition equiv-whitby_bf
+
+equiv-bf_partition equiv-whitby_bf: equiv-%: $$(EQUIV_NETLIST_$$*)
+	$(call equiv,$*,$(EQUIV_NETLIST_$*),$(call equiv_dir,$*))
+
+# The check must find one swapped gate in each level.
+test-equiv: $(EQUIV_NETLIST_bf_partition) $(EQUIV_NETLIST_whitby_bf)
+	$(call equiv,bf_partition,$(EQUIV_NETLIST_bf_partition),$(call equiv_dir,bf_partition)/mutant,--mutate)
+	$(call equiv,whitby_bf,$(EQUIV_NETLIST_whitby_bf),$(call equiv_dir,whitby_bf)/mutant,--mutate)
+
+# MODEL AND VECTORS
+.PHONY: model-test cases-check function-bf_partition function-whitby_bf function ci
+
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+cases-check:
+	$(PYTHON) tests/gen_cases.py --check
+	$(PYTHON) tests/gen_partition_cases.py --check
+
+# SIGN-OFF OF FUNCTION
+# Each level's RTL, bench, coverage and mutants, with an out folder of its own.
+function-bf_partition function-whitby_bf: function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_runs/$*_function -j $(THREADS)
+
+function: function-bf_partition function-whitby_bf
+
+# CONTINUOUS INTEGRATION
+# Model, vectors, function sign-off, the flow as far as it goes, its checks, early sign-off and equivalence.
+ci: model-test cases-check bank-latency function final-bf_partition final-whitby_bf check-bf_partition check-whitby_bf test-check-floorplan \
+    check-slack early-bf_partition early-whitby_bf equiv
+
+.PHONY: check-slack
+check-slack: final-bf_partition final-whitby_bf
+	$(PYTHON) flow/check_slack.py --pending signoff/pending \
+	  $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final/final.rpt $(level)=$(BUILD)/$(level)/drt/drt.rpt)
+
+# The slack check must reject a pending list without the slack rows.
+.PHONY: test-check-slack
+test-check-slack:
+	@if $(PYTHON) flow/check_slack.py --pending tests/cases/pending_without_slack \
+	    $(foreach level,$(LEVELS),$(level)=tests/cases/negative_slack.rpt); then \
+	  echo "check_slack.py passed unlisted negative slack"; exit 1; \
+	else echo "check_slack.py rejected unlisted negative slack, as it must"; fi
+
+# BANK ACCESS LATENCY
+# The unit bench needs the kit's clock gate model, which the kit ships only as RVT: a run-time copy is renamed.
+KIT_SEQ_MODEL := $(BUILD)/kit/asap7sc7p5t_SEQ_L.v
+PARTITION_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/bf_partition.json'))['files']))")
+.PHONY: bank-latency
+
+$(KIT_SEQ_MODEL): $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+bank-latency: $(KIT_SEQ_MODEL)
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module bank_access_tb -Mdir $(BUILD)/bank_latency $(PARTITION_RTL) models/fakeram7_128x64.v \
+	  $(KIT_SEQ_MODEL) tb/bank_access_tb.sv -o sim > $(BUILD)/bank_latency.build.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/bank_latency.build.log; exit 1; }
+	$(BUILD)/bank_latency/sim | tee $(BUILD)/bank_latency.log
+	grep -qx "BENCH PASS" $(BUILD)/bank_latency.log
+	! grep -q "BENCH FAIL" $(BUILD)/bank_latency.log
+
+# THRESHOLD VOLTAGE MIX
+# Cells are counted by flavour from their names, with SLVT held to a share of the standard cells.
+VT_NETLIST_bf_partition ?= $(BUILD)/bf_partition/final/final.v
+VT_NETLIST_whitby_bf ?= $(BUILD)/whitby_bf/final/final.v
+VT_BLOCKS_whitby_bf := bf_partition
+VT_MACROS ?= fakeram*
+VT_SLVT_MAX ?= 25
+.PHONY: vt vt-bf_partition vt-whitby_bf test-check-vt
+
+vt: vt-bf_partition vt-whitby_bf
+
+vt-bf_partition vt-whitby_bf: vt-%: $$(VT_NETLIST_$$*)
+	@mkdir -p $(BUILD)/vt
+	$(PYTHON) flow/check_vt.py --netlist $(VT_NETLIST_$*) --slvt-max $(VT_SLVT_MAX) --report $(BUILD)/vt/$*.rpt \
+	  --macro '$(VT_MACROS)' $(addprefix --block ,$(VT_BLOCKS_$*))
+
+# vt_reject(NETLIST, REASON)
+define vt_reject
+	@if $(PYTHON) flow/check_vt.py --netlist $(1) --macro '$(VT_MACROS)' > $(BUILD)/vt/test.log; then \
+	  echo "check_vt.py passed $(1)"; exit 1; fi
+	@grep "^VT FAIL: .*$(2)" $(BUILD)/vt/test.log \
+	  || { cat $(BUILD)/vt/test.log; echo "check_vt.py rejected $(1) for another reason"; exit 1; }
+
+endef
+
+# The check must reject too much SLVT, no standard cells, an unreadable netlist and a missing one.
+test-check-vt:
+	@mkdir -p $(BUILD)/vt
+	@rm -f $(BUILD)/vt/missing.v
+	$(PYTHON) flow/check_vt.py --netlist tests/cases/vt_slvt_heavy.v --slvt-max 30 > $(BUILD)/vt/test.log \
+	  || { cat $(BUILD)/vt/test.log; exit 1; }
+	@tail -n 1 $(BUILD)/vt/test.log
+	$(call vt_reject,tests/cases/vt_slvt_heavy.v,above the limit)
+	$(call vt_reject,tests/cases/vt_no_standard_cells.v,no standard cells)
+	$(call vt_reject,tests/cases/vt_unreadable.v,no connection list)
+	$(call vt_reject,$(BUILD)/vt/missing.v,No such file)
+	@echo "check_vt.py rejected every bad netlist, as it must"
+
+# RESET X CHECK
+# The top's RTL runs from an unknown state through both resets, and its outputs must be known and zero.
+include tools/sim.mk
+
+XCHECK := $(BUILD)/xcheck
+XCHECK_CYCLES ?= 200
+XCHECK_SEED ?= 1
+XCHECK_SEEDS ?= 1 2
+XCHECK_PLUSARGS ?=
+XCHECK_KIT_CELLS := ICGx1 INVx1 AO22x1
+XCHECK_KIT_MODELS := $(XCHECK)/kit_cells.v
+XCHECK_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/whitby_bf.json'))['files']))")
+XCHECK_FILES = $(XCHECK_RTL) $(sort $(wildcard models/*.v)) $(XCHECK_KIT_MODELS) tb/reset_xcheck_tb.sv
+.PHONY: reset-xcheck reset-xcheck-random test-reset-xcheck
+
+# The kit has RVT models only, so the cells that the RTL instantiates are cut out and renamed.
+$(XCHECK_KIT_MODELS): $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*RVT*.v)
+	@mkdir -p $(@D)
+	awk -v cells="$(XCHECK_KIT_CELLS)" \
+	  'BEGIN { split(cells, list, " "); for (i in list) wanted[list[i] "_ASAP7_75t_R"] = 1 } \
+	   $$1 == "module" && ($$2 in wanted) { keep = 1; delete wanted[$$2] } \
+	   $$1 == "primitive" && $$2 == "altos_latch" && !latch++ { keep = 1 } \
+	   keep { print } \
+	   /^end(module|primitive)/ { keep = 0 }' $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@.new
+	@test "$$(grep -c '^module' $@.new)" -eq $(words $(XCHECK_KIT_CELLS)) \
+	  || { echo "kit models: not every one of $(XCHECK_KIT_CELLS) was found"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# xcheck_run(WORK, SEED, OPTIONS)
+define xcheck_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(XCHECK_FILES) > $(1)/files.f
+	$(call sim,$(1),$(1)/files.f,reset_xcheck_tb,$(2),+cycles=$(XCHECK_CYCLES) $(XCHECK_PLUSARGS) $(3)) \
+	  || { tail -n 25 $(1)/sim.log; exit 1; }
+	@grep "^XCHECK PASS" $(1)/sim.log
+
+endef
+
+reset-xcheck: $(XCHECK_KIT_MODELS)
+	$(call xcheck_run,$(XCHECK)/four_state,$(XCHECK_SEED))
+
+reset-xcheck-random: $(XCHECK_KIT_MODELS)
+	$(foreach seed,$(XCHECK_SEEDS),$(call xcheck_run,$(XCHECK)/random_$(seed),$(seed),$(call sim_random_start,$(seed),whitby_bf)))
+
+# Each mutant is a scratch copy of one RTL file with the reset of a valid flag taken out.
+XCHECK_MUTANTS := bvalid_reset flight_reset
+XCHECK_FILE_bvalid_reset := rtl/bf_axi_regs.sv
+XCHECK_EDIT_bvalid_reset := /if (!reset_n) begin/,/end else begin/{/s_axi_bvalid <= 1'b0;/d}
+XCHECK_FILE_flight_reset := rtl/bf_combiner.sv
+XCHECK_EDIT_flight_reset := /if (!reset_n) begin/,/end else begin/{/flight <= '0;/d}
+
+# xcheck_mutant(NAME)
+define xcheck_mutant
+	@mkdir -p $(XCHECK)/$(1)
+	sed -e "$(XCHECK_EDIT_$(1))" $(XCHECK_FILE_$(1)) > $(XCHECK)/$(1)/$(notdir $(XCHECK_FILE_$(1)))
+	@! cmp -s $(XCHECK_FILE_$(1)) $(XCHECK)/$(1)/$(notdir $(XCHECK_FILE_$(1))) \
+	  || { echo "mutant $(1): the edit changed nothing"; exit 1; }
+	@printf '%s\n' $(patsubst $(XCHECK_FILE_$(1)),$(XCHECK)/$(1)/$(notdir $(XCHECK_FILE_$(1))),$(XCHECK_FILES)) \
+	  > $(XCHECK)/$(1)/files.f
+	@if $(call sim,$(XCHECK)/$(1),$(XCHECK)/$(1)/files.f,reset_xcheck_tb,$(XCHECK_SEED),+cycles=$(XCHECK_CYCLES)); then \
+	  echo "the reset check passed mutant $(1)"; exit 1; fi
+	@grep -m 1 "is unknown" $(XCHECK)/$(1)/sim.log || true
+	@grep -m 1 "XCHECK FAIL" $(XCHECK)/$(1)/sim.log \
+	  || { tail -n 25 $(XCHECK)/$(1)/sim.log; echo "mutant $(1) ended without a check result"; exit 1; }
+	@echo "the reset check rejected mutant $(1), as it must"
+
+endef
+
+test-reset-xcheck: $(XCHECK_KIT_MODELS)
+	$(foreach mutant,$(XCHECK_MUTANTS),$(call xcheck_mutant,$(mutant)))
+
+# SCAN SHIFT
+# Every chain of the final netlist is flushed, before and after one capture clock.
+# The kit's Verilog models come in RVT only and compile slowly, so the cells are modelled from the Liberty functions.
+# The clock gates have no function there (a state table) and keep the kit's model, renamed for each flavour.
+SCAN := $(BUILD)/scan
+SCAN_KIT_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_*.lib*))
+SCAN_KIT := $(SCAN)/kit/cells.v
+SCAN_NETLIST_bf_partition ?= $(BUILD)/bf_partition/final/final.v
+SCAN_NETLIST_whitby_bf ?= $(BUILD)/whitby_bf/final/final.v
+SCAN_BLOCKS_bf_partition :=
+SCAN_BLOCKS_whitby_bf = $(SCAN_NETLIST_bf_partition)
+SCAN_DEFINES_whitby_bf := +define+WHITBY_BF
+SCAN_SEED ?= 1
+.PHONY: scan-shift-bf_partition scan-shift-whitby_bf test-scan-shift
+
+$(SCAN_KIT): $(SCAN_LIBERTY) $(SCAN_KIT_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SCAN_KIT_DIR)/empty.v
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/cells.log -p "$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) \
+	  write_verilog -noattr $@.new" > /dev/null
+	awk '$$1 == "primitive" && $$2 == "altos_latch" && !latch++ { print_line = 1 } \
+	   $$1 == "module" && $$2 ~ /^ICG/ { gate = 1 } \
+	   print_line { print } gate { gates = gates $$0 "\n" } \
+	   /^end(module|primitive)/ { print_line = 0; gate = 0 } \
+	   END { n = split("R L SL", flavours, " "); \
+	     for (i = 1; i <= n; i++) { text = gates; gsub(/_ASAP7_75t_R/, "_ASAP7_75t_" flavours[i], text); printf "%s", text } }' \
+	  $(SCAN_KIT_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $@.new
+	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/" $(SCAN_KIT_DIR)/empty.v; done >> $@.new
+	@test "$$(grep -c '^module ICGx1_ASAP7_75t_L\b' $@.new)" -eq 1 || { echo "kit models: no clock gate"; exit 1; }
+	@mv $@.new $@
+
+# scan_build(WORK, LEVEL, NETLIST, BLOCK NETLISTS)
+# The C++ is compiled without optimisation, which took a fraction of the time on these netlists.
+define scan_build
+	@mkdir -p $(1)
+	@echo "scan shift: compiling $(3) $(4)"
+	/usr/bin/time -f "compile %e s, %M kB" -o $(1)/build.time \
+	  verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique $(SCAN_DEFINES_$(2)) --top-module scan_shift_tb -Mdir $(1)/obj -o sim \
+	  $(foreach level,FAST SLOW GLOBAL,-MAKEFLAGS OPT_$(level)=-O0) \
+	  $(SCAN_KIT) $(sort $(wildcard models/*.v)) $(4) $(3) tb/scan_shift_tb.sv > $(1)/build.log 2>&1 \
+	  || { tail -n 20 $(1)/build.log; exit 1; }
+	@cat $(1)/build.time
+
+endef
+
+# scan_run(WORK, PLUSARGS FILE)
+define scan_run
+	/usr/bin/time -f "simulation %e s, %M kB" -o $(1)/sim.time \
+	  $(1)/obj/sim +verilator+seed+$(SCAN_SEED) +verilator+rand+reset+2 $$(cat $(2)) > $(1)/sim.log 2>&1
+endef
+
+scan-shift-bf_partition scan-shift-whitby_bf: scan-shift-%: $(SCAN_KIT)
+	@mkdir -p $(SCAN)/$*
+	$(PYTHON) flow/scan_chains.py --netlist $(SCAN_NETLIST_$*) $(addprefix --block ,$(SCAN_BLOCKS_$*)) \
+	  --report $(SCAN)/$*/chains.rpt --plusargs $(SCAN)/$*/chains.args
+	$(call scan_build,$(SCAN)/$*,$*,$(SCAN_NETLIST_$*),$(SCAN_BLOCKS_$*))
+	$(call scan_run,$(SCAN)/$*,$(SCAN)/$*/chains.args) || { tail -n 30 $(SCAN)/$*/sim.log; exit 1; }
+	@grep "^SCAN chain" $(SCAN)/$*/sim.log
+	@cat $(SCAN)/$*/sim.time
+	@grep -x "SCAN PASS: [0-9]* chains" $(SCAN)/$*/sim.log
+
+# The mutant swaps the SI nets of two scan flops in a copy of the partition netlist. It is simulated against the
+# chain table of the real netlist and must fail on mismatches, not on a build or a missing table.
+SCAN_MUTANT := $(SCAN)/mutant
+SCAN_MUTANT_FLOPS ?= 1000 3000
+
+test-scan-shift: $(SCAN_KIT)
+	@mkdir -p $(SCAN_MUTANT)
+	$(PYTHON) flow/scan_chains.py --netlist $(SCAN_NETLIST_bf_partition) --plusargs $(SCAN_MUTANT)/chains.args
+	awk -v first=$(word 1,$(SCAN_MUTANT_FLOPS)) -v second=$(word 2,$(SCAN_MUTANT_FLOPS)) \
+	  'FNR == 1 { pass++; count = 0 } \
+	   /^ *SDF/ { count++ } \
+	   (count == first || count == second) && match($$0, /\.SI\([^)]*\)/) { \
+	     if (pass == 1) si[count] = substr($$0, RSTART, RLENGTH); \
+	     else sub(/\.SI\([^)]*\)/, count == first ? si[second] : si[first]) } \
+	   pass == 2 { print }' $(SCAN_NETLIST_bf_partition) $(SCAN_NETLIST_bf_partition) > $(SCAN_MUTANT)/final.v
+	@test "$$(diff $(SCAN_NETLIST_bf_partition) $(SCAN_MUTANT)/final.v | grep -c '^>.*\.SI(')" -eq 2 \
+	  || { echo "mutant: two SI connections were not swapped"; exit 1; }
+	@diff $(SCAN_NETLIST_bf_partition) $(SCAN_MUTANT)/final.v || true
+	$(call scan_build,$(SCAN_MUTANT),bf_partition,$(SCAN_MUTANT)/final.v,)
+	@if $(call scan_run,$(SCAN_MUTANT),$(SCAN_MUTANT)/chains.args); then \
+	  echo "the scan shift check passed a netlist with two chain links swapped"; exit 1; fi
+	@grep "^SCAN chain" $(SCAN_MUTANT)/sim.log
+	@grep -m 1 "^SCAN MISMATCH" $(SCAN_MUTANT)/sim.log
+	@grep "SCAN FAIL: [0-9]* of" $(SCAN_MUTANT)/sim.log \
+	  || { tail -n 20 $(SCAN_MUTANT)/sim.log; echo "the mutant ended without a check result"; exit 1; }
+	@echo "the scan shift check rejected the mutant, as it must"
+
+# FLAT TIMING
+# Both levels' final layouts are timed as one design, the partition from its routed netlist and
+# wires, one session a corner. The layouts are read as the final stage left them and never rebuilt here.
+FLAT := $(BUILD)/flat
+FLAT_CORNERS := SS FF
+FLAT_FINAL_bf_partition ?= $(BUILD)/bf_partition/final
+FLAT_FINAL_whitby_bf ?= $(BUILD)/whitby_bf/final
+FLAT_CLOCKS := clk,axi_aclk
+FLAT_PORT_LEVELS := clk:top,clk:u_part0,clk:u_part1,clk:u_part2,clk:u_part3,axi_aclk:top
+FLAT_INSERTION_MAX ?= 650
+FLAT_SKEW_MAX ?= 120
+FLAT_PORT_SPREAD_MAX ?= 25
+FLAT_PARTITION_SPEF ?= bf_partition.spef
+FLAT_LAYOUTS = $(foreach level,$(LEVELS),$(FLAT_FINAL_$(level))/final.odb $(FLAT_FINAL_$(level))/final.v)
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_CORNERS)) test-flat-timing
+
+# flat_session(FOLDER, CORNER, LOG, SETTINGS)
+flat_session = cd $(1) && env FLOW_DIR=$(ROOT)/flow CORNER=$(2) $(4) \
+  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/flat_timing.tcl > $(3) 2>&1 \
+  || { tail -n 20 $(3); echo "flat timing $(2): $(3) ended in an error"; exit 1; }
+
+# flat_run(CORNER, FOLDER, REPORT)
+define flat_run
+	@rm -rf $(2) $(3) && mkdir -p $(2)
+	@for file in $(FLAT_LAYOUTS); do test -s $$file || { echo "flat timing $(1): $$file is missing"; exit 1; }; done
+	@date +%s > $(2)/start
+	@sha256sum $(abspath $(FLAT_LAYOUTS)) > $(2)/layouts.sha256
+	$(foreach level,$(LEVELS),$(call flat_session,$(2),$(1),extract_$(level).log,LEVEL=$(level) FLAT_STEP=extract \
+	  LAYOUT_DB=$(abspath $(FLAT_FINAL_$(level)))/final.odb SPEF=$(level).spef)
+	)
+	$(call flat_session,$(2),$(1),timing.log,LEVEL=whitby_bf FLAT_STEP=time \
+	  PARTITION_NETLIST=$(abspath $(FLAT_FINAL_bf_partition))/final.v TOP_NETLIST=$(abspath $(FLAT_FINAL_whitby_bf))/final.v \
+	  PARTITION_SPEF=$(FLAT_PARTITION_SPEF) TOP_SPEF=whitby_bf.spef \
+	  SDC=$(abspath $(firstword $(call sdc,whitby_bf))) FIGURES=figures.txt)
+	@sha256sum --check --quiet $(2)/layouts.sha256 || { echo "flat timing $(1): a layout changed during the run"; exit 1; }
+	@echo "flat timing $(1): $$(( $$(date +%s) - $$(cat $(2)/start) )) s" | tee $(2)/elapsed
+	$(PYTHON) flow/check_flat.py --figures $(2)/figures.txt --reports $(2) --report $(3) --corner $(1) \
+	  --clocks $(FLAT_CLOCKS) --port-levels $(FLAT_PORT_LEVELS) --insertion-max $(FLAT_INSERTION_MAX) \
+	  --skew-max $(FLAT_SKEW_MAX) --port-spread-max $(FLAT_PORT_SPREAD_MAX)
+endef
+
+# Every corner runs, and the target fails after the last if any missed.
+flat-timing:
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	  $(MAKE) --no-print-directory flat-timing-$$corner || status=1; done; exit $$status
+
+$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
+	$(call flat_run,$*,$(FLAT)/$*,$(FLAT)/$*.rpt)
+
+# The check must miss an insertion limit of 100 ps, and stop on a missing partition SPEF and on empty figures.
+test-flat-timing:
+	@mkdir -p $(FLAT)
+	@if $(MAKE) --no-print-directory flat-timing-SS FLAT=$(FLAT)/test_insertion FLAT_INSERTION_MAX=100 \
+	    > $(FLAT)/test_insertion.log 2>&1; then \
+	  echo "flat timing passed an insertion limit of 100 ps"; exit 1; fi
+	@grep "MISS: insertion_clk_max_ps" $(FLAT)/test_insertion.log \
+	  || { tail -n 20 $(FLAT)/test_insertion.log; echo "flat timing failed for another reason"; exit 1; }
+	@if $(MAKE) --no-print-directory flat-timing-SS FLAT=$(FLAT)/test_spef FLAT_PARTITION_SPEF=missing.spef \
+	    > $(FLAT)/test_spef.log 2>&1; then \
+	  echo "flat timing passed without the partition's SPEF"; exit 1; fi
+	@grep "timing.log ended in an error" $(FLAT)/test_spef.log \
+	  || { tail -n 20 $(FLAT)/test_spef.log; echo "flat timing failed for another reason"; exit 1; }
+	@test ! -e $(FLAT)/test_spef/SS.rpt
+	@mkdir -p $(FLAT)/test_empty && : > $(FLAT)/test_empty/figures.txt
+	@if $(PYTHON) flow/check_flat.py --figures $(FLAT)/test_empty/figures.txt --reports $(FLAT)/test_empty \
+	    --report $(FLAT)/test_empty/SS.rpt --corner SS --clocks $(FLAT_CLOCKS) --port-levels $(FLAT_PORT_LEVELS); then \
+	  echo "check_flat.py passed empty figures"; exit 1; fi
+	@echo "flat timing rejected every bad input, as it must"

@@ -9,7 +9,7 @@ def read_report(path):
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) == 2 and fields[0].endswith(("_ps", "_pct")):
+            if len(fields) == 2 and (fields[0].endswith(("_ps", "_pct")) or fields[0] == "drc"):
                 figures[fields[0]] = float(fields[1])
     for key in ("wns_ps", "tns_ps"):
         if key not in figures:
@@ -27,9 +27,20 @@ def pending_keys(path):
     return keys
 
 
-def listed(level, keys):
-    pattern = re.compile(rf"^{re.escape(level)}:slack(:.*)?$")
+def listed(level, check, keys):
+    pattern = re.compile(rf"^{re.escape(level)}:{check}(:.*)?$")
     return any(pattern.match(key) for key in keys)
+
+
+def judge(level, name, value, check, keys, pending):
+    if value >= 0 if check == "slack" else value == 0:
+        print(f"{level}: {name} {value:g}, met")
+        return 0
+    if listed(level, check, keys):
+        print(f"{level}: {name} {value:g}, listed in {pending}")
+        return 0
+    print(f"{level}: {name} {value:g}, not listed in {pending}")
+    return 1
 
 
 def main():
@@ -43,14 +54,11 @@ def main():
     for item in arguments.reports:
         level, _, path = item.partition("=")
         figures = read_report(path)
-        wns = figures["wns_ps"]
-        if wns >= 0:
-            print(f"{level}: WNS {wns:.1f} ps, met")
-        elif listed(level, keys):
-            print(f"{level}: WNS {wns:.1f} ps, listed in {arguments.pending}")
-        else:
-            print(f"{level}: WNS {wns:.1f} ps, negative and not listed in {arguments.pending}")
-            misses += 1
+        misses += judge(level, "WNS (ps)", figures["wns_ps"], "slack", keys, arguments.pending)
+        if "hold_ps" in figures:
+            misses += judge(level, "hold WNS (ps)", figures["hold_ps"], "slack", keys, arguments.pending)
+        if "drc" in figures:
+            misses += judge(level, "router violations", figures["drc"], "routing", keys, arguments.pending)
     return 1 if misses else 0
 
 
