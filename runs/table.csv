@@ -6,12 +6,13 @@ p1,10b82ab,whitby_bf,placement,-89.8,-483.2,-10.1,0,,67467,10909,utilisation 73.
 p2,5223c2a,bf_partition,placement,-23.5,-102.3,16.1,0,,9014,35919,unchanged netlist
 p2,5223c2a,whitby_bf,placement,-14.0,-33.3,-10.1,0,,67502,10913,dwell count increment and seed saturation flags registered
 l1,working tree,bf_partition,final,36.0,0.0,-43.1,0,0,6496.6,42076,timed without wires: extraction reached timing only with -for_timing; figures not valid
-l2,working tree,bf_partition,cts,7.8,0.0,8.0,,,6426.7,41083,estimates by the extraction rules; register latency 175-196 ps at SS; skew 24.5 ps with the banks
-l2,working tree,bf_partition,grt,4.1,0.0,8.1,0,,6477.5,41671,no antenna violations
-l2,working tree,bf_partition,drt,3.6,0.0,10.1,0,0,6534.2,42402,repair on extracted wires; fill
-l2,working tree,bf_partition,final,3.6,0.0,10.1,0,0,6534.2,42402,timed afresh; latency 173-193 ps at SS; 8 chains of 963-964; sign-off slack and clocks items met (setup 8.3 ps; hold 10.2 ps)
+l2,86bfa15,bf_partition,cts,7.8,0.0,8.0,,,6426.7,41083,estimates by the extraction rules; register latency 175-196 ps at SS; skew 24.5 ps with the banks
+l2,86bfa15,bf_partition,grt,4.1,0.0,8.1,0,,6477.5,41671,no antenna violations
+l2,86bfa15,bf_partition,drt,3.6,0.0,10.1,0,0,6534.2,42402,repair on extracted wires; fill
+l2,86bfa15,bf_partition,final,3.6,0.0,10.1,0,0,6534.2,42402,timed afresh; latency 173-193 ps at SS; 8 chains of 963-964; sign-off slack and clocks items met (setup 8.3 ps; hold 10.2 ps)
 l3,working tree,whitby_bf,final,-165.0,-2665.1,8.2,7,0,3313.9,24786,axi_aclk tree at 130 ps against 400 ps for clk; hold padding broke setup
 l4,working tree,whitby_bf,final,-173.8,-1562.6,1.3,4,0,3004.6,20807,axi_aclk root delayed by 18 buffers to 404 ps
 l5,working tree,whitby_bf,cts,-188.7,-1917.2,-61.3,,,2588.8,15983,repair at high effort; hold repair stopped at its buffer limit (RSZ-0508); placement read -144.5 on the scan outputs
 l5,working tree,whitby_bf,final,-116.0,-299.1,8.4,1,0,3025.0,21001,6 failing ends: scan_out[3:7] (370 ps budget against a 440 um return) and one clock-gate enable
-l6,working tree,whitby_bf,final,-20.6,-77.3,8.2,11,0,2877.6,19214,top SDC now gives the scan ports the whole period; 4 ends fail with test_mode at 0 (clock gate enable of u_capture -20.6 and seed_data[43] -20.4); sign-off: clocks met; setup -24.4 (func SS); hold -44.9 (shift; rst_n into u_core_reset)
+l6,86bfa15,whitby_bf,final,-20.6,-77.3,8.2,11,0,2877.6,19214,top SDC now gives the scan ports the whole period; 4 ends fail with test_mode at 0 (clock gate enable of u_capture -20.6 and seed_data[43] -20.4); sign-off: clocks met; setup -24.4 (func SS); hold -44.9 (shift; rst_n into u_core_reset)
+f1,1826d19,both levels flat,final,-24.3,-47.2,8.2,,,,,"flat timing of runs l2 and l6: clk insertion 411-464 ps at SS (skew 53.4), axi_aclk 433-440 ps; port spread 18.2 ps top, 10.8 ps partition"
