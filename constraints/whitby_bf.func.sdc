@@ -31,12 +31,12 @@ set_output_delay {*}$axi_edge -min 0 $axi_outputs
 
 # SCAN PORTS
 # The chains carry no data in this mode, and their returns run from the east partition to the west edge,
-# so the scan ports get the whole period against a register on the chip's side.
+# so the scan ports get most of the period against a register on the chip's side.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_edge -max 0 $core_scan_in
+set_input_delay {*}$core_edge -max 100 $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max 0 $core_scan_out
+set_output_delay {*}$core_edge -max 100 $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
 set_input_delay {*}$axi_edge -max 740 [get_ports {scan_in[8]}]
 set_input_delay {*}$axi_edge -min 0 [get_ports {scan_in[8]}]

@@ -69,3 +69,8 @@ reason = "scan flops and chains are put in after the floorplan and stitched afte
 top = "bf_partition_tb"
 files = ["tb/bf_partition_tb.sv"]
 plusargs = ["+test=seeds", "+test=clamp", "+test=reset", "+test=wrap"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchroniser to bypass; test_mode reaches it as a static net for the chip's test controller and is read only at the top"

@@ -40,12 +40,12 @@ reason = "test_mode bypasses the synchronisers, and the tester drives both reset
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.100]
 
 [[inserted]]
 hold = { scan_en = 0 }
