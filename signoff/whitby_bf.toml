@@ -57,4 +57,5 @@ reason = "scan flops and chains are put in after the floorplan and stitched afte
 [[macro]]
 name = "bf_partition"
 lef = "build/bf_partition/abstract/bf_partition.lef"
+gds = "build/bf_partition/final/final.gds"
 lib = { slow = "build/bf_partition/abstract/bf_partition_SS.lib", typical = "build/bf_partition/abstract/bf_partition_TT.lib", fast = "build/bf_partition/abstract/bf_partition_FF.lib" }
