@@ -17,3 +17,4 @@ l5,working tree,whitby_bf,final,-116.0,-299.1,8.4,1,0,3025.0,21001,6 failing end
 l6,86bfa15,whitby_bf,final,-20.6,-77.3,8.2,11,0,2877.6,19214,top SDC now gives the scan ports the whole period; 4 ends fail with test_mode at 0 (clock gate enable of u_capture -20.6 and seed_data[43] -20.4); sign-off: clocks met; setup -24.4 (func SS); hold -44.9 (shift; rst_n into u_core_reset)
 f1,1826d19,both levels flat,final,-24.3,-47.2,8.2,,,,,"flat timing of runs l2 and l6: clk insertion 411-464 ps at SS (skew 53.4), axi_aclk 433-440 ps; port spread 18.2 ps top, 10.8 ps partition"
 l7,74fa0d0,whitby_bf,final,4.1,0.0,8.8,,0,2934.1,20493,"scan ports in the functional mode at 100 ps, since sign-off needs a positive budget"
+f2,9a83b25,both levels flat,final,3.6,0.0,7.4,,,,,"flat timing of runs l2 and l7, both corners pass: clk insertion 354-409 ps at SS (skew 55.8), axi_aclk 381-388 ps; port spread 23.0 ps top, 10.8 ps partition"
