@@ -720,6 +720,14 @@ def build_clamp(case):
     bound = case.write(bound, STATUS, 0x6)
     last = case.traffic(bound + 12, 40)
     bound = case.read(even(last + 60), STATUS)
+
+    # clamps of beats at odd edges, which fall between two axi_aclk edges
+    for entry in range(2):
+        bound = case.write_entry(bound, 0, entry, below[entry])
+    last = case.traffic(even(bound + 6) + 1, 20)
+    bound = case.read(even(last + 60), STATUS)
+    bound = case.write(bound, STATUS, 0x2)
+    bound = case.read(bound + 12, STATUS)
     case.end(bound + 4)
 
 
