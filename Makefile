@@ -407,8 +407,8 @@ scan-shift-bf_partition scan-shift-whitby_bf: scan-shift-%: $(SCAN_KIT)
 	@cat $(SCAN)/$*/sim.time
 	@grep -x "SCAN PASS: [0-9]* chains" $(SCAN)/$*/sim.log
 
-# The mutant swaps the SI nets of two scan flops in a copy of the partition netlist. It is simulated against the
-# chain table of the real netlist and must fail on mismatches, not on a build or a missing table.
+# The mutant swaps the SI nets of two scan flops in a copy of the partition netlist. The trace must reject it, and
+# the bench, given the chain table of the real netlist, must fail on mismatches rather than on a build or a table.
 SCAN_MUTANT := $(SCAN)/mutant
 SCAN_MUTANT_FLOPS ?= 1000 3000
 
@@ -425,6 +425,8 @@ test-scan-shift: $(SCAN_KIT)
 	@test "$$(diff $(SCAN_NETLIST_bf_partition) $(SCAN_MUTANT)/final.v | grep -c '^>.*\.SI(')" -eq 2 \
 	  || { echo "mutant: two SI connections were not swapped"; exit 1; }
 	@diff $(SCAN_NETLIST_bf_partition) $(SCAN_MUTANT)/final.v || true
+	@if $(PYTHON) flow/scan_chains.py --netlist $(SCAN_MUTANT)/final.v; then \
+	  echo "scan_chains.py passed a netlist with two chain links swapped"; exit 1; fi
 	$(call scan_build,$(SCAN_MUTANT),bf_partition,$(SCAN_MUTANT)/final.v,)
 	@if $(call scan_run,$(SCAN_MUTANT),$(SCAN_MUTANT)/chains.args); then \
 	  echo "the scan shift check passed a netlist with two chain links swapped"; exit 1; fi
