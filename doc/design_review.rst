@@ -37,22 +37,22 @@ is a plusargs entry of the top-level testbench.
      - Registered ``scan_en`` and ``test_mode`` join the chains and load chain data in shift, and lag the top by two cycles at each mode change.
      - serious
      - ``scan_en`` and ``test_mode`` are static buffered nets, never registered; the scan ports are the chain ends.
-     - scan shift simulation through every chain at both levels (layout stage, not built yet)
+     - scan shift simulation through every chain at both levels, entering and leaving shift (``make scan-shift-<level>``)
    * - DR-5
      - In reset no beat or AXI write arrives, so gated registers never see their synchronous reset and valid flags stay unknown; after a mid-traffic reset, beat 0's word still holds three pre-reset samples.
      - serious
      - The clock gate opens while its domain is in reset, valid flags are never gated, the history is cleared by reset, and a word older than the beats since reset reads as zero.
-     - runs ``test=core_reset`` and ``test=axi_reset`` against the model; four-state reset simulation (layout stage, not built yet)
+     - runs ``test=core_reset`` and ``test=axi_reset`` against the model; four-state reset simulation (``make reset-xcheck``)
    * - DR-6
      - The seed words (4 x 131 wires) were to run east over the partitions on M7, which runs north-south, and about 575 wires under ``u_part0`` exceed a 20 um strip's tracks.
      - serious
      - Each seed bus is 64 bits wide and carries a word in two beats (4 x 68 wires); the south strip is about 25 um.
-     - global route of the top with no overflow (layout stage, not run yet)
+     - global route of the top: 12 overflowed gcell edges left by global routing (run l7), which detailed routing closed with no violation; still open
    * - DR-7
      - Port registers within 37 ps of the mean arrival cannot hold with a 120 ps skew plan over a 430 um strip, and 300 ps inside a 65,000-cell partition is below what stock trees reach.
      - serious
      - Port registers get balanced branches of their own within 25 ps of their level's mean at SS and FF; insertion is budgeted 200 ps at the top and 350 ps in the partition.
-     - sign-off clock check at both levels; own flat insertion and skew script (clock tree stage, not run yet)
+     - sign-off clock check (partition: passed in run so1); flat insertion and skew (run f2: port registers within 23.0 ps at the top and 10.8 ps in the partitions)
    * - DR-8
      - The accumulator split over two stages skips elements.
      - minor
@@ -152,4 +152,4 @@ is a plusargs entry of the top-level testbench.
      - The farthest partition clock pin is about 170 um from the top clock pin, not 150 um.
      - minor
      - The clocking plan is restated with 170 um; the 200 ps budget is kept and checked after the clock tree.
-     - own insertion and skew script (clock tree stage, not run yet)
+     - flat insertion and skew (run f2: ``clk`` 354 to 409 ps at SS)
