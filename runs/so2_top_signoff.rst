@@ -3,7 +3,7 @@ Run so2: first whole sign-off of the top
 
 ``signoff run signoff/whitby_bf.toml -j 6`` on the final layout of run l7
 with the partition of run l2 (commit c6c91c3). The record was written while
-the run was still going; the checks below had ended. Excerpt:
+the run was still going; it ended SIGNOFF FAIL after 43 minutes. Excerpt:
 
 ::
 
@@ -17,6 +17,9 @@ the run was still going; the checks below had ended. Excerpt:
                      Assertion failed in ...u_part1.g_lane[1].u_lane: lane 1 bank access latency differs from 5 cycles
   OPEN  lvs          fail gds/cells: 319492 cells differ between the GDS and the database
   OPEN  ir           fail drop/VDD: 3.325 % (at most 1), 23.3 mV at u_part1
+  OPEN  drc          fail gds/wires: 356169 wires, vias or pins of the database are missing from the GDS
+  OPEN  levels       fail bf_partition: build/signoff/bf_partition/report.json says FAIL
+  PASS  goals, mutants
 
 Diagnosis:
 
