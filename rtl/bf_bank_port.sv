@@ -128,13 +128,23 @@ module bf_bank_port
   end
 
   // SCHEDULE CHECKS
+`ifndef SYNTHESIS
+  // Checks begin after the first reset cycle, because the state before it is random.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(read_hit && write_due))
         else $error("bank %0d read in both write cycles of a beat", BANK);
       assert ((addressed & (addressed - 1'b1)) == '0)
         else $error("bank %0d addressed by two lanes", BANK);
     end
   end
+`endif
 
 endmodule

@@ -163,15 +163,25 @@ module bf_lane
   end
 
   // BANK LATENCY CHECK
+`ifndef SYNTHESIS
+  // Checks begin after the first reset cycle, because the state before it is random.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
   // The access tag travels through the bank and must meet the lane's own record at B5.
   always_ff @(posedge clk) begin
-    if (reset_n && access[BANK_STAGES].valid) begin
+    if (reset_n && checks_on && access[BANK_STAGES].valid) begin
       assert (interpolator_tag_valid == access[BANK_STAGES].read)
         else $error("lane %0d bank access latency differs from 5 cycles", LANE);
       assert (!access[BANK_STAGES].read || interpolator_tag_lane == LANE_WIDTH'(LANE))
         else $error("lane %0d received the access of another lane", LANE);
     end
   end
+`endif
 
   // INTERPOLATOR
   bf_farrow u_farrow (

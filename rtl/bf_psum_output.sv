@@ -66,11 +66,21 @@ module bf_psum_output
   end
 
   // LANE SPACING CHECK
+`ifndef SYNTHESIS
+  // Checks begin after the first reset cycle, because the state before it is random.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert ((ready & (ready - 1'b1)) == '0)
         else $error("two partials ready in one cycle");
     end
   end
+`endif
 
 endmodule
