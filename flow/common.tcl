@@ -178,6 +178,17 @@ proc write_stage_report {name corners {extra {}}} {
 proc read_port_budgets {} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    free_test_controls
     set_propagated_clock [all_clocks]
+}
+
+# The flow leaves the test controls free, so that repair buffers their nets and later steps see shift paths.
+# Sign-off holds them by case analysis in each mode. The reset pins have no hold check in the functional
+# mode, but scan shift times them as data into the synchronisers' first stages, so the flow checks hold there.
+proc free_test_controls {} {
+    global synchroniser_inputs
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    if {[llength $synchroniser_inputs]} {
+        unset_path_exceptions -hold -from [get_ports $synchroniser_inputs]
+    }
 }

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 open_stage_corners $repair_corners
 read_constraints
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_test_controls
 set_thread_count $::env(THREADS)
 if {[info exists repair_effort]} {
     set_effort $repair_effort
@@ -12,6 +12,11 @@ set_routing_layers \
 
 # The platform prices clock wires at about 51 ohm/um, where the tree will be routed on M5 at about 19.
 set_wire_rc -clock -layer M5
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own at the pin, after stitching has wired the scan ports.
+buffer_ports -inputs -outputs
+detailed_placement
 
 # MEMORY CLOCK PINS
 # The tree builder would put the memories on a macro tree of their own, balanced apart from the registers.

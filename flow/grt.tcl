@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 open_stage_corners $repair_corners
 set ::clock_tree_built 1
 read_constraints
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_test_controls
 set_propagated_clock [all_clocks]
 unset_dont_use $hold_cells
 set_thread_count $::env(THREADS)

@@ -1,10 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 open_stage SS
 read_constraints
-
-# The flow leaves the test controls free, so that repair buffers their nets and later steps see shift paths.
-# Sign-off holds them by case analysis in each mode.
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_test_controls
 set_thread_count $::env(THREADS)
 
 # ROUTING LAYERS

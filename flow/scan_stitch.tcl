@@ -226,7 +226,7 @@ close $order_file
 
 # REPAIR AND LEGALISATION
 read_constraints
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_test_controls
 set_thread_count $::env(THREADS)
 set_routing_layers \
     -signal $min_routing_layer-$top_routing_layer \
