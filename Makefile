@@ -504,3 +504,17 @@ test-flat-timing:
 	    --report $(FLAT)/test_empty/SS.rpt --corner SS --clocks $(FLAT_CLOCKS) --port-levels $(FLAT_PORT_LEVELS); then \
 	  echo "check_flat.py passed empty figures"; exit 1; fi
 	@echo "flat timing rejected every bad input, as it must"
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on the partition and then on the top, and the project's own
+# checks. Every step runs, and the target fails at the end if any failed.
+SIGNOFF_OWN_CHECKS := flat-timing scan-shift-bf_partition scan-shift-whitby_bf reset-xcheck vt
+
+.PHONY: signoff
+signoff: gds-bf_partition abstract-bf_partition gds-whitby_bf
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --record -j $(THREADS) || status=1; done; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
+	exit $$status
