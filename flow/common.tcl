@@ -185,10 +185,12 @@ proc read_port_budgets {} {
 # The flow leaves the test controls free, so that repair buffers their nets and later steps see shift paths.
 # Sign-off holds them by case analysis in each mode. The reset pins have no hold check in the functional
 # mode, but scan shift times them as data into the synchronisers' first stages, so the flow checks hold there.
+# Behind the test bypass they reach only the scan flops' data inputs, which shift leaves untimed.
 proc free_test_controls {} {
-    global synchroniser_inputs
+    global synchroniser_inputs synchroniser_bypass_pins
     unset_case_analysis [get_ports {scan_en test_mode}]
     if {[llength $synchroniser_inputs]} {
         unset_path_exceptions -hold -from [get_ports $synchroniser_inputs]
+        set_false_path -hold -from [get_ports $synchroniser_inputs] -through [get_pins $synchroniser_bypass_pins]
     }
 }

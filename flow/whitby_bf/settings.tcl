@@ -40,8 +40,9 @@ set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 1.0}
-set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
-set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+set strap_m8 {width 0.8 spacing 0.5 pitch 2.7}                  ;# offset from the partitions' pin rows
+set strap_m9 {width 1.6 spacing 1.1 pitch 5.4 offset 2.0}
+set strap_partition_m7 {width 0.544 spacing 0.096 pitch 5.4}     ;# offset from the partitions' pin middle
 set strap_bank {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}   ;# clear of the table edges
 
 # ROUTING
@@ -59,6 +60,7 @@ set scan_chain_clocks {clk clk clk clk clk clk clk clk axi_aclk}
 set scan_chain_blocks {u_part0 u_part1 u_part2 u_part3}
 set block_chain_count 8
 set synchroniser_inputs {rst_n axi_aresetn}
+set synchroniser_bypass_pins {u_core_reset.u_bypass/Y u_axi_reset.u_bypass/Y}
 set scan_column_width 4.0
 
 # CLOCK TREE AND REPAIR
