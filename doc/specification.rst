@@ -506,10 +506,23 @@ south strip on M4 and M6, because M7 runs north-south and no top wire can cross
 a partition east-west. That is about 320 wires at the densest point, which sets
 the strip at about 25 um.
 
-Partitions route up to M6 and carry their supply on M6 pins. The top routes up
-to M7 and may run over the partitions on M7. M8 and M9 carry power only. The
-static drop limit of 2% per rail is shared as 1% in the partition and 1% at the
-top, with 2.5 mW for each bank and 4 mW for each focus table.
+Partitions route up to M6 and carry their supply on M6 pins, a VDD and VSS
+pair every 5.4 um across the partition's width. The top routes up to M7 and may
+run over the partitions on M7. M8 and M9 carry power only. The static drop
+limit of 2% per rail is shared as 1% in the partition and 1% at the top, with
+2.5 mW for each bank and 4 mW for each focus table.
+
+Sign-off takes a partition's current at the middle of each of its pins, about
+3.4 mA a pin at 83 mW, and an M6 pin is 1.3 ohm/um. The top grid therefore
+brings the supply straight down onto those middles:
+
+- an M7 pair every 5.4 um over each partition, one pair centred on the pins' middle,
+- M8 pairs (0.8 um, 0.5 um apart) every 2.7 um, centred on the partition's pin rows,
+- M9 pairs (1.6 um, 1.1 um apart) every 5.4 um, which are the subsystem's supply pins.
+
+With the M8 and M9 straps every 21.6 um and M7 only at the core pitch, the
+top dropped 3.3%. The offsets come from the partition's pins and placement in
+``flow/whitby_bf/pdn.tcl``.
 
 Clocking
 ~~~~~~~~
@@ -542,8 +555,12 @@ Scan
 Full scan in shift mode with both clocks at 10 ns and ``scan_en`` and
 ``test_mode`` at 1: 8 chains in each partition, from ``scan_in[7:0]`` on its
 west edge to ``scan_out[7:0]`` on its east edge, and 9 at the top. Top chain k
-(0 to 7) runs through top registers and then through chain k of ``u_part0`` to
-``u_part3``. Chain 8 holds the ``axi_aclk`` registers.
+(0 to 7) runs from ``scan_in[k]`` through chain k of ``u_part0`` to
+``u_part3``, as the RTL connects them, and then through a band of the top's
+``clk`` registers from east to west to ``scan_out[k]``. The partitions come
+first because sign-off compares every input of a hardened partition with the
+RTL, and accepts rewiring by scan stitching only at the top's ports. Chain 8
+holds the ``axi_aclk`` registers.
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~

@@ -113,6 +113,7 @@ set seconds [dict values $second_of]
 
 # CHAINS BY LOCATION
 # The chains of one clock take bands of equal register count, from south to north in the order of their scan_in pins.
+# A chain that first runs through the blocks enters its band from the east, so that it ends near its west pins.
 set chains [dict create]
 set clocks_used [lsort -unique $scan_chain_clocks]
 foreach clock $clocks_used {
@@ -131,7 +132,11 @@ foreach clock $clocks_used {
         set begin [expr {$band * $total / $count}]
         set end [expr {($band + 1) * $total / $count - 1}]
         set order {}
-        foreach inst [snake [lrange $flops $begin $end] $scan_column_width] {
+        set snaked [snake [lrange $flops $begin $end] $scan_column_width]
+        if {[llength $scan_chain_blocks] && [lindex $indices $band] < $block_chain_count} {
+            set snaked [lreverse $snaked]
+        }
+        foreach inst $snaked {
             lappend order $inst
             if {[dict exists $second_of $inst]} {
                 lappend order [dict get $second_of $inst]
@@ -176,28 +181,27 @@ proc remove_if_unloaded {inst} {
     }
 }
 
+# Chain k first runs through the blocks' chain k, whose links the netlist already holds from scan_in[k], because
+# sign-off compares the blocks' inputs with the RTL and takes rewiring only at ports. The top's registers follow.
 set report [open scan_chains.rpt w]
 dict for {k order} [lsort -integer -stride 2 -index 0 $chains] {
-    set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set blocks [lmap name $scan_chain_blocks { expr {$k < $block_chain_count ? $name : [continue]} }]
+    set sink [$block findBTerm "scan_out\[$k\]"]
+    if {[llength $blocks]} {
+        set previous [[[$block findInst [lindex $blocks end]] findITerm "scan_out\[$k\]"] getNet]
+        set old "NULL"
+        $sink disconnect
+    } else {
+        set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
+        set old [$sink getNet]
+    }
     foreach inst $order {
         set si [$inst findITerm SI]
         $si disconnect
         $si connect $previous
         set previous [[$inst findITerm QN] getNet]
     }
-
-    # The chain goes on into the blocks' chain k, whose links the netlist already holds, or out at scan_out.
-    set blocks [lmap name $scan_chain_blocks { expr {$k < $block_chain_count ? $name : [continue]} }]
-    if {[llength $blocks]} {
-        set sink [[$block findInst [lindex $blocks 0]] findITerm "scan_in\[$k\]"]
-        set old [$sink getNet]
-        $sink disconnect
-        $sink connect $previous
-    } else {
-        set sink [$block findBTerm "scan_out\[$k\]"]
-        set old [$sink getNet]
-        $sink connect $previous
-    }
+    $sink connect $previous
     if {$old ne "NULL"} {
         set driver [driver_of $old]
         if {$driver ne ""} {
@@ -206,8 +210,8 @@ dict for {k order} [lsort -integer -stride 2 -index 0 $chains] {
             odb::dbNet_destroy $old
         }
     }
-    puts $report "chain $k scan_in\[$k\] registers [llength $order] blocks {$blocks}"
-    puts "SCAN chain $k: [llength $order] registers, then {$blocks}"
+    puts $report "chain $k scan_in\[$k\] blocks {$blocks} registers [llength $order]"
+    puts "SCAN chain $k: {$blocks}, then [llength $order] registers"
 }
 close $report
 
