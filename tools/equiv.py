@@ -89,30 +89,6 @@ def remove_outputs(text, top, ports):
     return text[:span[0]] + header + rest + text[span[1]:]
 
 
-# BLOCK SCAN INPUTS
-# Each block's scan inputs are connected as in the RTL: the first block to the top's scan inputs, each next one to
-# the scan outputs of the one before. The top's own chain segments then end unread; shift mode is left to the scan
-# shift simulation.
-def rewire_block_scan(text, blocks, scan_input):
-    previous = None
-    for name in blocks:
-        match = re.search(r"\b\w+\s+" + re.escape(name) + r"\s*\(", text)
-        if match is None:
-            raise ValueError(f"no instance {name} to rewire")
-        start = match.start()
-        end = text.index(");", start)
-        body = text[start:end]
-        scan_in = re.search(r"\.scan_in\(\{([^}]*)\}\)", body)
-        if scan_in is None or re.search(r"\.scan_out\(\{([^}]*)\}\)", body) is None:
-            raise ValueError(f"{name} has no scan_in or scan_out concatenation")
-        width = len(scan_in.group(1).split(","))
-        source = previous or ", ".join(f"{scan_input}[{bit}]" for bit in range(width - 1, -1, -1))
-        body = body[:scan_in.start(1)] + source + body[scan_in.end(1):]
-        previous = re.search(r"\.scan_out\(\{([^}]*)\}\)", body).group(1)
-        text = text[:start] + body + text[end:]
-    return text
-
-
 # GATE SWAP
 # The first two-input AND or OR becomes the other, which keeps the pins and changes the function.
 def swap_gate(text):
@@ -173,10 +149,6 @@ def main():
     try:
         if scan_outputs:
             text = remove_outputs(text, level, scan_outputs)
-        if scan and arguments.blackboxes.split():
-            block = arguments.blackboxes.split()[0]
-            blocks = sorted(re.findall(r"\b" + re.escape(block) + r"\s+(u_part\d+)\s*\(", text))
-            text = rewire_block_scan(text, blocks, "scan_in")
         swapped = ""
         if arguments.mutate:
             text, swapped = swap_gate(text)
