@@ -29,7 +29,8 @@ wide as tall. Its outline is not frozen yet; it will be fixed at RTL freeze.
 
 Signal pins are on M5 on the north and south edges and on M4 on the west
 edge, and the subsystem routes up to M7. M8 and M9
-carry VDD and VSS straps, to which the chip's grid connects.
+carry VDD and VSS straps. The M9 pairs (1.6 um wide, every 5.4 um) are the
+subsystem's supply pins, to which the chip's grid connects.
 
 Budgets
 -------

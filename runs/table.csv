@@ -18,3 +18,10 @@ l6,86bfa15,whitby_bf,final,-20.6,-77.3,8.2,11,0,2877.6,19214,top SDC now gives t
 f1,1826d19,both levels flat,final,-24.3,-47.2,8.2,,,,,"flat timing of runs l2 and l6: clk insertion 411-464 ps at SS (skew 53.4), axi_aclk 433-440 ps; port spread 18.2 ps top, 10.8 ps partition"
 l7,74fa0d0,whitby_bf,final,4.1,0.0,8.8,,0,2934.1,20493,"scan ports in the functional mode at 100 ps, since sign-off needs a positive budget"
 f2,9a83b25,both levels flat,final,3.6,0.0,7.4,,,,,"flat timing of runs l2 and l7, both corners pass: clk insertion 354-409 ps at SS (skew 55.8), axi_aclk 381-388 ps; port spread 23.0 ps top, 10.8 ps partition"
+l8,59f5e89,bf_partition,grt,5.9,0.0,8.2,0,,6468.1,41648,port buffers (207 in; 52 out) put in after stitching
+l8,59f5e89,bf_partition,final,8.3,0.0,8.2,0,0,6468.1,41648,routed; latency 176-200 ps at SS; utilisation 65.7%
+so3,59f5e89,bf_partition,signoff,12.4,0.0,7.5,,0,6468.1,,"whole sign-off run: SIGNOFF PASS; IR within 1%, power 83.2 mW"
+ir1,dceccde,whitby_bf,grid,,,,,,,,"top grid trials on run l7's database with the sign-off solver: 3.32% before, 0.80% VDD and 0.83% VSS with the new grid"
+l9,dceccde,whitby_bf,grt,10.8,0.0,8.1,6,,2939.7,20312,port buffers (598 in; 179 out); new top grid; hold from the reset pins repaired up to the test bypass
+l9,dceccde,whitby_bf,final,3.5,0.0,8.4,,0,2984.7,20878,"routed; clk latency 371-408 ps at SS, axi_aclk 394-401 ps; port registers within 21.4 ps"
+so4,dceccde,whitby_bf,signoff,10.6,0.0,7.6,,0,2984.7,20878,"whole sign-off run: FAIL on equiv and rtl (configuration) and levels (partition GDS merged again); IR 0.53%; shift hold met"
