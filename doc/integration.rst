@@ -8,8 +8,9 @@ specification, and ports and registers in the interface specification.
 Outline and pins
 ----------------
 
-The subsystem is a rectangle of 434.59 x 213.84 um (run p2), about twice as
-wide as tall. Its outline is not frozen yet; it will be fixed at RTL freeze.
+The subsystem is a rectangle of 434.592 x 213.84 um (92,933 um2), about twice
+as wide as tall, fixed at RTL freeze. Each partition is 82.08 x 181.44 um
+(14,893 um2), which places its cells at 62.8% of the core.
 
 .. list-table::
    :header-rows: 1

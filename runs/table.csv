@@ -25,3 +25,5 @@ ir1,dceccde,whitby_bf,grid,,,,,,,,"top grid trials on run l7's database with the
 l9,dceccde,whitby_bf,grt,10.8,0.0,8.1,6,,2939.7,20312,port buffers (598 in; 179 out); new top grid; hold from the reset pins repaired up to the test bypass
 l9,dceccde,whitby_bf,final,3.5,0.0,8.4,,0,2984.7,20878,"routed; clk latency 371-408 ps at SS, axi_aclk 394-401 ps; port registers within 21.4 ps"
 so4,dceccde,whitby_bf,signoff,10.6,0.0,7.6,,0,2984.7,20878,"whole sign-off run: FAIL on equiv and rtl (configuration) and levels (partition GDS merged again); IR 0.53%; shift hold met"
+l10,18a0039,whitby_bf,grt,5.2,0.0,8.2,5,,2901.2,19893,chains enter the partitions first and end in the top's registers from east to west
+l10,18a0039,whitby_bf,final,1.5,0.0,8.7,,0,2946.6,20473,"routed; clk latency 366-406 ps at SS (skew 40.0), axi_aclk 395-401 ps; port registers within 21.3 ps"
