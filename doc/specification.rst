@@ -541,7 +541,8 @@ edges.
 Every functional partition port is registered inside the partition next to its
 pin, and the top drives and captures it from its own registers. A boundary path
 is register, wire, register, and we split its period as 60% outside the
-partition and 40% inside. The test ports are static (``scan_en``,
+partition and 40% inside. At both levels a buffer stands between every
+switching port and the logic, put in by the flow after scan stitching. The test ports are static (``scan_en``,
 ``test_mode``) or chain ends (``scan_in``, ``scan_out``).
 
 Clock gates are ``ICGx*_ASAP7_75t_L`` behind the wrapper ``clock_gate``, with

@@ -32,7 +32,7 @@ What so2's misses became:
      - 20 of 20 runs pass
    * - static IR drop
      - 3.33%
-     - 0.53% (3.73 mV)
+     - 0.53% (3.73 mV), without the partitions' own power (see below)
    * - LVS and DRC
      - stale GDS
      - pass (DRC on 194 of 968 windows)
@@ -51,8 +51,9 @@ The three failures and what followed:
   with the same layout but a new file. ``make signoff`` now merges every GDS
   first and then runs sign-off on the partition and then on the top.
 
-Other figures: power 42.9 mW in the top's own cells and tables (the partitions
-are counted at their own run's figure in the IR check), clock skew 32.8 ps,
+Other figures: power 42.9 mW. That figure and the IR drop left out the
+partitions' 83 mW each, since no partition run had judged their GDS; the next
+run with them (so6) read 0.83%. Clock skew 32.8 ps,
 port registers within 19.0 ps of their mean, 0 router violations, 210,847 um of
 signal wire. The mutant check passed (96.7% of all, 80% of control), with one
 survivor noted: ``bf_farrow.sv:46``, ``u_part3.reset_n`` stuck at 1 on the

@@ -24,6 +24,12 @@ so3,59f5e89,bf_partition,signoff,12.4,0.0,7.5,,0,6468.1,,"whole sign-off run: SI
 ir1,dceccde,whitby_bf,grid,,,,,,,,"top grid trials on run l7's database with the sign-off solver: 3.32% before, 0.80% VDD and 0.83% VSS with the new grid"
 l9,dceccde,whitby_bf,grt,10.8,0.0,8.1,6,,2939.7,20312,port buffers (598 in; 179 out); new top grid; hold from the reset pins repaired up to the test bypass
 l9,dceccde,whitby_bf,final,3.5,0.0,8.4,,0,2984.7,20878,"routed; clk latency 371-408 ps at SS, axi_aclk 394-401 ps; port registers within 21.4 ps"
-so4,dceccde,whitby_bf,signoff,10.6,0.0,7.6,,0,2984.7,20878,"whole sign-off run: FAIL on equiv and rtl (configuration) and levels (partition GDS merged again); IR 0.53%; shift hold met"
+so4,dceccde,whitby_bf,signoff,10.6,0.0,7.6,,0,2984.7,20878,"whole sign-off run: FAIL on equiv and rtl (configuration) and levels (partition GDS merged again); IR 0.53% without the partitions' power; shift hold met"
 l10,18a0039,whitby_bf,grt,5.2,0.0,8.2,5,,2901.2,19893,chains enter the partitions first and end in the top's registers from east to west
 l10,18a0039,whitby_bf,final,1.5,0.0,8.7,,0,2946.6,20473,"routed; clk latency 366-406 ps at SS (skew 40.0), axi_aclk 395-401 ps; port registers within 21.3 ps"
+so5,18a0039,bf_partition,signoff,12.4,0.0,7.5,,0,6468.1,,"whole sign-off run by make signoff, on the partition's current GDS: SIGNOFF PASS; IR 0.72%"
+so6,18a0039,whitby_bf,signoff,6.2,0.0,8.1,,0,2946.6,,"whole sign-off run by make signoff on run l10: SIGNOFF PASS; IR 0.83%; power 375.5 mW with the partitions"
+f3,18a0039,both levels flat,final,-9.4,-31.1,8.2,,,,,"flat timing of runs l8 and l10: 5 seed generator registers miss at SS; insertion, skew and port spread met"
+l11,e9e01c7,whitby_bf,grt,7.9,0.0,8.2,8,,2909.0,19976,setup repaired to a 12 ps margin
+l11,e9e01c7,whitby_bf,final,12.6,0.0,8.7,,0,2951.3,20509,"routed; clk latency 367-405 ps at SS (skew 38.1); port registers within 20.4 ps"
+f4,e9e01c7,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of runs l8 and l11, both corners pass: clk insertion 367-423 ps at SS (skew 56.2), axi_aclk 394-401 ps; port spread 17.6 ps top, 16.6 ps partition"

@@ -1,0 +1,99 @@
+Runs so5, so6, f3, l11, f4 and so7: sign-off of both levels and flat timing
+===========================================================================
+
+``make signoff THREADS=8`` at commit 18a0039 rebuilt both GDS files, ran
+sign-off on the partition (so5, about 28 minutes) and on the top (so6, about 33 minutes),
+both with ``--record``, and then the project's own checks:
+
+::
+
+  SIGNOFF PASS bf_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS whitby_bf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition (so5)
+     - top (so6)
+   * - setup slack, SS
+     - +12.4 ps
+     - +6.2 ps
+   * - hold slack, FF
+     - +7.5 ps
+     - +8.1 ps
+   * - shift mode, SS setup
+     - 
+     - +6.48 ns
+   * - clock latency (mean at SS)
+     - 182 ps
+     - 398 ps
+   * - clock skew
+     - 22.8 ps
+     - 37.6 ps
+   * - port registers about their mean
+     - 16.0 ps
+     - 20.0 ps
+   * - static IR drop
+     - 0.72% (5.06 mV)
+     - 0.83% (5.82 mV)
+   * - power
+     - 83.2 mW
+     - 375.5 mW with the partitions
+   * - coverage, lines and branches
+     - 99.6%, 98.8%
+     - 99.3%, 97.9%
+   * - mutants caught, all and control
+     - 96.7%, 90%
+     - 96.7%, 80%
+   * - DRC and router violations
+     - 0 and 0
+     - 0 and 0
+
+Flat timing failed (f3)
+-----------------------
+
+The first own check after sign-off, flat timing across both levels with each
+level's extracted parasitics, missed setup at SS on five top registers:
+
+::
+
+  FLAT SS MISS: setup_wns_clk_ps -9.4: negative
+  u_seed_gen.gen_calc[3].u_calc.step_saved[27] -> ... -> u_seed_gen.seed_data[238]/D   -9.440
+    launch clock 416.3 ps, capture clock 357.3 ps
+
+The top alone met this path by 1.5 ps and sign-off by 6.2 ps, both with the
+partition as its timing view. With the partitions' netlists and parasitics
+loaded, the capture branch arrives earlier. Insertion, skew, port spread and
+hold were met. The make target stopped after this; scan shift and the reset
+simulation of run l10 were not run.
+
+Fix (l11, f4)
+-------------
+
+The top's setup repair now aims at a 12 ps margin (commit e9e01c7). The top
+ends at +12.6 ps in the flow, and flat timing passes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat figure
+     - f3 (l10)
+     - f4 (l11)
+   * - setup, SS
+     - -9.4 ps
+     - +5.2 ps
+   * - hold, FF
+     - +8.2 ps
+     - +8.2 ps
+   * - ``clk`` insertion at SS
+     - 
+     - 367 to 423 ps (skew 56.2 ps)
+   * - ``axi_aclk`` insertion at SS
+     - 
+     - 394 to 401 ps (skew 6.9 ps)
+   * - port spread, top and partition
+     - 
+     - 17.6 ps and 16.6 ps
+
+The top was then signed off again on run l11 (so7).
