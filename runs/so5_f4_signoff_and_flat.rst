@@ -96,4 +96,25 @@ ends at +12.6 ps in the flow, and flat timing passes at both corners:
      - 
      - 17.6 ps and 16.6 ps
 
-The top was then signed off again on run l11 (so7).
+Top signed off again (so7)
+--------------------------
+
+``signoff run signoff/whitby_bf.toml --record -j 8`` on run l11, about 42
+minutes while CI shared the machine:
+
+::
+
+  SIGNOFF PASS whitby_bf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  figures: setup_slack_ns=0.009818 hold_slack_ns=0.008164 power_mw=375.65 cell_area_um2=2951.3
+
+IR drop 0.83%, clock skew 35.9 ps, port registers within 18.3 ps of their
+mean, 0 DRC and router violations. Its levels check took the partition's run
+so5, which judged the same partition GDS. On run l11 the scan shift
+simulation through all 9 top chains, the four-state reset simulation and the
+Vt check (7.8% SLVT at the top, 9.8% in the partition) passed. The mutant check
+passed with five survivors noted at the top, each a lost or inverted reset of a
+datapath register (``bf_farrow.sv`` lines 43, 44 and 46, ``bf_lane.sv`` line
+200, ``bf_recurrence.sv`` line 59); no test was added for them.
+
+These are the steps of ``make signoff``, run in two parts; no single
+``make signoff`` invocation has run on this state from start to end.

@@ -33,3 +33,4 @@ f3,18a0039,both levels flat,final,-9.4,-31.1,8.2,,,,,"flat timing of runs l8 and
 l11,e9e01c7,whitby_bf,grt,7.9,0.0,8.2,8,,2909.0,19976,setup repaired to a 12 ps margin
 l11,e9e01c7,whitby_bf,final,12.6,0.0,8.7,,0,2951.3,20509,"routed; clk latency 367-405 ps at SS (skew 38.1); port registers within 20.4 ps"
 f4,e9e01c7,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of runs l8 and l11, both corners pass: clk insertion 367-423 ps at SS (skew 56.2), axi_aclk 394-401 ps; port spread 17.6 ps top, 16.6 ps partition"
+so7,e9e01c7,whitby_bf,signoff,9.8,0.0,8.2,,0,2951.3,,"whole sign-off run on run l11: SIGNOFF PASS; IR 0.83%; power 375.7 mW with the partitions"
