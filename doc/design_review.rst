@@ -47,12 +47,12 @@ is a plusargs entry of the top-level testbench.
      - The seed words (4 x 131 wires) were to run east over the partitions on M7, which runs north-south, and about 575 wires under ``u_part0`` exceed a 20 um strip's tracks.
      - serious
      - Each seed bus is 64 bits wide and carries a word in two beats (4 x 68 wires); the south strip is about 25 um.
-     - global route of the top: 12 overflowed gcell edges left by global routing (run l7), which detailed routing closed with no violation; still open
+     - global route of the top: 8 overflowed gcell edges left by global routing (run l11), which detailed routing closed with no violation; still open
    * - DR-7
      - Port registers within 37 ps of the mean arrival cannot hold with a 120 ps skew plan over a 430 um strip, and 300 ps inside a 65,000-cell partition is below what stock trees reach.
      - serious
      - Port registers get balanced branches of their own within 25 ps of their level's mean at SS and FF; insertion is budgeted 200 ps at the top and 350 ps in the partition.
-     - sign-off clock check (partition: passed in run so1); flat insertion and skew (run f2: port registers within 23.0 ps at the top and 10.8 ps in the partitions)
+     - sign-off clock check (passed at both levels in runs so5 and so7); flat insertion and skew (run f4: port registers within 17.6 ps at the top and 16.6 ps in the partitions)
    * - DR-8
      - The accumulator split over two stages skips elements.
      - minor
@@ -152,4 +152,4 @@ is a plusargs entry of the top-level testbench.
      - The farthest partition clock pin is about 170 um from the top clock pin, not 150 um.
      - minor
      - The clocking plan is restated with 170 um; the 200 ps budget is kept and checked after the clock tree.
-     - flat insertion and skew (run f2: ``clk`` 354 to 409 ps at SS)
+     - flat insertion and skew (run f4: ``clk`` 367 to 423 ps at SS)
