@@ -1,5 +1,5 @@
-Runs so5, so6, f3, l11, f4 and so7: sign-off of both levels and flat timing
-===========================================================================
+Runs so5 to so9, f3, l11 and f4: sign-off of both levels and flat timing
+========================================================================
 
 ``make signoff THREADS=8`` at commit 18a0039 rebuilt both GDS files, ran
 sign-off on the partition (so5, about 28 minutes) and on the top (so6, about 33 minutes),
@@ -116,5 +116,11 @@ passed with five survivors noted at the top, each a lost or inverted reset of a
 datapath register (``bf_farrow.sv`` lines 43, 44 and 46, ``bf_lane.sv`` line
 200, ``bf_recurrence.sv`` line 59); no test was added for them.
 
-These are the steps of ``make signoff``, run in two parts; no single
-``make signoff`` invocation has run on this state from start to end.
+One uninterrupted run
+---------------------
+
+``make signoff THREADS=14`` then ran at commit 528c517 with nothing to rebuild:
+the partition (so8, 28 minutes) and the top (so9, 20 minutes) each ended
+SIGNOFF PASS with the same figures as so5 and so7, and flat timing (SS and FF),
+scan shift at both levels, the four-state reset simulation and the Vt check
+all passed. The target ended with exit 0.

@@ -34,3 +34,5 @@ l11,e9e01c7,whitby_bf,grt,7.9,0.0,8.2,8,,2909.0,19976,setup repaired to a 12 ps 
 l11,e9e01c7,whitby_bf,final,12.6,0.0,8.7,,0,2951.3,20509,"routed; clk latency 367-405 ps at SS (skew 38.1); port registers within 20.4 ps"
 f4,e9e01c7,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of runs l8 and l11, both corners pass: clk insertion 367-423 ps at SS (skew 56.2), axi_aclk 394-401 ps; port spread 17.6 ps top, 16.6 ps partition"
 so7,e9e01c7,whitby_bf,signoff,9.8,0.0,8.2,,0,2951.3,,"whole sign-off run on run l11: SIGNOFF PASS; IR 0.83%; power 375.7 mW with the partitions"
+so8,528c517,bf_partition,signoff,12.4,0.0,7.5,,0,6468.1,,"make signoff, one uninterrupted run: SIGNOFF PASS, figures as so5"
+so9,528c517,whitby_bf,signoff,9.8,0.0,8.2,,0,2951.3,,"make signoff, same run: SIGNOFF PASS, figures as so7; flat timing, scan shift, reset and Vt checks passed; exit 0"
