@@ -23,3 +23,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                    # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.025]
+
+# Outline fixed at RTL freeze: 82.08 x 181.44 um, cells at 62% of the core at the start of placement
+[[goal]]
+figure = "die_area_um2"
+min = 14878.0
+max = 14908.0

@@ -60,3 +60,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_beam_cycles_per_sample"
 max = 8.0                           # one sample per beam every 8 cycles
+
+# Outline fixed at RTL freeze: 434.592 x 213.84 um, about twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+min = 92840.0
+max = 93030.0
