@@ -1,0 +1,28 @@
+# ROUTER COMMANDS BEYOND OPENROAD
+# The layout scripts call these names. Another place-and-route tool needs its own version of this file.
+
+proc set_repair_effort {effort} {
+    set_effort $effort
+}
+
+proc use_extraction_rules {rules} {
+    set_extraction_rules_file $rules
+}
+
+# Repair on extracted wires, then routing and extraction again, for as many rounds as pay
+proc repair_extracted_timing {setup_margin hold_margin extraction} {
+    repair_routed_timing \
+        -setup_margin $setup_margin \
+        -hold_margin $hold_margin \
+        -extract_args $extraction
+}
+
+# Mends the router's remaining markers and returns their count
+proc finish_detailed_route {} {
+    finish_route
+}
+
+# Extraction with the kit's rules, kept for the timer as well as for SPEF
+proc extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules -for_timing
+}
