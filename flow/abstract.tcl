@@ -16,5 +16,5 @@ set ::clock_tree_built 1
 open_stage $view
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 write_timing_model -library_name ${level}_$view ${level}_$view.lib

@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
 source $::env(FLOW_DIR)/$level/settings.tcl
+source $::env(PNR_HOOKS_FILE)
 
 # LIBRARIES
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -55,7 +56,7 @@ proc read_constraints {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 
     # Read last, since any later set_layer_rc or set_wire_rc takes the estimates back from the rules.
-    set_extraction_rules_file $platform/rcx_patterns.rules
+    use_extraction_rules $platform/rcx_patterns.rules
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 }
 

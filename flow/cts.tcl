@@ -4,7 +4,7 @@ read_constraints
 free_test_controls
 set_thread_count $::env(THREADS)
 if {[info exists repair_effort]} {
-    set_effort $repair_effort
+    set_repair_effort $repair_effort
 }
 set_routing_layers \
     -signal $min_routing_layer-$top_routing_layer \
@@ -100,7 +100,7 @@ foreach pair $memory_pins {
 
 # ESTIMATES AFTER THE TREE
 # The rules are read again, so that the clock wires too are estimated as extraction will find them.
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_figures.tcl

@@ -6,7 +6,7 @@ free_test_controls
 set_propagated_clock [all_clocks]
 set_thread_count $::env(THREADS)
 if {[info exists repair_effort]} {
-    set_effort $repair_effort
+    set_repair_effort $repair_effort
 }
 
 # DETAILED ROUTE
@@ -22,20 +22,16 @@ detailed_route \
 puts "ROUTE detailed route [expr {[clock seconds] - $start}] s"
 
 # REPAIR ON EXTRACTED WIRES
-set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics {*}$extraction -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 read_port_budgets
-extract_parasitics {*}$extraction -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 puts "ROUTE before repair"
 report_worst_slack -max
 report_worst_slack -min
 set start [clock seconds]
-repair_routed_timing \
-    -setup_margin $setup_margin \
-    -hold_margin $hold_margin \
-    -extract_args $extraction
+repair_extracted_timing $setup_margin $hold_margin [list -ext_model_file $platform/rcx_patterns.rules]
 puts "ROUTE repair on extracted wires [expr {[clock seconds] - $start}] s"
-set violations [finish_route]
+set violations [finish_detailed_route]
 puts "ROUTE router violations $violations"
 
 # FILL
@@ -47,9 +43,9 @@ check_placement
 # The database is saved before extraction, which drops the router's patches.
 save_stage drt
 write_verilog drt.v
-extract_parasitics {*}$extraction -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 read_port_budgets
-extract_parasitics {*}$extraction -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 source $::env(FLOW_DIR)/clock_figures.tcl
 write_stage_report drt $repair_corners [concat [list "drc $violations"] [clock_figures $repair_corners]]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > timing_setup.rpt

@@ -7,10 +7,9 @@ write_verilog final.v
 # REPORTS
 # Timed afresh in this session, from the saved routes, as sign-off will read them.
 read_constraints
-set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics {*}$extraction -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 read_port_budgets
-extract_parasitics {*}$extraction -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 source $::env(FLOW_DIR)/clock_figures.tcl
 write_stage_report final $repair_corners [clock_figures $repair_corners]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > timing_setup.rpt

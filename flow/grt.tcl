@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 unset_dont_use $hold_cells
 set_thread_count $::env(THREADS)
 if {[info exists repair_effort]} {
-    set_effort $repair_effort
+    set_repair_effort $repair_effort
 }
 
 # ROUTING LAYERS
