@@ -5,9 +5,7 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 
 include tools/tools.mk
-ifndef PNR
 include tools/pnr.mk
-endif
 include tools/equiv.mk
 
 LEVELS := bf_partition whitby_bf
@@ -29,11 +27,19 @@ BLOCKS_bf_partition :=
 BLOCKS_whitby_bf := $(ABSTRACT_FILES)
 ENV_whitby_bf := BLOCK_LEFS="$(abspath $(ABSTRACT)/bf_partition.lef)" \
     $(foreach corner,$(CORNERS),BLOCK_LIBS_$(corner)="$(abspath $(ABSTRACT)/bf_partition_$(corner).lib)")
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := flow/common.tcl $(PNR_HOOKS)
+
+# ECO INPUTS
+# The top's ECO reads flat timing of the final partition and the routed top, one list a corner.
+ECO_FLAT := $(BUILD)/whitby_bf/eco_flat
+ECO_FLAT_CORNERS := SS FF
+ECO_FLAT_ENDPOINTS := $(foreach corner,$(ECO_FLAT_CORNERS),$(ECO_FLAT)/$(corner)/endpoints.txt)
+ECO_INPUTS_whitby_bf := $(ECO_FLAT_ENDPOINTS)
+ENV_whitby_bf_eco = FLAT_ENDPOINTS="$(abspath $(ECO_FLAT_ENDPOINTS))"
 comma := ,
 
 .PHONY: all place FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level) early-$(level))
-.PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) drt-$(level) final-$(level))
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) drt-$(level) eco-$(level) final-$(level))
 .PHONY: abstract-bf_partition test-check-floorplan
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%.image.sha256 $(BUILD)/%.png
@@ -53,7 +59,7 @@ endef
 define run_pnr
 	cd $(BUILD)/$(1)/$(2) && env LEVEL=$(1) FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) \
 	  NETLIST=$(abspath $(call netlist,$(1))) SDC=$(abspath $(firstword $(call sdc,$(1)))) \
-	  PREVIOUS_DB=$(abspath $(4)) $(ENV_$(1)) \
+	  PREVIOUS_DB=$(abspath $(4)) $(ENV_$(1)) $(ENV_$(1)_$(2)) \
 	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/$(3) > $(2).log 2>&1 \
 	  || { rm -f $(2).odb; tail -n 40 $(2).log; exit 1; }
 endef
@@ -81,7 +87,8 @@ $(call stage,$(1),stitch,place,flow/scan_stitch.tcl,$(call sdc,$(1)))
 $(call stage,$(1),cts,stitch,flow/cts.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),grt,cts,flow/grt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),drt,grt,flow/drt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
-$(call stage,$(1),final,drt,flow/final.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
+$(call stage,$(1),eco,drt,flow/eco.tcl,$(call sdc,$(1)) flow/clock_figures.tcl $(ECO_INPUTS_$(1)))
+$(call stage,$(1),final,eco,flow/final.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 
 synth-$(1): $(call netlist,$(1))
 floorplan-$(1): $(BUILD)/$(1)/scan/scan.odb $(BUILD)/$(1)/pdn/pdn.png
@@ -89,6 +96,7 @@ place-$(1): $(BUILD)/$(1)/place/place.odb $(BUILD)/$(1)/place/place.png check-$(
 cts-$(1): $(BUILD)/$(1)/cts/cts.odb
 grt-$(1): $(BUILD)/$(1)/grt/grt.odb
 drt-$(1): $(BUILD)/$(1)/drt/drt.odb
+eco-$(1): $(BUILD)/$(1)/eco/eco.odb
 final-$(1): $(BUILD)/$(1)/final/final.odb
 
 early-$(1): $(BUILD)/$(1)/place/place.odb
@@ -207,7 +215,7 @@ ci: model-test cases-check bank-latency function final-bf_partition final-whitby
 .PHONY: check-slack
 check-slack: final-bf_partition final-whitby_bf
 	$(PYTHON) flow/check_slack.py --pending signoff/pending \
-	  $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final/final.rpt $(level)=$(BUILD)/$(level)/drt/drt.rpt)
+	  $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final/final.rpt $(level)=$(BUILD)/$(level)/eco/eco.rpt $(level)=$(BUILD)/$(level)/drt/drt.rpt)
 
 # The slack check must reject a pending list without the slack rows.
 .PHONY: test-check-slack
@@ -477,6 +485,20 @@ define flat_run
 	  --skew-max $(FLAT_SKEW_MAX) --port-spread-max $(FLAT_PORT_SPREAD_MAX)
 endef
 
+# Flat timing ahead of the top's ECO, from the final partition and the routed top
+$(ECO_FLAT)/%/endpoints.txt: $(BUILD)/bf_partition/final/final.odb $(BUILD)/whitby_bf/drt/drt.odb flow/flat_timing.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call flat_session,$(@D),$*,extract_bf_partition.log,LEVEL=bf_partition FLAT_STEP=extract \
+	  LAYOUT_DB=$(abspath $(BUILD)/bf_partition/final/final.odb) SPEF=bf_partition.spef)
+	$(call flat_session,$(@D),$*,extract_whitby_bf.log,LEVEL=whitby_bf FLAT_STEP=extract \
+	  LAYOUT_DB=$(abspath $(BUILD)/whitby_bf/drt/drt.odb) SPEF=whitby_bf.spef)
+	$(call flat_session,$(@D),$*,timing.log,LEVEL=whitby_bf FLAT_STEP=time \
+	  PARTITION_NETLIST=$(abspath $(BUILD)/bf_partition/final/final.v) TOP_NETLIST=$(abspath $(BUILD)/whitby_bf/drt/drt.v) \
+	  PARTITION_SPEF=bf_partition.spef TOP_SPEF=whitby_bf.spef SDC=$(abspath $(firstword $(call sdc,whitby_bf))) \
+	  FIGURES=figures.txt ENDPOINTS=endpoints.txt.new)
+	@mv $@.new $@
+	@echo "flat timing $* ahead of the ECO: $$(($$(wc -l < $@) - 1)) endpoints below the margins"
+
 # Every corner runs, and the target fails after the last if any missed.
 flat-timing:
 	@status=0; for corner in $(FLAT_CORNERS); do \
@@ -510,11 +532,18 @@ test-flat-timing:
 # checks. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_OWN_CHECKS := flat-timing scan-shift-bf_partition scan-shift-whitby_bf reset-xcheck vt
 
-.PHONY: signoff
+.PHONY: signoff release
 signoff: gds-bf_partition abstract-bf_partition gds-whitby_bf
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --record -j $(THREADS) || status=1; done; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
+	exit $$status
+
+# The release bars on the layouts that make signoff judged, each level in a folder of its own
+release:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --release --out $(BUILD)/signoff_release/$$level -j $(THREADS) || status=1; done; \
 	exit $$status

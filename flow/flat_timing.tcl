@@ -5,7 +5,7 @@ set corner $::env(CORNER)
 # The platform's rules hold a single model, so both corners are timed on the same wires.
 if {$::env(FLAT_STEP) eq "extract"} {
     read_db $::env(LAYOUT_DB)
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    extract_for_timing $platform/rcx_patterns.rules
     write_spef $::env(SPEF)
     exit
 }
@@ -93,6 +93,20 @@ foreach {side delay} {setup max hold min} {
     figure ${side}_tns_ps [lindex $text end]
 }
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > setup_paths.rpt
+
+# ENDPOINTS FOR THE TOP'S ECO
+# Every endpoint below the top's flat margins, with its worst slack, for the ECO stage to read.
+if {[info exists ::env(ENDPOINTS)]} {
+    set endpoints [open $::env(ENDPOINTS) w]
+    puts $endpoints "endpoints below the flat margins"
+    foreach {side delay margin} [list setup max $flat_setup_margin hold min $flat_hold_margin] {
+        foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+                -slack_max $margin] {
+            puts $endpoints [format "%s %s %.2f" $side [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+        }
+    }
+    close $endpoints
+}
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 > hold_paths.rpt
 
 # CLOCK SINKS

@@ -66,5 +66,11 @@ set setup_margin 0
 set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# ECO ON THE ROUTED LAYOUT
+# Sign-off read this level's hold 0.7 ps below the flow (l8 against so5), and flat timing can read hold
+# inside a block a few ps below the block alone, as its clock meets the top's tree.
+set eco_setup_margin 3
+set eco_hold_margin 6
+
 # FILL
 set fill_cells {FILLER*_ASAP7_75t_*}   ;# every flavour; no decap, which after routing can break spacing to wires

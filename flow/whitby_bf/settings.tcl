@@ -73,6 +73,15 @@ set setup_margin 12                  ;# flat timing across both levels read 11 p
 set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# ECO ON THE ROUTED LAYOUT
+# Sign-off read this level's setup 2.8 ps and hold 0.5 ps below the flow (l11 against so7). Flat timing
+# of both levels is read before the stage, and its own margins cover the difference between its
+# extraction of the partitions and sign-off's.
+set eco_setup_margin 5
+set eco_hold_margin 5
+set flat_setup_margin 3
+set flat_hold_margin 3
+
 # FILL
 set fill_cells {FILLER*_ASAP7_75t_*}   ;# every flavour; no decap, which after routing can break spacing to wires
 set balanced_clocks {clk axi_aclk}
