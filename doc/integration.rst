@@ -1,90 +1,940 @@
 Integration notes
 =================
 
-These notes are for the chip team that places Whitby-BF beside its
-channelizer and combiner neighbours. The function and timing are in the
-specification, and ports and registers in the interface specification.
+Whitby-BF goes on the chip as one hard block, ``whitby_bf``, which holds four
+instances of the hardened partition ``bf_partition``. The sample bus enters on
+the north edge, where the channelizer abuts, and the beam bus leaves on the
+south edge toward the combiner. The AXI4-Lite, reset and test pins are on the
+west edge, and the east edge has no pins. The function and timing are in the
+Whitby-BF specification, and the ports and registers in the Whitby-BF
+interface.
 
-Outline and pins
-----------------
+Every figure below names the run that gave it, as listed in the run table
+(``runs/table.csv``). The partition's layout is run l8 and the top's is run
+l11. Both were signed off in one ``make signoff`` at commit 528c517, run so8
+for the partition and so9 for the top. Flat timing across both levels on the
+same two layouts is run f4. When the layout changes, each figure is replaced
+by that of the new run.
 
-The subsystem is a rectangle of 434.592 x 213.84 um (92,933 um2), about twice
-as wide as tall, fixed at RTL freeze. Each partition is 82.08 x 181.44 um
-(14,893 um2), which places its cells at 62.8% of the core.
+.. image:: images/whitby_bf_final.png
+   :width: 600
+
+The picture is the routed top of run l11, drawn by ``flow/image.tcl``. The
+partitions stand in the middle row and the focus tables in the west column.
+
+Outline and placement
+---------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
+   * - level
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - run
+   * - ``whitby_bf``
+     - 434.592 x 213.84
+     - 92,933
+     - 432.432 x 211.68
+     - l11, so9
+   * - ``bf_partition``
+     - 82.08 x 181.44
+     - 14,893
+     - 79.92 x 179.28
+     - l8, so8
+
+Both outlines have been fixed since RTL freeze. Positions below are in um from
+the die's south-west corner. The top's macros are placed by
+``flow/whitby_bf/macros.tcl``, and the final DEF of run l11 has them here
+(the DEF writes R0 as N and MY as FN):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - origin (x, y)
+     - orientation
+   * - ``u_part0``
+     - ``bf_partition``
+     - 69.120, 25.920
+     - R0
+   * - ``u_part1``
+     - ``bf_partition``
+     - 162.864, 25.920
+     - R0
+   * - ``u_part2``
+     - ``bf_partition``
+     - 256.608, 25.920
+     - R0
+   * - ``u_part3``
+     - ``bf_partition``
+     - 350.352, 25.920
+     - R0
+   * - ``gen_table[0].u_table_port.u_table.u_ram``
+     - ``fakeram_256x128``
+     - 1.080, 30.240
+     - MY
+   * - ``gen_table[1].u_table_port.u_table.u_ram``
+     - ``fakeram_256x128``
+     - 1.080, 116.640
+     - MY
+   * - ``gen_table[2].u_table_port.u_table.u_ram``
+     - ``fakeram_256x128``
+     - 35.046, 30.240
+     - MY
+   * - ``gen_table[3].u_table_port.u_table.u_ram``
+     - ``fakeram_256x128``
+     - 35.046, 116.640
+     - MY
+
+The partitions form one row from y = 25.92 to 207.36 um at a pitch of
+93.744 um, with channels of 11.664 um between them. The south strip below the
+row (25.92 um) holds the seed bus pipeline, the partial capture, the combiner
+and the beam output registers. The north strip above it (6.48 um) holds the
+sample capture registers. The west column (69.12 um) holds the AXI4-Lite block,
+the seed generator and the four focus tables (16.72 x 84 um each), mirrored so
+that their pins face east.
+
+The top routes signals on M2 to M7 and crosses the partitions on M7 only. M8
+and M9 carry supply only. A partition routes up to M6, and its abstract blocks
+M1 to M6 over its whole area.
+
+Pins
+----
+
+Signal pins are on M5 on the north and south edges and on M4 on the west edge.
+Each is a rectangle at the die edge, 0.024 um wide and 0.084 um deep. Pin
+centres are at least two tracks apart (0.096 um, on tracks of 0.048 um on both
+layers) and 2.16 um clear of the corners. Only ``clk`` is fixed by hand. The
+flow places every other pin within its edge or range, and the bits of a bus
+stand in the flow's order rather than in bit order, so each pin's position is
+read from the final DEF (``build/whitby_bf/final/final.def``) or the block's
+LEF.
+
+.. list-table:: Top pins in the final DEF of run l11, by edge from west to east and from south to north
+   :header-rows: 1
+
+   * - edge, layer
+     - position (um)
      - pins
      - order
-   * - north
-     - ``smp_valid``, ``smp_data[511:0]``
-     - element e (bits 16e+15:16e) over the partition that serves it, elements 0 to 31 from west to east
-   * - south
-     - ``beam_valid``, ``beam_data[127:0]``, ``clk``
-     - ``clk`` under the gap between ``u_part1`` and ``u_part2``; the beam bus beside it
-   * - west
-     - AXI4-Lite, ``axi_aclk``, ``rst_n``, ``axi_aresetn``, ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
-     - grouped by interface
+   * - north, M5 (x)
+     - 54.684
+     - ``smp_valid``
+     -
+   * - north, M5 (x)
+     - 77.820 to 423.804
+     - ``smp_data[511:0]``
+     - element e (bits 16e+15:16e) over its partition, elements 0 to 31 from west to east
+   * - south, M5 (x)
+     - 113.148
+     - ``beam_valid``
+     - south of ``u_part0``
+   * - south, M5 (x)
+     - 222.972 to 245.340
+     - ``beam_data[127:0]``
+     - flow's order, south of the east end of ``u_part1``
+   * - south, M5 (x)
+     - 250.764
+     - ``clk``
+     - fixed, midway between ``u_part1`` and ``u_part2``
+   * - west, M4 (y)
+     - 2.172
+     - ``scan_in[8]``
+     -
+   * - west, M4 (y)
+     - 28.092 to 28.572
+     - ``scan_in[7:2]``
+     - 7 to 2 from the south
+   * - west, M4 (y)
+     - 36.156
+     - ``scan_out[8]``
+     -
+   * - west, M4 (y)
+     - 43.164
+     - ``scan_en``
+     -
+   * - west, M4 (y)
+     - 47.196
+     - ``s_axi_rresp[0]``
+     -
+   * - west, M4 (y)
+     - 49.884
+     - ``test_mode``
+     -
+   * - west, M4 (y)
+     - 55.260
+     - ``rst_n``
+     -
+   * - west, M4 (y)
+     - 75.420 to 114.876
+     - the other 113 ``s_axi_*`` pins, ``axi_aresetn`` (92.988) and ``axi_aclk`` (105.852)
+     - flow's order
+   * - west, M4 (y)
+     - 171.996 to 173.532
+     - ``scan_out[7:0]``
+     - 1, 7, 3, 0, 2, 5, 6, 4 from the south
+   * - west, M4 (y)
+     - 205.020 to 205.116
+     - ``scan_in[1:0]``
+     - 1, 0 from the south
 
-Signal pins are on M5 on the north and south edges and on M4 on the west
-edge, and the subsystem routes up to M7. M8 and M9
-carry VDD and VSS straps. The M9 pairs (1.6 um wide, every 5.4 um) are the
-subsystem's supply pins, to which the chip's grid connects.
+Each sample element has a slot of 10.26 um (an eighth of the partition's width)
+over the partition that serves it. Element 8p+s of partition p has the slot from
+x0 + 10.26s + 0.1 to x0 + 10.26(s+1) - 0.1 um, where x0 is the partition's west
+edge. All 512 sample pins lie in their element's slot in the final DEF of run
+l11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - x of the partition (um)
+     - elements
+     - sample pins, run l11 (um)
+   * - ``u_part0``
+     - 69.120 to 151.200
+     - 0 to 7
+     - 77.820 to 142.524
+   * - ``u_part1``
+     - 162.864 to 244.944
+     - 8 to 15
+     - 171.516 to 236.316
+   * - ``u_part2``
+     - 256.608 to 338.688
+     - 16 to 23
+     - 265.308 to 330.012
+   * - ``u_part3``
+     - 350.352 to 432.432
+     - 24 to 31
+     - 359.004 to 423.804
 
 Budgets
 -------
 
-.. list-table::
+Port budgets count from the mean clock arrival at the registers of the
+level, which the SDC takes from the layout at hand, and the port registers sit
+within 25 ps of that mean (see Clocks). Each budget is the time left to the
+outside of the subsystem. The limits marked as the specification's
+are locked in sign-off, and the others are the project's.
+
+.. list-table:: Budgets in ``constraints/whitby_bf.func.sdc`` and ``constraints/whitby_bf.shift.sdc``
    :header-rows: 1
 
    * - interface
+     - ports
      - clock
-     - budget outside the subsystem
-   * - sample bus in
+     - mode
+     - input delay, max / min
+     - output delay, max / min
+     - limit
+   * - sample bus
+     - ``smp_valid``, ``smp_data``
      - ``clk``
-     - 300 ps input delay (the channelizer abuts)
-   * - beam bus out
+     - func
+     - 300 / 0 ps
+     -
+     - the specification's
+   * - beam bus
+     - ``beam_valid``, ``beam_data``
      - ``clk``
-     - 330 ps output delay
+     - func
+     -
+     - 330 / 0 ps
+     - the specification's
    * - AXI4-Lite
+     - ``s_axi_*``
      - ``axi_aclk``
-     - 650 ps each way
-   * - scan, shift mode
+     - func
+     - 650 / 0 ps
+     - 650 / 0 ps
+     - the specification's
+   * - scan chains 0 to 7
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - func
+     - 100 / 0 ps
+     - 100 / 0 ps
+     - project's
+   * - scan chain 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``axi_aclk``
+     - func
+     - 740 / 0 ps
+     - 740 / 0 ps
+     - project's
+   * - resets
+     - ``rst_n``, ``axi_aresetn``
+     - ``clk``, ``axi_aclk``
+     - func
+     - pin to first synchroniser stage within 740.7 ps, no hold check
+     -
+     - project's
+   * - every port
+     - all but the clocks
      - both at 10 ns
-     - 3 ns each way
+     - shift
+     - 3 / 0 ns
+     - 3 / 0 ns
+     - the specification's
 
-Budgets count from the mean clock arrival at the subsystem's port registers.
-Each input is driven by ``BUFx4_ASAP7_75t_L`` and each output loads 4 fF.
+``test_mode`` and ``scan_en`` are held at 0 in the functional mode and at 1 in
+shift, and have no budget. Every input is driven by ``BUFx4_ASAP7_75t_L`` and
+every output loads 4 fF (the specification's). The SDC adds 25 ps of setup and
+10 ps of hold uncertainty to both clocks, and derates cells and wires by 5%
+each way (10% on the SRAM macros). The scan ports carry no data in the
+functional mode, which is why their budgets there are the project's choice.
+
+Inside the subsystem, the worst setup path at sign-off runs from ``smp_valid``
+into the clock gate of the capture registers, so the sample bus has almost
+nothing to spare on our side.
+
+.. list-table:: Margins left inside the subsystem
+   :header-rows: 1
+
+   * - paths
+     - slack
+     - corner
+     - run
+   * - inputs on ``clk``, setup (``smp_valid`` to ``u_capture.u_data_gate``)
+     - +9.8 ps (sign-off), +25.4 ps (flat)
+     - SS
+     - so9, f4
+   * - inputs on ``axi_aclk``, setup
+     - +133.2 ps
+     - SS
+     - f4
+   * - outputs on ``clk``, setup (``scan_out[6]``)
+     - +120.6 ps
+     - SS
+     - f4
+   * - outputs on ``axi_aclk``, setup (``scan_out[8]``)
+     - +475.4 ps
+     - SS
+     - f4
+   * - inputs on ``clk`` and ``axi_aclk``, hold
+     - +19.7 ps and +18.3 ps
+     - FF
+     - f4
+   * - outputs on ``clk`` and ``axi_aclk``, hold
+     - +25.6 ps and +37.0 ps
+     - FF
+     - f4
+   * - whole subsystem, setup and hold
+     - +5.2 ps and +8.2 ps
+     - SS and FF
+     - f4
 
 Clocks
 ------
 
-``clk`` and ``axi_aclk`` come from one source; ``axi_aclk`` has twice the
-period and rises with every other ``clk`` edge. The insertion delay from
-either pin to every flop and SRAM clock pin is at most 650 ps, with a skew of
-at most 120 ps, so that the subsystem lines up with neighbours built to the
-same figure. Insertion and skew are not measured yet, since the clock trees
-are not built.
+``clk`` (740.7 ps) and ``axi_aclk`` (1481.4 ps) come from one source, and every
+rising edge of ``axi_aclk`` coincides with a rising edge of ``clk``. The
+crossing between them is synchronous and fully timed (specification, section
+Clocks and crossings), so the chip delivers the two pins as one source.
+
+Flat timing reads both levels' routed netlists and extracted wires as one
+design. The figures below are at the clock pins of the flops and SRAM macros,
+from the ``clk`` or ``axi_aclk`` pin of ``whitby_bf``:
+
+.. list-table:: Flat timing, run f4 (layouts l8 and l11)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - ``clk`` insertion (34,251 flops and 36 SRAM clock pins)
+     - 367.1 to 423.3 ps, mean 376.3
+     - 225.0 to 273.6 ps, mean 232.0
+     - at most 650 ps
+   * - ``clk`` skew
+     - 56.2 ps
+     - 48.6 ps
+     - at most 120 ps
+   * - ``axi_aclk`` insertion (462 flops)
+     - 394.0 to 400.9 ps, mean 399.2
+     - 237.7 to 242.4 ps, mean 240.9
+     - at most 650 ps
+   * - ``axi_aclk`` skew
+     - 6.9 ps
+     - 4.7 ps
+     - at most 120 ps
+   * - ``clk`` mean at the top's registers, and the spread of its 654 port registers
+     - 384.8 ps, 17.6 ps
+     - 236.3 ps, 10.6 ps
+     - spread within 25 ps
+   * - ``clk`` mean at each partition's registers, and the spread of its 255 to 257 port registers
+     - 374.5 to 376.1 ps, 16.6 ps
+     - 230.7 to 232.6 ps, 8.8 ps
+     - spread within 25 ps
+   * - ``axi_aclk`` mean at the top's registers, and the spread of its 99 port registers
+     - 399.2 ps, 5.2 ps
+     - 240.9 ps, 3.2 ps
+     - spread within 25 ps
+
+The spread is the largest distance of a port register's clock arrival from the
+mean of its level's registers. The FF column was read from the flat report of the same two
+layouts written by the ``make signoff`` run at 528c517, whose SS figures equal
+those of f4. The insertion splits between the levels as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment of ``clk``
+     - SS
+     - FF
+     - run
+   * - top pin to the four partition clock pins
+     - 208.5 to 209.7 ps
+     - 126.6 to 128.1 ps
+     - l11
+   * - partition clock pin to its registers
+     - 176.4 to 199.9 ps (skew 23.5 ps)
+     - 105.3 to 120.8 ps
+     - l8
+   * - partition clock pin to its eight banks
+     - 196.2 to 202.0 ps
+     - 117.8 to 122.7 ps
+     - l8
+   * - top pin to the top's own registers
+     - 367.1 to 405.2 ps (skew 38.1 ps)
+     - 225.6 to 254.2 ps
+     - l11
+   * - top pin to the focus tables
+     - 406.0 to 423.3 ps
+     - 254.9 to 273.6 ps
+     - l11
+
+The plan gave 200 ps to the top and 350 ps to the partition. The partition
+pins see the edge about 9 ps later than that plan, and the partition's
+registers then sit about 10 ps ahead of the top's at SS (means of 375 and
+385 ps).
+
+Sign-off measures each level alone, and at the top it times each partition by
+its Liberty view, so the top's figures cover its own registers:
+
+.. list-table:: Sign-off clock figures
+   :header-rows: 1
+
+   * - figure
+     - partition, so8
+     - top, so9
+     - limit
+   * - ``clk`` mean arrival at SS, TT, FF
+     - 182.2, 136.4, 110.8 ps
+     - 389.3, 293.7, 240.3 ps
+     -
+   * - ``axi_aclk`` mean arrival at SS, TT, FF
+     -
+     - 397.0, 296.6, 240.0 ps
+     -
+   * - skew
+     - 22.8 ps
+     - 35.9 ps
+     -
+   * - port registers about the mean
+     - 16.0 ps
+     - 18.3 ps
+     - 37.0 ps (5% of the period)
+   * - clock slew at TT
+     - 52.4 ps
+     - 35.9 ps
+     - 60 ps
+
+Alignment of ``axi_aclk`` to ``clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage brings the two clocks to one mean arrival at their
+registers with buffers at the root of the earlier one, to within 10 ps at SS
+on its own estimates. The difference left after routing is small:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``axi_aclk`` mean less ``clk`` mean
+     - SS
+     - TT
+     - FF
+     - run
+   * - at the top's registers, flat timing
+     - +14.4 ps
+     -
+     - +4.6 ps
+     - f4
+   * - at the top's registers, sign-off
+     - +7.7 ps
+     - +2.9 ps
+     - -0.3 ps
+     - so9
+
+Every timing run drives the two pins with the same edge at the same instant.
+We have not measured how much skew between the ``clk`` and ``axi_aclk`` pins
+the crossing paths tolerate, so the chip's tree must bring both pins to the
+same arrival.
+
+The neighbours' 650 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The specification bounds the insertion delay at 650 ps, and the neighbours are
+built to the same bound. It is a ceiling, not a target. Our sinks see the
+``clk`` edge 367 to 423 ps after the pin at SS and 225 to 274 ps after it at FF
+(f4), which leaves 227 ps under the bound at SS.
+
+A neighbour's budgets count from its own port registers, as ours do. If the
+chip delivered the same edge to our ``clk`` pin and to a neighbour's clock pin,
+the two references would differ by the difference of the two blocks' mean
+register arrivals. For a neighbour at the bound that is 650 - 385 = 265 ps
+at SS, which the 300 ps of the sample bus cannot absorb together with the
+channelizer's clock-to-output delay and the wire. Every minimum delay is 0, so
+an offset the other way costs hold margin instead. The chip's tree therefore
+balances the port registers of Whitby-BF and its neighbours rather than the
+pins. In practice our ``clk`` pin is fed earlier than the neighbour's by the
+neighbour's mean register arrival less ours (384.8 ps at SS, 236.3 ps at
+FF, f4), and what remains between the corners counts against the budgets.
+
+Power
+-----
+
+The supply pins are VDD and VSS on M9, 80 straps each, 1.6 um wide and running
+north to south from y = 1.071 to 212.769 um. A VSS and a VDD strap form a pair
+1.1 um apart, and the pairs repeat every 5.4 um, with VSS centred at
+x = 3.08 + 5.4k um and VDD at x = 5.78 + 5.4k um for k = 0 to 79 (final DEF,
+run l11). The chip's grid connects to these straps. No signal is routed on M8
+or M9.
+
+.. list-table:: Top grid, from ``flow/whitby_bf/settings.tcl`` and ``flow/whitby_bf/pdn.tcl``
+   :header-rows: 1
+
+   * - layer
+     - where
+     - width (um)
+     - gap in the pair (um)
+     - pitch (um)
+     - placement
+   * - M1, M2
+     - standard cell rows
+     - 0.018
+     -
+     - 0.54
+     - on the rows' supply rails
+   * - M5
+     - core
+     - 0.12
+     - 0.072
+     - 5.4
+     - offset 0.3
+   * - M6
+     - core
+     - 0.288
+     - 0.096
+     - 5.4
+     - offset 0.513
+   * - M7
+     - core
+     - 0.544
+     - 0.096
+     - 10.8
+     - offset 1.0
+   * - M7
+     - over each partition
+     - 0.544
+     - 0.096
+     - 5.4
+     - one pair centred on the middle of the partition's M6 pins
+   * - M8
+     - whole die
+     - 0.8
+     - 0.5
+     - 2.7
+     - centred on the partitions' pin rows
+   * - M9
+     - whole die, supply pins
+     - 1.6
+     - 1.1
+     - 5.4
+     - offset 2.0
+   * - M5
+     - over each focus table
+     - 0.12
+     - 0.072
+     - 5.4
+     - offset 1.5, clear of the table edges
+
+A partition has M1 and M2 rails every 0.54 um, M5 straps as at the top, and
+M6 straps (0.288 um, 0.096 um apart, every 5.4 um) that are its supply pins.
+There are 34 VDD and 34 VSS pins running east to west from x = 1.08 to 81.0 um,
+with VSS centred at y = 1.593 + 5.4k um and VDD at y = 1.977 + 5.4k um in the
+partition (abstract LEF of run l8). Sign-off feeds each partition pin at its
+middle, so the top grid puts an M7 pair on the middle of every pin and an M8
+pair over every pin row.
+
+Static IR drop is solved from ideal supplies at each level's own pins (M6 in
+the partition, M9 at the top), and the top takes each partition's current at
+its pins. The specification shares the 2% per rail as 1% in the partition and
+1% at the top. The chip's own drop down to the M9 straps is not part of these
+figures.
+
+.. list-table:: Static IR drop (estimates, see Estimates and gaps)
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - worst point
+     - limit
+     - run
+   * - ``bf_partition``
+     - 0.71% (4.94 mV)
+     - 0.72% (5.06 mV)
+     - bank ``g_bank[5]``
+     - 1%
+     - so8
+   * - ``whitby_bf``
+     - 0.80% (5.59 mV)
+     - 0.83% (5.82 mV)
+     - over ``u_part3`` (VDD) and ``u_part2`` (VSS)
+     - 1%
+     - so9
+
+The two levels add to at most 1.55% of the 2%. The worst points of the two
+levels lie in different places, so this sum is a bound.
+
+Power is taken at TT in the functional mode with the activity of the top-level
+testbench's workload run (``test=workload``, 8,590 ns with ``clk`` at
+0.74 ns). The activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+.. list-table:: Power of the workload run (estimates, see Estimates and gaps)
+   :header-rows: 1
+
+   * - share
+     - partition, so8
+     - top, so9
+   * - clock network
+     - 4.68 mW
+     - 2.69 mW
+   * - registers
+     - 16.37 mW
+     - 4.57 mW
+   * - other logic
+     - 11.86 mW
+     - 4.37 mW
+   * - macros
+     - 50.32 mW (eight banks)
+     - 364.02 mW (four partitions at 83.23 mW each, four focus tables)
+   * - leakage, included above
+     - 1.09 mW
+     - 0.55 mW
+   * - total
+     - 83.23 mW
+     - 375.65 mW
+
+At the typical 0.70 V the subsystem's 375.7 mW is a supply current of about
+0.54 A, derived here and not measured.
 
 Resets and frame alignment
 --------------------------
 
-The chip's 16 subsystems add their partials, so they must count the same
-frames. Release all 16 ``rst_n`` pins from one register, hold ``smp_valid``
-low for at least 8 cycles after the release, and reset all 16 together
-whenever one is reset. Arm schedules with the same START frame in every
-subsystem, far enough ahead that every write lands before it; STATUS.LATE_START
-shows a subsystem that started late.
+A radio unit carries 16 subsystems whose partial beams the combiner adds, so
+all 16 must count the same frames and apply every schedule change in the same
+frame. The rules are in the specification (sections Resets and Schedules):
+
+- All 16 ``rst_n`` pins are released from one chip register. The
+  synchronisers keep any arrival safe, but a release that lands one ``clk``
+  edge later in one subsystem leaves its frame count one behind. The chip
+  therefore times the wires from that register to the 16 pins as ``clk``
+  paths.
+- ``rst_n`` is held low for at least 8 ``clk`` cycles, and ``axi_aresetn`` for
+  at least 4 ``axi_aclk`` cycles.
+- The first beat (``smp_valid``) comes at least 8 cycles after the release.
+  The first beat accepted is one sampled at edge m+6 or later, where m is the
+  first edge that samples ``rst_n`` high. Earlier beats are ignored and not
+  counted as dropped.
+- When one subsystem is reset, all 16 are reset before schedules are armed
+  again, because a lone core reset restarts that subsystem's frame count.
+- Software writes CTRL, LENGTH and DWELL, then writes the same future frame
+  number to START of that user in every subsystem. The arm applies at the first
+  decided frame F+1 with (F+1 - START) mod 2^32 < 2^31. A beat sampled at least
+  4 cycles after the START write response always sees the arm, so START lies
+  far enough ahead that every write response comes at least 4 cycles before
+  the beat of frame START-1.
+- STATUS.LATE_START is set in a subsystem whose arm applied at another frame,
+  and FRAME reads its frame count, so software can compare the 16.
+- ``beam_valid`` follows ``smp_valid`` by 36 cycles in every subsystem and for
+  every frame.
+- An AXI reset deactivates and disarms every user within 6 ``clk`` cycles, and
+  software arms all 16 again with a common START after it.
+
+.. list-table:: Reset pins
+   :header-rows: 1
+
+   * - pin
+     - synchroniser clock
+     - minimum low
+     - first stage
+     - pin to first stage, SS
+     - run
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - ``u_core_reset.first_n``
+     - 243 ps
+     - f4
+   * - ``axi_aresetn``
+     - ``axi_aclk``
+     - 4 ``axi_aclk`` cycles
+     - ``u_axi_reset.first_n``
+     - 152 ps
+     - f4
+
+The functional SDC bounds the wire from each reset pin to its first stage to
+one ``clk`` period and gives the reset pins no hold check. The two delays above
+are read from the path reports of the flat run (arrival at the first stage less
+the input's external delay), and most of each is hold padding that scan shift
+needs.
+
+Scan
+----
+
+Every flop is a scan flop, and the chains are stitched after placement. In
+scan shift ``test_mode`` and ``scan_en`` are both 1 and both clocks run at
+10 ns (100 MHz). ``scan_en`` selects the scan inputs and opens every clock
+gate. ``test_mode`` bypasses both reset synchronisers, so the tester drives
+``rst_n`` and ``axi_aresetn`` directly on the shift clock. Both controls are
+static buffered nets and never registered. No chain crosses clocks, so there
+are no lock-up latches.
+
+Top chain k (0 to 7) runs from ``scan_in[k]`` through chain k of ``u_part0``,
+``u_part1``, ``u_part2`` and ``u_part3``, then through a band of the top's
+``clk`` registers from east to west, to ``scan_out[k]``. Chain 8 holds the
+``axi_aclk`` registers and is timed on ``axi_aclk``. In a partition, chain k
+runs from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge.
+Every scan flop passes QN to the next scan input, so a chain of odd parity
+(flops plus inverters) gives at ``scan_out`` the complement of the bits shifted
+in.
+
+.. list-table:: Chains of the final netlists (scan shift check of the ``make signoff`` run at 528c517)
+   :header-rows: 1
+
+   * - top chain
+     - ports
+     - partition chain length
+     - top registers
+     - length
+     - parity
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 4 x 964
+     - 428
+     - 4,284
+     - 0
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 4 x 963
+     - 427
+     - 4,279
+     - 1
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 4 x 964
+     - 428
+     - 4,284
+     - 0
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 4 x 963
+     - 427
+     - 4,279
+     - 1
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 4 x 964
+     - 428
+     - 4,284
+     - 0
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 4 x 963
+     - 427
+     - 4,279
+     - 1
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 4 x 964
+     - 427
+     - 4,283
+     - 1
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 4 x 963
+     - 427
+     - 4,279
+     - 1
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     -
+     - 462 (``axi_aclk``)
+     - 462
+     - 0
+
+A partition's even chains hold 964 flops (parity 0) and its odd chains 963
+(parity 1). The order of the flops in each chain is written by the stitch stage
+to ``scan_order.tsv`` (chain, position from ``scan_in``, instance). Port
+buffers and hold repair come later and add buffers and inverter pairs on the
+chain nets without changing the order.
+
+The scan shift check simulates each level's final netlist without cell delays,
+shifts random bits through every chain and compares them at ``scan_out``. In
+the ``make signoff`` run at 528c517 (netlists of runs l8 and l11) it checked
+1,024 to 1,034 bits on every chain of both levels, and 8,668 on top chain 8,
+with no mismatch. Timing in the shift mode at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition, so8
+     - top, so9
+   * - setup at SS
+     - +6.72 ns
+     - +6.48 ns
+   * - hold at FF
+     - +7.5 ps
+     - +8.2 ps
+
+No test patterns or fault coverage have been produced, and there is no
+constraint for the capture mode. Equivalence of the netlists with the RTL is
+proved with ``scan_en`` at 0 only.
 
 Partition abstract
 ------------------
 
 ``make abstract-bf_partition`` writes the partition's LEF and one Liberty view
-per corner (SS, TT, FF), each from a session with only that corner loaded and
-from constraints without the port drivers. Its functional ports are
-registered next to their pins, and the boundary budget is 60% of the period
-outside and 40% inside (444.4 ps each way). These views are taken from the
-placed partition until it is routed, and their figures are estimates until
-then.
+per corner (SS, TT, FF) from the final, routed partition (``flow/abstract.tcl``).
+The views in use were written from run l8, and the top of run l11 was built and
+signed off (so9) with them.
+
+- The LEF is a block of 82.08 x 181.44 um with 261 signal pins and the VDD
+  and VSS pins on M6. It obstructs M1 to M6 over the whole area, so the top
+  crosses the partition on M7 and meets it only at its pins.
+- Each Liberty view is written in a session with only its own corner loaded,
+  from the functional SDC without the port drivers, with the clock tree
+  propagated and the wires extracted, so every arc holds the clock's insertion
+  delay. There is no view of the shift mode, and the top times shift with the
+  same views.
+
+Every functional partition port is registered next to its pin, and the period
+of a boundary path is split as 60% outside the partition and 40% inside, which
+gives 444.4 ps outside and 296.3 ps inside. The budgets count from the
+partition's mean clock arrival at its registers, 182.2 ps at SS (so8). In
+shift, every port has 3 ns each way at 10 ns.
+
+.. list-table:: Partition pins in the abstract LEF of run l8, by edge from west to east and from south to north
+   :header-rows: 1
+
+   * - edge, layer
+     - position (um)
+     - pins
+     - functional budget outside
+   * - south, M5 (x)
+     - 2.172
+     - ``test_mode``
+     - static
+   * - south, M5 (x)
+     - 30.108 to 37.404
+     - ``psum_data[39:0]`` in the flow's order, with ``psum_lane[0]`` (36.252), ``psum_valid`` (36.348), ``psum_lane[1]`` (36.444) and ``psum_clamp`` (36.540) among them
+     - output 444.4 / 0 ps
+   * - south, M5 (x)
+     - 40.092
+     - ``rst_n``
+     - input 444.4 / 0 ps
+   * - south, M5 (x)
+     - 41.004
+     - ``clk``
+     - fixed, at the middle of the edge
+   * - south, M5 (x)
+     - 47.196 to 66.972
+     - ``seed_data[63:0]`` in the flow's order, with ``scan_en`` (48.444), ``seed_lane[1:0]`` (55.068 and 55.164, 0 first), ``seed_half`` (55.260) and ``seed_valid`` (55.356) among them
+     - input 444.4 / 0 ps, ``scan_en`` static
+   * - north, M5 (x)
+     - 12.732 to 25.788
+     - ``smp_data[63:0]`` (elements 0 to 3)
+     - input 444.4 / 0 ps
+   * - north, M5 (x)
+     - 54.300
+     - ``smp_valid``
+     - input 444.4 / 0 ps
+   * - north, M5 (x)
+     - 54.396 to 60.924
+     - ``smp_data[127:64]`` (elements 4 to 7)
+     - input 444.4 / 0 ps
+   * - west, M4 (y)
+     - 2.172 to 2.652
+     - ``scan_in[7:2]``, 7 to 2 from the south
+     - input 370 / 0 ps
+   * - west, M4 (y)
+     - 179.100 to 179.196
+     - ``scan_in[1:0]``, 1 first
+     - input 370 / 0 ps
+   * - east, M4 (y)
+     - 146.076 to 147.612
+     - ``scan_out[7:0]``, 1, 7, 3, 0, 2, 5, 6, 4 from the south
+     - output 370 / 0 ps
+
+The budgets are those of ``constraints/bf_partition.func.sdc``. Within each
+group the bits stand in the flow's order, and the LEF gives each pin's exact
+place. The positions equal those of the partition's final DEF.
+
+Estimates and gaps
+------------------
+
+These figures rest on views or samples that are not complete, and are
+estimates:
+
+- The SRAM macros (``fakeram7_128x64`` banks and ``fakeram_256x128`` tables)
+  have a typical timing view only. Every path into or out of a macro at SS and
+  FF is timed on that view with twice the cells' derate, and sign-off marks
+  those paths as estimates (so8, so9). The clock insertion figures end at the
+  macros' clock pins and do not depend on the macros' views.
+- Power and IR drop take the macros' power from their views and from the
+  specification's figures (2.5 mW per bank and 4 mW per table), and leave out
+  glitch power. The power and IR tables above are estimates.
+- DRC ran on a sample of windows, 36 of the partition's 171 (so8) and 194 of
+  the top's 968 (so9). The rest of the die was not checked. Markers in the 11
+  and 15 rules that stock blocks break too are not judged, and the macros are
+  taken as their LEF pins.
+- The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no devices, and at the top it traced the partitions
+  to their pins without looking inside (so8, so9).
+- The macros have no layout, so their cells in the merged GDS are empty.
+- The kit has no antenna rules, and antennas were not checked.
+- One set of RC rules serves the slow and the fast corner, so the extracted
+  wires are the same at every corner (31.06 pF in the partition, 33.51 pF at
+  the top, so8 and so9).
+
+Not measured: the skew between the ``clk`` and ``axi_aclk`` pins that the
+crossing tolerates, dynamic IR drop, the chip's drop down to the M9 straps,
+test patterns and fault coverage, and timing in a capture mode.
+
+Handoff views
+-------------
+
+``make handoff`` writes the views that the chip team integrates:
+
+- the merged GDS of ``whitby_bf`` with the partitions' GDS in it,
+- a LEF abstract of ``whitby_bf``,
+- Liberty views of ``whitby_bf`` at SS, TT and FF, each written in a session of
+  its own,
+- the final netlists of ``whitby_bf`` and ``bf_partition``,
+- SPEF of both levels at each extraction corner,
+- the SDC of each mode (func, shift) as an integrator reads it,
+- the partition abstract, with its LEF and its Liberty views at SS, TT and FF.
+
+Source of the handoff figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No run of ``make handoff`` is recorded yet. Until one is, the list above gives
+what the target writes, and no figure has been read from its views.
