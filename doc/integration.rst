@@ -285,7 +285,7 @@ shift, and have no budget. Every input is driven by ``BUFx4_ASAP7_75t_L`` and
 every output loads 4 fF (the specification's). The SDC adds 25 ps of setup and
 10 ps of hold uncertainty to both clocks, and derates cells and wires by 5%
 each way (10% on the SRAM macros). The scan ports carry no data in the
-functional mode, which is why their budgets there are the project's choice.
+functional mode, so their budgets there are the project's own.
 
 Inside the subsystem, the worst setup path at sign-off runs from ``smp_valid``
 into the clock gate of the capture registers, so the sample bus has almost
@@ -294,7 +294,7 @@ nothing to spare on our side.
 .. list-table:: Margins left inside the subsystem
    :header-rows: 1
 
-   * - paths
+   * - paths, with the worst endpoint
      - slack
      - corner
      - run
@@ -333,7 +333,8 @@ Clocks
 ``clk`` (740.7 ps) and ``axi_aclk`` (1481.4 ps) come from one source, and every
 rising edge of ``axi_aclk`` coincides with a rising edge of ``clk``. The
 crossing between them is synchronous and fully timed (specification, section
-Clocks and crossings), so the chip delivers the two pins as one source.
+Clocks and crossings), so the chip must deliver both pins from that source
+with this phase.
 
 Flat timing reads both levels' routed netlists and extracted wires as one
 design. The figures below are at the clock pins of the flops and SRAM macros,
@@ -376,9 +377,9 @@ from the ``clk`` or ``axi_aclk`` pin of ``whitby_bf``:
      - spread within 25 ps
 
 The spread is the largest distance of a port register's clock arrival from the
-mean of its level's registers. The FF column was read from the flat report of the same two
-layouts written by the ``make signoff`` run at 528c517, whose SS figures equal
-those of f4. The insertion splits between the levels as follows:
+mean of its level's registers. The FF column was read from the flat report that
+the ``make signoff`` run at 528c517 wrote on the same two layouts, and whose SS
+figures equal those of f4. The insertion splits between the levels as follows:
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +409,8 @@ those of f4. The insertion splits between the levels as follows:
      - 254.9 to 273.6 ps
      - l11
 
-The plan gave 200 ps to the top and 350 ps to the partition. The partition
+The specification's clocking plan gave 200 ps to the top and 350 ps to the
+partition. The partition
 pins see the edge about 9 ps later than that plan, and the partition's
 registers then sit about 10 ps ahead of the top's at SS (means of 375 and
 385 ps).
@@ -435,10 +437,14 @@ its Liberty view, so the top's figures cover its own registers:
      - 22.8 ps
      - 35.9 ps
      -
-   * - port registers about the mean
+   * - port registers about the mean, ``clk``
      - 16.0 ps
      - 18.3 ps
      - 37.0 ps (5% of the period)
+   * - port registers about the mean, ``axi_aclk``
+     -
+     - 5.1 ps
+     - 74.1 ps (5% of the period)
    * - clock slew at TT
      - 52.4 ps
      - 35.9 ps
@@ -486,14 +492,16 @@ built to the same bound. It is a ceiling, not a target. Our sinks see the
 A neighbour's budgets count from its own port registers, as ours do. If the
 chip delivered the same edge to our ``clk`` pin and to a neighbour's clock pin,
 the two references would differ by the difference of the two blocks' mean
-register arrivals. For a neighbour at the bound that is 650 - 385 = 265 ps
-at SS, which the 300 ps of the sample bus cannot absorb together with the
+register arrivals. For a neighbour whose registers see the edge at the bound,
+that is 650 - 385 = 265 ps at SS, which the 300 ps of the sample bus cannot absorb together with the
 channelizer's clock-to-output delay and the wire. Every minimum delay is 0, so
 an offset the other way costs hold margin instead. The chip's tree therefore
 balances the port registers of Whitby-BF and its neighbours rather than the
 pins. In practice our ``clk`` pin is fed earlier than the neighbour's by the
 neighbour's mean register arrival less ours (384.8 ps at SS, 236.3 ps at
-FF, f4), and what remains between the corners counts against the budgets.
+FF, f4). That difference is not the same at SS and FF, so a fixed offset
+between the pins leaves a remainder at one corner, which counts against the
+budgets.
 
 Power
 -----
@@ -642,17 +650,14 @@ A radio unit carries 16 subsystems whose partial beams the combiner adds, so
 all 16 must count the same frames and apply every schedule change in the same
 frame. The rules are in the specification (sections Resets and Schedules):
 
-- All 16 ``rst_n`` pins are released from one chip register. The
-  synchronisers keep any arrival safe, but a release that lands one ``clk``
-  edge later in one subsystem leaves its frame count one behind. The chip
-  therefore times the wires from that register to the 16 pins as ``clk``
-  paths.
+- All 16 ``rst_n`` pins are released from one chip register.
 - ``rst_n`` is held low for at least 8 ``clk`` cycles, and ``axi_aresetn`` for
   at least 4 ``axi_aclk`` cycles.
-- The first beat (``smp_valid``) comes at least 8 cycles after the release.
-  The first beat accepted is one sampled at edge m+6 or later, where m is the
-  first edge that samples ``rst_n`` high. Earlier beats are ignored and not
-  counted as dropped.
+- The first beat (``smp_valid``) comes at least 8 cycles after the release. A
+  subsystem accepts beats sampled at edge m+6 or later, where m is the first
+  edge at which it samples ``rst_n`` high, and ignores earlier ones without
+  counting them as dropped. The 8 cycles therefore also cover a subsystem that
+  samples the release one edge later than the others.
 - When one subsystem is reset, all 16 are reset before schedules are armed
   again, because a lone core reset restarts that subsystem's frame count.
 - Software writes CTRL, LENGTH and DWELL, then writes the same future frame
@@ -691,7 +696,8 @@ frame. The rules are in the specification (sections Resets and Schedules):
      - f4
 
 The functional SDC bounds the wire from each reset pin to its first stage to
-one ``clk`` period and gives the reset pins no hold check. The two delays above
+one ``clk`` period and gives the reset pins no hold check, since the
+synchronisers take any arrival. The two delays above
 are read from the path reports of the flat run (arrival at the first stage less
 the input's external delay), and most of each is hold padding that scan shift
 needs.
@@ -912,8 +918,8 @@ estimates:
 - The macros have no layout, so their cells in the merged GDS are empty.
 - The kit has no antenna rules, and antennas were not checked.
 - One set of RC rules serves the slow and the fast corner, so the extracted
-  wires are the same at every corner (31.06 pF in the partition, 33.51 pF at
-  the top, so8 and so9).
+  wire capacitance is the same at every corner (31.06 pF in the partition and
+  33.51 pF at the top, so8 and so9).
 
 Not measured: the skew between the ``clk`` and ``axi_aclk`` pins that the
 crossing tolerates, dynamic IR drop, the chip's drop down to the M9 straps,
