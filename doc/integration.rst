@@ -904,7 +904,8 @@ estimates:
   have a typical timing view only. Every path into or out of a macro at SS and
   FF is timed on that view with twice the cells' derate, and sign-off marks
   those paths as estimates (so8, so9). The clock insertion figures end at the
-  macros' clock pins and do not depend on the macros' views.
+  macros' clock pins and depend on the macros' views only through the load of
+  those pins.
 - Power and IR drop take the macros' power from their views and from the
   specification's figures (2.5 mW per bank and 4 mW per table), and leave out
   glitch power. The power and IR tables above are estimates.
