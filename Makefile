@@ -153,6 +153,24 @@ $(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.odb flow/merge_gds.py $$(GDS_
 	  || { tail -n 20 final_gds.log; rm -f final.gds; exit 1; }
 	@grep "^merge_gds" $(@D)/final_gds.log
 
+# LAYOUT PICTURES
+# Each picture is drawn from the level's merged GDS as it stands. A missing GDS stops the target, so that
+# the pictures never start the layout flow.
+.PHONY: images $(foreach level,$(LEVELS),image-$(level))
+IMAGE_DIR ?= doc/images
+IMAGE_LEFS := $(filter $(ASAP7_DIR)/%,$(GDS_LEFS_bf_partition) $(GDS_LEFS_whitby_bf))
+IMAGE_SIZE_bf_partition := --height 600
+IMAGE_SIZE_whitby_bf := --width 1200
+
+images: $(foreach level,$(LEVELS),image-$(level))
+
+$(foreach level,$(LEVELS),image-$(level)): image-%:
+	@test -f $(BUILD)/$*/final/final.gds || { echo "no $(BUILD)/$*/final/final.gds, run make gds-$*"; exit 1; }
+	@mkdir -p $(IMAGE_DIR)
+	$(PYTHON) flow/gds_image.py --gds $(BUILD)/$*/final/final.gds --out $(IMAGE_DIR)/$*.png \
+	  --lyp $(ASAP7_DIR)/KLayout/asap7.lyp --lyt $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --lef $(IMAGE_LEFS) $(IMAGE_SIZE_$*) --threads $(THREADS)
+
 # CHECK OF THE CHECK
 # The floorplan check must reject a layout that breaks the plan.
 test-check-floorplan:
