@@ -550,6 +550,47 @@ the test enable on ``scan_en``. A gate opens while its domain is in reset, so
 that synchronous reset reaches its registers, and valid flags are kept out of
 gated groups.
 
+Timing closure
+~~~~~~~~~~~~~~
+
+Each level is repaired at SS and FF together, with the sign-off derates (5% on cells and wires,
+10% on the SRAMs, whose view is typical only) and the specification's uncertainty. The margins
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - partition
+     - top
+     - reason
+   * - repair up to detailed routing, setup
+     - 0 ps
+     - 12 ps
+     - flat timing read the top's worst endpoints up to 11 ps below the top alone (run f3)
+   * - repair up to detailed routing, hold
+     - 8 ps
+     - 8 ps
+     - leaves the ECO margin after the fill and the final extraction
+   * - ECO, setup
+     - 3 ps
+     - 5 ps
+     - sign-off read the top's setup 2.8 ps below the flow (runs l11 and so7)
+   * - ECO, hold
+     - 6 ps
+     - 5 ps
+     - sign-off read hold 0.5 to 0.7 ps below the flow (runs l8, so5, l11, so7), and flat timing can
+       read hold inside a partition a few ps lower than the partition alone
+   * - ECO, flat timing of both levels
+     -
+     - 3 ps setup and hold
+     - flat timing extracts the partitions with the flow's rules, not sign-off's
+
+The ECO stage runs on the routed layout of each level. At the top it reads flat timing of the
+final partition and the routed top first, and an endpoint of the top that flat timing reads below
+3 ps raises the top's target by the difference. Endpoints inside a partition can only be mended in
+the partition, so they are reported and left to flat timing's own check.
+
 Scan
 ~~~~
 
