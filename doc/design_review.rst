@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second review of the plan added cases R2-1
-to R2-5, and a review of this specification added the rows marked S. Every
+to R2-5, a review of this specification added the rows marked S, and a review
+of the signed-off layouts, benches and notes added the rows marked RV. Every
 finding below has been fixed in the plan and the specification as written in
 the fix column. The last column names the test or run that covers it; a run
 is a plusargs entry of the top-level testbench.
@@ -153,3 +154,18 @@ is a plusargs entry of the top-level testbench.
      - minor
      - The clocking plan is restated with 170 um; the 200 ps budget is kept and checked after the clock tree.
      - flat insertion and skew (run f4: ``clk`` 367 to 423 ps at SS)
+   * - RV-5
+     - The flow had no stage after detailed routing. Flat timing of both levels (run f4) read +5.2 ps at SS where the top's own sign-off read +9.8 ps, and nothing acted on flat timing, so a layout change could leave a flat miss that no stage repairs.
+     - serious
+     - An ECO stage on the routed database of each level repairs setup, hold, slew and capacitance below the ECO margins on extracted wires, routing only the changed nets, and at the top also where flat timing of both levels reads an endpoint of the top below 3 ps. The margins are derived in the specification under "Timing closure". A level with nothing below them passes through with a report that says so.
+     - run e1 (both levels pass through; a scratch run with raised margins repaired 338 cells with no router violation); the stage runs in CI and in ``make signoff``
+   * - RV-6
+     - The README picture showed mostly the M8 and M9 straps, and the partitions as blank boxes, so no reader could see the banks, tables, channels or pin rows.
+     - minor
+     - ``flow/gds_image.py`` draws each level from its merged GDS with the supply layers above M7 left out and the supply shapes below dimmed (``make images``).
+     - ``doc/images/whitby_bf.png`` and ``doc/images/bf_partition.png``
+   * - RV-7
+     - The integration notes still said that clock insertion and skew were not measured and that the partition's abstract came from the placed partition, so the chip team would place the subsystem from stale figures and views.
+     - minor
+     - The notes are rewritten from the signed-off layouts, each figure with its run: outline and placement, pins by edge, budgets, measured insertion, skew and clock alignment, the supply grid, IR drop and power, reset and frame alignment, scan, the routed partition's abstract, estimates and the hand-off views.
+     - integration notes
