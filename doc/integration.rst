@@ -16,11 +16,13 @@ for the partition and so9 for the top. Flat timing across both levels on the
 same two layouts is run f4. When the layout changes, each figure is replaced
 by that of the new run.
 
-.. image:: images/whitby_bf_final.png
+.. image:: images/whitby_bf.png
    :width: 600
 
-The picture is the routed top of run l11, drawn by ``flow/image.tcl``. The
-partitions stand in the middle row and the focus tables in the west column.
+The picture is the merged GDS of runs l11 and l8, drawn by ``flow/gds_image.py``
+with the supply layers above M7 left out. The partitions stand in the middle
+row, each with its eight banks in two columns, and the focus tables in the west
+column.
 
 Outline and placement
 ---------------------
