@@ -345,6 +345,44 @@ endef
 test-reset-xcheck: $(XCHECK_KIT_MODELS)
 	$(foreach mutant,$(XCHECK_MUTANTS),$(call xcheck_mutant,$(mutant)))
 
+# CLAMP PARITY
+# The clamp run must fail on a copy of the RTL in which CLAMP lasts one clk cycle in the core and the AXI
+# block keeps it, seeing it only at axi_aclk edges. The real RTL is built and run the same way, and must pass.
+CLAMP_PARITY := $(BUILD)/clamp_parity
+CLAMP_PARITY_PATCH := tests/patches/clamp_one_cycle.patch
+TOP_BENCH_FILES = $(sort $(wildcard models/*.v)) $(XCHECK_KIT_MODELS) tb/whitby_bf_tb.sv
+.PHONY: test-clamp-parity
+
+# top_bench(WORK, RTL FILES, TEST)
+define top_bench
+	@mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module whitby_bf_tb -Mdir $(1)/obj -o sim $(2) $(TOP_BENCH_FILES) > $(1)/build.log 2>&1 \
+	  || { tail -n 20 $(1)/build.log; exit 1; }
+	$(1)/obj/sim +test=$(3) > $(1)/sim.log 2>&1 || { tail -n 20 $(1)/sim.log; exit 1; }
+	@grep "^SUMMARY" $(1)/sim.log || { tail -n 20 $(1)/sim.log; echo "$(1): the run ended without a summary"; exit 1; }
+
+endef
+
+test-clamp-parity: $(XCHECK_KIT_MODELS)
+	@rm -rf $(CLAMP_PARITY) && mkdir -p $(CLAMP_PARITY)/patched
+	cp -r rtl $(CLAMP_PARITY)/patched/
+	patch -p1 -d $(CLAMP_PARITY)/patched --forward --batch < $(CLAMP_PARITY_PATCH) > $(CLAMP_PARITY)/patch.log 2>&1 \
+	  || { cat $(CLAMP_PARITY)/patch.log; echo "clamp parity: the patch does not apply"; exit 1; }
+	@! diff -rq rtl $(CLAMP_PARITY)/patched/rtl > /dev/null || { echo "clamp parity: the patch changed nothing"; exit 1; }
+	$(call top_bench,$(CLAMP_PARITY)/real,$(XCHECK_RTL),clamp)
+	@grep -qx "BENCH PASS" $(CLAMP_PARITY)/real/sim.log \
+	  || { grep "^ERROR" $(CLAMP_PARITY)/real/sim.log; echo "clamp parity: the clamp run fails on the real RTL"; exit 1; }
+	$(call top_bench,$(CLAMP_PARITY)/patched,$(addprefix $(CLAMP_PARITY)/patched/,$(XCHECK_RTL)),clamp)
+	@if grep -qx "BENCH PASS" $(CLAMP_PARITY)/patched/sim.log; then \
+	  echo "the clamp run passed the patched RTL"; exit 1; fi
+	@grep -x "BENCH FAIL" $(CLAMP_PARITY)/patched/sim.log
+	@grep "^ERROR edge [0-9]*: read of 0004: rdata" $(CLAMP_PARITY)/patched/sim.log \
+	  || { echo "the patched run found no STATUS mismatch"; exit 1; }
+	@! grep "^ERROR" $(CLAMP_PARITY)/patched/sim.log | grep -v "^ERROR edge [0-9]*: read of 0004: rdata" \
+	  || { echo "the patched run failed for another reason as well"; exit 1; }
+	@echo "the clamp run rejected the patched RTL, as it must"
+
 # SCAN SHIFT
 # Every chain of the final netlist is flushed, before and after one capture clock.
 # The kit's Verilog models come in RVT only and compile slowly, so the cells are modelled from the Liberty functions.
