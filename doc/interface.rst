@@ -354,5 +354,7 @@ Where requests meet
      - the new value replaces the old, and the user stays armed
    * - core reset during an accepted table access
      - the access completes after the reset with its normal response
+   * - core reset during an accepted START write
+     - a response by edge n+2 means the arm came before the reset, which disarms the user; otherwise the arm is served at edge m+2 against the new frame count, and the response follows
    * - AXI reset during a table write
      - the entry is fully written or unchanged; no response

@@ -283,9 +283,20 @@ LATE_START, so software sees that a subsystem started late.
 
 Frame 0 after a core reset has no active user, since no beat decided it. A
 core reset disarms and deactivates every user; the AXI registers keep their
-values, and software arms the users again. A START write that the AXI block
-had accepted but the core had not yet acknowledged when the reset came is
-served after the reset, and compared with the new frame count.
+values, and software arms the users again.
+
+A START write in flight when ``rst_n`` falls arms its user on one side of the
+reset, and its write response shows which (edges n and m as under Core reset):
+
+- If the response is given at edge n+2 or earlier, the core served the arm
+  before the reset, and the reset disarms the user again.
+- Otherwise the AXI block still holds the request when the reset ends, and the
+  core serves it at edge m+2, its first edge out of reset. The user is armed
+  from that edge, so the first beat accepted after the reset sees the arm, and
+  START is compared with the new frame count. The response is given after
+  edge m+2.
+- A START write whose address handshake is at edge n or later is always served
+  after the reset.
 
 The 16 subsystems of a chip count the same frames only if their core resets
 end together and no beat is sent until every one of them accepts beats. The
@@ -387,7 +398,8 @@ and m the first at which it is sampled high again.
 - While the core is in reset, the AXI4-Lite block holds ``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` low. A table access that it had
   accepted before the reset stays pending and is served after the reset ends,
-  with its normal response.
+  with its normal response. A START write that the core had not served stays
+  pending in the same way (see Schedules).
 - The minimum length of ``rst_n`` low is 8 cycles of ``clk``.
 
 AXI reset
@@ -437,7 +449,9 @@ core. So:
   with address and data stable, until the core answers with a level
   acknowledge; the AXI block then drops the request and the core drops the
   acknowledge. A core reset clears the acknowledge, and the core then serves a
-  request that is still pending; a repeated table write or read is harmless.
+  request that is still pending. A repeated table write or read is harmless,
+  and a repeated arm leaves the user armed after the reset, as a pending one
+  does.
 
 Physical plan
 -------------

@@ -199,6 +199,27 @@ class Run(unittest.TestCase):
         self.assertEqual(active_frames(122), [2, 3, 4])
         self.assertEqual(active_frames(130), [2, 3, 4])
 
+    def test_start_served_at_core_reset_end(self):
+        def run(handshake, response, start=1):
+            events = [("table_write", 2, 0, 0, 0)] + stream(40, 8)
+            events += user_setup(60, 0, start=2)[:3]
+            events.append(("reg_write", response, model.ADDRESS_USERS + 12, start, handshake))
+            events.append(("core_reset", 100, 120))
+            events += stream(126, 4, start_index=8)
+            return model.WhitbyModel().run(events)
+        for handshake, response in ((97, 160), (100, 124), (101, 160), (118, 130)):
+            out = run(handshake, response)
+            active = [frame for edge, frame, entries in out["schedule"] if edge > 120 and entries[0] is not None]
+            self.assertEqual(active, [1, 2, 3, 4])
+            self.assertEqual(out["registers_at"](110)["USER_STATE"], 0)
+            self.assertEqual(out["registers_at"](122)["USER_STATE"], 0)
+            self.assertEqual(out["registers_at"](125)["USER_STATE"], 0x01)
+            self.assertEqual(out["registers_at"](125)["STATUS"], 0)
+            self.assertEqual(out["registers_at"](133)["USER_STATE"], 0x10)
+        self.assertEqual(run(100, 160, start=0)["registers_at"](200)["STATUS"], 8)
+        with self.assertRaises(ValueError):
+            run(100, 110)
+
     def test_axi_reset_keeps_status(self):
         events = [("axi_reset", 100, 110)] + stream(40, 2, spacing=5)
         registers = model.WhitbyModel().run(events)["registers_at"](200)

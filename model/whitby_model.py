@@ -1,5 +1,6 @@
 import bisect
 import math
+from collections.abc import Mapping
 
 USERS = 4
 PARTITIONS = 4
@@ -298,10 +299,10 @@ def visibility(item, t):
     """Whether the decision of a beat at edge t sees the item: 'seen', 'unseen' or 'open'."""
     kind = item[0]
     if kind == "reg":
-        response, handshake = item[1], item[4]
-        if response <= t - ARM_SETTLE:
+        first, last = item[4], item[5]
+        if last <= t - ARM_SETTLE:
             return "seen"
-        if t < handshake:
+        if t < first:
             return "unseen"
         return "open"
     if kind == "table":
@@ -394,12 +395,26 @@ class Timeline:
         return count_range(self.sorted[target], self.clears.get(target, []), xs, event_wins)
 
 
+class Registers(Mapping):
+
+    def __init__(self, readers):
+        self.readers = readers
+
+    def __getitem__(self, name):
+        return self.readers[name]()
+
+    def __iter__(self):
+        return iter(self.readers)
+
+    def __len__(self):
+        return len(self.readers)
+
+
 class Readback:
     """STATUS, DROP_COUNT, FRAME and USER_STATE as returned by a read completing at an edge."""
 
-    def __init__(self, timeline, core_resets, axi_resets, unsettled):
+    def __init__(self, timeline, axi_resets, unsettled):
         self.timeline = timeline
-        self.core_resets = core_resets
         self.axi_resets = axi_resets
         self.unsettled = unsettled
 
@@ -414,9 +429,6 @@ class Readback:
         return values[0]
 
     def at(self, edge):
-        for n, m in self.core_resets:
-            if n + 1 <= edge <= m + RESET_FIRST_BEAT:
-                raise AmbiguousScenario(f"read at {edge} around the core reset at {n}")
         for a, released in self.axi_resets:
             if a + 2 <= edge <= released + AXI_RELEASE + 2:
                 raise AmbiguousScenario(f"read at {edge} around the AXI reset at {a}")
@@ -438,18 +450,21 @@ class Readback:
                 raise AmbiguousScenario(f"{target} changes near the read at {edge}")
             return int(least > 0)
 
-        drops = counter("DROP_COUNT", MASK16)
-        status = flag("DROP_COUNT") | flag("CLAMP") << 1 | flag("SEED_SAT") << 2 | flag("LATE_START") << 3
-        user_state = 0
-        for user in range(USERS):
-            user_state |= flag(("armed", user), False) << user
-            user_state |= flag(("active", user), False) << (4 + user)
-        return {
-            "STATUS": status,
-            "DROP_COUNT": drops,
-            "FRAME": counter("FRAME", math.inf) & MASK32,
+        def user_state():
+            value = 0
+            for user in range(USERS):
+                value |= flag(("armed", user), False) << user
+                value |= flag(("active", user), False) << (4 + user)
+            return value
+
+        # Each register is worked out when asked for, so that one read is not held up by another
+        # register changing at the same time.
+        return Registers({
+            "STATUS": lambda: flag("DROP_COUNT") | flag("CLAMP") << 1 | flag("SEED_SAT") << 2 | flag("LATE_START") << 3,
+            "DROP_COUNT": lambda: counter("DROP_COUNT", MASK16),
+            "FRAME": lambda: counter("FRAME", math.inf) & MASK32,
             "USER_STATE": user_state,
-        }
+        })
 
 
 # RUN
@@ -479,7 +494,7 @@ class WhitbyModel:
             self.unsettled.append((self.pending[0], math.inf))
 
         self._readback_effects()
-        readback = Readback(self.timeline, self.core_resets, self.axi_resets, self.unsettled)
+        readback = Readback(self.timeline, self.axi_resets, self.unsettled)
         return {
             "beams": self.beams,
             "accepted": self.accepted,
@@ -500,6 +515,7 @@ class WhitbyModel:
         self.starts = []
         self.lead = WRITE_LEAD
         items = []
+        writes = []
         for event in events:
             kind = event[0]
             if kind == "beat":
@@ -528,8 +544,7 @@ class WhitbyModel:
                 elif address in ADDRESS_READ_ONLY:
                     continue
                 elif ADDRESS_USERS <= address < ADDRESS_USERS + 0x10 * USERS and address % 4 == 0:
-                    items.append(((t, 1), ("reg", t, address, value, handshake)))
-                    self.lead = max(self.lead, t - handshake)
+                    writes.append((t, address, value, handshake))
                     if address & 0xC == 0xC:
                         self.starts.append((t, (address - ADDRESS_USERS) >> 4, handshake))
                 else:
@@ -570,11 +585,17 @@ class WhitbyModel:
                     raise AmbiguousScenario(f"STATUS clear at {t} while the AXI block is in reset")
 
         # A START answered during a core reset was acknowledged before it, so
-        # the reset disarms the user. One still pending is answered after it.
+        # the reset disarms the user. One accepted from edge n on is answered after it.
         for t, _, handshake in self.starts:
             for n, m in self.core_resets:
-                if n + RESET_ENTRY <= t < m + RESET_ENTRY and handshake >= n + RESET_ENTRY:
-                    raise AmbiguousScenario(f"START response at {t} inside a core reset, handshake at {handshake}")
+                if n + RESET_ENTRY <= t < m + RESET_ENTRY and handshake >= n:
+                    raise ValueError(f"START response at {t} inside the core reset at {n}, handshake at {handshake}")
+
+        # register writes act between their first and last edges
+        for t, address, value, handshake in writes:
+            first, last = self._arm_window(t, handshake) if address & 0xC == 0xC else (handshake, t)
+            items.append(((last, 1), ("reg", t, address, value, first, last)))
+            self.lead = max(self.lead, last - first)
 
         items.sort(key=lambda pair: pair[0])
         self.queue = [item for key, item in items]
@@ -615,9 +636,22 @@ class WhitbyModel:
         for target in self._core_targets():
             self.timeline.clear(target, entry, entry + 1, fixed=True)
 
+    def _arm_window(self, response, handshake):
+        """Edges between which a START write arms its user."""
+        for n, m in reversed(self.core_resets):
+            end = m + RESET_ENTRY
+            if handshake < end <= response:
+                # still pending when the reset ends, and served at its first edge
+                return end, end
+        return handshake, response
+
     @staticmethod
     def _key(item):
-        return item[1] + AXI_BLOCK_RESET if item[0] == "axi_reset" else item[1]
+        if item[0] == "axi_reset":
+            return item[1] + AXI_BLOCK_RESET
+        if item[0] == "reg":
+            return item[5]
+        return item[1]
 
     @staticmethod
     def _core_targets():
@@ -804,14 +838,11 @@ class WhitbyModel:
                 if mask >> bit & 1:
                     timeline.clear(target, edge, edge)
         for t, user, handshake in self.starts:
-            low = handshake
-            for n, m in self.core_resets:
-                if low <= m + RESET_ENTRY <= t:
-                    low = m + RESET_ENTRY
+            low, high = self._arm_window(t, handshake)
             for a, released in self.axi_resets:
-                if low <= released + AXI_RELEASE <= t:
+                if low <= released + AXI_RELEASE <= high:
                     low = released + AXI_RELEASE
-            timeline.inc(("armed", user), low, t)
+            timeline.inc(("armed", user), low, high)
 
         # The core holds every user disarmed and inactive while it sees the
         # AXI reset, and it certainly sees it at the release edge.
