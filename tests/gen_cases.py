@@ -201,6 +201,20 @@ class Case:
                 bound = max(bound, even(high) + 8 + self.WRITE_BUDGET)
         return bound
 
+    def pending_start(self, edge, user, value):
+        """A START presented at edge n-2 of a core reset or later, while the AXI block is idle. Its address
+        handshake is then at n or later, and the core serves it when the reset ends. The model is given
+        that handshake edge, and the earliest response is after the reset."""
+        resets = [(low, high) for low, high in self.core_resets if low - 2 <= edge <= high]
+        assert len(resets) == 1 and edge % 2 == 0
+        assert edge >= max(self.write_bound + 2, self.deferred_bound + 10) and edge > self.read_bound
+        high = resets[0][1]
+        bound = self.write(edge, start(user), value)
+        index = len(self.events) - 1
+        self.events[index] += (edge + 2,)
+        self.earliest[index] = max(edge + 6, high + 2)
+        return bound
+
     def timed_event(self, edge, event):
         """A write event at its latest response edge, with its earliest one kept for the second model run."""
         self.events.append(event)
@@ -498,15 +512,25 @@ def build_core_reset(case):
     bound = case.read(bound, STATUS)
     bound = case.read(bound, DROP_COUNT)
 
-    # second reset, beat exactly at m+6 after traffic at full rate
-    low = bound + 40
+    # second reset: user 3 armed before it for a frame that the new count reaches, which the
+    # reset disarms, and user 1's START still pending at it, served when it ends
+    bound = case.write(bound + 12, start(3), 100)
+    low = even(bound + 12)
     case.core_reset(low, low + 8)
     high = low + 8
+    case.pending_start(low - 2, 1, 1)
+
+    # accesses from the first cycle after it, and a beat exactly at m+6 that sees user 1 armed
     case.beat(high + 6)
-    bound = arm(case, even(high + 8), [0, 2], 2)
+    arm(case, even(high), [0], 2)
+    bound = case.read(even(high), STATUS)
+    bound = case.read(bound, start(1))
+    arm(case, bound, [2], 2)
+    bound = case.read(max(bound, case.write_bound) + 4, USER_STATE)
     restart = bound + 6
     last = case.traffic(restart, 150)
     bound = case.read(even(last + 60), STATUS)
+    bound = case.read(bound, USER_STATE)
     bound = case.read(bound, FRAME)
     case.end(max(bound, last + 40) + 4)
 
