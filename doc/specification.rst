@@ -449,9 +449,7 @@ core. So:
   with address and data stable, until the core answers with a level
   acknowledge; the AXI block then drops the request and the core drops the
   acknowledge. A core reset clears the acknowledge, and the core then serves a
-  request that is still pending. A repeated table write or read is harmless,
-  and a repeated arm leaves the user armed after the reset, as a pending one
-  does.
+  request that is still pending; a repeated table write or read is harmless.
 
 Physical plan
 -------------
