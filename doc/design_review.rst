@@ -108,7 +108,7 @@ is a plusargs entry of the top-level testbench.
      - A START arm pending across a core reset is served afterwards and compared with the new frame count, which the plan did not say.
      - minor
      - Stated in the specification as the outcome.
-     - not tested; the model declines such cases as ambiguous
+     - run ``test=core_reset``: START pending across the second reset, served at edge m+2
    * - S-5
      - Beats sampled between the top's reset release and edge m+6 were neither accepted nor dropped.
      - minor
@@ -154,6 +154,11 @@ is a plusargs entry of the top-level testbench.
      - minor
      - The clocking plan is restated with 170 um; the 200 ps budget is kept and checked after the clock tree.
      - flat insertion and skew (run f4: ``clk`` 367 to 423 ps at SS)
+   * - RV-3
+     - The clamp step of R2-3 had never been seen to fail on RTL that keeps CLAMP at ``axi_aclk`` edges, and a START write pending in the AXI block when ``rst_n`` is asserted alone was not tested, because the model declined it.
+     - minor
+     - No RTL change. The specification states the outcome of a pending START (served at edge m+2 against the new frame count, always so for a handshake at edge n or later), and the model predicts it.
+     - ``make test-clamp-parity`` (the clamp run fails at its odd-edge step on the patched RTL); run ``test=core_reset``: START presented at edge n-2 of the second reset, beat at m+6, accesses from edge m
    * - RV-5
      - The flow had no stage after detailed routing. Flat timing of both levels (run f4) read +5.2 ps at SS where the top's own sign-off read +9.8 ps, and nothing acted on flat timing, so a layout change could leave a flat miss that no stage repairs.
      - serious
