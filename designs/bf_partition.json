@@ -65,7 +65,9 @@
       "+test=clamp",
       "+test=traffic",
       "+test=registers",
-      "+test=drop_limit"
+      "+test=drop_limit",
+      "+test=element_clamps",
+      "+test=reset_sweep"
     ],
     "instance": "dut.u_part0"
   },

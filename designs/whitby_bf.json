@@ -77,7 +77,9 @@
       "+test=clamp",
       "+test=traffic",
       "+test=registers",
-      "+test=drop_limit"
+      "+test=drop_limit",
+      "+test=element_clamps",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

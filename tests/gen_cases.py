@@ -894,6 +894,54 @@ def build_drop_limit(case):
     case.end(bound + 4)
 
 
+def build_element_clamps(case):
+    rng = case.rng
+    reset_at_start(case)
+    plans = {user: ([in_range_entry(rng)], 1, 1, 2, True) for user in range(4)}
+    bound = setup(case, 20, plans)
+    last = case.traffic(even(bound + 8), 20)
+    bound = case.read(even(last + 60), STATUS)
+
+    # A clamp of a few elements that leaves a partition's last element in range must still
+    # reach CLAMP, so each user in turn clamps alone while the others stay in range.
+    spans = [
+        pack_entry(-fixed(2.0), fixed(0.5), 0, *random_phase(rng)),            # elements 0 to 3 below
+        pack_entry(fixed(127.5), -fixed(0.75), 0, *random_phase(rng)),         # elements 0 to 3 above
+        pack_entry(fixed(15.7), -fixed(3.4), fixed(0.4), *random_phase(rng)),  # elements 8 to 10 below
+    ]
+    for span in spans:
+        for user in range(4):
+            bound = case.write_entry(bound + 12, user, 0, span)
+            last = case.traffic(bound + 6, 4)
+            bound = case.write_entry(even(last + 12), user, 0, in_range_entry(rng))
+            last = case.traffic(bound + 6, 4)
+            bound = case.read(even(last + 60), STATUS)
+            bound = case.write(bound, STATUS, 0x2)
+            bound = case.read(bound + 12, STATUS)
+    case.end(bound + 4)
+
+
+def build_reset_sweep(case):
+    rng = case.rng
+    reset_at_start(case)
+    plans = {user: ([in_range_entry(rng) for _ in range(2)], 2, 1 + user, 2, True) for user in range(4)}
+    bound = setup(case, 20, plans)
+    last = case.traffic(even(bound + 8), 12)
+
+    # A core reset of minimum length at each edge of a frame's flight, with full-rate traffic
+    # before it and the first beat at m+6, so that no word left in a pipeline reaches a beam.
+    for offset in range(0, 40):
+        low = last + offset
+        high = low + 8
+        case.core_reset(low, high)
+        case.beat(high + 6)
+        bound = arm(case, even(high + 8), range(4), 2)
+        last = case.traffic(bound + 6, 5 + offset % 3)
+    bound = case.read(even(last + 60), STATUS)
+    bound = case.read(bound, FRAME)
+    case.end(max(bound, last + 40) + 4)
+
+
 RUNS = [
     ("workload", 11, build_workload),
     ("core_reset", 12, build_core_reset),
@@ -905,6 +953,8 @@ RUNS = [
     ("traffic", 18, build_traffic),
     ("registers", 19, build_registers),
     ("drop_limit", 20, build_drop_limit),
+    ("element_clamps", 21, build_element_clamps),
+    ("reset_sweep", 22, build_reset_sweep),
 ]
 
 
