@@ -177,8 +177,12 @@ Open
 - The eight survivors of RV-2 stay, with the reasons above. They are argued
   from the RTL and not proved.
 - Only the mutants check ran in the release view. A full ``signoff run
-  --release`` was not run. Gate-level simulation of the two new runs was not
-  run here.
+  --release`` was not run.
+- The gatesim check was not run. We ran the two new cases by hand on the
+  gate-level benches that so8 and so9 built (synthesis and final netlists of
+  both levels, from all ones and three random starts, as their command files
+  give), and all 32 runs pass. The longest took 10.0 s (``test=reset_sweep``
+  on the partition's final netlist).
 
 Draft rows for the design review
 --------------------------------
