@@ -1,5 +1,5 @@
 Runs mu1, mu2, fn1 and fn2: mutants judged by the top-level testbench alone
-==========================================================================
+===========================================================================
 
 At a release the sign-off command counts no extra bench, so the mutants of
 both levels are judged by the top-level testbench alone, with the partition's
