@@ -154,6 +154,16 @@ is a plusargs entry of the top-level testbench.
      - minor
      - The clocking plan is restated with 170 um; the 200 ps budget is kept and checked after the clock tree.
      - flat insertion and skew (run f4: ``clk`` 367 to 423 ps at SS)
+   * - RV-1
+     - At a release only the top-level testbench judges the partition's mutants. It caught 13 of the 20 control mutants, under the bar of 14. No case had a clamp that leaves a partition's last element in range, so a lane that keeps only its last element's clamp went unseen.
+     - serious
+     - New case with a clamp of a few elements per user, CLAMP read and cleared, and a case with a core reset at each edge of a frame's flight. The partition's control draw reaches 14 of 20 with the top-level testbench alone, and the top stays at 16 of 20.
+     - runs ``test=element_clamps`` and ``test=reset_sweep``; mutants runs mu1 and mu2
+   * - RV-2
+     - Eight mutants survive every bench: extra bank writes in idle or second write cycles (``bf_bank_port.sv`` 61 and 62), and lost or inverted resets of ``cubic``, ``square``, ``base[1]``, ``angle_delayed`` and ``element``.
+     - minor
+     - None needed. An extra write lands only on an address that is rewritten by its own beat before any frame reads it, and the lost resets hold values that are cleared during the minimum reset and are used only with a reset valid bit. The reasons are argued from the RTL, not proved. The design is unchanged.
+     - runs ``test=delay_limit``, ``test=drop_limit`` and ``test=reset_sweep`` from a random start in the mutants runs mu1 and mu2
    * - RV-3
      - The clamp step of R2-3 had never been seen to fail on RTL that keeps CLAMP at ``axi_aclk`` edges, and a START write pending in the AXI block when ``rst_n`` is asserted alone was not tested, because the model declined it.
      - minor
