@@ -36,3 +36,7 @@ f4,e9e01c7,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of runs l8 and l1
 so7,e9e01c7,whitby_bf,signoff,9.8,0.0,8.2,,0,2951.3,,"whole sign-off run on run l11: SIGNOFF PASS; IR 0.83%; power 375.7 mW with the partitions"
 so8,528c517,bf_partition,signoff,12.4,0.0,7.5,,0,6468.1,,"make signoff, one uninterrupted run: SIGNOFF PASS, figures as so5"
 so9,528c517,whitby_bf,signoff,9.8,0.0,8.2,,0,2951.3,,"make signoff, same run: SIGNOFF PASS, figures as so7; flat timing, scan shift, reset and Vt checks passed; exit 0"
+e1,9433e0f,bf_partition,eco,8.3,0.0,8.2,0,0,6468.1,41648,"ECO stage on the layout of l8: nothing below the margins (setup 3 ps, hold 6 ps), database passed through"
+e1,9433e0f,whitby_bf,eco,12.6,0.0,8.7,8,0,2951.3,20509,"ECO stage on the layout of l11: nothing below the margins (setup 5 ps, hold 5 ps), no flat endpoint below 3 ps, database passed through; a scratch run with raised margins repaired 338 cells"
+mu1,e288e64,bf_partition,mutants,,,,,,,,"mutants check as the release judges it (top-level testbench alone): all 29 of 30, control 14 of 20 (bar 14)"
+mu2,e288e64,whitby_bf,mutants,,,,,,,,"mutants check as the release judges it: all 29 of 30, control 16 of 20"
