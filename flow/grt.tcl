@@ -35,7 +35,18 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+
+# The router leaves the marker category and the report only where edges stay over capacity,
+# so those of the first route are removed first and cannot be counted for the last one.
+file delete congestion_map.rpt
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
 global_route -end_incremental -congestion_report_file congestion_map.rpt
+if {![grt::have_routes]} {
+    error "ROUTE no global routes after the incremental route"
+}
 
 # ANTENNAS
 # The kit has no diode cell, so repairs go by jumpers alone.
@@ -49,15 +60,34 @@ estimate_parasitics -global_routing
 read_port_budgets
 estimate_parasitics -global_routing
 
-# REPORTS
-# The congestion map lists one marker a line for each gcell edge left over capacity.
+# OVERFLOW
+# Each gcell edge left over capacity is one marker in the database and one entry of the
+# congestion map, and the two counts must agree.
 set overflow 0
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    set overflow [$markers getMarkerCount]
+}
+set listed 0
 if {[file exists congestion_map.rpt]} {
-    set markers [open congestion_map.rpt]
-    set overflow [llength [regexp -all -inline {(?n)^violation type:} [read $markers]]]
-    close $markers
+    set report [open congestion_map.rpt]
+    set listed [llength [regexp -all -inline {(?n)^violation type:} [read $report]]]
+    close $report
 }
 puts "ROUTE overflow markers $overflow"
+if {$listed != $overflow} {
+    error "ROUTE congestion_map.rpt lists $listed overflowed edges, the database $overflow"
+}
+set overflow_allowed 0
+if {[info exists overflow_allowance]} {
+    lassign $overflow_allowance overflow_allowed overflow_reason
+    if {![string is integer -strict $overflow_allowed] || [string trim $overflow_reason] eq ""} {
+        error "ROUTE overflow_allowance must give a count and a reason"
+    }
+    puts "ROUTE overflow allowance $overflow_allowed: $overflow_reason"
+}
+
+# REPORTS
 source $::env(FLOW_DIR)/clock_figures.tcl
 write_stage_report grt $repair_corners [concat [list "overflow $overflow" "antennas $antennas"] [clock_figures $repair_corners]]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > timing_setup.rpt
@@ -65,3 +95,9 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > ti
 
 save_stage grt
 write_guides grt.guide
+
+# The stage fails only after its reports and DEF are written, so that the overflow can be looked at.
+if {$overflow > $overflow_allowed} {
+    error "ROUTE $overflow gcell edges over capacity at the end of global route, $overflow_allowed allowed\
+        (congestion_map.rpt)"
+}
