@@ -19,6 +19,14 @@ create_blockage -region [list \
     [expr {$partition_x - $macro_halo}] [expr {$partition_y - $macro_halo}] \
     [expr {min($row_x1 + $macro_halo, $core_x1)}] [expr {$partition_y + $partition_height + $macro_halo}]]
 
+# Every seed and partial-sum wire turns up to its partition pin within a few microns of the row, where
+# cells packed at up to 85% and left global route over capacity. A band below the halo is therefore held
+# at reduced density during global placement.
+create_blockage -region [list \
+    [expr {$partition_x - $macro_halo}] [expr {$partition_y - $macro_halo - $pin_band}] \
+    [expr {min($row_x1 + $macro_halo, $core_x1)}] [expr {$partition_y - $macro_halo}]] \
+    -max_density $pin_band_density
+
 # FOCUS TABLES
 # Two columns of two, mirrored so that the pins face east toward the logic.
 set tables [instances_of $table_master]

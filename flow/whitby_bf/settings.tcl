@@ -16,6 +16,8 @@ set table_logic 15.12                   ;# rows east of each table column; piece
 set macro_halo 1.08
 set hold_band 4.32                      ;# about 5 buffers on each of 138 inputs
 set hold_band_density 50
+set pin_band 6.48                       ;# below the partitions' pin edge, where global route overflowed (run l11)
+set pin_band_density 50
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
