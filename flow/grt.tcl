@@ -16,6 +16,13 @@ set_routing_layers \
     -clock $min_clock_layer-$top_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$top_routing_layer $routing_adjustment
 
+# Placement keeps the common share on every layer, so that it still leaves room over the macros.
+if {[info exists layer_adjustments]} {
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
 # GLOBAL ROUTE
 file delete congestion_map.rpt
 set start [clock seconds]

@@ -52,6 +52,9 @@ set min_routing_layer M2
 set top_routing_layer M7
 set min_clock_layer M4
 set routing_adjustment 0.25
+# The focus tables block M1 to M4, so over them M6 is the only horizontal layer, and no pin of the
+# top lies on it. At the common share the crossings over the tables ran out of M6 tracks.
+set layer_adjustments {M6 0.10}
 
 # PLACEMENT
 set place_density 0.65
