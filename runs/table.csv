@@ -36,3 +36,7 @@ f4,e9e01c7,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of runs l8 and l1
 so7,e9e01c7,whitby_bf,signoff,9.8,0.0,8.2,,0,2951.3,,"whole sign-off run on run l11: SIGNOFF PASS; IR 0.83%; power 375.7 mW with the partitions"
 so8,528c517,bf_partition,signoff,12.4,0.0,7.5,,0,6468.1,,"make signoff, one uninterrupted run: SIGNOFF PASS, figures as so5"
 so9,528c517,whitby_bf,signoff,9.8,0.0,8.2,,0,2951.3,,"make signoff, same run: SIGNOFF PASS, figures as so7; flat timing, scan shift, reset and Vt checks passed; exit 0"
+rv4,bc37536,bf_partition,grt,5.9,0.0,8.2,0,,6468.1,41648,"layout of l8 rebuilt under the overflow check: 0 overflowed edges, final as l8"
+rv4,bc37536,whitby_bf,grt,13.3,0.0,8.1,0,,2901.4,19953,"band below the partition row and M6 at 10% in global route; 0 overflowed edges, none in the first route either"
+rv4,bc37536,whitby_bf,final,12.4,0.0,8.9,,0,2943.1,20476,"routed; clk latency 345-397 ps at SS (skew 52.7); port registers within 19.1 ps"
+rv4,bc37536,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of run rv4, both corners pass: clk insertion 334-419 ps at SS (skew 85.2), axi_aclk 367-371 ps; port spread 19.1 ps top, 16.6 ps partition"
