@@ -232,6 +232,31 @@ and hold +8.2 ps at FF, as in f4. The clock tree is not the same, though.
 344.5 to 397.3 ps (skew 52.7 ps against 38.1 ps). Port registers stay within
 19.1 ps of their mean at the top and 16.6 ps in the partitions.
 
+``signoff run signoff/whitby_bf.toml --only slack,electrical`` on rv4 passed
+both groups (SIGNOFF PARTIAL, about 5 minutes), with less slack than so7 had on
+l11:
+
+::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  figures: period_ns=0.7407 setup_slack_ns=0.00762 hold_slack_ns=0.005274
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - so7 (l11)
+     - rv4
+   * - setup, func SS (``smp_valid`` to the enable of ``u_capture``'s clock gate)
+     - +9.8 ps
+     - +7.6 ps
+   * - hold, worst of both modes
+     - +8.2 ps
+     - +5.3 ps (shift FF, ``axi_aresetn`` through ``u_axi_reset.u_bypass`` to ``u_status.drop_count[4]``)
+
+The functional mode's hold at FF reads +8.3 ps.
+
 Weaknesses and what was not checked
 -----------------------------------
 
@@ -242,9 +267,11 @@ Weaknesses and what was not checked
   1,080.
 - The check's branch for a map that disagrees with the database was not made
   to fail. No run had such a map.
-- Sign-off was not run on rv4. This leaves IR drop, DRC and LVS, equivalence,
-  the scan shift and reset simulations and the Vt mix unchecked on the new top
-  layout, and its GDS was not built. The partition's layout is that of l8, which
+- Sign-off ran on rv4 for slack and electrical rules alone. IR drop, DRC and
+  LVS, the clock checks, equivalence, the scan shift and reset simulations and
+  the Vt mix are unchecked on the new top layout, and its GDS was not built.
+  Hold at sign-off fell by 2.9 ps, to +5.3 ps on a shift-mode path through the
+  AXI reset synchroniser's test bypass, which the flow's hold repair leaves out. The partition's layout is that of l8, which
   is signed off.
 - The larger clock skew (85.2 ps flat) is within the limit, but its cause in
   the tree was not studied. The grid, outline, pin sides and routing layer

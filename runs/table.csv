@@ -40,3 +40,4 @@ rv4,bc37536,bf_partition,grt,5.9,0.0,8.2,0,,6468.1,41648,"layout of l8 rebuilt u
 rv4,bc37536,whitby_bf,grt,13.3,0.0,8.1,0,,2901.4,19953,"band below the partition row and M6 at 10% in global route; 0 overflowed edges, none in the first route either"
 rv4,bc37536,whitby_bf,final,12.4,0.0,8.9,,0,2943.1,20476,"routed; clk latency 345-397 ps at SS (skew 52.7); port registers within 19.1 ps"
 rv4,bc37536,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of run rv4, both corners pass: clk insertion 334-419 ps at SS (skew 85.2), axi_aclk 367-371 ps; port spread 19.1 ps top, 16.6 ps partition"
+rv4,bc37536,whitby_bf,signoff,7.6,0.0,5.3,,,2943.1,,"signoff --only slack,electrical on run rv4: both groups pass (PARTIAL); worst hold in the shift mode at FF through the AXI reset bypass"
