@@ -16,6 +16,8 @@ set table_logic 15.12                   ;# rows east of each table column; piece
 set macro_halo 1.08
 set hold_band 4.32                      ;# about 5 buffers on each of 138 inputs
 set hold_band_density 50
+set pin_band 6.48                       ;# below the partitions' pin edge, where global route overflowed (run l11)
+set pin_band_density 50
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
@@ -50,6 +52,9 @@ set min_routing_layer M2
 set top_routing_layer M7
 set min_clock_layer M4
 set routing_adjustment 0.25
+# The focus tables block M1 to M4, so over them M6 is the only horizontal layer, and no pin of the
+# top lies on it. At the common share the crossings over the tables ran out of M6 tracks.
+set layer_adjustments {M6 0.10}
 
 # PLACEMENT
 set place_density 0.65
