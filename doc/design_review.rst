@@ -48,7 +48,7 @@ is a plusargs entry of the top-level testbench.
      - The seed words (4 x 131 wires) were to run east over the partitions on M7, which runs north-south, and about 575 wires under ``u_part0`` exceed a 20 um strip's tracks.
      - serious
      - Each seed bus is 64 bits wide and carries a word in two beats (4 x 68 wires); the south strip is about 25 um.
-     - global route of the top: 8 overflowed gcell edges left by global routing (run l11), which detailed routing closed with no violation; still open
+     - global route of the top with no overflow (run rv4: 0 overflowed gcell edges after repair, 0 router violations), which the global route stage now requires
    * - DR-7
      - Port registers within 37 ps of the mean arrival cannot hold with a 120 ps skew plan over a 430 um strip, and 300 ps inside a 65,000-cell partition is below what stock trees reach.
      - serious
@@ -169,6 +169,11 @@ is a plusargs entry of the top-level testbench.
      - minor
      - No RTL change. The specification states the outcome of a pending START (served at edge m+2 against the new frame count, always so for a handshake at edge n or later), and the model predicts it.
      - ``make test-clamp-parity`` (the clamp run fails at its odd-edge step on the patched RTL); run ``test=core_reset``: START presented at edge n-2 of the second reset, beat at m+6, accesses from edge m
+   * - RV-4
+     - Global route of the top left 8 gcell edges over capacity after repair (run l11), and detailed routing was started anyway. Seven were in the south strip within 6.5 um of the partition row, under the seed pins of ``u_part0`` and ``u_part1``, where cells packed at up to 87%. One was at the foot of the east table column, where M6 is the only horizontal layer. The partition's zero had been read from an absent congestion map.
+     - minor
+     - A 6.48 um band below the partition row is held at 50% density in global placement, and global route holds back 10% of M6 at the top instead of 25%. The global route stage counts the router's overflow markers, checks them against the congestion map, and fails on any overflow unless the level's settings give an allowance with a reason.
+     - run rv4: 0 overflowed edges at global route at both levels, 0 router violations; the stage stopped at 8 edges on the database of run l11
    * - RV-5
      - The flow had no stage after detailed routing. Flat timing of both levels (run f4) read +5.2 ps at SS where the top's own sign-off read +9.8 ps, and nothing acted on flat timing, so a layout change could leave a flat miss that no stage repairs.
      - serious
