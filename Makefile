@@ -505,6 +505,106 @@ test-flat-timing:
 	  echo "check_flat.py passed empty figures"; exit 1; fi
 	@echo "flat timing rejected every bad input, as it must"
 
+# HAND-OFF
+# The views that the chip receives for whitby_bf, all from the final databases of both levels.
+# Every timing view and SDC is written in a session of its own, one corner and one mode each.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_FINAL_bf_partition ?= $(BUILD)/bf_partition/final
+HANDOFF_FINAL_whitby_bf ?= $(BUILD)/whitby_bf/final
+HANDOFF_SESSIONS := $(HANDOFF)/sessions
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/whitby_bf.$(mode).$(corner).sdc))
+HANDOFF_VIEWS = $(HANDOFF)/whitby_bf.gds $(HANDOFF)/whitby_bf.lef \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/whitby_bf_$(corner).lib $(HANDOFF)/whitby_bf_shift_$(corner).lib) \
+  $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v $(HANDOFF)/$(level).spef) \
+  $(HANDOFF_SDC) $(HANDOFF)/whitby_bf.ocv.sdc \
+  $(HANDOFF)/bf_partition.lef $(foreach corner,$(CORNERS),$(HANDOFF)/bf_partition_$(corner).lib)
+.PHONY: handoff
+
+handoff: $(HANDOFF)/contents.sha256
+
+$(HANDOFF)/contents.sha256: $(HANDOFF_VIEWS)
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) > contents.sha256
+	@echo "hand-off: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+
+# The final layouts and the partition's abstract are read as they stand, never rebuilt here, and their
+# contents enter the stamp, so that the views follow any later change to them.
+HANDOFF_LAYOUTS = $(addprefix $(HANDOFF_FINAL_whitby_bf)/,final.odb final.v final.gds) \
+  $(addprefix $(HANDOFF_FINAL_bf_partition)/,final.odb final.v) $(ABSTRACT_FILES)
+
+$(HANDOFF)/inputs.sha256: FORCE
+	@for file in $(HANDOFF_LAYOUTS); do test -s $$file || { echo "hand-off: $$file is missing"; exit 1; }; done
+	$(call hash_inputs,$(FLOW_COMMON) flow/handoff.tcl flow/handoff_sdc.py flow/whitby_bf/settings.tcl \
+	  $(foreach mode,$(HANDOFF_MODES),$(CONSTRAINTS_DIR)/whitby_bf.$(mode).sdc) $(CONSTRAINTS_DIR)/common.sdc \
+	  $(HANDOFF_LAYOUTS))
+
+# handoff_session(STEP, LOG, LEVEL, SETTINGS)
+define handoff_session
+	@mkdir -p $(HANDOFF_SESSIONS)
+	cd $(HANDOFF_SESSIONS) && env LEVEL=$(3) FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) HANDOFF_STEP=$(1) $(4) \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/handoff.tcl > $(2) 2>&1 \
+	  || { tail -n 20 $(2); echo "hand-off: $(2) ended in an error"; exit 1; }
+endef
+HANDOFF_TOP_DB = PREVIOUS_DB=$(abspath $(HANDOFF_FINAL_whitby_bf))/final.odb
+
+# Layout
+$(HANDOFF)/whitby_bf.gds: $(HANDOFF)/inputs.sha256
+	cp $(HANDOFF_FINAL_whitby_bf)/final.gds $@
+
+$(HANDOFF)/whitby_bf.lef: $(HANDOFF)/inputs.sha256
+	$(call handoff_session,lef,lef.log,whitby_bf,$(HANDOFF_TOP_DB))
+	mv $(HANDOFF_SESSIONS)/whitby_bf.lef $@
+	@grep "^HANDOFF" $(HANDOFF_SESSIONS)/lef.log
+
+# Timing views, functional and shift
+# The SRAMs have a typical view only, so every timing view is marked as an estimate in its header.
+HANDOFF_ESTIMATE := Estimate: the SRAM paths inside rest on typical-only memory timing, derated by 10%.
+
+$(HANDOFF)/whitby_bf_%.lib: $(HANDOFF)/inputs.sha256
+	$(call handoff_session,liberty,liberty_$*.log,whitby_bf,$(HANDOFF_TOP_DB) CORNER=$* LIBERTY=whitby_bf_$*.lib \
+	  ESTIMATE="$(HANDOFF_ESTIMATE)" \
+	  SDC=$(abspath $(CONSTRAINTS_DIR)/whitby_bf.func.sdc) BLOCK_LIBS_$*=$(abspath $(ABSTRACT)/bf_partition_$*.lib))
+	mv $(HANDOFF_SESSIONS)/whitby_bf_$*.lib $@
+
+$(HANDOFF)/whitby_bf_shift_%.lib: $(HANDOFF)/inputs.sha256
+	$(call handoff_session,liberty,liberty_shift_$*.log,whitby_bf,$(HANDOFF_TOP_DB) CORNER=$* \
+	  LIBERTY=whitby_bf_shift_$*.lib ESTIMATE="$(HANDOFF_ESTIMATE)" SDC=$(abspath $(CONSTRAINTS_DIR)/whitby_bf.shift.sdc) \
+	  BLOCK_LIBS_$*=$(abspath $(ABSTRACT)/bf_partition_$*.lib))
+	mv $(HANDOFF_SESSIONS)/whitby_bf_shift_$*.lib $@
+
+# Netlists and parasitics
+$(foreach level,$(LEVELS),$(HANDOFF)/$(level).v): $(HANDOFF)/%.v: $(HANDOFF)/inputs.sha256
+	cp $(HANDOFF_FINAL_$*)/final.v $@
+
+$(foreach level,$(LEVELS),$(HANDOFF)/$(level).spef): $(HANDOFF)/%.spef: $(HANDOFF)/inputs.sha256
+	$(call handoff_session,spef,spef_$*.log,$*,PREVIOUS_DB=$(abspath $(HANDOFF_FINAL_$*))/final.odb SPEF=$*.spef)
+	mv $(HANDOFF_SESSIONS)/$*.spef $@
+
+# Constraints
+# The budgets become numbers after the clock arrivals of the final layout, one file a mode and corner.
+$(HANDOFF)/arrivals/%.txt: $(HANDOFF)/inputs.sha256
+	@mkdir -p $(@D)
+	$(call handoff_session,arrivals,arrivals_$*.log,whitby_bf,$(HANDOFF_TOP_DB) CORNER=$(lastword $(subst ., ,$*)) \
+	  ARRIVALS=$(abspath $@) SDC=$(abspath $(CONSTRAINTS_DIR)/whitby_bf.$(firstword $(subst ., ,$*)).sdc) \
+	  BLOCK_LIBS_$(lastword $(subst ., ,$*))=$(abspath $(ABSTRACT)/bf_partition_$(lastword $(subst ., ,$*)).lib))
+
+$(HANDOFF_SDC): $(HANDOFF)/whitby_bf.%.sdc: $(HANDOFF)/arrivals/%.txt flow/handoff_sdc.py
+	$(PYTHON) flow/handoff_sdc.py --sdc $(CONSTRAINTS_DIR)/whitby_bf.$(firstword $(subst ., ,$*)).sdc \
+	  --arrivals $< --out $@
+
+$(HANDOFF)/whitby_bf.ocv.sdc: $(HANDOFF)/arrivals/func.SS.txt flow/handoff_sdc.py
+	$(PYTHON) flow/handoff_sdc.py --sdc $(CONSTRAINTS_DIR)/whitby_bf.func.sdc --arrivals $< \
+	  --out $(HANDOFF_SESSIONS)/ocv_source.sdc --derates $@
+
+# Partition abstract
+$(HANDOFF)/bf_partition.lef: $(HANDOFF)/inputs.sha256
+	cp $(ABSTRACT)/bf_partition.lef $@
+
+$(foreach corner,$(CORNERS),$(HANDOFF)/bf_partition_$(corner).lib): $(HANDOFF)/%: $(HANDOFF)/inputs.sha256
+	sed 's/^  comment : "";$$/  comment : "$(HANDOFF_ESTIMATE)";/' $(ABSTRACT)/$* > $@.new
+	@test "$$(grep -c '^  comment : "Estimate: ' $@.new)" -eq 1 || { echo "hand-off: no comment to mark in $(ABSTRACT)/$*"; exit 1; }
+	mv $@.new $@
+
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and then on the top, and the project's own
 # checks. Every step runs, and the target fails at the end if any failed.
