@@ -519,7 +519,7 @@ HANDOFF_VIEWS = $(HANDOFF)/whitby_bf.gds $(HANDOFF)/whitby_bf.lef \
   $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v $(HANDOFF)/$(level).spef) \
   $(HANDOFF_SDC) $(HANDOFF)/whitby_bf.ocv.sdc \
   $(HANDOFF)/bf_partition.lef $(foreach corner,$(CORNERS),$(HANDOFF)/bf_partition_$(corner).lib)
-.PHONY: handoff
+.PHONY: handoff handoff-check test-handoff-check
 
 handoff: $(HANDOFF)/contents.sha256
 
@@ -604,6 +604,93 @@ $(foreach corner,$(CORNERS),$(HANDOFF)/bf_partition_$(corner).lib): $(HANDOFF)/%
 	sed 's/^  comment : "";$$/  comment : "$(HANDOFF_ESTIMATE)";/' $(ABSTRACT)/$* > $@.new
 	@test "$$(grep -c '^  comment : "Estimate: ' $@.new)" -eq 1 || { echo "hand-off: no comment to mark in $(ABSTRACT)/$*"; exit 1; }
 	mv $@.new $@
+
+# READ-BACK
+# The views as the chip reads them: whitby_bf as one macro in a wrapper, and both netlists flat with
+# their SPEF. For reference, the flat design is also read with the project's SDC, as flat timing reads
+# it, and the routed top with the partitions' views, as the top's sign-off reads it.
+HANDOFF_CHECK ?= $(HANDOFF)/check
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
+HANDOFF_CHECK_CORNERS := SS FF
+HANDOFF_CHECK_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(mode).$(corner)))
+HANDOFF_LIBERTY_func = whitby_bf_$(1).lib
+HANDOFF_LIBERTY_shift = whitby_bf_shift_$(1).lib
+
+# readback_session(READING, MODE, CORNER, SETTINGS)
+define readback_session
+	cd $(HANDOFF_CHECK) && env LEVEL=whitby_bf FLOW_DIR=$(ROOT)/flow READING=$(1) MODE=$(2) CORNER=$(3) \
+	  FIGURES=$(1).$(2).$(3).txt PATHS=$(1).$(2).$(3).paths $(4) \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/handoff_check.tcl > $(1).$(2).$(3).log 2>&1 \
+	  || { tail -n 20 $(1).$(2).$(3).log; echo "read-back: $(1).$(2).$(3).log ended in an error"; exit 1; }
+
+endef
+
+# readback(MODE, CORNER)
+define readback
+	$(call readback_session,macro,$(1),$(2),HANDOFF_LEF=$(VIEWS)/whitby_bf.lef \
+	  HANDOFF_LIBERTY=$(VIEWS)/$(call HANDOFF_LIBERTY_$(1),$(2)) WRAPPER=wrapper.v WRAPPER_TOP=whitby_bf_wrapper \
+	  SDC=$(VIEWS)/whitby_bf.$(1).$(2).sdc)
+	$(call readback_session,flat,$(1),$(2),PARTITION_NETLIST=$(VIEWS)/bf_partition.v TOP_NETLIST=$(VIEWS)/whitby_bf.v \
+	  TOP_SPEF=$(VIEWS)/whitby_bf.spef PARTITION_SPEF=$(VIEWS)/bf_partition.spef \
+	  SDC=$(VIEWS)/whitby_bf.$(1).$(2).sdc DERATES=$(VIEWS)/whitby_bf.ocv.sdc)
+	$(call readback_session,flat_project,$(1),$(2),PARTITION_NETLIST=$(VIEWS)/bf_partition.v \
+	  TOP_NETLIST=$(VIEWS)/whitby_bf.v TOP_SPEF=$(VIEWS)/whitby_bf.spef PARTITION_SPEF=$(VIEWS)/bf_partition.spef \
+	  SDC=$(ROOT)/$(CONSTRAINTS_DIR)/whitby_bf.$(1).sdc)
+	$(call readback_session,top,$(1),$(2),$(HANDOFF_TOP_DB) SDC=$(ROOT)/$(CONSTRAINTS_DIR)/whitby_bf.$(1).sdc \
+	  BLOCK_LIBS_$(2)=$(VIEWS)/bf_partition_$(2).lib)
+	$(PYTHON) flow/check_handoff.py --mode $(1) --corner $(2) --arrivals $(HANDOFF)/arrivals/$(1).$(2).txt \
+	  $(foreach reading,macro flat flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).$(1).$(2).txt) \
+	  --report $(HANDOFF_CHECK)/$(1).$(2).rpt > $(HANDOFF_CHECK)/$(1).$(2).check.log \
+	  || { cat $(HANDOFF_CHECK)/$(1).$(2).check.log; exit 1; }
+	@tail -n 1 $(HANDOFF_CHECK)/$(1).$(2).check.log
+
+endef
+
+# Every mode and corner is read, and the target fails after the last if any missed.
+handoff-check: VIEWS = $(abspath $(HANDOFF_CHECK_VIEWS))
+handoff-check: handoff
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	@date +%s > $(HANDOFF_CHECK)/start
+	$(PYTHON) flow/handoff_wrapper.py --netlist $(HANDOFF_CHECK_VIEWS)/whitby_bf.v --top whitby_bf \
+	  --wrapper whitby_bf_wrapper --out $(HANDOFF_CHECK)/wrapper.v
+	@status=0; for run in $(HANDOFF_CHECK_RUNS); do \
+	  $(MAKE) --no-print-directory handoff-check-$$run VIEWS=$(VIEWS) || status=1; done; \
+	echo "read-back: $$(( $$(date +%s) - $$(cat $(HANDOFF_CHECK)/start) )) s"; exit $$status
+
+$(addprefix handoff-check-,$(HANDOFF_CHECK_RUNS)): handoff-check-%:
+	$(call readback,$(firstword $(subst ., ,$*)),$(lastword $(subst ., ,$*)))
+
+# The read-back must stop on a LEF that lacks one of the netlist's ports, and the check must refuse
+# figures with an interface missing and figures of a session that ended early.
+HANDOFF_TEST := $(HANDOFF)/test
+HANDOFF_TEST_PORT := smp_data[5]
+
+test-handoff-check: handoff-check
+	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/views $(HANDOFF_TEST)/figures
+	@for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_TEST)/views/$$view; done
+	rm $(HANDOFF_TEST)/views/whitby_bf.lef
+	awk -v pin='$(HANDOFF_TEST_PORT)' '$$1 == "PIN" && $$2 == pin { skip = 1 } !skip { print } \
+	  $$1 == "END" && $$2 == pin { skip = 0 }' $(HANDOFF)/whitby_bf.lef > $(HANDOFF_TEST)/views/whitby_bf.lef
+	@test "$$(grep -c 'PIN ' $(HANDOFF)/whitby_bf.lef)" -eq "$$(( $$(grep -c 'PIN ' $(HANDOFF_TEST)/views/whitby_bf.lef) + 1 ))" \
+	  || { echo "the bad LEF does not lack exactly one pin"; exit 1; }
+	@if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_VIEWS=$(HANDOFF_TEST)/views \
+	    HANDOFF_CHECK=$(HANDOFF_TEST)/check > $(HANDOFF_TEST)/port.log 2>&1; then \
+	  echo "the read-back passed a LEF without $(HANDOFF_TEST_PORT)"; exit 1; fi
+	@grep -F "port $(HANDOFF_TEST_PORT) has no pin in the LEF" $(HANDOFF_TEST)/check/macro.func.SS.log \
+	  || { tail -n 20 $(HANDOFF_TEST)/port.log; echo "the read-back failed for another reason"; exit 1; }
+	grep -v "^setup_beam_out_ps " $(HANDOFF_CHECK)/macro.func.SS.txt > $(HANDOFF_TEST)/figures/macro.func.SS.txt
+	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS --arrivals $(HANDOFF)/arrivals/func.SS.txt \
+	    $(foreach reading,flat flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).func.SS.txt) \
+	    --macro $(HANDOFF_TEST)/figures/macro.func.SS.txt --report $(HANDOFF_TEST)/figures/section.rpt > /dev/null; then \
+	  echo "check_handoff.py passed figures without setup_beam_out_ps"; exit 1; fi
+	@grep "MISS: .*figure setup_beam_out_ps is missing" $(HANDOFF_TEST)/figures/section.rpt
+	grep -v "^complete " $(HANDOFF_CHECK)/flat.func.SS.txt > $(HANDOFF_TEST)/figures/flat.func.SS.txt
+	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS --arrivals $(HANDOFF)/arrivals/func.SS.txt \
+	    $(foreach reading,macro flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).func.SS.txt) \
+	    --flat $(HANDOFF_TEST)/figures/flat.func.SS.txt --report $(HANDOFF_TEST)/figures/early.rpt > /dev/null; then \
+	  echo "check_handoff.py passed figures of a session that ended early"; exit 1; fi
+	@grep "MISS: .*ended before its last figure" $(HANDOFF_TEST)/figures/early.rpt
+	@echo "the hand-off read-back rejected every bad input, as it must"
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and then on the top, and the project's own
