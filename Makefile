@@ -613,6 +613,7 @@ HANDOFF_CHECK ?= $(HANDOFF)/check
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
 HANDOFF_CHECK_CORNERS := SS FF
 HANDOFF_CHECK_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(mode).$(corner)))
+HANDOFF_GDS_BLOCKS := bf_partition=4 fakeram_256x128=4
 HANDOFF_LIBERTY_func = whitby_bf_$(1).lib
 HANDOFF_LIBERTY_shift = whitby_bf_shift_$(1).lib
 
@@ -653,15 +654,20 @@ handoff-check: handoff
 	@date +%s > $(HANDOFF_CHECK)/start
 	$(PYTHON) flow/handoff_wrapper.py --netlist $(HANDOFF_CHECK_VIEWS)/whitby_bf.v --top whitby_bf \
 	  --wrapper whitby_bf_wrapper --out $(HANDOFF_CHECK)/wrapper.v
-	@status=0; for run in $(HANDOFF_CHECK_RUNS); do \
+	@status=0; \
+	$(PYTHON) flow/check_handoff_gds.py --gds $(HANDOFF_CHECK_VIEWS)/whitby_bf.gds --lef $(HANDOFF_CHECK_VIEWS)/whitby_bf.lef \
+	  $(addprefix --block ,$(HANDOFF_GDS_BLOCKS)) > $(HANDOFF_CHECK)/gds.rpt || { cat $(HANDOFF_CHECK)/gds.rpt; status=1; }; \
+	tail -n 1 $(HANDOFF_CHECK)/gds.rpt; \
+	for run in $(HANDOFF_CHECK_RUNS); do \
 	  $(MAKE) --no-print-directory handoff-check-$$run VIEWS=$(VIEWS) || status=1; done; \
 	echo "read-back: $$(( $$(date +%s) - $$(cat $(HANDOFF_CHECK)/start) )) s"; exit $$status
 
 $(addprefix handoff-check-,$(HANDOFF_CHECK_RUNS)): handoff-check-%:
 	$(call readback,$(firstword $(subst ., ,$*)),$(lastword $(subst ., ,$*)))
 
-# The read-back must stop on a LEF that lacks one of the netlist's ports, and the check must refuse
-# figures with an interface missing and figures of a session that ended early.
+# The read-back must stop on a LEF that lacks one of the netlist's ports, the GDS check must refuse a
+# LEF of another size, and the figure check must refuse figures with an interface missing and figures
+# of a session that ended early.
 HANDOFF_TEST := $(HANDOFF)/test
 HANDOFF_TEST_PORT := smp_data[5]
 
@@ -678,6 +684,10 @@ test-handoff-check: handoff-check
 	  echo "the read-back passed a LEF without $(HANDOFF_TEST_PORT)"; exit 1; fi
 	@grep -F "port $(HANDOFF_TEST_PORT) has no pin in the LEF" $(HANDOFF_TEST)/check/macro.func.SS.log \
 	  || { tail -n 20 $(HANDOFF_TEST)/port.log; echo "the read-back failed for another reason"; exit 1; }
+	sed 's/^  SIZE 434.592 BY /  SIZE 434.16 BY /' $(HANDOFF)/whitby_bf.lef > $(HANDOFF_TEST)/narrow.lef
+	@if $(PYTHON) flow/check_handoff_gds.py --gds $(HANDOFF)/whitby_bf.gds --lef $(HANDOFF_TEST)/narrow.lef \
+	    > $(HANDOFF_TEST)/gds.rpt; then echo "check_handoff_gds.py passed a LEF of another size"; exit 1; fi
+	@grep "MISS: the GDS spans" $(HANDOFF_TEST)/gds.rpt
 	grep -v "^setup_beam_out_ps " $(HANDOFF_CHECK)/macro.func.SS.txt > $(HANDOFF_TEST)/figures/macro.func.SS.txt
 	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS --arrivals $(HANDOFF)/arrivals/func.SS.txt \
 	    $(foreach reading,flat flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).func.SS.txt) \
