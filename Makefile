@@ -611,7 +611,7 @@ $(foreach corner,$(CORNERS),$(HANDOFF)/bf_partition_$(corner).lib): $(HANDOFF)/%
 # it, and the routed top with the partitions' views, as the top's sign-off reads it.
 HANDOFF_CHECK ?= $(HANDOFF)/check
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
-HANDOFF_CHECK_CORNERS := SS FF
+HANDOFF_CHECK_CORNERS := SS TT FF
 HANDOFF_CHECK_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(mode).$(corner)))
 HANDOFF_GDS_BLOCKS := bf_partition=4 fakeram_256x128=4
 HANDOFF_LIBERTY_func = whitby_bf_$(1).lib
