@@ -517,7 +517,7 @@ HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HAND
 HANDOFF_VIEWS = $(HANDOFF)/whitby_bf.gds $(HANDOFF)/whitby_bf.lef \
   $(foreach corner,$(CORNERS),$(HANDOFF)/whitby_bf_$(corner).lib $(HANDOFF)/whitby_bf_shift_$(corner).lib) \
   $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v $(HANDOFF)/$(level).spef) \
-  $(HANDOFF_SDC) $(HANDOFF)/whitby_bf.ocv.sdc \
+  $(HANDOFF_SDC) $(HANDOFF)/whitby_bf.ocv.sdc $(HANDOFF)/whitby_bf.view.sdc \
   $(HANDOFF)/bf_partition.lef $(foreach corner,$(CORNERS),$(HANDOFF)/bf_partition_$(corner).lib)
 .PHONY: handoff handoff-check test-handoff-check
 
@@ -592,9 +592,10 @@ $(HANDOFF_SDC): $(HANDOFF)/whitby_bf.%.sdc: $(HANDOFF)/arrivals/%.txt flow/hando
 	$(PYTHON) flow/handoff_sdc.py --sdc $(CONSTRAINTS_DIR)/whitby_bf.$(firstword $(subst ., ,$*)).sdc \
 	  --arrivals $< --out $@
 
-$(HANDOFF)/whitby_bf.ocv.sdc: $(HANDOFF)/arrivals/func.SS.txt flow/handoff_sdc.py
+$(HANDOFF)/whitby_bf.ocv.sdc $(HANDOFF)/whitby_bf.view.sdc &: $(HANDOFF)/arrivals/func.SS.txt flow/handoff_sdc.py
 	$(PYTHON) flow/handoff_sdc.py --sdc $(CONSTRAINTS_DIR)/whitby_bf.func.sdc --arrivals $< \
-	  --out $(HANDOFF_SESSIONS)/ocv_source.sdc --derates $@
+	  --out $(HANDOFF_SESSIONS)/ocv_source.sdc --derates $(HANDOFF)/whitby_bf.ocv.sdc \
+	  --view-derates $(HANDOFF)/whitby_bf.view.sdc --view-cell whitby_bf
 
 # Partition abstract
 $(HANDOFF)/bf_partition.lef: $(HANDOFF)/inputs.sha256
@@ -630,7 +631,7 @@ endef
 define readback
 	$(call readback_session,macro,$(1),$(2),HANDOFF_LEF=$(VIEWS)/whitby_bf.lef \
 	  HANDOFF_LIBERTY=$(VIEWS)/$(call HANDOFF_LIBERTY_$(1),$(2)) WRAPPER=wrapper.v WRAPPER_TOP=whitby_bf_wrapper \
-	  SDC=$(VIEWS)/whitby_bf.$(1).$(2).sdc)
+	  SDC=$(VIEWS)/whitby_bf.$(1).$(2).sdc VIEW_DERATES=$(VIEWS)/whitby_bf.view.sdc)
 	$(call readback_session,flat,$(1),$(2),PARTITION_NETLIST=$(VIEWS)/bf_partition.v TOP_NETLIST=$(VIEWS)/whitby_bf.v \
 	  TOP_SPEF=$(VIEWS)/whitby_bf.spef PARTITION_SPEF=$(VIEWS)/bf_partition.spef \
 	  SDC=$(VIEWS)/whitby_bf.$(1).$(2).sdc DERATES=$(VIEWS)/whitby_bf.ocv.sdc)
@@ -639,7 +640,7 @@ define readback
 	  SDC=$(ROOT)/$(CONSTRAINTS_DIR)/whitby_bf.$(1).sdc)
 	$(call readback_session,top,$(1),$(2),$(HANDOFF_TOP_DB) SDC=$(ROOT)/$(CONSTRAINTS_DIR)/whitby_bf.$(1).sdc \
 	  BLOCK_LIBS_$(2)=$(VIEWS)/bf_partition_$(2).lib)
-	$(PYTHON) flow/check_handoff.py --mode $(1) --corner $(2) --arrivals $(HANDOFF)/arrivals/$(1).$(2).txt \
+	$(PYTHON) flow/check_handoff.py --mode $(1) --corner $(2) \
 	  $(foreach reading,macro flat flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).$(1).$(2).txt) \
 	  --report $(HANDOFF_CHECK)/$(1).$(2).rpt > $(HANDOFF_CHECK)/$(1).$(2).check.log \
 	  || { cat $(HANDOFF_CHECK)/$(1).$(2).check.log; exit 1; }
@@ -689,13 +690,13 @@ test-handoff-check: handoff-check
 	    > $(HANDOFF_TEST)/gds.rpt; then echo "check_handoff_gds.py passed a LEF of another size"; exit 1; fi
 	@grep "MISS: the GDS spans" $(HANDOFF_TEST)/gds.rpt
 	grep -v "^setup_beam_out_ps " $(HANDOFF_CHECK)/macro.func.SS.txt > $(HANDOFF_TEST)/figures/macro.func.SS.txt
-	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS --arrivals $(HANDOFF)/arrivals/func.SS.txt \
+	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS \
 	    $(foreach reading,flat flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).func.SS.txt) \
 	    --macro $(HANDOFF_TEST)/figures/macro.func.SS.txt --report $(HANDOFF_TEST)/figures/section.rpt > /dev/null; then \
 	  echo "check_handoff.py passed figures without setup_beam_out_ps"; exit 1; fi
 	@grep "MISS: .*figure setup_beam_out_ps is missing" $(HANDOFF_TEST)/figures/section.rpt
 	grep -v "^complete " $(HANDOFF_CHECK)/flat.func.SS.txt > $(HANDOFF_TEST)/figures/flat.func.SS.txt
-	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS --arrivals $(HANDOFF)/arrivals/func.SS.txt \
+	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS \
 	    $(foreach reading,macro flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).func.SS.txt) \
 	    --flat $(HANDOFF_TEST)/figures/flat.func.SS.txt --report $(HANDOFF_TEST)/figures/early.rpt > /dev/null; then \
 	  echo "check_handoff.py passed figures of a session that ended early"; exit 1; fi

@@ -97,6 +97,7 @@ if {$reading eq "macro"} {
     if {$misplaced} { error "$misplaced pin shapes are off their edge or layer" }
 
     read_sdc $::env(SDC)
+    read_sdc $::env(VIEW_DERATES)
     set_propagated_clock [all_clocks]
 }
 

@@ -141,6 +141,8 @@ def main():
     parser.add_argument("--arrivals", required=True, help="clock arrivals of the final layout at one corner")
     parser.add_argument("--out", required=True)
     parser.add_argument("--derates", help="file for the on-chip variation of the subsystem's own cells")
+    parser.add_argument("--view-derates", help="file for the derates of the subsystem's timing view as one cell")
+    parser.add_argument("--view-cell", help="name of that cell")
     args = parser.parse_args()
 
     try:
@@ -173,7 +175,30 @@ def main():
             print(f"HANDOFF SDC FAIL: {args.sdc} sets no derates")
             return 1
         Path(args.derates).write_text(tidy([f"# Written by flow/handoff_sdc.py from {args.sdc}.", ""] + derates))
+
+    if args.view_derates:
+        view = view_derates(derates, args.view_cell)
+        if len(view) != 2:
+            print(f"HANDOFF SDC FAIL: {args.sdc} has no early and late cell derate for all cells")
+            return 1
+        Path(args.view_derates).write_text(tidy([
+            f"# Written by flow/handoff_sdc.py from {args.sdc}.",
+            "",
+            "# ON-CHIP VARIATION OF THE TIMING VIEW",
+            "# The view's setup and hold arcs hold the subsystem's derates, but its clock-to-output arcs are",
+            "# nominal delays, so the view's cell takes the derates of the subsystem's cells in the chip's session.",
+        ] + view))
     return 0
+
+
+def view_derates(derates, cell):
+    """The early and late cell derates that apply to every cell, applied to the view's cell alone."""
+    found = []
+    for line in derates:
+        words = line.split()
+        if words[:1] == ["set_timing_derate"] and "-cell_delay" in words and len(words) == 4 and cell:
+            found.append(f"{line} [get_lib_cells */{cell}]")
+    return found
 
 
 if __name__ == "__main__":
