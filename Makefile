@@ -666,11 +666,29 @@ handoff-check: handoff
 $(addprefix handoff-check-,$(HANDOFF_CHECK_RUNS)): handoff-check-%:
 	$(call readback,$(firstword $(subst ., ,$*)),$(lastword $(subst ., ,$*)))
 
-# The read-back must stop on a LEF that lacks one of the netlist's ports, the GDS check must refuse a
-# LEF of another size, and the figure check must refuse figures with an interface missing and figures
-# of a session that ended early.
+# The read-back must stop on a LEF that lacks one of the netlist's ports and on a pin off its layer,
+# the GDS check must refuse a LEF of another size, and the figure check must refuse a slack off the
+# netlists' by more than its tolerance, a negative slack, a blocked M9, a missing supply pin, figures
+# with an interface missing and figures of a session that ended early.
 HANDOFF_TEST := $(HANDOFF)/test
 HANDOFF_TEST_PORT := smp_data[5]
+
+# Edits of the macro reading's figures, each with the miss that the check must report (~ for a space)
+HANDOFF_TEST_EDITS := s/^setup_beam_out_ps.*/setup_beam_out_ps~180.0/:view~reads \
+  s/^hold_sample_in_ps.*/hold_sample_in_ps~-1.0/:misses~by \
+  s/^obstructions_M9.*/obstructions_M9~1/:obstructions_M9~is~1 \
+  s/^supply_pins_VSS_M9.*/supply_pins_VSS_M9~0/:supply_pins_VSS_M9~is~0
+
+# handoff_reject(EDIT:MISS)
+define handoff_reject
+	sed '$(subst ~, ,$(firstword $(subst :, ,$(1))))' $(HANDOFF_CHECK)/macro.func.SS.txt > $(HANDOFF_TEST)/figures/edited.txt
+	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS --macro $(HANDOFF_TEST)/figures/edited.txt \
+	    $(foreach reading,flat flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).func.SS.txt) \
+	    --report $(HANDOFF_TEST)/figures/edited.rpt > /dev/null; then \
+	  echo "check_handoff.py passed $(subst ~, ,$(1))"; exit 1; fi
+	@grep "MISS: .*$(subst ~, ,$(lastword $(subst :, ,$(1))))" $(HANDOFF_TEST)/figures/edited.rpt
+
+endef
 
 test-handoff-check: handoff-check
 	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/views $(HANDOFF_TEST)/figures
@@ -689,6 +707,18 @@ test-handoff-check: handoff-check
 	@if $(PYTHON) flow/check_handoff_gds.py --gds $(HANDOFF)/whitby_bf.gds --lef $(HANDOFF_TEST)/narrow.lef \
 	    > $(HANDOFF_TEST)/gds.rpt; then echo "check_handoff_gds.py passed a LEF of another size"; exit 1; fi
 	@grep "MISS: the GDS spans" $(HANDOFF_TEST)/gds.rpt
+	@mkdir -p $(HANDOFF_TEST)/layer/views $(HANDOFF_TEST)/layer/check
+	@for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_TEST)/layer/views/$$view; done
+	rm $(HANDOFF_TEST)/layer/views/whitby_bf.lef
+	awk '$$1 == "PIN" && $$2 == "smp_valid" { pin = 1 } pin && $$1 == "LAYER" { sub("M5", "M6"); pin = 0 } { print }' \
+	  $(HANDOFF)/whitby_bf.lef > $(HANDOFF_TEST)/layer/views/whitby_bf.lef
+	cp $(HANDOFF_CHECK)/wrapper.v $(HANDOFF_TEST)/layer/check/
+	@if $(MAKE) --no-print-directory handoff-check-func.SS VIEWS=$(abspath $(HANDOFF_TEST))/layer/views \
+	    HANDOFF_CHECK=$(HANDOFF_TEST)/layer/check > $(HANDOFF_TEST)/layer.log 2>&1; then \
+	  echo "the read-back passed smp_valid on M6"; exit 1; fi
+	@grep "pin smp_valid is not on the north edge on M5" $(HANDOFF_TEST)/layer/check/macro.func.SS.log \
+	  || { tail -n 20 $(HANDOFF_TEST)/layer.log; echo "the read-back failed for another reason"; exit 1; }
+	$(foreach edit,$(HANDOFF_TEST_EDITS),$(call handoff_reject,$(edit)))
 	grep -v "^setup_beam_out_ps " $(HANDOFF_CHECK)/macro.func.SS.txt > $(HANDOFF_TEST)/figures/macro.func.SS.txt
 	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS \
 	    $(foreach reading,flat flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).func.SS.txt) \
