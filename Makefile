@@ -669,7 +669,8 @@ $(addprefix handoff-check-,$(HANDOFF_CHECK_RUNS)): handoff-check-%:
 # The read-back must stop on a LEF that lacks one of the netlist's ports and on a pin off its layer,
 # the GDS check must refuse a LEF of another size, and the figure check must refuse a slack off the
 # netlists' by more than its tolerance, a negative slack, a blocked M9, a missing supply pin, figures
-# with an interface missing and figures of a session that ended early.
+# with an interface missing and figures of a session that ended early. The SDC writer must stop on a
+# command that it has no rule for.
 HANDOFF_TEST := $(HANDOFF)/test
 HANDOFF_TEST_PORT := smp_data[5]
 
@@ -731,6 +732,14 @@ test-handoff-check: handoff-check
 	    --flat $(HANDOFF_TEST)/figures/flat.func.SS.txt --report $(HANDOFF_TEST)/figures/early.rpt > /dev/null; then \
 	  echo "check_handoff.py passed figures of a session that ended early"; exit 1; fi
 	@grep "MISS: .*ended before its last figure" $(HANDOFF_TEST)/figures/early.rpt
+	@mkdir -p $(HANDOFF_TEST)/constraints
+	cp $(CONSTRAINTS_DIR)/common.sdc $(HANDOFF_TEST)/constraints/
+	{ cat $(CONSTRAINTS_DIR)/whitby_bf.func.sdc; echo "set_multicycle_path 2 -setup -from [get_ports smp_valid]"; } \
+	  > $(HANDOFF_TEST)/constraints/whitby_bf.func.sdc
+	@if $(PYTHON) flow/handoff_sdc.py --sdc $(HANDOFF_TEST)/constraints/whitby_bf.func.sdc \
+	    --arrivals $(HANDOFF)/arrivals/func.SS.txt --out $(HANDOFF_TEST)/constraints/out.sdc > $(HANDOFF_TEST)/sdc.log; then \
+	  echo "handoff_sdc.py passed a command that it has no rule for"; exit 1; fi
+	@grep "HANDOFF SDC FAIL: .*no rule for: set_multicycle_path" $(HANDOFF_TEST)/sdc.log
 	@echo "the hand-off read-back rejected every bad input, as it must"
 
 # SIGN-OFF

@@ -36,3 +36,4 @@ f4,e9e01c7,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of runs l8 and l1
 so7,e9e01c7,whitby_bf,signoff,9.8,0.0,8.2,,0,2951.3,,"whole sign-off run on run l11: SIGNOFF PASS; IR 0.83%; power 375.7 mW with the partitions"
 so8,528c517,bf_partition,signoff,12.4,0.0,7.5,,0,6468.1,,"make signoff, one uninterrupted run: SIGNOFF PASS, figures as so5"
 so9,528c517,whitby_bf,signoff,9.8,0.0,8.2,,0,2951.3,,"make signoff, same run: SIGNOFF PASS, figures as so7; flat timing, scan shift, reset and Vt checks passed; exit 0"
+h1,68ed373,whitby_bf,handoff,17.2,0.0,7.9,,,,,"hand-off views read back: least port slack +17.2 ps setup at SS and +7.9 ps hold at FF with the netlists flat; the Liberty view within 2.7 ps of them; flat with the project SDC equals f4"
