@@ -666,7 +666,8 @@ handoff-check: handoff
 $(addprefix handoff-check-,$(HANDOFF_CHECK_RUNS)): handoff-check-%:
 	$(call readback,$(firstword $(subst ., ,$*)),$(lastword $(subst ., ,$*)))
 
-# The read-back must stop on a LEF that lacks one of the netlist's ports and on a pin off its layer,
+# The read-back must stop on a LEF that lacks one of the netlist's ports, on a pin off its layer and on
+# a Liberty view without one port's arcs,
 # the GDS check must refuse a LEF of another size, and the figure check must refuse a slack off the
 # netlists' by more than its tolerance, a negative slack, a blocked M9, a missing supply pin, figures
 # with an interface missing and figures of a session that ended early. The SDC writer must stop on a
@@ -719,6 +720,18 @@ test-handoff-check: handoff-check
 	  echo "the read-back passed smp_valid on M6"; exit 1; fi
 	@grep "pin smp_valid is not on the north edge on M5" $(HANDOFF_TEST)/layer/check/macro.func.SS.log \
 	  || { tail -n 20 $(HANDOFF_TEST)/layer.log; echo "the read-back failed for another reason"; exit 1; }
+	rm $(HANDOFF_TEST)/layer/views/whitby_bf_SS.lib $(HANDOFF_TEST)/layer/views/whitby_bf.lef
+	ln -s $(abspath $(HANDOFF))/whitby_bf.lef $(HANDOFF_TEST)/layer/views/whitby_bf.lef
+	awk -v pin='$(HANDOFF_TEST_PORT)' '$$1 == "pin(\"" pin "\")" { skip = 1; depth = 0 } \
+	  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!depth) skip = 0; next } { print }' \
+	  $(HANDOFF)/whitby_bf_SS.lib > $(HANDOFF_TEST)/layer/views/whitby_bf_SS.lib
+	@test "$$(grep -c 'pin("$(HANDOFF_TEST_PORT)")' $(HANDOFF_TEST)/layer/views/whitby_bf_SS.lib)" -eq 0 \
+	  || { echo "the bad Liberty view still holds $(HANDOFF_TEST_PORT)"; exit 1; }
+	@if $(MAKE) --no-print-directory handoff-check-func.SS VIEWS=$(abspath $(HANDOFF_TEST))/layer/views \
+	    HANDOFF_CHECK=$(HANDOFF_TEST)/layer/check > $(HANDOFF_TEST)/arcs.log 2>&1; then \
+	  echo "the read-back passed a Liberty view without the arcs of $(HANDOFF_TEST_PORT)"; exit 1; fi
+	@grep -F "MISS: macro reading: 1 ports start or end no timed path" $(HANDOFF_TEST)/layer/check/func.SS.rpt \
+	  || { tail -n 20 $(HANDOFF_TEST)/arcs.log; echo "the read-back failed for another reason"; exit 1; }
 	$(foreach edit,$(HANDOFF_TEST_EDITS),$(call handoff_reject,$(edit)))
 	grep -v "^setup_beam_out_ps " $(HANDOFF_CHECK)/macro.func.SS.txt > $(HANDOFF_TEST)/figures/macro.func.SS.txt
 	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS \

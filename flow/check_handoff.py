@@ -90,6 +90,11 @@ def main():
             lines.append(f"macro_{name} {value:g}")
             if not good(value):
                 misses.append(f"macro view: {name} is {value:g}")
+        for reading in READINGS:
+            untimed = number(figures[reading], "untimed_ports", getattr(args, reading))
+            lines.append(f"{reading}_untimed_ports {untimed:g}")
+            if untimed:
+                misses.append(f"{reading} reading: {untimed:g} ports start or end no timed path")
         for name, good in FLAT_FIGURES.items():
             value = number(figures["flat"], name, args.flat)
             lines.append(f"flat_{name} {value:g}")

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 set reading $::env(READING)
 set mode $::env(MODE)
 set corner $::env(CORNER)
+set supply_nets {VDD VSS}
 
 set figures [open $::env(FIGURES) w]
 proc figure {name value} {
@@ -75,7 +76,7 @@ if {$reading eq "macro"} {
     figure pins_misplaced $misplaced
 
     # Supply pins and obstructions
-    foreach supply {VDD VSS} {
+    foreach supply $supply_nets {
         set mterm [$master findMTerm $supply]
         set layers {}
         if {$mterm ne "NULL"} {
@@ -154,6 +155,23 @@ if {$reading eq "top"} {
 }
 
 if {$reading ni {macro flat flat_project top}} { error "unknown READING $reading" }
+
+# PORTS WITHOUT TIMING
+# Every port but the clocks and the test controls must start or end a timed path, so that a view
+# that leaves a port's arcs out is seen, even where its Liberty bus still holds the pin.
+set quiet [concat [lmap clock [all_clocks] { get_name [get_property $clock sources] }] {test_mode scan_en} \
+    $supply_nets]
+set untimed 0
+foreach port [get_ports *] {
+    set name [get_name $port]
+    if {$name in $quiet} continue
+    set direction [expr {[get_property $port direction] eq "input" ? "from" : "to"}]
+    if {![llength [find_timing_paths -$direction $port -path_delay max -group_path_count 1]]} {
+        puts "port $name starts or ends no timed path"
+        incr untimed
+    }
+}
+figure untimed_ports $untimed
 
 # PORT SLACK BY INTERFACE
 # The worst path from or to each group of ports, setup and hold; "none" where no path is timed.

@@ -18,7 +18,7 @@ which changed only the tests and notes.
    * - ``make handoff``, nothing changed
      - 0.6 s (the stamp only)
    * - ``make handoff-check``
-     - 3 min 33 s (36 timing sessions and the GDS check)
+     - 3 min 0 s to 3 min 35 s (36 timing sessions and the GDS check)
    * - ``make test-handoff-check``
      - 3 min 40 s to 4 min 12 s, a whole ``handoff-check`` included
 
@@ -94,7 +94,10 @@ Read-back
 
 The view session also checks that every port of the netlist has a LEF pin and a
 Liberty pin, that each signal pin lies on the edge and layer that the
-integration notes give, the supply pins and the obstructions. The flat session
+integration notes give, the supply pins and the obstructions. Every reading
+checks that each port but the clocks, the test controls and the supplies starts
+or ends a timed path. A Liberty bus declares all of its bits, so a bit whose
+pin group is lost still links; only this check sees it. The flat session
 checks that every driver with loads is annotated. The GDS check finds one top
 cell, ``whitby_bf``, on the LEF outline, four ``bf_partition`` and four
 ``fakeram_256x128`` instances, and a label for each of the 782 LEF pins. A
@@ -422,6 +425,7 @@ rejected for its own reason:
   port smp_data[5] has no pin in the LEF
   MISS: the GDS spans (0,0;434.592,213.84), the LEF 0 0 434.16 213.84
   pin smp_valid is not on the north edge on M5
+  MISS: macro reading: 1 ports start or end no timed path
   MISS: setup of beam_out: the view reads +16.8 ps from the netlists, more than 5 ps
   MISS: macro reading: hold of sample_in misses by 1.0 ps
   MISS: macro view: obstructions_M9 is 1
