@@ -583,6 +583,256 @@ test-flat-timing:
 	  echo "check_flat.py passed empty figures"; exit 1; fi
 	@echo "flat timing rejected every bad input, as it must"
 
+# HAND-OFF
+# The views that the chip receives for whitby_bf, all from the final databases of both levels.
+# Every timing view and SDC is written in a session of its own, one corner and one mode each.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_FINAL_bf_partition ?= $(BUILD)/bf_partition/final
+HANDOFF_FINAL_whitby_bf ?= $(BUILD)/whitby_bf/final
+HANDOFF_SESSIONS := $(HANDOFF)/sessions
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/whitby_bf.$(mode).$(corner).sdc))
+HANDOFF_VIEWS = $(HANDOFF)/whitby_bf.gds $(HANDOFF)/whitby_bf.lef \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/whitby_bf_$(corner).lib $(HANDOFF)/whitby_bf_shift_$(corner).lib) \
+  $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v $(HANDOFF)/$(level).spef) \
+  $(HANDOFF_SDC) $(HANDOFF)/whitby_bf.ocv.sdc $(HANDOFF)/whitby_bf.view.sdc \
+  $(HANDOFF)/bf_partition.lef $(foreach corner,$(CORNERS),$(HANDOFF)/bf_partition_$(corner).lib)
+.PHONY: handoff handoff-check test-handoff-check
+
+handoff: $(HANDOFF)/contents.sha256
+
+$(HANDOFF)/contents.sha256: $(HANDOFF_VIEWS)
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) > contents.sha256
+	@echo "hand-off: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+
+# The final layouts and the partition's abstract are read as they stand, never rebuilt here, and their
+# contents enter the stamp, so that the views follow any later change to them.
+HANDOFF_LAYOUTS = $(addprefix $(HANDOFF_FINAL_whitby_bf)/,final.odb final.v final.gds) \
+  $(addprefix $(HANDOFF_FINAL_bf_partition)/,final.odb final.v) $(ABSTRACT_FILES)
+
+$(HANDOFF)/inputs.sha256: FORCE
+	@for file in $(HANDOFF_LAYOUTS); do test -s $$file || { echo "hand-off: $$file is missing"; exit 1; }; done
+	$(call hash_inputs,$(FLOW_COMMON) flow/handoff.tcl flow/handoff_sdc.py flow/whitby_bf/settings.tcl \
+	  $(foreach mode,$(HANDOFF_MODES),$(CONSTRAINTS_DIR)/whitby_bf.$(mode).sdc) $(CONSTRAINTS_DIR)/common.sdc \
+	  $(HANDOFF_LAYOUTS))
+
+# handoff_session(STEP, LOG, LEVEL, SETTINGS)
+define handoff_session
+	@mkdir -p $(HANDOFF_SESSIONS)
+	cd $(HANDOFF_SESSIONS) && env LEVEL=$(3) FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) HANDOFF_STEP=$(1) $(4) \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/handoff.tcl > $(2) 2>&1 \
+	  || { tail -n 20 $(2); echo "hand-off: $(2) ended in an error"; exit 1; }
+endef
+HANDOFF_TOP_DB = PREVIOUS_DB=$(abspath $(HANDOFF_FINAL_whitby_bf))/final.odb
+
+# Layout
+$(HANDOFF)/whitby_bf.gds: $(HANDOFF)/inputs.sha256
+	cp $(HANDOFF_FINAL_whitby_bf)/final.gds $@
+
+$(HANDOFF)/whitby_bf.lef: $(HANDOFF)/inputs.sha256
+	$(call handoff_session,lef,lef.log,whitby_bf,$(HANDOFF_TOP_DB))
+	mv $(HANDOFF_SESSIONS)/whitby_bf.lef $@
+	@grep "^HANDOFF" $(HANDOFF_SESSIONS)/lef.log
+
+# Timing views, functional and shift
+# The SRAMs have a typical view only, so every timing view is marked as an estimate in its header.
+HANDOFF_ESTIMATE := Estimate: the SRAM paths inside rest on typical-only memory timing, derated by 10%.
+
+$(HANDOFF)/whitby_bf_%.lib: $(HANDOFF)/inputs.sha256
+	$(call handoff_session,liberty,liberty_$*.log,whitby_bf,$(HANDOFF_TOP_DB) CORNER=$* LIBERTY=whitby_bf_$*.lib \
+	  ESTIMATE="$(HANDOFF_ESTIMATE)" \
+	  SDC=$(abspath $(CONSTRAINTS_DIR)/whitby_bf.func.sdc) BLOCK_LIBS_$*=$(abspath $(ABSTRACT)/bf_partition_$*.lib))
+	mv $(HANDOFF_SESSIONS)/whitby_bf_$*.lib $@
+
+$(HANDOFF)/whitby_bf_shift_%.lib: $(HANDOFF)/inputs.sha256
+	$(call handoff_session,liberty,liberty_shift_$*.log,whitby_bf,$(HANDOFF_TOP_DB) CORNER=$* \
+	  LIBERTY=whitby_bf_shift_$*.lib ESTIMATE="$(HANDOFF_ESTIMATE)" SDC=$(abspath $(CONSTRAINTS_DIR)/whitby_bf.shift.sdc) \
+	  BLOCK_LIBS_$*=$(abspath $(ABSTRACT)/bf_partition_$*.lib))
+	mv $(HANDOFF_SESSIONS)/whitby_bf_shift_$*.lib $@
+
+# Netlists and parasitics
+$(foreach level,$(LEVELS),$(HANDOFF)/$(level).v): $(HANDOFF)/%.v: $(HANDOFF)/inputs.sha256
+	cp $(HANDOFF_FINAL_$*)/final.v $@
+
+$(foreach level,$(LEVELS),$(HANDOFF)/$(level).spef): $(HANDOFF)/%.spef: $(HANDOFF)/inputs.sha256
+	$(call handoff_session,spef,spef_$*.log,$*,PREVIOUS_DB=$(abspath $(HANDOFF_FINAL_$*))/final.odb SPEF=$*.spef)
+	mv $(HANDOFF_SESSIONS)/$*.spef $@
+
+# Constraints
+# The budgets become numbers after the clock arrivals of the final layout, one file a mode and corner.
+$(HANDOFF)/arrivals/%.txt: $(HANDOFF)/inputs.sha256
+	@mkdir -p $(@D)
+	$(call handoff_session,arrivals,arrivals_$*.log,whitby_bf,$(HANDOFF_TOP_DB) CORNER=$(lastword $(subst ., ,$*)) \
+	  ARRIVALS=$(abspath $@) SDC=$(abspath $(CONSTRAINTS_DIR)/whitby_bf.$(firstword $(subst ., ,$*)).sdc) \
+	  BLOCK_LIBS_$(lastword $(subst ., ,$*))=$(abspath $(ABSTRACT)/bf_partition_$(lastword $(subst ., ,$*)).lib))
+
+$(HANDOFF_SDC): $(HANDOFF)/whitby_bf.%.sdc: $(HANDOFF)/arrivals/%.txt flow/handoff_sdc.py
+	$(PYTHON) flow/handoff_sdc.py --sdc $(CONSTRAINTS_DIR)/whitby_bf.$(firstword $(subst ., ,$*)).sdc \
+	  --arrivals $< --out $@
+
+$(HANDOFF)/whitby_bf.ocv.sdc $(HANDOFF)/whitby_bf.view.sdc &: $(HANDOFF)/arrivals/func.SS.txt flow/handoff_sdc.py
+	$(PYTHON) flow/handoff_sdc.py --sdc $(CONSTRAINTS_DIR)/whitby_bf.func.sdc --arrivals $< \
+	  --out $(HANDOFF_SESSIONS)/ocv_source.sdc --derates $(HANDOFF)/whitby_bf.ocv.sdc \
+	  --view-derates $(HANDOFF)/whitby_bf.view.sdc --view-cell whitby_bf
+
+# Partition abstract
+$(HANDOFF)/bf_partition.lef: $(HANDOFF)/inputs.sha256
+	cp $(ABSTRACT)/bf_partition.lef $@
+
+$(foreach corner,$(CORNERS),$(HANDOFF)/bf_partition_$(corner).lib): $(HANDOFF)/%: $(HANDOFF)/inputs.sha256
+	sed 's/^  comment : "";$$/  comment : "$(HANDOFF_ESTIMATE)";/' $(ABSTRACT)/$* > $@.new
+	@test "$$(grep -c '^  comment : "Estimate: ' $@.new)" -eq 1 || { echo "hand-off: no comment to mark in $(ABSTRACT)/$*"; exit 1; }
+	mv $@.new $@
+
+# READ-BACK
+# The views as the chip reads them: whitby_bf as one macro in a wrapper, and both netlists flat with
+# their SPEF. For reference, the flat design is also read with the project's SDC, as flat timing reads
+# it, and the routed top with the partitions' views, as the top's sign-off reads it.
+HANDOFF_CHECK ?= $(HANDOFF)/check
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
+HANDOFF_CHECK_CORNERS := SS TT FF
+HANDOFF_CHECK_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(mode).$(corner)))
+HANDOFF_GDS_BLOCKS := bf_partition=4 fakeram_256x128=4
+HANDOFF_LIBERTY_func = whitby_bf_$(1).lib
+HANDOFF_LIBERTY_shift = whitby_bf_shift_$(1).lib
+
+# readback_session(READING, MODE, CORNER, SETTINGS)
+define readback_session
+	cd $(HANDOFF_CHECK) && env LEVEL=whitby_bf FLOW_DIR=$(ROOT)/flow READING=$(1) MODE=$(2) CORNER=$(3) \
+	  FIGURES=$(1).$(2).$(3).txt PATHS=$(1).$(2).$(3).paths $(4) \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/handoff_check.tcl > $(1).$(2).$(3).log 2>&1 \
+	  || { tail -n 20 $(1).$(2).$(3).log; echo "read-back: $(1).$(2).$(3).log ended in an error"; exit 1; }
+
+endef
+
+# readback(MODE, CORNER)
+define readback
+	$(call readback_session,macro,$(1),$(2),HANDOFF_LEF=$(VIEWS)/whitby_bf.lef \
+	  HANDOFF_LIBERTY=$(VIEWS)/$(call HANDOFF_LIBERTY_$(1),$(2)) WRAPPER=wrapper.v WRAPPER_TOP=whitby_bf_wrapper \
+	  SDC=$(VIEWS)/whitby_bf.$(1).$(2).sdc VIEW_DERATES=$(VIEWS)/whitby_bf.view.sdc)
+	$(call readback_session,flat,$(1),$(2),PARTITION_NETLIST=$(VIEWS)/bf_partition.v TOP_NETLIST=$(VIEWS)/whitby_bf.v \
+	  TOP_SPEF=$(VIEWS)/whitby_bf.spef PARTITION_SPEF=$(VIEWS)/bf_partition.spef \
+	  SDC=$(VIEWS)/whitby_bf.$(1).$(2).sdc DERATES=$(VIEWS)/whitby_bf.ocv.sdc)
+	$(call readback_session,flat_project,$(1),$(2),PARTITION_NETLIST=$(VIEWS)/bf_partition.v \
+	  TOP_NETLIST=$(VIEWS)/whitby_bf.v TOP_SPEF=$(VIEWS)/whitby_bf.spef PARTITION_SPEF=$(VIEWS)/bf_partition.spef \
+	  SDC=$(ROOT)/$(CONSTRAINTS_DIR)/whitby_bf.$(1).sdc)
+	$(call readback_session,top,$(1),$(2),$(HANDOFF_TOP_DB) SDC=$(ROOT)/$(CONSTRAINTS_DIR)/whitby_bf.$(1).sdc \
+	  BLOCK_LIBS_$(2)=$(VIEWS)/bf_partition_$(2).lib)
+	$(PYTHON) flow/check_handoff.py --mode $(1) --corner $(2) \
+	  $(foreach reading,macro flat flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).$(1).$(2).txt) \
+	  --report $(HANDOFF_CHECK)/$(1).$(2).rpt > $(HANDOFF_CHECK)/$(1).$(2).check.log \
+	  || { cat $(HANDOFF_CHECK)/$(1).$(2).check.log; exit 1; }
+	@tail -n 1 $(HANDOFF_CHECK)/$(1).$(2).check.log
+
+endef
+
+# Every mode and corner is read, and the target fails after the last if any missed.
+handoff-check: VIEWS = $(abspath $(HANDOFF_CHECK_VIEWS))
+handoff-check: handoff
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	@date +%s > $(HANDOFF_CHECK)/start
+	$(PYTHON) flow/handoff_wrapper.py --netlist $(HANDOFF_CHECK_VIEWS)/whitby_bf.v --top whitby_bf \
+	  --wrapper whitby_bf_wrapper --out $(HANDOFF_CHECK)/wrapper.v
+	@status=0; \
+	$(PYTHON) flow/check_handoff_gds.py --gds $(HANDOFF_CHECK_VIEWS)/whitby_bf.gds --lef $(HANDOFF_CHECK_VIEWS)/whitby_bf.lef \
+	  $(addprefix --block ,$(HANDOFF_GDS_BLOCKS)) > $(HANDOFF_CHECK)/gds.rpt || { cat $(HANDOFF_CHECK)/gds.rpt; status=1; }; \
+	tail -n 1 $(HANDOFF_CHECK)/gds.rpt; \
+	for run in $(HANDOFF_CHECK_RUNS); do \
+	  $(MAKE) --no-print-directory handoff-check-$$run VIEWS=$(VIEWS) || status=1; done; \
+	echo "read-back: $$(( $$(date +%s) - $$(cat $(HANDOFF_CHECK)/start) )) s"; exit $$status
+
+$(addprefix handoff-check-,$(HANDOFF_CHECK_RUNS)): handoff-check-%:
+	$(call readback,$(firstword $(subst ., ,$*)),$(lastword $(subst ., ,$*)))
+
+# The read-back must stop on a LEF that lacks one of the netlist's ports, on a pin off its layer and on
+# a Liberty view without one port's arcs,
+# the GDS check must refuse a LEF of another size, and the figure check must refuse a slack off the
+# netlists' by more than its tolerance, a negative slack, a blocked M9, a missing supply pin, figures
+# with an interface missing and figures of a session that ended early. The SDC writer must stop on a
+# command that it has no rule for.
+HANDOFF_TEST := $(HANDOFF)/test
+HANDOFF_TEST_PORT := smp_data[5]
+
+# Edits of the macro reading's figures, each with the miss that the check must report (~ for a space)
+HANDOFF_TEST_EDITS := s/^setup_beam_out_ps.*/setup_beam_out_ps~180.0/:view~reads \
+  s/^hold_sample_in_ps.*/hold_sample_in_ps~-1.0/:misses~by \
+  s/^obstructions_M9.*/obstructions_M9~1/:obstructions_M9~is~1 \
+  s/^supply_pins_VSS_M9.*/supply_pins_VSS_M9~0/:supply_pins_VSS_M9~is~0
+
+# handoff_reject(EDIT:MISS)
+define handoff_reject
+	sed '$(subst ~, ,$(firstword $(subst :, ,$(1))))' $(HANDOFF_CHECK)/macro.func.SS.txt > $(HANDOFF_TEST)/figures/edited.txt
+	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS --macro $(HANDOFF_TEST)/figures/edited.txt \
+	    $(foreach reading,flat flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).func.SS.txt) \
+	    --report $(HANDOFF_TEST)/figures/edited.rpt > /dev/null; then \
+	  echo "check_handoff.py passed $(subst ~, ,$(1))"; exit 1; fi
+	@grep "MISS: .*$(subst ~, ,$(lastword $(subst :, ,$(1))))" $(HANDOFF_TEST)/figures/edited.rpt
+
+endef
+
+test-handoff-check: handoff-check
+	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/views $(HANDOFF_TEST)/figures
+	@for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_TEST)/views/$$view; done
+	rm $(HANDOFF_TEST)/views/whitby_bf.lef
+	awk -v pin='$(HANDOFF_TEST_PORT)' '$$1 == "PIN" && $$2 == pin { skip = 1 } !skip { print } \
+	  $$1 == "END" && $$2 == pin { skip = 0 }' $(HANDOFF)/whitby_bf.lef > $(HANDOFF_TEST)/views/whitby_bf.lef
+	@test "$$(grep -c 'PIN ' $(HANDOFF)/whitby_bf.lef)" -eq "$$(( $$(grep -c 'PIN ' $(HANDOFF_TEST)/views/whitby_bf.lef) + 1 ))" \
+	  || { echo "the bad LEF does not lack exactly one pin"; exit 1; }
+	@if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_VIEWS=$(HANDOFF_TEST)/views \
+	    HANDOFF_CHECK=$(HANDOFF_TEST)/check > $(HANDOFF_TEST)/port.log 2>&1; then \
+	  echo "the read-back passed a LEF without $(HANDOFF_TEST_PORT)"; exit 1; fi
+	@grep -F "port $(HANDOFF_TEST_PORT) has no pin in the LEF" $(HANDOFF_TEST)/check/macro.func.SS.log \
+	  || { tail -n 20 $(HANDOFF_TEST)/port.log; echo "the read-back failed for another reason"; exit 1; }
+	sed 's/^  SIZE 434.592 BY /  SIZE 434.16 BY /' $(HANDOFF)/whitby_bf.lef > $(HANDOFF_TEST)/narrow.lef
+	@if $(PYTHON) flow/check_handoff_gds.py --gds $(HANDOFF)/whitby_bf.gds --lef $(HANDOFF_TEST)/narrow.lef \
+	    > $(HANDOFF_TEST)/gds.rpt; then echo "check_handoff_gds.py passed a LEF of another size"; exit 1; fi
+	@grep "MISS: the GDS spans" $(HANDOFF_TEST)/gds.rpt
+	@mkdir -p $(HANDOFF_TEST)/layer/views $(HANDOFF_TEST)/layer/check
+	@for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_TEST)/layer/views/$$view; done
+	rm $(HANDOFF_TEST)/layer/views/whitby_bf.lef
+	awk '$$1 == "PIN" && $$2 == "smp_valid" { pin = 1 } pin && $$1 == "LAYER" { sub("M5", "M6"); pin = 0 } { print }' \
+	  $(HANDOFF)/whitby_bf.lef > $(HANDOFF_TEST)/layer/views/whitby_bf.lef
+	cp $(HANDOFF_CHECK)/wrapper.v $(HANDOFF_TEST)/layer/check/
+	@if $(MAKE) --no-print-directory handoff-check-func.SS VIEWS=$(abspath $(HANDOFF_TEST))/layer/views \
+	    HANDOFF_CHECK=$(HANDOFF_TEST)/layer/check > $(HANDOFF_TEST)/layer.log 2>&1; then \
+	  echo "the read-back passed smp_valid on M6"; exit 1; fi
+	@grep "pin smp_valid is not on the north edge on M5" $(HANDOFF_TEST)/layer/check/macro.func.SS.log \
+	  || { tail -n 20 $(HANDOFF_TEST)/layer.log; echo "the read-back failed for another reason"; exit 1; }
+	rm $(HANDOFF_TEST)/layer/views/whitby_bf_SS.lib $(HANDOFF_TEST)/layer/views/whitby_bf.lef
+	ln -s $(abspath $(HANDOFF))/whitby_bf.lef $(HANDOFF_TEST)/layer/views/whitby_bf.lef
+	awk -v pin='$(HANDOFF_TEST_PORT)' '$$1 == "pin(\"" pin "\")" { skip = 1; depth = 0 } \
+	  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!depth) skip = 0; next } { print }' \
+	  $(HANDOFF)/whitby_bf_SS.lib > $(HANDOFF_TEST)/layer/views/whitby_bf_SS.lib
+	@test "$$(grep -c 'pin("$(HANDOFF_TEST_PORT)")' $(HANDOFF_TEST)/layer/views/whitby_bf_SS.lib)" -eq 0 \
+	  || { echo "the bad Liberty view still holds $(HANDOFF_TEST_PORT)"; exit 1; }
+	@if $(MAKE) --no-print-directory handoff-check-func.SS VIEWS=$(abspath $(HANDOFF_TEST))/layer/views \
+	    HANDOFF_CHECK=$(HANDOFF_TEST)/layer/check > $(HANDOFF_TEST)/arcs.log 2>&1; then \
+	  echo "the read-back passed a Liberty view without the arcs of $(HANDOFF_TEST_PORT)"; exit 1; fi
+	@grep -F "MISS: macro reading: 1 ports start or end no timed path" $(HANDOFF_TEST)/layer/check/func.SS.rpt \
+	  || { tail -n 20 $(HANDOFF_TEST)/arcs.log; echo "the read-back failed for another reason"; exit 1; }
+	$(foreach edit,$(HANDOFF_TEST_EDITS),$(call handoff_reject,$(edit)))
+	grep -v "^setup_beam_out_ps " $(HANDOFF_CHECK)/macro.func.SS.txt > $(HANDOFF_TEST)/figures/macro.func.SS.txt
+	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS \
+	    $(foreach reading,flat flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).func.SS.txt) \
+	    --macro $(HANDOFF_TEST)/figures/macro.func.SS.txt --report $(HANDOFF_TEST)/figures/section.rpt > /dev/null; then \
+	  echo "check_handoff.py passed figures without setup_beam_out_ps"; exit 1; fi
+	@grep "MISS: .*figure setup_beam_out_ps is missing" $(HANDOFF_TEST)/figures/section.rpt
+	grep -v "^complete " $(HANDOFF_CHECK)/flat.func.SS.txt > $(HANDOFF_TEST)/figures/flat.func.SS.txt
+	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS \
+	    $(foreach reading,macro flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).func.SS.txt) \
+	    --flat $(HANDOFF_TEST)/figures/flat.func.SS.txt --report $(HANDOFF_TEST)/figures/early.rpt > /dev/null; then \
+	  echo "check_handoff.py passed figures of a session that ended early"; exit 1; fi
+	@grep "MISS: .*ended before its last figure" $(HANDOFF_TEST)/figures/early.rpt
+	@mkdir -p $(HANDOFF_TEST)/constraints
+	cp $(CONSTRAINTS_DIR)/common.sdc $(HANDOFF_TEST)/constraints/
+	{ cat $(CONSTRAINTS_DIR)/whitby_bf.func.sdc; echo "set_multicycle_path 2 -setup -from [get_ports smp_valid]"; } \
+	  > $(HANDOFF_TEST)/constraints/whitby_bf.func.sdc
+	@if $(PYTHON) flow/handoff_sdc.py --sdc $(HANDOFF_TEST)/constraints/whitby_bf.func.sdc \
+	    --arrivals $(HANDOFF)/arrivals/func.SS.txt --out $(HANDOFF_TEST)/constraints/out.sdc > $(HANDOFF_TEST)/sdc.log; then \
+	  echo "handoff_sdc.py passed a command that it has no rule for"; exit 1; fi
+	@grep "HANDOFF SDC FAIL: .*no rule for: set_multicycle_path" $(HANDOFF_TEST)/sdc.log
+	@echo "the hand-off read-back rejected every bad input, as it must"
+
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and then on the top, and the project's own
 # checks. Every step runs, and the target fails at the end if any failed.

@@ -45,3 +45,4 @@ rv4,bc37536,whitby_bf,grt,13.3,0.0,8.1,0,,2901.4,19953,"band below the partition
 rv4,bc37536,whitby_bf,final,12.4,0.0,8.9,,0,2943.1,20476,"routed; clk latency 345-397 ps at SS (skew 52.7); port registers within 19.1 ps"
 rv4,bc37536,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of run rv4, both corners pass: clk insertion 334-419 ps at SS (skew 85.2), axi_aclk 367-371 ps; port spread 19.1 ps top, 16.6 ps partition"
 rv4,bc37536,whitby_bf,signoff,7.6,0.0,5.3,,,2943.1,,"signoff --only slack,electrical on run rv4: both groups pass (PARTIAL); worst hold in the shift mode at FF through the AXI reset bypass"
+h1,68ed373,whitby_bf,handoff,17.2,0.0,7.9,,,,,"hand-off views read back: least port slack +17.2 ps setup at SS and +7.9 ps hold at FF with the netlists flat; the Liberty view within 2.7 ps of them; flat with the project SDC equals f4"
