@@ -71,7 +71,7 @@ $(BUILD)/$(1)/$(2)/inputs.sha256: FORCE $(if $(3),$(BUILD)/$(1)/$(3)/$(3).odb) $
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
 	$$(call run_pnr,$(1),$(2),$(4),$(if $(3),$(BUILD)/$(1)/$(3)/$(3).odb))
-	@grep -h "^\(FLOORPLAN\|SCAN\|PLACE\|CTS\|CLOCK\|ROUTE\|FINAL\)" $(BUILD)/$(1)/$(2)/$(2).log || true
+	@grep -h "^\(FLOORPLAN\|SCAN\|PLACE\|CTS\|CLOCK\|ROUTE\|ECO\|FINAL\)" $(BUILD)/$(1)/$(2)/$(2).log || true
 	$(if $(filter place,$(2)),@sed -n '/Final congestion report/$(comma)/Total wirelength/p' $(BUILD)/$(1)/$(2)/$(2).log \
 	  | tee $(BUILD)/$(1)/$(2)/congestion.rpt | grep -v "^-")
 endef
