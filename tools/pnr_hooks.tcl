@@ -26,3 +26,8 @@ proc finish_detailed_route {} {
 proc extract_for_timing {rules} {
     extract_parasitics -ext_model_file $rules -for_timing
 }
+
+# Clock tree from one buffer cell, with the skew bounded, since the tree builder otherwise trades skew for slack
+proc build_clock_tree {buffer max_skew} {
+    clock_tree_synthesis -root_buf $buffer -buf_list $buffer -max_skew $max_skew
+}
