@@ -36,10 +36,7 @@ foreach master $clock_memories {
 puts "CTS [llength $memory_pins] memory clock pins taken off the tree"
 
 # CLOCK TREE
-clock_tree_synthesis \
-    -root_buf $clock_buffer \
-    -buf_list $clock_buffer \
-    -max_skew $clock_max_skew
+build_clock_tree $clock_buffer $clock_max_skew
 
 # Buffered nets below a net of the tree that clock registers directly
 proc register_leaves {net} {

@@ -54,7 +54,7 @@ if {$step eq "lef"} {
 # The platform's rules hold a single model, so each level has one SPEF for every corner.
 if {$step eq "spef"} {
     read_db $::env(PREVIOUS_DB)
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    extract_for_timing $platform/rcx_patterns.rules
     write_spef $::env(SPEF)
     exit
 }
@@ -65,7 +65,7 @@ set corner $::env(CORNER)
 set ::clock_tree_built 1
 read_db $::env(PREVIOUS_DB)
 read_libs $corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 
 # TIMING VIEW
 # Written from the SDC without port drivers, since a view would carry them into every arc.

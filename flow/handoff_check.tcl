@@ -148,7 +148,7 @@ if {$reading in {flat flat_project}} {
 if {$reading eq "top"} {
     read_db $::env(PREVIOUS_DB)
     read_libs $corner
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    extract_for_timing $platform/rcx_patterns.rules
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
