@@ -70,12 +70,15 @@ proc iterm_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# One memory a leaf: two table clock pins (25 fF each) on one leaf took its slew to 98 ps at TT (run so11).
+set memory_leaves [dict create]
 foreach pair $memory_pins {
     lassign $pair iterm net
     lassign [iterm_centre $iterm] px py
     set best ""
     set best_distance 0
     foreach leaf [register_leaves $net] {
+        if {[dict exists $memory_leaves [$leaf getName]]} continue
         set driver ""
         foreach candidate [$leaf getITerms] {
             if {[$candidate isOutputSignal]} { set driver $candidate }
@@ -91,6 +94,7 @@ foreach pair $memory_pins {
     if {$best eq ""} {
         set best $net
     }
+    dict set memory_leaves [$best getName] 1
     $iterm connect $best
     puts [format "CTS %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
 }
