@@ -13,16 +13,16 @@ bf_partition,synth_cells,35911
 bf_partition,timed_endpoints,32128
 bf_partition,wire_length_um,207732
 whitby_bf,bench_beam_cycles_per_sample,8
-whitby_bf,cell_area_um2,2951.33
+whitby_bf,cell_area_um2,2894.83
 whitby_bf,core_area_um2,91537.2
 whitby_bf,die_area_um2,92933.2
 whitby_bf,excepted_endpoints,8
 whitby_bf,exceptions,6
-whitby_bf,hold_slack_ns,0.008164
+whitby_bf,hold_slack_ns,0.007934
 whitby_bf,max_delays_ns,0.7407
 whitby_bf,period_ns,0.7407
-whitby_bf,power_mw,375.653
-whitby_bf,setup_slack_ns,0.009818
+whitby_bf,power_mw,375.518
+whitby_bf,setup_slack_ns,0.023275
 whitby_bf,synth_cells,10859
 whitby_bf,timed_endpoints,18514
-whitby_bf,wire_length_um,206809
+whitby_bf,wire_length_um,206179

@@ -46,3 +46,10 @@ rv4,bc37536,whitby_bf,final,12.4,0.0,8.9,,0,2943.1,20476,"routed; clk latency 34
 rv4,bc37536,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of run rv4, both corners pass: clk insertion 334-419 ps at SS (skew 85.2), axi_aclk 367-371 ps; port spread 19.1 ps top, 16.6 ps partition"
 rv4,bc37536,whitby_bf,signoff,7.6,0.0,5.3,,,2943.1,,"signoff --only slack,electrical on run rv4: both groups pass (PARTIAL); worst hold in the shift mode at FF through the AXI reset bypass"
 h1,68ed373,whitby_bf,handoff,17.2,0.0,7.9,,,,,"hand-off views read back: least port slack +17.2 ps setup at SS and +7.9 ps hold at FF with the netlists flat; the Liberty view within 2.7 ps of them; flat with the project SDC equals f4"
+so10,ef6c34c,bf_partition,signoff,12.4,0.0,7.5,0,0,6468.1,41648,"clean make signoff: SIGNOFF PASS; release run r1 of the partition also passed (control mutants 14 of 20 by the top-level testbench alone)"
+so11,ef6c34c,whitby_bf,signoff,7.6,0.0,5.3,0,0,2943.1,20476,"clean make signoff: SIGNOFF FAIL on clocks only, one flop's clock slew 99.1 ps at TT (limit 60), two tables on one clock leaf"
+so12,3bc4e73,bf_partition,signoff,12.4,0.0,7.5,0,0,6468.1,41648,"clean make signoff after the one-memory-a-leaf fix: SIGNOFF PASS, layout identical to l8"
+so13,3bc4e73,whitby_bf,signoff,23.3,0.0,7.9,0,0,2894.8,19879,"same run: SIGNOFF PASS (29 checks with levels); IR 0.83%; 375.5 mW; clock slew 45.7 ps; own checks pass"
+r2,3bc4e73,both levels,release,,,,,,,,"signoff run --release on so12/so13 layouts: SIGNOFF PASS at both levels (29 and 30 checks)"
+f5,3bc4e73,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of so12/so13 layouts: clk insertion 334-397 ps at SS (skew 62.9), axi_aclk 365-369 ps; port spread 21.9 ps top, 16.6 ps partition"
+h2,3bc4e73,whitby_bf,handoff,28.1,0.0,11.1,,,,,"make handoff and handoff-check from the clean run: every mode and corner passes; view against flat netlists within 2.8 ps"
