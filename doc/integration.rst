@@ -16,6 +16,49 @@ for the partition and so9 for the top. Flat timing across both levels on the
 same two layouts is run f4. When the layout changes, each figure is replaced
 by that of the new run.
 
+Release 1.0 (commit 3bc4e73) keeps the partition's layout of run l8 byte for
+byte. The top was placed and routed again (run so13) with no global route
+overflow and one memory a clock leaf, so its figures below from runs l11, so9
+and f4 are superseded by these, from the release runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - run
+   * - top setup and hold (sign-off)
+     - +23.3 ps at SS, +7.9 ps at FF
+     - so13
+   * - flat setup and hold
+     - +5.2 ps at SS, +8.2 ps at FF
+     - f5
+   * - ``clk`` insertion, SS and FF
+     - 333.9 to 396.8 ps (skew 62.9), 204.6 to 257.2 ps (skew 52.6)
+     - f5
+   * - ``axi_aclk`` insertion, SS and FF
+     - 365.4 to 368.9 ps, 219.1 to 224.4 ps
+     - f5
+   * - port registers about their level's mean, SS
+     - 21.9 ps top, 16.6 ps partitions
+     - f5
+   * - top clock skew, port skew and clock slew (sign-off)
+     - 38.5 ps, 23.0 ps, 45.7 ps at TT
+     - so13
+   * - top cells and cell area
+     - 19,879 and 2,894.8 um2
+     - so13
+   * - top IR drop and power
+     - 0.83%, 375.5 mW with the partitions
+     - so13
+   * - hand-off read-back, least port slack (flat netlists)
+     - +28.1 ps setup at SS (sample bus), +11.1 ps hold at FF (beam bus)
+     - h2
+
+The pins, outline, grid, budgets, scan chains and the partition's abstract
+did not change. The hand-off SDC states the clock arrivals of the top that it
+was written from, so its numbers follow the release layout.
+
 .. image:: images/whitby_bf.png
    :width: 600
 
@@ -945,5 +988,9 @@ Handoff views
 Source of the handoff figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No run of ``make handoff`` is recorded yet. Until one is, the list above gives
-what the target writes, and no figure has been read from its views.
+Runs h1 (on layouts l8 and l11) and h2 (on the release layouts) built the
+views and read them back. Each view, what it contains and where its figures
+come from is listed in the record of run h1, and the read-back figures of the
+release are in the record of runs so10 to so13. The subsystem's Liberty view in
+a wrapper and the netlists read flat agree within 2.8 ps on every interface
+(h2).
