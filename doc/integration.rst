@@ -62,7 +62,7 @@ was written from, so its numbers follow the release layout.
 .. image:: images/whitby_bf.png
    :width: 600
 
-The picture is the merged GDS of runs l11 and l8, drawn by ``flow/gds_image.py``
+The picture is the merged GDS of the release layout (runs so13 and l8), drawn by ``flow/gds_image.py``
 with the supply layers above M7 left out. The partitions stand in the middle
 row, each with its eight banks in two columns, and the focus tables in the west
 column.
