@@ -61,17 +61,18 @@ read_sdc {*}$sdc_options [dict get $options -sdc]
 # Port budgets count from the registers' mean clock arrival, so ports must not be charged with the estimated depth of the tree.
 set_clock_latency 0 [all_clocks]
 
-# CLOCK GATES
-# An instantiated gate whose enable is constant would be removed, so every gate is held as written.
-set clock_gates {}
+# INSTANTIATED CELLS
+# A clock gate whose enable is constant would be removed, and the revision's tie cells would be folded into
+# the read logic, so every instantiated gate and tie cell is held as written.
+set held_cells {}
 foreach cell [get_cells -hierarchical *] {
     set master [get_property $cell liberty_cell]
-    if {$master ne "" && [string match ICG* [get_name $master]]} {
-        lappend clock_gates $cell
+    if {$master ne "" && ([string match ICG* [get_name $master]] || [string match TIE* [get_name $master]])} {
+        lappend held_cells $cell
     }
 }
-if {[llength $clock_gates]} {
-    set_dont_touch $clock_gates
+if {[llength $held_cells]} {
+    set_dont_touch $held_cells
 }
 
 # SYNTHESIS
