@@ -46,6 +46,7 @@
       "rtl/bf_seed_gen.sv",
       "rtl/bf_south_port.sv",
       "rtl/bf_combiner.sv",
+      "rtl/revision_ties.sv",
       "rtl/bf_axi_regs.sv",
       "rtl/whitby_bf.sv",
       "tb/whitby_bf_tb.sv"

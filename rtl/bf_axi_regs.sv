@@ -41,7 +41,8 @@ module bf_axi_regs (
   output logic [127:0]     request_data
 );
 
-  localparam logic [31:0] IDENTITY = 32'h57424601;
+  localparam logic [23:0] PRODUCT = 24'h574246;
+  localparam logic [7:0] REVISION = 8'h01;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -249,12 +250,22 @@ module bf_axi_regs (
     end
   end
 
+  // REVISION
+  // The revision byte comes from tie cells that synthesis keeps, so that a metal change can alter it.
+  logic [7:0] revision;
+
+  revision_ties #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
+
   // READ DATA
   always_comb begin
     register_value = '0;
     if (core_space) begin
       case (address[4:2])
-        3'd0: register_value = IDENTITY;
+        3'd0: register_value = {PRODUCT, revision};
         3'd1: register_value = {28'd0, status};
         3'd2: register_value = {16'd0, drop_count};
         3'd3: register_value = frame;
