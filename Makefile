@@ -71,7 +71,7 @@ $(BUILD)/$(1)/$(2)/inputs.sha256: FORCE $(if $(3),$(BUILD)/$(1)/$(3)/$(3).odb) $
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
 	$$(call run_pnr,$(1),$(2),$(4),$(if $(3),$(BUILD)/$(1)/$(3)/$(3).odb))
-	@grep -h "^\(FLOORPLAN\|SCAN\|PLACE\|CTS\|CLOCK\|ROUTE\|ECO\|FINAL\)" $(BUILD)/$(1)/$(2)/$(2).log || true
+	@grep -h "^\(FLOORPLAN\|SPARES\|SCAN\|PLACE\|CTS\|CLOCK\|ROUTE\|ECO\|FINAL\)" $(BUILD)/$(1)/$(2)/$(2).log || true
 	$(if $(filter place,$(2)),@sed -n '/Final congestion report/$(comma)/Total wirelength/p' $(BUILD)/$(1)/$(2)/$(2).log \
 	  | tee $(BUILD)/$(1)/$(2)/congestion.rpt | grep -v "^-")
 endef
@@ -82,13 +82,13 @@ $(call stage,$(1),macros,floorplan,flow/macros.tcl)
 $(call stage,$(1),pins,macros,flow/pins.tcl)
 $(call stage,$(1),pdn,pins,flow/pdn.tcl)
 $(call stage,$(1),scan,pdn,flow/scan_swap.tcl)
-$(call stage,$(1),place,scan,flow/place.tcl,$(call sdc,$(1)))
+$(call stage,$(1),place,scan,flow/place.tcl,$(call sdc,$(1)) flow/spares.tcl flow/spare_check.tcl)
 $(call stage,$(1),stitch,place,flow/scan_stitch.tcl,$(call sdc,$(1)))
 $(call stage,$(1),cts,stitch,flow/cts.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),grt,cts,flow/grt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),drt,grt,flow/drt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),eco,drt,flow/eco.tcl,$(call sdc,$(1)) flow/clock_figures.tcl $(ECO_INPUTS_$(1)))
-$(call stage,$(1),final,eco,flow/final.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
+$(call stage,$(1),final,eco,flow/final.tcl,$(call sdc,$(1)) flow/clock_figures.tcl flow/spare_check.tcl)
 
 synth-$(1): $(call netlist,$(1))
 floorplan-$(1): $(BUILD)/$(1)/scan/scan.odb $(BUILD)/$(1)/pdn/pdn.png

@@ -4,6 +4,10 @@ open_stage_corners $repair_corners
 save_stage final
 write_verilog final.v
 
+# SPARE CELLS
+set ::env(SPARE_PLACED) [file normalize ../place/spares.tsv]
+source $::env(FLOW_DIR)/spare_check.tcl
+
 # REPORTS
 # Timed afresh in this session, from the saved routes, as sign-off will read them.
 read_constraints

@@ -23,11 +23,22 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
+# SPARE CELLS
+source $::env(FLOW_DIR)/spares.tcl
+
 # REPAIR AND LEGALISATION
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+
+# Spares and the revision's ties stay where they were legalised, so that a metal change can reach them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] || [string match *u_revision* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+source $::env(FLOW_DIR)/spare_check.tcl
 estimate_parasitics -placement
 
 # REPORTS

@@ -281,7 +281,9 @@ def trace(module, blocks):
         chains.append({"chain": chain, "registers": flops, "inverters": inverters, "blocks": passed,
                        "length": length, "parity": parity})
 
-    total = sum(cell.startswith("SDF") for cell, _, _ in module.instances)
+    # Spare flops stand outside the chains, with their clock and scan pins tied low.
+    total = sum(cell.startswith("SDF") and not name.lstrip("\\").startswith("spare_")
+                for cell, name, _ in module.instances)
     stitched = sum(row["registers"] for row in chains)
     if total != stitched:
         raise NetlistError(f"{module.name}: {total - stitched} of {total} scan registers are on no chain")

@@ -78,9 +78,10 @@ foreach name $synchroniser_inputs {
     dict set input_nets [[$block findBTerm $name] getNet] $name
 }
 set first_stages {}
+# Spare flops stay out of the chains, with their clock and scan pins tied low.
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![string match {SDF*} $name]} continue
+    if {![string match {SDF*} $name] || [string match spare_* [$inst getName]]} continue
     set clock [clock_source $inst]
     if {$clock eq ""} {
         error "no clock port found for [$inst getName]"

@@ -49,6 +49,18 @@ set routing_adjustment 0.25
 set place_density 0.70
 set scan_flops {DFFHQNx SDFHx DFFLQNx SDFLx}
 
+# SPARE CELLS
+set spare_pitch 12.96                   ;# 48 rows, 240 sites
+set spare_bin_cells 40                  ;# a bin with fewer cells gets no cluster
+set spare_reach 20.0                    ;# um, Manhattan, register to nearest cluster centre
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_mix {
+    INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
+    AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1
+    SDFHx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L 1
+}
+set revision_bit_count 0
+
 # SCAN CHAINS
 set scan_chain_clocks {clk clk clk clk clk clk clk clk}
 set scan_chain_blocks {}

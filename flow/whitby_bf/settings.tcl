@@ -60,6 +60,18 @@ set layer_adjustments {M6 0.10}
 set place_density 0.65
 set scan_flops {DFFHQNx SDFHx DFFLQNx SDFLx}
 
+# SPARE CELLS
+set spare_pitch 25.92                   ;# 96 rows, 480 sites
+set spare_bin_cells 40                  ;# a bin with fewer cells gets no cluster
+set spare_reach 35.0                    ;# um, Manhattan, register to nearest cluster centre
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_mix {
+    INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
+    AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1
+    SDFHx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L 1
+}
+set revision_bit_count 8
+
 # SCAN CHAINS
 set scan_chain_clocks {clk clk clk clk clk clk clk clk axi_aclk}
 set scan_chain_blocks {u_part0 u_part1 u_part2 u_part3}

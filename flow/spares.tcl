@@ -1,0 +1,160 @@
+# Spare-cell clusters and the revision's tie pairs, placed after global placement and before legalisation.
+set block [ord::get_db_block]
+set db [ord::get_db]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+
+# CELL BINS
+# Each bin of spare_pitch that holds at least spare_bin_cells standard cells gets a cluster, so clusters follow
+# the logic and none lands in a channel that holds no cells. Within the bin the cluster goes to the centroid of
+# the quarter-pitch sub-bin with the least cell area, so that it does not crowd the bin's densest spot.
+set bins [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master isEndCap] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set key [list [expr {int(($x - $core_x0) / $spare_pitch)}] [expr {int(($y - $core_y0) / $spare_pitch)}]]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    dict lappend bins $key [list $x $y $area]
+}
+
+set clusters {}
+set sub_pitch [expr {$spare_pitch / 4}]
+foreach key [lsort -dictionary [dict keys $bins]] {
+    set points [dict get $bins $key]
+    if {[llength $points] < $spare_bin_cells} continue
+    set subs [dict create]
+    foreach point $points {
+        lassign $point x y area
+        dict lappend subs [list [expr {int(($x - $core_x0) / $sub_pitch)}] [expr {int(($y - $core_y0) / $sub_pitch)}]] $point
+    }
+    set best ""
+    set best_area 1e9
+    foreach sub [lsort -dictionary [dict keys $subs]] {
+        set members [dict get $subs $sub]
+        if {[llength $members] < $spare_bin_cells / 16} continue
+        set area 0.0
+        foreach member $members { set area [expr {$area + [lindex $member 2]}] }
+        if {$area < $best_area} {
+            set best_area $area
+            set best $members
+        }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $best {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    lappend clusters [list [format "%02d_%02d" {*}$key] [expr {$sum_x / [llength $best]}] [expr {$sum_y / [llength $best]}]]
+}
+if {![llength $clusters]} {
+    error "no bin of $spare_pitch um holds $spare_bin_cells cells"
+}
+
+# CLUSTERS
+# Inputs are tied low by the cluster's own tie cell, outputs stay open, and the flop's clock is on the tie net,
+# so that no spare loads a clock tree or a scan chain. The cells are created in a row centred on the centroid.
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [microns [$box yMin]] [microns [$box yMax]] [$row getOrient]]
+}
+set spare_count 0
+foreach cluster $clusters {
+    lassign $cluster tag cx cy
+    set members {}
+    foreach {master_name count} $spare_mix {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "spare master $master_name is not in the libraries"
+        }
+        regexp {^([A-Z0-9]+?)x} $master_name -> kind
+        for {set index 0} {$index < $count} {incr index} {
+            lappend members [list $master "spare_${tag}_[string tolower $kind]_$index"]
+        }
+    }
+    set tie_master [$db findMaster $spare_tie]
+    lappend members [list $tie_master "spare_${tag}_tie"]
+
+    set width 0.0
+    foreach member $members {
+        set width [expr {$width + [microns [[lindex $member 0] getWidth]]}]
+    }
+    set x [snap_down [expr {max($core_x0, min($cx - $width / 2, $core_x1 - $width))}] 0.054]
+    set y $core_y0
+    set orient R0
+    foreach row $rows {
+        lassign $row row_y0 row_y1 row_orient
+        if {$cy >= $row_y0 && $cy < $row_y1} {
+            set y $row_y0
+            set orient $row_orient
+            break
+        }
+    }
+
+    set tie_net [odb::dbNet_create $block "spare_${tag}_low"]
+    foreach member $members {
+        lassign $member master name
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [microns [$master getWidth]]}]
+        if {$master eq $tie_master && [string match *_tie $name]} {
+            [$inst findITerm L] connect $tie_net
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $tie_net
+                }
+            }
+        }
+        $inst setDoNotTouch 1
+        incr spare_count
+    }
+    $tie_net setDoNotTouch 1
+}
+global_connect
+puts "SPARES [llength $clusters] clusters, $spare_count cells"
+
+# REVISION TIE PAIRS
+# The open cell of each pair sits beside the connected one, so that changing the bit moves only a short wire.
+set revision_ties {}
+foreach inst [$block getInsts] {
+    if {[string match *u_revision* [$inst getName]]} {
+        lappend revision_ties $inst
+    }
+}
+if {[llength $revision_ties] % 2} {
+    error "the revision's tie cells are not in pairs: [llength $revision_ties]"
+}
+foreach inst $revision_ties {
+    set name [$inst getName]
+    if {![regexp {^(.*)u_(high|low)$} $name -> prefix side]} {
+        error "revision tie $name is not named u_high or u_low"
+    }
+    # The open cell's output may still carry a net of its own, but that net has no load.
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set twin [$block findInst "${prefix}u_[expr {$side eq "high" ? "low" : "high"}]"]
+    if {$twin eq "NULL"} {
+        error "revision tie $name has no twin"
+    }
+    lassign [$inst getLocation] x y
+    $twin setOrient [$inst getOrient]
+    $twin setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    $twin setPlacementStatus PLACED
+}
+foreach inst $revision_ties {
+    $inst setDoNotTouch 1
+    set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+    }
+}
+puts "SPARES [llength $revision_ties] revision tie cells"
