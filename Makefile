@@ -76,6 +76,25 @@ $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
 	  | tee $(BUILD)/$(1)/$(2)/congestion.rpt | grep -v "^-")
 endef
 
+# CLOCK SLEW
+# The clock stage's tree is timed again at each corner, in a session with that corner's Liberty alone, because
+# one session of several corners mixes their delays. The check fails the stage on a register clock pin above
+# the bound at TT, and on a session that ended early or figures that it cannot read.
+CLOCK_SLEW_CORNERS := SS TT FF
+CLOCK_SLEW_INPUTS := flow/clock_slew.tcl flow/check_clock_slew.py
+
+# clock_slew(LEVEL, STAGE FOLDER)
+define clock_slew
+rm -f $(2)/clock_slew_*.txt $(2)/clock_slew.rpt; \
+for corner in $(CLOCK_SLEW_CORNERS); do \
+  ( cd $(2) && env LEVEL=$(1) FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) CORNER=$$corner FIGURES=clock_slew_$$corner.txt \
+    SDC=$(abspath $(firstword $(call sdc,$(1)))) PREVIOUS_DB=$(abspath $(2))/cts.odb $(ENV_$(1)) \
+    $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/clock_slew.tcl > clock_slew_$$corner.log 2>&1 ) \
+  || echo "clock slew: the $$corner session ended in an error, see $(2)/clock_slew_$$corner.log"; done; \
+$(PYTHON) flow/check_clock_slew.py --level $(1) --report $(2)/clock_slew.rpt \
+  --figures $(foreach corner,$(CLOCK_SLEW_CORNERS),$(corner)=$(2)/clock_slew_$(corner).txt)
+endef
+
 define level_rules
 $(call stage,$(1),floorplan,,flow/floorplan.tcl,$(call netlist,$(1)) $(call sdc,$(1)) $(BLOCKS_$(1)))
 $(call stage,$(1),macros,floorplan,flow/macros.tcl)
@@ -90,10 +109,21 @@ $(call stage,$(1),drt,grt,flow/drt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),eco,drt,flow/eco.tcl,$(call sdc,$(1)) flow/clock_figures.tcl $(ECO_INPUTS_$(1)))
 $(call stage,$(1),final,eco,flow/final.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 
+# The clock slew check only reads the tree, so it is no input of later stages, but global route waits for it.
+$(BUILD)/$(1)/cts/clock_slew.sha256: FORCE $(BUILD)/$(1)/cts/cts.odb
+	$$(call hash_inputs,$(FLOW_COMMON) $(sort $(wildcard flow/$(1)/*.tcl)) $(CLOCK_SLEW_INPUTS) $(BUILD)/$(1)/cts/inputs.sha256)
+
+$(BUILD)/$(1)/cts/clock_slew.pass: $(BUILD)/$(1)/cts/clock_slew.sha256
+	@rm -f $$@
+	@$$(call clock_slew,$(1),$(BUILD)/$(1)/cts)
+	@touch $$@
+
+$(BUILD)/$(1)/grt/inputs.sha256: $(BUILD)/$(1)/cts/clock_slew.pass
+
 synth-$(1): $(call netlist,$(1))
 floorplan-$(1): $(BUILD)/$(1)/scan/scan.odb $(BUILD)/$(1)/pdn/pdn.png
 place-$(1): $(BUILD)/$(1)/place/place.odb $(BUILD)/$(1)/place/place.png check-$(1)
-cts-$(1): $(BUILD)/$(1)/cts/cts.odb
+cts-$(1): $(BUILD)/$(1)/cts/cts.odb $(BUILD)/$(1)/cts/clock_slew.pass
 grt-$(1): $(BUILD)/$(1)/grt/grt.odb
 drt-$(1): $(BUILD)/$(1)/drt/drt.odb
 eco-$(1): $(BUILD)/$(1)/eco/eco.odb
