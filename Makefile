@@ -258,7 +258,7 @@ function: function-bf_partition function-whitby_bf
 # CONTINUOUS INTEGRATION
 # Model, vectors, function sign-off, the flow as far as it goes, its checks, early sign-off and equivalence.
 ci: model-test cases-check bank-latency function final-bf_partition final-whitby_bf check-bf_partition check-whitby_bf test-check-floorplan \
-    check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity
+    check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew
 
 .PHONY: check-slack
 check-slack: final-bf_partition final-whitby_bf
@@ -438,6 +438,57 @@ test-clamp-parity: $(XCHECK_KIT_MODELS)
 	@! grep "^ERROR" $(CLAMP_PARITY)/patched/sim.log | grep -v "^ERROR edge [0-9]*: read of 0004: rdata" \
 	  || { echo "the patched run failed for another reason as well"; exit 1; }
 	@echo "the clamp run rejected the patched RTL, as it must"
+
+# CLOCK SLEW CHECK
+# The clock slew check must stop the top's clock stage when two focus tables hang on one register leaf, as
+# they did before the fix of run so11. The stage is rebuilt in a scratch folder from the stitched database,
+# with a copy of the flow whose cts.tcl is patched, and the check must fail on a register clock pin at TT.
+CTS_SLEW_TEST := $(BUILD)/test_cts_slew
+CTS_SLEW_PATCH := tests/patches/cts_two_memories_one_leaf.patch
+CTS_SLEW_STAGE := $(CTS_SLEW_TEST)/whitby_bf/cts
+.PHONY: test-cts-slew
+
+test-cts-slew: $(BUILD)/whitby_bf/cts/clock_slew.pass
+	@rm -rf $(CTS_SLEW_TEST) && mkdir -p $(CTS_SLEW_TEST)/patched $(CTS_SLEW_STAGE)
+	@date +%s > $(CTS_SLEW_TEST)/start
+	cp -r flow $(CTS_SLEW_TEST)/patched/
+	patch -p1 -d $(CTS_SLEW_TEST)/patched --forward --batch < $(CTS_SLEW_PATCH) > $(CTS_SLEW_TEST)/patch.log 2>&1 \
+	  || { cat $(CTS_SLEW_TEST)/patch.log; echo "clock slew test: the patch does not apply"; exit 1; }
+	@! cmp -s flow/cts.tcl $(CTS_SLEW_TEST)/patched/flow/cts.tcl || { echo "clock slew test: the patch changed nothing"; exit 1; }
+	cd $(CTS_SLEW_STAGE) && env LEVEL=whitby_bf FLOW_DIR=$(abspath $(CTS_SLEW_TEST))/patched/flow THREADS=$(THREADS) \
+	  NETLIST=$(abspath $(call netlist,whitby_bf)) SDC=$(abspath $(firstword $(call sdc,whitby_bf))) \
+	  PREVIOUS_DB=$(abspath $(BUILD)/whitby_bf/stitch/stitch.odb) $(ENV_whitby_bf) \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(abspath $(CTS_SLEW_TEST))/patched/flow/cts.tcl > cts.log 2>&1 \
+	  || { tail -n 40 cts.log; echo "clock slew test: the patched clock stage ended in an error"; exit 1; }
+	@grep "^CTS .* on clknet_" $(CTS_SLEW_STAGE)/cts.log
+	@test -n "$$(sed -n 's/^CTS .* on \(clknet_[^,]*\),.*/\1/p' $(CTS_SLEW_STAGE)/cts.log | sort | uniq -d)" \
+	  || { echo "clock slew test: the patched stage hung no two tables on one leaf"; exit 1; }
+	@if $(call clock_slew,whitby_bf,$(CTS_SLEW_STAGE)) > $(CTS_SLEW_TEST)/check.log 2>&1; then \
+	  cat $(CTS_SLEW_TEST)/check.log; echo "the clock slew check passed two tables on one leaf"; exit 1; fi
+	@cat $(CTS_SLEW_TEST)/check.log
+	@grep -q "^CLOCK SLEW FAIL whitby_bf:" $(CTS_SLEW_TEST)/check.log \
+	  || { echo "clock slew test: the check ended without its verdict"; exit 1; }
+	@grep -q "^MISS: TT clk: [0-9.]* ps at gen_table\[[0-3]\]\.u_table_port\.[^ ]*/CLK, above" $(CTS_SLEW_STAGE)/clock_slew.rpt \
+	  || { echo "clock slew test: the check failed for another reason"; exit 1; }
+	@! grep "^MISS:" $(CTS_SLEW_STAGE)/clock_slew.rpt | grep -v "^MISS: TT clk: [0-9.]* ps at gen_table" \
+	  || { echo "clock slew test: the check failed for another reason as well"; exit 1; }
+	@echo "the clock slew check rejected two tables on one leaf, as it must ($$(( $$(date +%s) - $$(cat $(CTS_SLEW_TEST)/start) )) s)"
+	@mkdir -p $(CTS_SLEW_TEST)/figures
+	head -n -1 $(BUILD)/whitby_bf/cts/clock_slew_TT.txt > $(CTS_SLEW_TEST)/figures/clock_slew_TT.txt
+	$(call clock_slew_reject,TT=$(CTS_SLEW_TEST)/figures/clock_slew_TT.txt,ends before its last figure)
+	sed '5s/ [0-9.]* / fast /' $(BUILD)/whitby_bf/cts/clock_slew_TT.txt > $(CTS_SLEW_TEST)/figures/clock_slew_TT.txt
+	$(call clock_slew_reject,TT=$(CTS_SLEW_TEST)/figures/clock_slew_TT.txt,cannot read 'pin)
+	$(call clock_slew_reject,TT=$(CTS_SLEW_TEST)/figures/missing.txt,cannot read)
+	@echo "the clock slew check rejected figures cut short, unreadable and missing, as it must"
+
+# clock_slew_reject(TT FIGURES, MISS)
+define clock_slew_reject
+	@if $(PYTHON) flow/check_clock_slew.py --level whitby_bf --report $(CTS_SLEW_TEST)/figures/check.rpt \
+	    --figures SS=$(BUILD)/whitby_bf/cts/clock_slew_SS.txt $(1) FF=$(BUILD)/whitby_bf/cts/clock_slew_FF.txt \
+	    > /dev/null; then echo "check_clock_slew.py passed $(1)"; exit 1; fi
+	@grep -F "MISS: corner TT: " $(CTS_SLEW_TEST)/figures/check.rpt | grep -F "$(2)"
+
+endef
 
 # SCAN SHIFT
 # Every chain of the final netlist is flushed, before and after one capture clock.
