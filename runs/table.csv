@@ -53,3 +53,5 @@ so13,3bc4e73,whitby_bf,signoff,23.3,0.0,7.9,0,0,2894.8,19879,"same run: SIGNOFF 
 r2,3bc4e73,both levels,release,,,,,,,,"signoff run --release on so12/so13 layouts: SIGNOFF PASS at both levels (29 and 30 checks)"
 f5,3bc4e73,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of so12/so13 layouts: clk insertion 334-397 ps at SS (skew 62.9), axi_aclk 365-369 ps; port spread 21.9 ps top, 16.6 ps partition"
 h2,3bc4e73,whitby_bf,handoff,28.1,0.0,11.1,,,,,"make handoff and handoff-check from the clean run: every mode and corner passes; view against flat netlists within 2.8 ps"
+rv11,cfaa5f7,bf_partition,cts,,,,,,,,"clock slew check of the release tree, placement estimate: worst register clock pin 56.5 ps at TT (sign-off so12 52.4), 73.4 ps at SS, 48.7 ps at FF; CLOCK SLEW PASS; cts.odb unchanged"
+rv11,cfaa5f7,whitby_bf,cts,,,,,,,,"same check: 56.2 ps at TT (sign-off so13 45.7), 70.4 ps SS, 49.7 ps FF; table clock pin 80.2 ps at TT not judged; test-cts-slew with two tables on one leaf: 96.1 ps at TT (so11 99.1), CLOCK SLEW FAIL as required, 94 to 110 s at THREADS=3"
