@@ -76,6 +76,25 @@ $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
 	  | tee $(BUILD)/$(1)/$(2)/congestion.rpt | grep -v "^-")
 endef
 
+# CLOCK SLEW
+# The clock stage's tree is timed again at each corner, in a session with that corner's Liberty alone, because
+# one session of several corners mixes their delays. The check fails the stage on a register clock pin above
+# the bound at TT, and on a session that ended early or figures that it cannot read.
+CLOCK_SLEW_CORNERS := SS TT FF
+CLOCK_SLEW_INPUTS := flow/clock_slew.tcl flow/check_clock_slew.py
+
+# clock_slew(LEVEL, STAGE FOLDER)
+define clock_slew
+rm -f $(2)/clock_slew_*.txt $(2)/clock_slew.rpt; \
+for corner in $(CLOCK_SLEW_CORNERS); do \
+  ( cd $(2) && env LEVEL=$(1) FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) CORNER=$$corner FIGURES=clock_slew_$$corner.txt \
+    SDC=$(abspath $(firstword $(call sdc,$(1)))) PREVIOUS_DB=$(abspath $(2))/cts.odb $(ENV_$(1)) \
+    $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/clock_slew.tcl > clock_slew_$$corner.log 2>&1 ) \
+  || echo "clock slew: the $$corner session ended in an error, see $(2)/clock_slew_$$corner.log"; done; \
+$(PYTHON) flow/check_clock_slew.py --level $(1) --report $(2)/clock_slew.rpt \
+  --figures $(foreach corner,$(CLOCK_SLEW_CORNERS),$(corner)=$(2)/clock_slew_$(corner).txt)
+endef
+
 define level_rules
 $(call stage,$(1),floorplan,,flow/floorplan.tcl,$(call netlist,$(1)) $(call sdc,$(1)) $(BLOCKS_$(1)))
 $(call stage,$(1),macros,floorplan,flow/macros.tcl)
@@ -90,10 +109,21 @@ $(call stage,$(1),drt,grt,flow/drt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),eco,drt,flow/eco.tcl,$(call sdc,$(1)) flow/clock_figures.tcl $(ECO_INPUTS_$(1)))
 $(call stage,$(1),final,eco,flow/final.tcl,$(call sdc,$(1)) flow/clock_figures.tcl flow/spare_check.tcl)
 
+# The clock slew check only reads the tree, so it is no input of later stages, but global route waits for it.
+$(BUILD)/$(1)/cts/clock_slew.sha256: FORCE $(BUILD)/$(1)/cts/cts.odb
+	$$(call hash_inputs,$(FLOW_COMMON) $(sort $(wildcard flow/$(1)/*.tcl)) $(CLOCK_SLEW_INPUTS) $(BUILD)/$(1)/cts/inputs.sha256)
+
+$(BUILD)/$(1)/cts/clock_slew.pass: $(BUILD)/$(1)/cts/clock_slew.sha256
+	@rm -f $$@
+	@$$(call clock_slew,$(1),$(BUILD)/$(1)/cts)
+	@touch $$@
+
+$(BUILD)/$(1)/grt/inputs.sha256: $(BUILD)/$(1)/cts/clock_slew.pass
+
 synth-$(1): $(call netlist,$(1))
 floorplan-$(1): $(BUILD)/$(1)/scan/scan.odb $(BUILD)/$(1)/pdn/pdn.png
 place-$(1): $(BUILD)/$(1)/place/place.odb $(BUILD)/$(1)/place/place.png check-$(1)
-cts-$(1): $(BUILD)/$(1)/cts/cts.odb
+cts-$(1): $(BUILD)/$(1)/cts/cts.odb $(BUILD)/$(1)/cts/clock_slew.pass
 grt-$(1): $(BUILD)/$(1)/grt/grt.odb
 drt-$(1): $(BUILD)/$(1)/drt/drt.odb
 eco-$(1): $(BUILD)/$(1)/eco/eco.odb
@@ -228,7 +258,7 @@ function: function-bf_partition function-whitby_bf
 # CONTINUOUS INTEGRATION
 # Model, vectors, function sign-off, the flow as far as it goes, its checks, early sign-off and equivalence.
 ci: model-test cases-check bank-latency function final-bf_partition final-whitby_bf check-bf_partition check-whitby_bf test-check-floorplan \
-    check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity
+    check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew
 
 .PHONY: check-slack
 check-slack: final-bf_partition final-whitby_bf
@@ -408,6 +438,57 @@ test-clamp-parity: $(XCHECK_KIT_MODELS)
 	@! grep "^ERROR" $(CLAMP_PARITY)/patched/sim.log | grep -v "^ERROR edge [0-9]*: read of 0004: rdata" \
 	  || { echo "the patched run failed for another reason as well"; exit 1; }
 	@echo "the clamp run rejected the patched RTL, as it must"
+
+# CLOCK SLEW CHECK
+# The clock slew check must stop the top's clock stage when two focus tables hang on one register leaf, as
+# they did before the fix of run so11. The stage is rebuilt in a scratch folder from the stitched database,
+# with a copy of the flow whose cts.tcl is patched, and the check must fail on a register clock pin at TT.
+CTS_SLEW_TEST := $(BUILD)/test_cts_slew
+CTS_SLEW_PATCH := tests/patches/cts_two_memories_one_leaf.patch
+CTS_SLEW_STAGE := $(CTS_SLEW_TEST)/whitby_bf/cts
+.PHONY: test-cts-slew
+
+test-cts-slew: $(BUILD)/whitby_bf/cts/clock_slew.pass
+	@rm -rf $(CTS_SLEW_TEST) && mkdir -p $(CTS_SLEW_TEST)/patched $(CTS_SLEW_STAGE)
+	@date +%s > $(CTS_SLEW_TEST)/start
+	cp -r flow $(CTS_SLEW_TEST)/patched/
+	patch -p1 -d $(CTS_SLEW_TEST)/patched --forward --batch < $(CTS_SLEW_PATCH) > $(CTS_SLEW_TEST)/patch.log 2>&1 \
+	  || { cat $(CTS_SLEW_TEST)/patch.log; echo "clock slew test: the patch does not apply"; exit 1; }
+	@! cmp -s flow/cts.tcl $(CTS_SLEW_TEST)/patched/flow/cts.tcl || { echo "clock slew test: the patch changed nothing"; exit 1; }
+	cd $(CTS_SLEW_STAGE) && env LEVEL=whitby_bf FLOW_DIR=$(abspath $(CTS_SLEW_TEST))/patched/flow THREADS=$(THREADS) \
+	  NETLIST=$(abspath $(call netlist,whitby_bf)) SDC=$(abspath $(firstword $(call sdc,whitby_bf))) \
+	  PREVIOUS_DB=$(abspath $(BUILD)/whitby_bf/stitch/stitch.odb) $(ENV_whitby_bf) \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(abspath $(CTS_SLEW_TEST))/patched/flow/cts.tcl > cts.log 2>&1 \
+	  || { tail -n 40 cts.log; echo "clock slew test: the patched clock stage ended in an error"; exit 1; }
+	@grep "^CTS .* on clknet_" $(CTS_SLEW_STAGE)/cts.log
+	@test -n "$$(sed -n 's/^CTS .* on \(clknet_[^,]*\),.*/\1/p' $(CTS_SLEW_STAGE)/cts.log | sort | uniq -d)" \
+	  || { echo "clock slew test: the patched stage hung no two tables on one leaf"; exit 1; }
+	@if $(call clock_slew,whitby_bf,$(CTS_SLEW_STAGE)) > $(CTS_SLEW_TEST)/check.log 2>&1; then \
+	  cat $(CTS_SLEW_TEST)/check.log; echo "the clock slew check passed two tables on one leaf"; exit 1; fi
+	@cat $(CTS_SLEW_TEST)/check.log
+	@grep -q "^CLOCK SLEW FAIL whitby_bf:" $(CTS_SLEW_TEST)/check.log \
+	  || { echo "clock slew test: the check ended without its verdict"; exit 1; }
+	@grep -q "^MISS: TT clk: [0-9.]* ps at gen_table\[[0-3]\]\.u_table_port\.[^ ]*/CLK, above" $(CTS_SLEW_STAGE)/clock_slew.rpt \
+	  || { echo "clock slew test: the check failed for another reason"; exit 1; }
+	@! grep "^MISS:" $(CTS_SLEW_STAGE)/clock_slew.rpt | grep -v "^MISS: TT clk: [0-9.]* ps at gen_table" \
+	  || { echo "clock slew test: the check failed for another reason as well"; exit 1; }
+	@echo "the clock slew check rejected two tables on one leaf, as it must ($$(( $$(date +%s) - $$(cat $(CTS_SLEW_TEST)/start) )) s)"
+	@mkdir -p $(CTS_SLEW_TEST)/figures
+	head -n -1 $(BUILD)/whitby_bf/cts/clock_slew_TT.txt > $(CTS_SLEW_TEST)/figures/clock_slew_TT.txt
+	$(call clock_slew_reject,TT=$(CTS_SLEW_TEST)/figures/clock_slew_TT.txt,ends before its last figure)
+	sed '5s/ [0-9.]* / fast /' $(BUILD)/whitby_bf/cts/clock_slew_TT.txt > $(CTS_SLEW_TEST)/figures/clock_slew_TT.txt
+	$(call clock_slew_reject,TT=$(CTS_SLEW_TEST)/figures/clock_slew_TT.txt,cannot read 'pin)
+	$(call clock_slew_reject,TT=$(CTS_SLEW_TEST)/figures/missing.txt,cannot read)
+	@echo "the clock slew check rejected figures cut short, unreadable and missing, as it must"
+
+# clock_slew_reject(TT FIGURES, MISS)
+define clock_slew_reject
+	@if $(PYTHON) flow/check_clock_slew.py --level whitby_bf --report $(CTS_SLEW_TEST)/figures/check.rpt \
+	    --figures SS=$(BUILD)/whitby_bf/cts/clock_slew_SS.txt $(1) FF=$(BUILD)/whitby_bf/cts/clock_slew_FF.txt \
+	    > /dev/null; then echo "check_clock_slew.py passed $(1)"; exit 1; fi
+	@grep -F "MISS: corner TT: " $(CTS_SLEW_TEST)/figures/check.rpt | grep -F "$(2)"
+
+endef
 
 # SCAN SHIFT
 # Every chain of the final netlist is flushed, before and after one capture clock.
