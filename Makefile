@@ -737,6 +737,7 @@ handoff-check: handoff
 	$(PYTHON) flow/check_handoff_gds.py --gds $(HANDOFF_CHECK_VIEWS)/whitby_bf.gds --lef $(HANDOFF_CHECK_VIEWS)/whitby_bf.lef \
 	  $(addprefix --block ,$(HANDOFF_GDS_BLOCKS)) > $(HANDOFF_CHECK)/gds.rpt || { cat $(HANDOFF_CHECK)/gds.rpt; status=1; }; \
 	tail -n 1 $(HANDOFF_CHECK)/gds.rpt; \
+	$(MAKE) --no-print-directory handoff-check-lef VIEWS=$(VIEWS) || status=1; \
 	for run in $(HANDOFF_CHECK_RUNS); do \
 	  $(MAKE) --no-print-directory handoff-check-$$run VIEWS=$(VIEWS) || status=1; done; \
 	echo "read-back: $$(( $$(date +%s) - $$(cat $(HANDOFF_CHECK)/start) )) s"; exit $$status
@@ -744,8 +745,34 @@ handoff-check: handoff
 $(addprefix handoff-check-,$(HANDOFF_CHECK_RUNS)): handoff-check-%:
 	$(call readback,$(firstword $(subst ., ,$*)),$(lastword $(subst ., ,$*)))
 
+# PARTITION LEF
+# The hand-off LEF read into the partition's final database, against that layout and against the
+# abstract that the top's database holds.
+# lef_session(SOURCE, LEVEL, SETTINGS)
+define lef_session
+	cd $(HANDOFF_CHECK) && env LEVEL=$(2) FLOW_DIR=$(ROOT)/flow SOURCE=$(1) DESCRIPTION=lef.$(1).txt $(3) \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/handoff_lef.tcl > lef.$(1).log 2>&1 \
+	  || { tail -n 20 lef.$(1).log; echo "read-back: lef.$(1).log ended in an error"; exit 1; }
+
+endef
+
+.PHONY: handoff-check-lef
+handoff-check-lef: VIEWS = $(abspath $(HANDOFF_CHECK_VIEWS))
+handoff-check-lef:
+	@mkdir -p $(HANDOFF_CHECK)
+	@rm -f $(HANDOFF_CHECK)/lef.*
+	$(call lef_session,top,whitby_bf,$(HANDOFF_TOP_DB))
+	$(call lef_session,layout,bf_partition,PREVIOUS_DB=$(abspath $(HANDOFF_FINAL_bf_partition))/final.odb)
+	$(call lef_session,lef,bf_partition,PREVIOUS_DB=$(abspath $(HANDOFF_FINAL_bf_partition))/final.odb \
+	  HANDOFF_LEF=$(VIEWS)/bf_partition.lef)
+	$(PYTHON) flow/check_handoff_lef.py --lef $(HANDOFF_CHECK)/lef.lef.txt --layout $(HANDOFF_CHECK)/lef.layout.txt \
+	  --top $(HANDOFF_CHECK)/lef.top.txt --report $(HANDOFF_CHECK)/lef.rpt > /dev/null \
+	  || { cat $(HANDOFF_CHECK)/lef.rpt; exit 1; }
+	@tail -n 1 $(HANDOFF_CHECK)/lef.rpt
+
 # The read-back must stop on a LEF that lacks one of the netlist's ports, on a pin off its layer and on
-# a Liberty view without one port's arcs,
+# a Liberty view without one port's arcs, the partition's LEF read-back on a pin moved or missing, a
+# wrong size and a file cut short,
 # the GDS check must refuse a LEF of another size, and the figure check must refuse a slack off the
 # netlists' by more than its tolerance, a negative slack, a blocked M9, a missing supply pin, figures
 # with an interface missing and figures of a session that ended early. The SDC writer must stop on a
@@ -758,6 +785,20 @@ HANDOFF_TEST_EDITS := s/^setup_beam_out_ps.*/setup_beam_out_ps~180.0/:view~reads
   s/^hold_sample_in_ps.*/hold_sample_in_ps~-1.0/:misses~by \
   s/^obstructions_M9.*/obstructions_M9~1/:obstructions_M9~is~1 \
   s/^supply_pins_VSS_M9.*/supply_pins_VSS_M9~0/:supply_pins_VSS_M9~is~0
+
+# Broken copies of the partition's LEF, each with the miss that the LEF read-back must report
+HANDOFF_TEST_LEF_PIN := scan_in[3]
+HANDOFF_TEST_LEF_CASES := moved missing size cut
+
+# lef_reject(CASE, MISS)
+define lef_reject
+	@if $(MAKE) --no-print-directory handoff-check-lef VIEWS=$(abspath $(HANDOFF_TEST))/lef/$(1) \
+	    HANDOFF_CHECK=$(HANDOFF_TEST)/lef/$(1)/check > $(HANDOFF_TEST)/lef/$(1).log 2>&1; then \
+	  echo "the LEF read-back passed the $(1) case"; exit 1; fi
+	@grep -F "$(2)" $(HANDOFF_TEST)/lef/$(1).log \
+	  || { tail -n 20 $(HANDOFF_TEST)/lef/$(1).log; echo "the LEF read-back failed the $(1) case for another reason"; exit 1; }
+
+endef
 
 # handoff_reject(EDIT:MISS)
 define handoff_reject
@@ -787,6 +828,21 @@ test-handoff-check: handoff-check
 	@if $(PYTHON) flow/check_handoff_gds.py --gds $(HANDOFF)/whitby_bf.gds --lef $(HANDOFF_TEST)/narrow.lef \
 	    > $(HANDOFF_TEST)/gds.rpt; then echo "check_handoff_gds.py passed a LEF of another size"; exit 1; fi
 	@grep "MISS: the GDS spans" $(HANDOFF_TEST)/gds.rpt
+	@mkdir -p $(addprefix $(HANDOFF_TEST)/lef/,$(HANDOFF_TEST_LEF_CASES))
+	awk -v pin='$(HANDOFF_TEST_LEF_PIN)' '$$1 == "PIN" { inside = ($$2 == pin) } \
+	  inside && $$1 == "RECT" { $$3 += 0.96; $$5 += 0.96; $$0 = "        " $$0 } { print }' \
+	  $(HANDOFF)/bf_partition.lef > $(HANDOFF_TEST)/lef/moved/bf_partition.lef
+	awk '$$1 == "PIN" && $$2 == "psum_valid" { skip = 1 } !skip { print } $$1 == "END" && $$2 == "psum_valid" { skip = 0 }' \
+	  $(HANDOFF)/bf_partition.lef > $(HANDOFF_TEST)/lef/missing/bf_partition.lef
+	sed 's/^  SIZE 82.08 BY /  SIZE 82.512 BY /' $(HANDOFF)/bf_partition.lef > $(HANDOFF_TEST)/lef/size/bf_partition.lef
+	head -c 20000 $(HANDOFF)/bf_partition.lef > $(HANDOFF_TEST)/lef/cut/bf_partition.lef
+	@for case in $(HANDOFF_TEST_LEF_CASES); do \
+	  cmp -s $(HANDOFF)/bf_partition.lef $(HANDOFF_TEST)/lef/$$case/bf_partition.lef \
+	    && { echo "the $$case LEF equals the hand-off LEF"; exit 1; }; done; true
+	$(call lef_reject,moved,MISS: against the final layout$(comma) only in the hand-off LEF: $(HANDOFF_TEST_LEF_PIN) INPUT)
+	$(call lef_reject,missing,MISS: pin psum_valid of the final layout is missing from the LEF)
+	$(call lef_reject,size,MISS: the LEF is 82.512 by 181.440 um)
+	$(call lef_reject,cut,read-back: lef.lef.log ended in an error)
 	@mkdir -p $(HANDOFF_TEST)/layer/views $(HANDOFF_TEST)/layer/check
 	@for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_TEST)/layer/views/$$view; done
 	rm $(HANDOFF_TEST)/layer/views/whitby_bf.lef
