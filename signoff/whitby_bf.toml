@@ -36,7 +36,20 @@ from = ["rst_n", "axi_aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronisers, and the tester drives both resets on the shift clock"
 
-# Scan ports in the functional mode, which the locked limits leave out; the chains carry no data there
+# SCAN PORT BUDGETS
+# Functional mode only, which the locked limits leave out. Chain 8 starts and ends on axi_aclk registers
+# and gets 740 ps of its clock, as in the SDC. It comes first, because the first entry that matches binds.
+[[timing.port]]
+name = ["scan_in[8]"]
+modes = ["func"]
+input_ns = [0.0, 0.740]
+
+[[timing.port]]
+name = ["scan_out[8]"]
+modes = ["func"]
+output_ns = [0.0, 0.740]
+
+# Chains 0 to 7 start in u_part0 and end in the top's clk registers by the west edge.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
