@@ -86,18 +86,30 @@ clock. All functional outputs come straight from registers.
      - static
      - west
      - 1 in scan shift; also opens every clock gate
-   * - ``scan_in``
+   * - ``scan_in[7:0]``
      - in
-     - 9
+     - 8
      - ``clk``
      - west
-     - scan chain inputs, chain 8 holds the ``axi_aclk`` registers
-   * - ``scan_out``
+     - inputs of scan chains 0 to 7
+   * - ``scan_in[8]``
+     - in
+     - 1
+     - ``axi_aclk``
+     - west
+     - input of scan chain 8, which holds the ``axi_aclk`` registers
+   * - ``scan_out[7:0]``
      - out
-     - 9
+     - 8
      - ``clk``
      - west
-     - scan chain outputs
+     - outputs of scan chains 0 to 7
+   * - ``scan_out[8]``
+     - out
+     - 1
+     - ``axi_aclk``
+     - west
+     - output of scan chain 8
 
 The AXI4-Lite ports are ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``,
 ``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
