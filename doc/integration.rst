@@ -9,63 +9,40 @@ west edge, and the east edge has no pins. The function and timing are in the
 Whitby-BF specification, and the ports and registers in the Whitby-BF
 interface.
 
-Every figure below names the run that gave it, as listed in the run table
-(``runs/table.csv``). The partition's layout is run l8 and the top's is run
-l11. Both were signed off in one ``make signoff`` at commit 528c517, run so8
-for the partition and so9 for the top. Flat timing across both levels on the
-same two layouts is run f4. When the layout changes, each figure is replaced
-by that of the new run.
+Every figure below stands in a table that names the run which gave it, as
+listed in the run table (``runs/table.csv``). The figures are those of release
+1.0 (commit 3bc4e73), from one ``make signoff`` run on a fresh clone and the
+hand-off runs on its layouts:
 
-Release 1.0 (commit 3bc4e73) keeps the partition's layout of run l8 byte for
-byte. The top was placed and routed again (run so13) with no global route
-overflow and one memory a clock leaf, so its figures below from runs l11, so9
-and f4 are superseded by these, from the release runs:
-
-.. list-table::
+.. list-table:: Runs behind the figures
    :header-rows: 1
 
-   * - figure
-     - release 1.0
-     - run
-   * - top setup and hold (sign-off)
-     - +23.3 ps at SS, +7.9 ps at FF
-     - so13
-   * - flat setup and hold
-     - +5.2 ps at SS, +8.2 ps at FF
-     - f5
-   * - ``clk`` insertion, SS and FF
-     - 333.9 to 396.8 ps (skew 62.9), 204.6 to 257.2 ps (skew 52.6)
-     - f5
-   * - ``axi_aclk`` insertion, SS and FF
-     - 365.4 to 368.9 ps, 219.1 to 224.4 ps
-     - f5
-   * - port registers about their level's mean, SS
-     - 21.9 ps top, 16.6 ps partitions
-     - f5
-   * - top clock skew, port skew and clock slew (sign-off)
-     - 38.5 ps, 23.0 ps, 45.7 ps at TT
-     - so13
-   * - top cells and cell area
-     - 19,879 and 2,894.8 um2
-     - so13
-   * - top IR drop and power
-     - 0.83%, 375.5 mW with the partitions
-     - so13
-   * - hand-off read-back, least port slack (flat netlists)
-     - +28.1 ps setup at SS (sample bus), +11.1 ps hold at FF (beam bus)
-     - h2
+   * - run
+     - what it is
+   * - so12
+     - sign-off of the partition, whose layout equals that of run l8 byte for byte
+   * - so13
+     - sign-off of the top, on the top's layout built in the same run
+   * - f5
+     - flat timing across both levels on the layouts of so12 and so13
+   * - r2
+     - ``signoff run --release`` on the same layouts
+   * - h2
+     - the hand-off views built from the same layouts and read back
+   * - h3
+     - the hand-off read-back again, with the partition's LEF read back too
 
-The pins, outline, grid, budgets, scan chains and the partition's abstract
-did not change. The hand-off SDC states the clock arrivals of the top that it
-was written from, so its numbers follow the release layout.
+When a layout changes, the runs named in a table are replaced by the new ones,
+row by row. Figures that the design fixes (outlines, macro origins, grid pitches
+and budgets) carry no run.
 
 .. image:: images/whitby_bf.png
    :width: 600
 
-The picture is the merged GDS of the release layout (runs so13 and l8), drawn by ``flow/gds_image.py``
-with the supply layers above M7 left out. The partitions stand in the middle
-row, each with its eight banks in two columns, and the focus tables in the west
-column.
+The picture is the merged GDS of the release layout (runs so12 and so13), drawn
+by ``flow/gds_image.py`` with the supply layers above M7 left out. The
+partitions stand in the middle row, each with its eight banks in two columns,
+and the focus tables in the west column.
 
 Outline and placement
 ---------------------
@@ -82,19 +59,19 @@ Outline and placement
      - 434.592 x 213.84
      - 92,933
      - 432.432 x 211.68
-     - l11, so9
+     - so13
    * - ``bf_partition``
      - 82.08 x 181.44
      - 14,893
      - 79.92 x 179.28
-     - l8, so8
+     - so12
 
 Both outlines have been fixed since RTL freeze. Positions below are in um from
 the die's south-west corner. The top's macros are placed by
-``flow/whitby_bf/macros.tcl``, and the final DEF of run l11 has them here
-(the DEF writes R0 as N and MY as FN):
+``flow/whitby_bf/macros.tcl``, and the final DEF holds them here (the DEF
+writes R0 as N and MY as FN):
 
-.. list-table::
+.. list-table:: Macros in the final DEF of the top, run so13
    :header-rows: 1
 
    * - instance
@@ -156,9 +133,9 @@ layers) and 2.16 um clear of the corners. Only ``clk`` is fixed by hand. The
 flow places every other pin within its edge or range, and the bits of a bus
 stand in the flow's order rather than in bit order, so each pin's position is
 read from the final DEF (``build/whitby_bf/final/final.def``) or the block's
-LEF.
+LEF. The positions below move whenever the top is placed again.
 
-.. list-table:: Top pins in the final DEF of run l11, by edge from west to east and from south to north
+.. list-table:: Top pins in the final DEF of run so13, by edge from west to east and from south to north
    :header-rows: 1
 
    * - edge, layer
@@ -174,11 +151,11 @@ LEF.
      - ``smp_data[511:0]``
      - element e (bits 16e+15:16e) over its partition, elements 0 to 31 from west to east
    * - south, M5 (x)
-     - 113.148
+     - 111.804
      - ``beam_valid``
      - south of ``u_part0``
    * - south, M5 (x)
-     - 222.972 to 245.340
+     - 219.516 to 242.364
      - ``beam_data[127:0]``
      - flow's order, south of the east end of ``u_part1``
    * - south, M5 (x)
@@ -194,19 +171,19 @@ LEF.
      - ``scan_in[7:2]``
      - 7 to 2 from the south
    * - west, M4 (y)
-     - 36.156
+     - 36.252
      - ``scan_out[8]``
      -
    * - west, M4 (y)
-     - 43.164
+     - 42.972
      - ``scan_en``
      -
    * - west, M4 (y)
-     - 47.196
+     - 49.308
      - ``s_axi_rresp[0]``
      -
    * - west, M4 (y)
-     - 49.884
+     - 50.076
      - ``test_mode``
      -
    * - west, M4 (y)
@@ -214,8 +191,8 @@ LEF.
      - ``rst_n``
      -
    * - west, M4 (y)
-     - 75.420 to 114.876
-     - the other 113 ``s_axi_*`` pins, ``axi_aresetn`` (92.988) and ``axi_aclk`` (105.852)
+     - 76.284 to 116.412
+     - the other 113 ``s_axi_*`` pins, ``axi_aresetn`` (93.948) and ``axi_aclk`` (106.908)
      - flow's order
    * - west, M4 (y)
      - 171.996 to 173.532
@@ -229,16 +206,15 @@ LEF.
 Each sample element has a slot of 10.26 um (an eighth of the partition's width)
 over the partition that serves it. Element 8p+s of partition p has the slot from
 x0 + 10.26s + 0.1 to x0 + 10.26(s+1) - 0.1 um, where x0 is the partition's west
-edge. All 512 sample pins lie in their element's slot in the final DEF of run
-l11.
+edge.
 
-.. list-table::
+.. list-table:: Sample pins in the final DEF of run so13, all 512 in their element's slot
    :header-rows: 1
 
    * - partition
      - x of the partition (um)
      - elements
-     - sample pins, run l11 (um)
+     - sample pins (um)
    * - ``u_part0``
      - 69.120 to 151.200
      - 0 to 7
@@ -330,11 +306,13 @@ shift, and have no budget. Every input is driven by ``BUFx4_ASAP7_75t_L`` and
 every output loads 4 fF (the specification's). The SDC adds 25 ps of setup and
 10 ps of hold uncertainty to both clocks, and derates cells and wires by 5%
 each way (10% on the SRAM macros). The scan ports carry no data in the
-functional mode, so their budgets there are the project's own.
+functional mode, so their budgets there are the project's own. The sign-off
+configuration of the top holds them at the same values and clocks as the SDC:
+chain 8 has its own entry at 740 ps, ahead of the 100 ps of chains 0 to 7.
 
 Inside the subsystem, the worst setup path at sign-off runs from ``smp_valid``
-into the clock gate of the capture registers, so the sample bus has almost
-nothing to spare on our side.
+into the clock gate of the capture registers, which is where the sample bus has
+least to spare on our side.
 
 .. list-table:: Margins left inside the subsystem
    :header-rows: 1
@@ -343,34 +321,50 @@ nothing to spare on our side.
      - slack
      - corner
      - run
-   * - inputs on ``clk``, setup (``smp_valid`` to ``u_capture.u_data_gate``)
-     - +9.8 ps (sign-off), +25.4 ps (flat)
+   * - inputs on ``clk``, setup (``smp_valid`` to ``u_capture.u_data_gate``), sign-off
+     - +23.3 ps
      - SS
-     - so9, f4
-   * - inputs on ``axi_aclk``, setup
-     - +133.2 ps
+     - so13
+   * - inputs on ``clk``, setup (same endpoint), flat
+     - +41.3 ps
      - SS
-     - f4
-   * - outputs on ``clk``, setup (``scan_out[6]``)
-     - +120.6 ps
+     - f5
+   * - inputs on ``axi_aclk``, setup (``axi_aresetn`` to ``u_axi_reset.first_n``)
+     - +165.8 ps
      - SS
-     - f4
+     - f5
+   * - outputs on ``clk``, setup (``scan_out[7]``)
+     - +103.2 ps
+     - SS
+     - f5
    * - outputs on ``axi_aclk``, setup (``scan_out[8]``)
-     - +475.4 ps
+     - +416.6 ps
      - SS
-     - f4
-   * - inputs on ``clk`` and ``axi_aclk``, hold
-     - +19.7 ps and +18.3 ps
+     - f5
+   * - inputs on ``clk``, hold
+     - +14.1 ps
      - FF
-     - f4
-   * - outputs on ``clk`` and ``axi_aclk``, hold
-     - +25.6 ps and +37.0 ps
+     - f5
+   * - inputs on ``axi_aclk``, hold
+     - +19.0 ps
      - FF
-     - f4
-   * - whole subsystem, setup and hold
-     - +5.2 ps and +8.2 ps
-     - SS and FF
-     - f4
+     - f5
+   * - outputs on ``clk``, hold
+     - +25.8 ps
+     - FF
+     - f5
+   * - outputs on ``axi_aclk``, hold
+     - +38.0 ps
+     - FF
+     - f5
+   * - whole subsystem, setup
+     - +5.2 ps
+     - SS
+     - f5
+   * - whole subsystem, hold
+     - +8.2 ps
+     - FF
+     - f5
 
 Clocks
 ------
@@ -383,82 +377,104 @@ with this phase.
 
 Flat timing reads both levels' routed netlists and extracted wires as one
 design. The figures below are at the clock pins of the flops and SRAM macros,
-from the ``clk`` or ``axi_aclk`` pin of ``whitby_bf``:
+from the ``clk`` or ``axi_aclk`` pin of ``whitby_bf``. The spread is the
+largest distance of a port register's clock arrival from the mean of its
+level's registers.
 
-.. list-table:: Flat timing, run f4 (layouts l8 and l11)
+.. list-table:: Flat timing of both levels
    :header-rows: 1
 
    * - figure
      - SS
      - FF
      - limit
+     - run
    * - ``clk`` insertion (34,251 flops and 36 SRAM clock pins)
-     - 367.1 to 423.3 ps, mean 376.3
-     - 225.0 to 273.6 ps, mean 232.0
+     - 333.9 to 396.8 ps, mean 350.5
+     - 204.6 to 257.2 ps, mean 216.6
      - at most 650 ps
+     - f5
    * - ``clk`` skew
-     - 56.2 ps
-     - 48.6 ps
+     - 62.9 ps
+     - 52.6 ps
      - at most 120 ps
+     - f5
    * - ``axi_aclk`` insertion (462 flops)
-     - 394.0 to 400.9 ps, mean 399.2
-     - 237.7 to 242.4 ps, mean 240.9
+     - 365.4 to 368.9 ps, mean 367.4
+     - 219.1 to 224.4 ps, mean 221.5
      - at most 650 ps
+     - f5
    * - ``axi_aclk`` skew
-     - 6.9 ps
-     - 4.7 ps
+     - 3.6 ps
+     - 5.3 ps
      - at most 120 ps
-   * - ``clk`` mean at the top's registers, and the spread of its 654 port registers
-     - 384.8 ps, 17.6 ps
-     - 236.3 ps, 10.6 ps
-     - spread within 25 ps
-   * - ``clk`` mean at each partition's registers, and the spread of its 255 to 257 port registers
-     - 374.5 to 376.1 ps, 16.6 ps
-     - 230.7 to 232.6 ps, 8.8 ps
-     - spread within 25 ps
-   * - ``axi_aclk`` mean at the top's registers, and the spread of its 99 port registers
-     - 399.2 ps, 5.2 ps
-     - 240.9 ps, 3.2 ps
-     - spread within 25 ps
+     - f5
+   * - ``clk`` mean at the top's registers
+     - 362.6 ps
+     - 223.9 ps
+     -
+     - f5
+   * - spread of the top's 654 ``clk`` port registers
+     - 21.9 ps
+     - 8.5 ps
+     - within 25 ps
+     - f5
+   * - ``clk`` mean at each partition's registers
+     - 340.8 to 357.5 ps
+     - 210.3 to 221.7 ps
+     -
+     - f5
+   * - spread of each partition's 255 to 257 port registers
+     - 16.6 ps
+     - 8.8 ps
+     - within 25 ps
+     - f5
+   * - ``axi_aclk`` mean at the top's registers
+     - 367.4 ps
+     - 221.5 ps
+     -
+     - f5
+   * - spread of the top's 99 ``axi_aclk`` port registers
+     - 2.1 ps
+     - 2.8 ps
+     - within 25 ps
+     - f5
 
-The spread is the largest distance of a port register's clock arrival from the
-mean of its level's registers. The FF column was read from the flat report that
-the ``make signoff`` run at 528c517 wrote on the same two layouts, and whose SS
-figures equal those of f4. The insertion splits between the levels as follows:
+The insertion splits between the levels as the final stage of each level
+reports it:
 
-.. list-table::
+.. list-table:: Segments of ``clk``
    :header-rows: 1
 
-   * - segment of ``clk``
+   * - segment
      - SS
      - FF
      - run
    * - top pin to the four partition clock pins
-     - 208.5 to 209.7 ps
-     - 126.6 to 128.1 ps
-     - l11
+     - 173.7 to 191.8 ps
+     - 105.3 to 117.9 ps
+     - so13
    * - partition clock pin to its registers
      - 176.4 to 199.9 ps (skew 23.5 ps)
      - 105.3 to 120.8 ps
-     - l8
+     - so12
    * - partition clock pin to its eight banks
      - 196.2 to 202.0 ps
      - 117.8 to 122.7 ps
-     - l8
+     - so12
    * - top pin to the top's own registers
-     - 367.1 to 405.2 ps (skew 38.1 ps)
-     - 225.6 to 254.2 ps
-     - l11
+     - 340.8 to 381.2 ps (skew 40.5 ps)
+     - 214.4 to 241.1 ps
+     - so13
    * - top pin to the focus tables
-     - 406.0 to 423.3 ps
-     - 254.9 to 273.6 ps
-     - l11
+     - 380.9 to 396.8 ps
+     - 240.2 to 257.2 ps
+     - so13
 
 The specification's clocking plan gave 200 ps to the top and 350 ps to the
-partition. The partition
-pins see the edge about 9 ps later than that plan, and the partition's
-registers then sit about 10 ps ahead of the top's at SS (means of 375 and
-385 ps).
+partition. The partition pins see the edge before the 200 ps of that plan, and
+the partitions' registers sit ahead of the top's at SS (compare the means in
+the flat timing table).
 
 Sign-off measures each level alone, and at the top it times each partition by
 its Liberty view, so the top's figures cover its own registers:
@@ -467,33 +483,40 @@ its Liberty view, so the top's figures cover its own registers:
    :header-rows: 1
 
    * - figure
-     - partition, so8
-     - top, so9
+     - partition
+     - top
      - limit
+     - run
    * - ``clk`` mean arrival at SS, TT, FF
      - 182.2, 136.4, 110.8 ps
-     - 389.3, 293.7, 240.3 ps
+     - 370.4, 281.2, 230.9 ps
      -
+     - so12, so13
    * - ``axi_aclk`` mean arrival at SS, TT, FF
      -
-     - 397.0, 296.6, 240.0 ps
+     - 365.7, 273.0, 220.8 ps
      -
+     - so13
    * - skew
      - 22.8 ps
-     - 35.9 ps
+     - 38.5 ps
      -
-   * - port registers about the mean, ``clk``
+     - so12, so13
+   * - port registers about the mean, ``clk``, SS
      - 16.0 ps
-     - 18.3 ps
+     - 23.0 ps
      - 37.0 ps (5% of the period)
-   * - port registers about the mean, ``axi_aclk``
+     - so12, so13
+   * - port registers about the mean, ``axi_aclk``, SS
      -
-     - 5.1 ps
+     - 1.7 ps
      - 74.1 ps (5% of the period)
+     - so13
    * - clock slew at TT
      - 52.4 ps
-     - 35.9 ps
+     - 45.7 ps
      - 60 ps
+     - so12, so13
 
 Alignment of ``axi_aclk`` to ``clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -511,15 +534,15 @@ on its own estimates. The difference left after routing is small:
      - FF
      - run
    * - at the top's registers, flat timing
-     - +14.4 ps
+     - +4.8 ps
      -
-     - +4.6 ps
-     - f4
+     - -2.4 ps
+     - f5
    * - at the top's registers, sign-off
-     - +7.7 ps
-     - +2.9 ps
-     - -0.3 ps
-     - so9
+     - -4.7 ps
+     - -8.2 ps
+     - -10.1 ps
+     - so13
 
 Every timing run drives the two pins with the same edge at the same instant.
 We have not measured how much skew between the ``clk`` and ``axi_aclk`` pins
@@ -531,22 +554,22 @@ The neighbours' 650 ps
 
 The specification bounds the insertion delay at 650 ps, and the neighbours are
 built to the same bound. It is a ceiling, not a target. Our sinks see the
-``clk`` edge 367 to 423 ps after the pin at SS and 225 to 274 ps after it at FF
-(f4), which leaves 227 ps under the bound at SS.
+``clk`` edge well inside it (flat timing table).
 
 A neighbour's budgets count from its own port registers, as ours do. If the
 chip delivered the same edge to our ``clk`` pin and to a neighbour's clock pin,
 the two references would differ by the difference of the two blocks' mean
 register arrivals. For a neighbour whose registers see the edge at the bound,
-that is 650 - 385 = 265 ps at SS, which the 300 ps of the sample bus cannot absorb together with the
-channelizer's clock-to-output delay and the wire. Every minimum delay is 0, so
-an offset the other way costs hold margin instead. The chip's tree therefore
-balances the port registers of Whitby-BF and its neighbours rather than the
-pins. In practice our ``clk`` pin is fed earlier than the neighbour's by the
-neighbour's mean register arrival less ours (384.8 ps at SS, 236.3 ps at
-FF, f4). That difference is not the same at SS and FF, so a fixed offset
-between the pins leaves a remainder at one corner, which counts against the
-budgets.
+that is 650 ps less our mean at the top's registers, close to the whole 300 ps
+of the sample bus, which cannot absorb it together with the channelizer's
+clock-to-output delay and the wire. Every minimum delay is 0, so an offset the
+other way costs hold margin instead. The chip's tree therefore balances the
+port registers of Whitby-BF and its neighbours rather than the pins. In
+practice our ``clk`` pin is fed earlier than the neighbour's by the
+neighbour's mean register arrival less ours (our means at SS and FF are in the
+flat timing table). That difference is not the same at SS and FF, so a fixed
+offset between the pins leaves a remainder at one corner, which counts against
+the budgets.
 
 Power
 -----
@@ -555,7 +578,7 @@ The supply pins are VDD and VSS on M9, 80 straps each, 1.6 um wide and running
 north to south from y = 1.071 to 212.769 um. A VSS and a VDD strap form a pair
 1.1 um apart, and the pairs repeat every 5.4 um, with VSS centred at
 x = 3.08 + 5.4k um and VDD at x = 5.78 + 5.4k um for k = 0 to 79 (final DEF,
-run l11). The chip's grid connects to these straps. No signal is routed on M8
+run so13). The chip's grid connects to these straps. No signal is routed on M8
 or M9.
 
 .. list-table:: Top grid, from ``flow/whitby_bf/settings.tcl`` and ``flow/whitby_bf/pdn.tcl``
@@ -620,8 +643,9 @@ A partition has M1 and M2 rails every 0.54 um, M5 straps as at the top, and
 M6 straps (0.288 um, 0.096 um apart, every 5.4 um) that are its supply pins.
 There are 34 VDD and 34 VSS pins running east to west from x = 1.08 to 81.0 um,
 with VSS centred at y = 1.593 + 5.4k um and VDD at y = 1.977 + 5.4k um in the
-partition (abstract LEF of run l8). Sign-off feeds each partition pin at its
-middle, so the top grid puts an M7 pair on the middle of every pin and an M8
+partition (abstract LEF of run so12, read back in h3). Sign-off feeds each
+partition pin at its middle, so the top grid puts an M7 pair on the middle of
+every pin and an M8
 pair over every pin row.
 
 Static IR drop is solved from ideal supplies at each level's own pins (M6 in
@@ -644,16 +668,16 @@ figures.
      - 0.72% (5.06 mV)
      - bank ``g_bank[5]``
      - 1%
-     - so8
+     - so12
    * - ``whitby_bf``
      - 0.80% (5.59 mV)
      - 0.83% (5.82 mV)
      - over ``u_part3`` (VDD) and ``u_part2`` (VSS)
      - 1%
-     - so9
+     - so13
 
-The two levels add to at most 1.55% of the 2%. The worst points of the two
-levels lie in different places, so this sum is a bound.
+The worst drops of the two levels add to less than the 2%, and as they lie in
+different places, their sum is a bound.
 
 Power is taken at TT in the functional mode with the activity of the top-level
 testbench's workload run (``test=workload``, 8,590 ns with ``clk`` at
@@ -664,29 +688,29 @@ power is left out.
    :header-rows: 1
 
    * - share
-     - partition, so8
-     - top, so9
+     - partition, so12
+     - top, so13
    * - clock network
      - 4.68 mW
-     - 2.69 mW
+     - 2.71 mW
    * - registers
      - 16.37 mW
-     - 4.57 mW
+     - 4.58 mW
    * - other logic
      - 11.86 mW
-     - 4.37 mW
+     - 4.20 mW
    * - macros
      - 50.32 mW (eight banks)
      - 364.02 mW (four partitions at 83.23 mW each, four focus tables)
    * - leakage, included above
      - 1.09 mW
-     - 0.55 mW
+     - 0.54 mW
    * - total
      - 83.23 mW
-     - 375.65 mW
-
-At the typical 0.70 V the subsystem's 375.7 mW is a supply current of about
-0.54 A, derived here and not measured.
+     - 375.52 mW
+   * - supply current at the typical 0.70 V, derived from the total and not measured
+     -
+     - about 0.54 A
 
 Resets and frame alignment
 --------------------------
@@ -731,14 +755,14 @@ frame. The rules are in the specification (sections Resets and Schedules):
      - ``clk``
      - 8 ``clk`` cycles
      - ``u_core_reset.first_n``
-     - 243 ps
-     - f4
+     - 230 ps
+     - f5
    * - ``axi_aresetn``
      - ``axi_aclk``
      - 4 ``axi_aclk`` cycles
      - ``u_axi_reset.first_n``
      - 152 ps
-     - f4
+     - f5
 
 The functional SDC bounds the wire from each reset pin to its first stage to
 one ``clk`` period and gives the reset pins no hold check, since the
@@ -767,7 +791,7 @@ Every scan flop passes QN to the next scan input, so a chain of odd parity
 (flops plus inverters) gives at ``scan_out`` the complement of the bits shifted
 in.
 
-.. list-table:: Chains of the final netlists (scan shift check of the ``make signoff`` run at 528c517)
+.. list-table:: Chains of the final netlists, scan shift check of the so12 and so13 run
    :header-rows: 1
 
    * - top chain
@@ -776,60 +800,70 @@ in.
      - top registers
      - length
      - parity
+     - bits checked
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - 4 x 964
      - 428
      - 4,284
      - 0
+     - 1,024
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - 4 x 963
      - 427
      - 4,279
      - 1
+     - 1,034
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - 4 x 964
      - 428
      - 4,284
      - 0
+     - 1,024
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 4 x 963
      - 427
      - 4,279
      - 1
+     - 1,034
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - 4 x 964
      - 428
      - 4,284
      - 0
+     - 1,024
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - 4 x 963
      - 427
      - 4,279
      - 1
+     - 1,034
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - 4 x 964
      - 427
      - 4,283
      - 1
+     - 1,026
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - 4 x 963
      - 427
      - 4,279
      - 1
+     - 1,034
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      -
      - 462 (``axi_aclk``)
      - 462
      - 0
+     - 8,668
 
 A partition's even chains hold 964 flops (parity 0) and its odd chains 963
 (parity 1). The order of the flops in each chain is written by the stitch stage
@@ -838,23 +872,28 @@ buffers and hold repair come later and add buffers and inverter pairs on the
 chain nets without changing the order.
 
 The scan shift check simulates each level's final netlist without cell delays,
-shifts random bits through every chain and compares them at ``scan_out``. In
-the ``make signoff`` run at 528c517 (netlists of runs l8 and l11) it checked
-1,024 to 1,034 bits on every chain of both levels, and 8,668 on top chain 8,
-with no mismatch. Timing in the shift mode at sign-off:
+shifts random bits through every chain and compares them at ``scan_out``. It
+found no mismatch on any chain of either level.
 
-.. list-table::
+.. list-table:: Scan shift
    :header-rows: 1
 
    * - figure
-     - partition, so8
-     - top, so9
-   * - setup at SS
+     - partition
+     - top
+     - run
+   * - bits checked on each chain
+     - 1,024 to 1,026
+     - as in the chains table
+     - so12, so13
+   * - setup at SS, shift mode (sign-off)
      - +6.72 ns
-     - +6.48 ns
-   * - hold at FF
+     - +6.47 ns
+     - so12, so13
+   * - hold at FF, shift mode (sign-off)
      - +7.5 ps
-     - +8.2 ps
+     - +7.9 ps
+     - so12, so13
 
 No test patterns or fault coverage have been produced, and there is no
 constraint for the capture mode. Equivalence of the netlists with the RTL is
@@ -865,8 +904,8 @@ Partition abstract
 
 ``make abstract-bf_partition`` writes the partition's LEF and one Liberty view
 per corner (SS, TT, FF) from the final, routed partition (``flow/abstract.tcl``).
-The views in use were written from run l8, and the top of run l11 was built and
-signed off (so9) with them.
+The views in use were written from the partition's layout of run so12, and the
+top of run so13 was built and signed off with them.
 
 - The LEF is a block of 82.08 x 181.44 um with 261 signal pins and the VDD
   and VSS pins on M6. It obstructs M1 to M6 over the whole area, so the top
@@ -880,10 +919,10 @@ signed off (so9) with them.
 Every functional partition port is registered next to its pin, and the period
 of a boundary path is split as 60% outside the partition and 40% inside, which
 gives 444.4 ps outside and 296.3 ps inside. The budgets count from the
-partition's mean clock arrival at its registers, 182.2 ps at SS (so8). In
+partition's mean clock arrival at its registers (sign-off clock figures). In
 shift, every port has 3 ns each way at 10 ns.
 
-.. list-table:: Partition pins in the abstract LEF of run l8, by edge from west to east and from south to north
+.. list-table:: Partition pins in the abstract LEF of run so12, by edge from west to east and from south to north
    :header-rows: 1
 
    * - edge, layer
@@ -948,24 +987,42 @@ estimates:
 - The SRAM macros (``fakeram7_128x64`` banks and ``fakeram_256x128`` tables)
   have a typical timing view only. Every path into or out of a macro at SS and
   FF is timed on that view with twice the cells' derate, and sign-off marks
-  those paths as estimates (so8, so9). The clock insertion figures end at the
-  macros' clock pins and depend on the macros' views only through the load of
-  those pins.
+  those paths as estimates. The clock insertion figures end at the macros'
+  clock pins and depend on the macros' views only through the load of those
+  pins.
 - Power and IR drop take the macros' power from their views and from the
   specification's figures (2.5 mW per bank and 4 mW per table), and leave out
   glitch power. The power and IR tables above are estimates.
-- DRC ran on a sample of windows, 36 of the partition's 171 (so8) and 194 of
-  the top's 968 (so9). The rest of the die was not checked. Markers in the 11
-  and 15 rules that stock blocks break too are not judged, and the macros are
-  taken as their LEF pins.
+- DRC ran on a sample of windows (table below). The rest of the die was not
+  checked. Markers in the rules that stock blocks break too are not judged, and
+  the macros are taken as their LEF pins.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no devices, and at the top it traced the partitions
-  to their pins without looking inside (so8, so9).
+  to their pins without looking inside.
 - The macros have no layout, so their cells in the merged GDS are empty.
 - The kit has no antenna rules, and antennas were not checked.
 - One set of RC rules serves the slow and the fast corner, so the extracted
-  wire capacitance is the same at every corner (31.06 pF in the partition and
-  33.51 pF at the top, so8 and so9).
+  wire capacitance is the same at every corner.
+
+.. list-table:: Samples and extraction at sign-off
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+     - run
+   * - DRC windows checked
+     - 36 of 171
+     - 194 of 968
+     - so12, so13
+   * - rules with markers that stock blocks break too, not judged
+     - 11
+     - 15
+     - so12, so13
+   * - extracted wire capacitance, every corner
+     - 31.06 pF
+     - 33.45 pF
+     - so12, so13
 
 Not measured: the skew between the ``clk`` and ``axi_aclk`` pins that the
 crossing tolerates, dynamic IR drop, the chip's drop down to the M9 straps,
@@ -985,12 +1042,33 @@ Handoff views
 - the SDC of each mode (func, shift) as an integrator reads it,
 - the partition abstract, with its LEF and its Liberty views at SS, TT and FF.
 
-Source of the handoff figures
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``make handoff-check`` reads them back. It times the subsystem's Liberty view
+in a wrapper and the netlists with their SPEF read flat, in every mode and
+corner, and compares the two. It reads the partition's LEF into the
+partition's final database and compares its outline, its pins (names,
+directions, layers, shapes and edges), its supply pins and its obstructions
+with that layout and with the abstract held in the top's database. Each view,
+what it contains and where its figures come from is listed in the record of
+run h1.
 
-Runs h1 (on layouts l8 and l11) and h2 (on the release layouts) built the
-views and read them back. Each view, what it contains and where its figures
-come from is listed in the record of run h1, and the read-back figures of the
-release are in the record of runs so10 to so13. The subsystem's Liberty view in
-a wrapper and the netlists read flat agree within 2.8 ps on every interface
-(h2).
+.. list-table:: Hand-off read-back
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - least port slack, netlists flat, setup at SS
+     - +28.1 ps (sample bus)
+     - h2
+   * - least port slack, netlists flat, hold at FF
+     - +11.1 ps (beam bus)
+     - h2
+   * - Liberty view against the flat netlists, largest difference
+     - 2.8 ps (the check allows 5 ps)
+     - h2
+   * - partition LEF: outline, pins and supply pins against the final layout and the top's abstract
+     - equal: 82.08 x 181.44 um, 263 pins in 329 shapes, 34 VDD and 34 VSS pins on M6
+     - h3
+   * - partition LEF: obstructions
+     - the whole outline on M1 to M6 and the six Vt layers, the layers that the layout occupies
+     - h3
