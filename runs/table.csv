@@ -53,3 +53,5 @@ so13,3bc4e73,whitby_bf,signoff,23.3,0.0,7.9,0,0,2894.8,19879,"same run: SIGNOFF 
 r2,3bc4e73,both levels,release,,,,,,,,"signoff run --release on so12/so13 layouts: SIGNOFF PASS at both levels (29 and 30 checks)"
 f5,3bc4e73,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of so12/so13 layouts: clk insertion 334-397 ps at SS (skew 62.9), axi_aclk 365-369 ps; port spread 21.9 ps top, 16.6 ps partition"
 h2,3bc4e73,whitby_bf,handoff,28.1,0.0,11.1,,,,,"make handoff and handoff-check from the clean run: every mode and corner passes; view against flat netlists within 2.8 ps"
+rv12,999d11b,whitby_bf,signoff,,,,,,,,"signoff --only sdc on the so13 layout with chain 8's ports at 740 ps in the configuration: sdc passes (21 of 21), no entry unmatched (PARTIAL)"
+h3,999d11b,whitby_bf,handoff,28.1,0.0,11.1,,,,,"make test-handoff-check on the release build: every mode and corner passes as in h2; partition LEF equal to its final layout and the top's abstract (263 pins, 329 shapes, M1-M6 and Vt layers obstructed); four broken LEFs rejected"
