@@ -3,7 +3,7 @@ import argparse
 import sys
 from pathlib import Path
 
-# The top's database marks the partition's clock pin CLOCK once its tree is built, where the LEF says SIGNAL.
+# The top's database holds the partition's clock pin as CLOCK, where the LEF says SIGNAL.
 USE_IN_TOP = {"CLOCK": "SIGNAL"}
 
 
