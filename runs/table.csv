@@ -55,3 +55,5 @@ f5,3bc4e73,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of so12/so13 layo
 h2,3bc4e73,whitby_bf,handoff,28.1,0.0,11.1,,,,,"make handoff and handoff-check from the clean run: every mode and corner passes; view against flat netlists within 2.8 ps"
 rv11,cfaa5f7,bf_partition,cts,,,,,,,,"clock slew check of the release tree, placement estimate: worst register clock pin 56.5 ps at TT (sign-off so12 52.4), 73.4 ps at SS, 48.7 ps at FF; CLOCK SLEW PASS; cts.odb unchanged"
 rv11,cfaa5f7,whitby_bf,cts,,,,,,,,"same check: 56.2 ps at TT (sign-off so13 45.7), 70.4 ps SS, 49.7 ps FF; table clock pin 80.2 ps at TT not judged; test-cts-slew with two tables on one leaf: 96.1 ps at TT (so11 99.1), CLOCK SLEW FAIL as required, 94 to 110 s at THREADS=3"
+rv12,999d11b,whitby_bf,signoff,,,,,,,,"signoff --only sdc on the so13 layout with chain 8's ports at 740 ps in the configuration: sdc passes (21 of 21), no entry unmatched (PARTIAL)"
+h3,999d11b,whitby_bf,handoff,28.1,0.0,11.1,,,,,"make test-handoff-check on the release build: every mode and corner passes as in h2; partition LEF equal to its final layout and the top's abstract (263 pins, 329 shapes, M1-M6 and Vt layers obstructed); four broken LEFs rejected"
