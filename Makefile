@@ -258,7 +258,7 @@ function: function-bf_partition function-whitby_bf
 # CONTINUOUS INTEGRATION
 # Model, vectors, function sign-off, the flow as far as it goes, its checks, early sign-off and equivalence.
 ci: model-test cases-check bank-latency function final-bf_partition final-whitby_bf check-bf_partition check-whitby_bf test-check-floorplan \
-    check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew
+    check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew test-spare-check
 
 .PHONY: check-slack
 check-slack: final-bf_partition final-whitby_bf
@@ -291,6 +291,31 @@ bank-latency: $(KIT_SEQ_MODEL)
 	$(BUILD)/bank_latency/sim | tee $(BUILD)/bank_latency.log
 	grep -qx "BENCH PASS" $(BUILD)/bank_latency.log
 	! grep -q "BENCH FAIL" $(BUILD)/bank_latency.log
+
+# SPARE CELL CHECK
+# The check that the place and final stages run must reject a register out of reach and a spare that moved.
+SPARE_TEST := $(BUILD)/spare_test
+.PHONY: test-spare-check
+
+# spare_check(case, environment)
+define spare_check
+	mkdir -p $(SPARE_TEST)/$(1) && cd $(SPARE_TEST)/$(1) && env LEVEL=bf_partition FLOW_DIR=$(ROOT)/flow $(2) \
+	  PREVIOUS_DB=$(abspath $(BUILD)/bf_partition/final/final.odb) \
+	  $(PNR) -threads 1 -no_init -no_splash -exit $(ROOT)/tests/spare_check_on_db.tcl > check.log 2>&1
+endef
+
+test-spare-check: $(BUILD)/bf_partition/final/final.odb
+	rm -rf $(SPARE_TEST)
+	$(call spare_check,clean,SPARE_PLACED=$(abspath $(BUILD)/bf_partition/place/spares.tsv)) \
+	  || { tail -n 5 $(abspath $(SPARE_TEST))/clean/check.log; echo "the spare check failed the final layout"; exit 1; }
+	@if $(call spare_check,reach,SPARE_REACH=1.0); then echo "the spare check passed a 1 um reach"; exit 1; fi
+	grep -q "from the nearest cluster, over 1.00 um" $(SPARE_TEST)/reach/check.log
+	mkdir -p $(SPARE_TEST)/moved
+	awk -F'\t' -v OFS='\t' 'NR == 1 { $$3 += 54 } { print }' $(BUILD)/bf_partition/place/spares.tsv > $(SPARE_TEST)/moved/placed.tsv
+	@if $(call spare_check,moved,SPARE_PLACED=$(abspath $(SPARE_TEST)/moved/placed.tsv)); then \
+	  echo "the spare check passed a moved spare"; exit 1; fi
+	grep -q "1 spare cells differ" $(SPARE_TEST)/moved/check.log
+	@echo "the spare check rejected a 1 um reach and a moved spare, as it must"
 
 # THRESHOLD VOLTAGE MIX
 # Cells are counted by flavour from their names, with SLVT held to a share of the standard cells.
