@@ -269,7 +269,8 @@ Register map
      - ID
      - RO
      - 0x57424601
-     - identification
+     - identification: bits 31 to 8 read 0x574246, bits 7 to 0 the revision
+       (0x01), which a change of metal alone can set
    * - 0x0004
      - STATUS
      - RO, W1C

@@ -557,6 +557,10 @@ partition and 40% inside. At both levels a buffer stands between every
 switching port and the logic, put in by the flow after scan stitching. The test ports are static (``scan_en``,
 ``test_mode``) or chain ends (``scan_in``, ``scan_out``).
 
+The clock slew at every register clock pin is at most 60 ps at TT, as sign-off
+requires. The clock stage times its tree at SS, TT and FF and stops on a
+register pin above that bound at TT.
+
 Clock gates are ``ICGx*_ASAP7_75t_L`` behind the wrapper ``clock_gate``, with
 the test enable on ``scan_en``. A gate opens while its domain is in reset, so
 that synchronous reset reaches its registers, and valid flags are kept out of
@@ -615,6 +619,71 @@ west edge to ``scan_out[7:0]`` on its east edge, and 9 at the top. Top chain k
 first because sign-off compares every input of a hardened partition with the
 RTL, and accepts rewiring by scan stitching only at the top's ports. Chain 8
 holds the ``axi_aclk`` registers.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells in their base layers, so that a small fix after
+tape-out needs new metal and vias only. A cluster holds 14 cells and the tie
+cell that holds their inputs low, all LVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - number
+     - use in a fix
+   * - ``INVx2``, ``BUFx2``
+     - 2, 1
+     - inversion, a repeater on a rerouted net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - any two-input function with the inverters
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+     - a gated enable, a set or clear term
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with one inverter for the select
+   * - ``SDFHx1``
+     - 1
+     - a register, the design's own flop
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+     - a constant for a changed input
+
+The mix covers a changed condition of two or three terms and one added
+register. The flow places the clusters after global placement, one in each bin
+of the logic area that holds at least 40 cells, at the centroid of the
+quarter-bin with the least cell area so that a cluster never adds to a bin's
+densest spot. The bin pitch is 12.96 um in the partition and 25.92 um at the
+top, where the top's own cells are spread thinly between the tables and the
+partitions. Every register then lies within 20 um (partition) or 35 um (top)
+of a cluster's centre, Manhattan, so that a fix's new wires stay short
+against the 740 ps period. The spares take about 1.5% of each level's
+standard-cell area, enough for several independent fixes in any region without
+a measurable cost in utilisation.
+
+Spare inputs are tied to the cluster's tie cell, outputs are left open, and
+the supplies are connected like any other cell. Spares are marked dont_touch
+and are locked once legalised, so later stages neither move, resize nor remove
+them, and the place and final stages check this. The spare flop's clock,
+data, scan-enable and scan-in pins are on the tie net, so spares stay out of
+the clock trees and the scan chains, and the chain lengths are those of the
+design. A fix that uses a spare flop connects its clock to the nearest leaf of
+the register tree and leaves its scan pins tied, so that register stays
+outside the chains and is not covered by the scan patterns.
+
+Revision
+~~~~~~~~
+
+The ID register reads ``0x574246`` in bits 31 to 8 and the revision in bits 7
+to 0 (``0x01`` in this release). Each revision bit has a tie-high and a
+tie-low cell placed side by side, and only the cell that gives the bit's value
+drives the read logic. A new revision moves each changed bit's net from one
+cell to its twin, which is a change of metal and vias only. The cells are
+``u_axi.u_revision.g_bit[n].u_high`` and ``u_low``, held as written by
+synthesis and locked in place like the spares.
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~
