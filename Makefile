@@ -207,7 +207,7 @@ $(foreach level,$(LEVELS),image-$(level)): image-%:
 	@mkdir -p $(IMAGE_DIR)
 	$(PYTHON) flow/gds_image.py --gds $(BUILD)/$*/final/final.gds --out $(IMAGE_DIR)/$*.png \
 	  --lyp $(ASAP7_DIR)/KLayout/asap7.lyp --lyt $(ASAP7_DIR)/KLayout/asap7.lyt \
-	  --lef $(IMAGE_LEFS) $(IMAGE_SIZE_$*) --threads $(THREADS)
+	  --lef $(IMAGE_LEFS) $(IMAGE_SIZE_$*) --threads $(THREADS) --spares-def $(BUILD)/$*/final/final.def
 
 # CHECK OF THE CHECK
 # The floorplan check must reject a layout that breaks the plan.

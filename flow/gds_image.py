@@ -22,6 +22,7 @@ STYLE = [
     ("BOUNDARY", 0xc0c8d0, 0xc0c8d0, 3, 0),
     ("DIEAREA", 0xffffff, 0xffffff, 1, 2),
     ("PIN", 0xff50ff, 0xff50ff, 0, 4),
+    ("SPARES", 0x00ffff, 0x00ffff, 1, 3),
 ]
 SIGNAL_LAYERS = ("M4", "M5", "M6", "M7")
 HIDDEN_CELLS = ("FILLER", "TAPCELL", "DECAP")
@@ -39,6 +40,7 @@ def parse_arguments():
     size.add_argument("--width", type=int)
     size.add_argument("--height", type=int)
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--spares-def", help="DEF whose spare_* clusters are framed in the picture")
     return parser.parse_args()
 
 
@@ -52,7 +54,7 @@ def kit_layer_map(lyt):
         match = re.match(r"\s*(\S+)\s*:\s*(\d+)/(\d+)", line)
         if match:
             layers[match.group(1)] = (int(match.group(2)), int(match.group(3)))
-    needed = [name for name, *_ in STYLE if name not in ("SUPPLY", "PIN")]
+    needed = [name for name, *_ in STYLE if name not in ("SUPPLY", "PIN", "SPARES")]
     needed += [f"{name}.PIN" for name in SIGNAL_LAYERS]
     missing = [name for name in needed if name not in layers]
     if missing:
@@ -98,6 +100,31 @@ def outline_empty_macros(layout, sizes, outline):
         sys.exit(f"gds_image: no LEF size for {' '.join(missing)}")
 
 
+def mark_spares(layout, def_path):
+    # Each cluster is framed by the box round its cells' origins, widened so that it shows at picture scale.
+    units = 1000.0
+    origins = {}
+    component = re.compile(r"^\s*-\s+spare_(\d+_\d+)_\S+\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(def_path) as lines:
+        for line in lines:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            found = component.match(line)
+            if found:
+                origins.setdefault(found.group(1), []).append((int(found.group(2)) / units, int(found.group(3)) / units))
+    if not origins:
+        sys.exit(f"gds_image: no spare cells in {def_path}")
+    layer = layout.layer(db.LayerInfo("SPARES"))
+    top = layout.top_cell()
+    for points in origins.values():
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        box = db.DBox(min(xs), min(ys), max(xs) + 1.35, max(ys) + 0.27)
+        top.shapes(layer).insert(box.enlarged(2.0))
+    print(f"gds_image: {len(origins)} spare clusters framed")
+    return layer
+
+
 def split_layers(layout, layers, supply_nets):
     # Routing and pins of M4 to M7 are split by the net name that the DEF reader put on each shape, so
     # the supply can be dimmed. The signal pins of all four layers go onto one layer.
@@ -136,6 +163,8 @@ def main():
     layout.read(arguments.gds)
     outline_empty_macros(layout, macro_sizes(arguments.lef), layout.layer(*layers["DIEAREA"]))
     extra = split_layers(layout, layers, set(arguments.supply))
+    if arguments.spares_def:
+        extra["SPARES"] = mark_spares(layout, arguments.spares_def)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
@@ -155,6 +184,8 @@ def main():
         iterator.next()
     view.clear_layers()
     for name, frame, fill, dither, width in STYLE:
+        if name == "SPARES" and name not in extra:
+            continue
         if name in extra:
             properties = lay.LayerPropertiesNode()
             properties.source = name
