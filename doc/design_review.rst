@@ -189,3 +189,28 @@ is a plusargs entry of the top-level testbench.
      - minor
      - The notes are rewritten from the signed-off layouts, each figure with its run: outline and placement, pins by edge, budgets, measured insertion, skew and clock alignment, the supply grid, IR drop and power, reset and frame alignment, scan, the routed partition's abstract, estimates and the hand-off views.
      - integration notes
+   * - RV-9
+     - Neither level had spare cells, and the ID register's revision came from constants that synthesis folded into the read logic, so any fix after tape-out, a new revision included, needed new base layers.
+     - serious
+     - Both levels carry clusters of 14 spare cells (inverters, a buffer, NAND2, NOR2, AOI21, OAI21, AOI22, AO22, a scan flop, spare ties) with their own tie cell, placed in every logic bin, dont_touch and locked, out of the clock trees and scan chains; the place and final stages check them. Each revision bit is a tie-high and tie-low pair with one cell connected. A metal-only ECO stage reconnects spares and revision ties on the routed database. The specification gives the mix, pitch, reach and share under "Spare cells" and "Revision".
+     - release 1.1 layouts (partition 71 clusters, 1.65% of cell area; top 33, 1.73%); ``make test-spare-check``; the metal-only rehearsals of a revision change and a partition fix
+   * - RV-10
+     - The integration notes gave most figures from the earlier layouts (l8, l11, so8, so9, f4) with the release's in an overlay table at their start, so a reader could take a superseded figure, and a refresh meant editing prose.
+     - minor
+     - The body gives the release's figures in tables with one run for each figure, the overlay table is gone, and the prose refers to the tables instead of repeating numbers.
+     - integration notes; figures read from the reports of the release runs
+   * - RV-11
+     - The flow read no clock slew at TT. In run so11 two focus tables were hung on one register leaf (``clknet_leaf_35_clk``), which took a table port flop's clock slew to 99.1 ps at TT against sign-off's 60 ps, and only sign-off saw it.
+     - serious
+     - Each memory is hung on a leaf of its own (commit 3bc4e73). The clock stage then times its tree at SS, TT and FF, each corner in a session with only its own Liberty, writes ``clock_slew.rpt``, and stops the flow on a register clock pin above 60 ps at TT, on a corner that did not run or on figures that it cannot read. Slew at SS and FF and at memory and partition clock pins is reported, not judged.
+     - run rv11: 56.5 ps (partition) and 56.2 ps (top) at TT on the release 1.0 trees, databases unchanged; ``make test-cts-slew`` (the top's clock stage with two tables on one leaf stops at 96.1 ps at TT), in CI
+   * - RV-12
+     - The top's sign-off configuration gave all nine scan ports a 100 ps functional budget, while the SDC times chain 8, whose first and last flops are on ``axi_aclk``, with 740 ps against ``axi_aclk``. Sign-off's budgets are per port and mode with no clock and only bound the SDC from below, so the two disagreed without a failure, and the interface listed every scan port on ``clk``.
+     - minor
+     - The configuration gives ``scan_in[8]`` and ``scan_out[8]`` their own 0.740 ns entries ahead of the 100 ps ones, and the interface lists chain 8's ports on ``axi_aclk``. The SDC is unchanged.
+     - run rv12: sign-off's sdc check on the so13 layout passes 21 of 21, with no entry unmatched
+   * - RV-14
+     - No check read back the partition's LEF in the hand-off folder, so a LEF with a moved or missing pin, another size or other obstructions would have reached the chip unseen.
+     - minor
+     - ``make handoff-check`` reads the LEF into the partition's final database and compares outline, pins (names, directions, layers, shapes, edges), supply pins and obstructions with that layout and with the abstract in the top's database, and fails on any difference or an unreadable file.
+     - run h3: equal at 263 pins in 329 shapes; ``make test-handoff-check`` rejects ``scan_in[3]`` moved, ``psum_valid`` missing, ``SIZE 82.512`` and a file cut short
