@@ -53,3 +53,6 @@ so13,3bc4e73,whitby_bf,signoff,23.3,0.0,7.9,0,0,2894.8,19879,"same run: SIGNOFF 
 r2,3bc4e73,both levels,release,,,,,,,,"signoff run --release on so12/so13 layouts: SIGNOFF PASS at both levels (29 and 30 checks)"
 f5,3bc4e73,both levels flat,final,5.2,0.0,8.2,,,,,"flat timing of so12/so13 layouts: clk insertion 334-397 ps at SS (skew 62.9), axi_aclk 365-369 ps; port spread 21.9 ps top, 16.6 ps partition"
 h2,3bc4e73,whitby_bf,handoff,28.1,0.0,11.1,,,,,"make handoff and handoff-check from the clean run: every mode and corner passes; view against flat netlists within 2.8 ps"
+mu3,40d72d0,bf_partition,mutants,,,,,,,,"mutants check as the release judges it (top-level testbench alone): all 29 of 30, control 14 of 20 (bar 14); the six survivors cannot show at the top ports"
+mu4,40d72d0,whitby_bf,mutants,,,,,,,,"mutants check as the release judges it: all 29 of 30, control 16 of 20; top-level testbench unchanged (12 runs, 4.85 s in fn3)"
+mt1,78da8e4,bf_partition,mutants,,,,,,,,"survivor miter (tests/survivors/run.sh): no survivor changes a top output over the 12 runs; 108 and 91 show with seeds 2 and 3 edges early"
