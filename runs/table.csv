@@ -57,3 +57,6 @@ rv11,cfaa5f7,bf_partition,cts,,,,,,,,"clock slew check of the release tree, plac
 rv11,cfaa5f7,whitby_bf,cts,,,,,,,,"same check: 56.2 ps at TT (sign-off so13 45.7), 70.4 ps SS, 49.7 ps FF; table clock pin 80.2 ps at TT not judged; test-cts-slew with two tables on one leaf: 96.1 ps at TT (so11 99.1), CLOCK SLEW FAIL as required, 94 to 110 s at THREADS=3"
 rv12,999d11b,whitby_bf,signoff,,,,,,,,"signoff --only sdc on the so13 layout with chain 8's ports at 740 ps in the configuration: sdc passes (21 of 21), no entry unmatched (PARTIAL)"
 h3,999d11b,whitby_bf,handoff,28.1,0.0,11.1,,,,,"make test-handoff-check on the release build: every mode and corner passes as in h2; partition LEF equal to its final layout and the top's abstract (263 pins, 329 shapes, M1-M6 and Vt layers obstructed); four broken LEFs rejected"
+mu3,40d72d0,bf_partition,mutants,,,,,,,,"mutants check as the release judges it (top-level testbench alone): all 29 of 30, control 14 of 20 (bar 14); the six survivors cannot show at the top ports"
+mu4,40d72d0,whitby_bf,mutants,,,,,,,,"mutants check as the release judges it: all 29 of 30, control 16 of 20; top-level testbench unchanged (12 runs, 4.85 s in fn3)"
+mt1,78da8e4,bf_partition,mutants,,,,,,,,"survivor miter (tests/survivors/run.sh): no survivor changes a top output over the 12 runs; 108 and 91 show with seeds 2 and 3 edges early"
