@@ -214,3 +214,8 @@ is a plusargs entry of the top-level testbench.
      - minor
      - ``make handoff-check`` reads the LEF into the partition's final database and compares outline, pins (names, directions, layers, shapes, edges), supply pins and obstructions with that layout and with the abstract in the top's database, and fails on any difference or an unreadable file.
      - run h3: equal at 263 pins in 329 shapes; ``make test-handoff-check`` rejects ``scan_in[3]`` moved, ``psum_valid`` missing, ``SIZE 82.512`` and a file cut short
+   * - RV-13
+     - At a release the partition's control mutants meet the bar of 14 of 20 with no margin (runs mu1 and r2). Six survive the top-level testbench: extra bank writes in idle cycles (100, 113), the second-difference registers of lanes 2 and 3 loaded outside the frame start (91, 108), lane 0's bank access pipeline without reset (102), and the partial output register clocked in every cycle out of reset and held in reset (112).
+     - minor
+     - None possible at the top, so the testbench and the RTL are unchanged. Each survivor shows only with seeds two or three edges earlier than the top's seed generator sends them, with a reset shorter than the minimum, on partial outputs outside ``psum_valid``, or on bank addresses that are rewritten before any frame reads them. The partition bench catches 91, 102, 108 and 112. The draw stays at 14 of 20 and the top's at 16 of 20.
+     - mutants runs mu3 and mu4; survivor miter mt1 (``tests/survivors/run.sh``): no survivor changes a top output over the 12 runs, and 108 and 91 show once the seeds come two and three edges earlier
