@@ -31,3 +31,19 @@ proc extract_for_timing {rules} {
 proc build_clock_tree {buffer max_skew} {
     clock_tree_synthesis -root_buf $buffer -buf_list $buffer -max_skew $max_skew
 }
+
+# Counts the violations of the routed design against the rules, routing nothing, and writes them to report
+proc count_route_violations {report} {
+    detailed_route -check_only -output_drc $report -verbose 0
+    set count 0
+    if {[file exists $report]} {
+        set stream [open $report]
+        set text [read $stream]
+        close $stream
+        set count [regexp -all -line {^\s*violation type:} $text]
+        if {$count == 0 && [string trim $text] ne ""} {
+            error "$report: violations in a form that this proc does not count"
+        }
+    }
+    return $count
+}
