@@ -853,3 +853,91 @@ release:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --release --out $(BUILD)/signoff_release/$$level -j $(THREADS) || status=1; done; \
 	exit $$status
+
+# METAL-ONLY ECO
+# A change file rewires spare and tie cells on a level's final layout, with every cell where and what it
+# was. Only the changed nets are routed again, in a session that holds all other wires as they are.
+# 'make metal-eco-<level> METAL_ECO=FILE' works on the product's final layout, into build/<level>/metal_eco.
+METAL_ECO ?=
+REHEARSAL := $(BUILD)/rehearsal
+REHEARSALS := $(patsubst tests/eco/%/changes.eco,%,$(wildcard tests/eco/*/changes.eco))
+eco_level = $(shell awk '$$1 == "level" { print $$2; exit }' $(1))
+.PHONY: $(foreach level,$(LEVELS),metal-eco-$(level)) test-metal-eco
+.PHONY: $(foreach name,$(REHEARSALS),rehearsal-$(name) rehearsal-signoff-$(name))
+
+# eco_session(LEVEL, FOLDER, SCRIPT, LOG, VARIABLES)
+define eco_session
+	cd $(2) && env LEVEL=$(1) FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) \
+	  SDC=$(abspath $(firstword $(call sdc,$(1)))) $(ENV_$(1)) $(5) \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/$(3) > $(4) 2>&1 \
+	  || { tail -n 20 $(2)/$(4); exit 1; }
+endef
+
+# metal_eco(LEVEL, CHANGES, BASE FOLDER, OUT FOLDER): the stage, from BASE/final.odb and final.def
+define metal_eco
+	@test "$(call eco_level,$(2))" = "$(1)" || { echo "$(2) names level '$(call eco_level,$(2))', not $(1)"; exit 1; }
+	@rm -rf $(4) && mkdir -p $(4)
+	@date +%s > $(4)/start_time
+	$(call eco_session,$(1),$(4),metal_eco.tcl,patch.log,PREVIOUS_DB=$(abspath $(3))/final.odb ECO_CHANGES=$(abspath $(2)))
+	@grep "^METAL ECO" $(4)/patch.log
+	$(call eco_session,$(1),$(4),metal_eco_route.tcl,route.log,PATCHED_DEF=patched.def ECO_NETS=eco_nets.txt)
+	@grep "^METAL ECO" $(4)/route.log
+	$(PYTHON) flow/metal_eco_splice.py --patched $(4)/patched.def --routed $(4)/routed.def --nets $(4)/eco_nets.txt \
+	  --base $(3)/final.def --out $(4)/metal_eco.def --report $(4)/def_compare.rpt
+	$(call eco_session,$(1),$(4),metal_eco_final.tcl,final.log,ECO_DEF=metal_eco.def ECO_NETS=eco_nets.txt)
+	@grep "^METAL\(_\| \)ECO" $(4)/final.log
+	cd $(4) && klayout -zz -r $(ROOT)/flow/merge_gds.py -rd def_file=metal_eco.def -rd top=$(1) \
+	  -rd lyt=$(ASAP7_DIR)/KLayout/asap7.lyt -rd out=metal_eco.gds \
+	  -rd lefs="$(GDS_LEFS) $(abspath $(GDS_LEFS_$(1)))" \
+	  -rd gds_files="$(abspath $(GDS_BLOCKS_$(1))) $(GDS_CELLS)" > metal_eco_gds.log 2>&1 \
+	  || { tail -n 20 $(4)/metal_eco_gds.log; exit 1; }
+	@grep "^merge_gds" $(4)/metal_eco_gds.log
+	@cat $(4)/eco_changes.rpt $(4)/def_compare.rpt > $(4)/metal_eco_touched.rpt
+	@echo "stage $$(( $$(date +%s) - $$(cat $(4)/start_time) )) s" | tee -a $(4)/metal_eco_touched.rpt
+endef
+
+$(foreach level,$(LEVELS),metal-eco-$(level)): metal-eco-%: $(BUILD)/%/final/final.gds
+	@test -n "$(METAL_ECO)" || { echo "name the change file: make metal-eco-$* METAL_ECO=FILE"; exit 1; }
+	$(call metal_eco,$*,$(METAL_ECO),$(BUILD)/$*/final,$(BUILD)/$*/metal_eco)
+
+# REHEARSALS
+# Each folder tests/eco/NAME holds a change file and the RTL patch that it implements. The rehearsal
+# copies the level's final layout into build/rehearsal/NAME/base, runs the stage into .../metal_eco,
+# synthesizes the patched RTL and writes a sign-off configuration that judges the result against the base.
+# rehearsal_rules(NAME, LEVEL)
+define rehearsal_rules
+rehearsal-$(1): $(BUILD)/$(2)/final/final.gds
+	@rm -rf $(REHEARSAL)/$(1) && mkdir -p $(REHEARSAL)/$(1)/base $(REHEARSAL)/$(1)/tree
+	cp $(BUILD)/$(2)/final/final.odb $(BUILD)/$(2)/final/final.def $(REHEARSAL)/$(1)/base/
+	$$(call metal_eco,$(2),tests/eco/$(1)/changes.eco,$(REHEARSAL)/$(1)/base,$(REHEARSAL)/$(1)/metal_eco)
+	cp -r rtl tb tests $(REHEARSAL)/$(1)/tree/
+	patch -p1 -d $(REHEARSAL)/$(1)/tree --forward --batch < tests/eco/$(1)/rtl.patch > $(REHEARSAL)/$(1)/patch.log 2>&1 \
+	  || { cat $(REHEARSAL)/$(1)/patch.log; echo "tests/eco/$(1)/rtl.patch does not apply"; exit 1; }
+	files=""; for file in $(RTL_FILES); do \
+	  if cmp -s $$$$file $(REHEARSAL)/$(1)/tree/$$$$file; then files="$$$$files $$$$file"; \
+	  else files="$$$$files $(REHEARSAL)/$(1)/tree/$$$$file"; fi; done; \
+	$(MAKE) --no-print-directory BUILD_DIR=$(REHEARSAL)/$(1) RTL_FILES="$$$$files" $(REHEARSAL)/$(1)/$(2)/synth/synth.v
+	$(PYTHON) flow/metal_eco_signoff.py --level $(2) --folder $(REHEARSAL)/$(1) --frozen tests/eco/$(1)/frozen.toml
+	signoff validate $(REHEARSAL)/$(1)/$(2).toml
+
+rehearsal-signoff-$(1):
+	signoff run $(REHEARSAL)/$(1)/$(2).toml --out $(REHEARSAL)/$(1)/signoff -j $(THREADS)
+endef
+
+$(foreach name,$(REHEARSALS),$(eval $(call rehearsal_rules,$(name),$(call eco_level,tests/eco/$(name)/changes.eco))))
+
+# The stage must refuse every change file in tests/eco/refused, each for its own reason.
+METAL_ECO_REFUSED := $(sort $(wildcard tests/eco/refused/*.eco))
+
+test-metal-eco: $(BUILD)/bf_partition/final/final.odb
+	@for file in $(METAL_ECO_REFUSED); do \
+	  folder=$(BUILD)/metal_eco_refused/$$(basename $$file .eco); rm -rf $$folder; mkdir -p $$folder; \
+	  reason=$$(sed -n 's/^# refused: //p' $$file); \
+	  if (cd $$folder && env LEVEL=bf_partition FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) \
+	      PREVIOUS_DB=$(abspath $(BUILD)/bf_partition/final/final.odb) ECO_CHANGES=$(abspath $$file) \
+	      $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/metal_eco.tcl > patch.log 2>&1); then \
+	    echo "the stage took $$file"; exit 1; fi; \
+	  grep "^METAL ECO REFUSED: .*$$reason" $$folder/patch.log \
+	    || { tail -n 5 $$folder/patch.log; echo "$$file was refused for another reason"; exit 1; }; \
+	done
+	@echo "the stage refused every bad change file, as it must"
