@@ -870,7 +870,7 @@ define eco_session
 	cd $(2) && env LEVEL=$(1) FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) \
 	  SDC=$(abspath $(firstword $(call sdc,$(1)))) $(ENV_$(1)) $(5) \
 	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/$(3) > $(4) 2>&1 \
-	  || { tail -n 20 $(2)/$(4); exit 1; }
+	  || { tail -n 20 $(4); exit 1; }
 endef
 
 # metal_eco(LEVEL, CHANGES, BASE FOLDER, OUT FOLDER): the stage, from BASE/final.odb and final.def

@@ -109,9 +109,12 @@ foreach name $new_nets {
 set touched_nets [dict create]
 set touched_cells [dict create]
 set touched_pins {}
+# Spares are dont_touch, which bars rewiring as well, so it is lifted for the change and set again.
 foreach change $changes {
     lassign $change verb iterm net_name line
     set inst [$iterm getInst]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         dict set touched_nets [$old getName] 1
@@ -122,6 +125,7 @@ foreach change $changes {
         $iterm connect $net
         dict set touched_nets [$net getName] 1
     }
+    $inst setDoNotTouch $touch
     dict set touched_cells [$inst getName] [expr {[is_spare $inst] ? "spare" : "logic"}]
     lappend touched_pins [list [$inst getName]/[[$iterm getMTerm] getName] \
         [expr {$old eq "NULL" ? "-" : [$old getName]}] [expr {$verb eq "connect" ? $net_name : "-"}]]
