@@ -71,9 +71,28 @@ $(BUILD)/$(1)/$(2)/inputs.sha256: FORCE $(if $(3),$(BUILD)/$(1)/$(3)/$(3).odb) $
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
 	$$(call run_pnr,$(1),$(2),$(4),$(if $(3),$(BUILD)/$(1)/$(3)/$(3).odb))
-	@grep -h "^\(FLOORPLAN\|SCAN\|PLACE\|CTS\|CLOCK\|ROUTE\|ECO\|FINAL\)" $(BUILD)/$(1)/$(2)/$(2).log || true
+	@grep -h "^\(FLOORPLAN\|SPARES\|SCAN\|PLACE\|CTS\|CLOCK\|ROUTE\|ECO\|FINAL\)" $(BUILD)/$(1)/$(2)/$(2).log || true
 	$(if $(filter place,$(2)),@sed -n '/Final congestion report/$(comma)/Total wirelength/p' $(BUILD)/$(1)/$(2)/$(2).log \
 	  | tee $(BUILD)/$(1)/$(2)/congestion.rpt | grep -v "^-")
+endef
+
+# CLOCK SLEW
+# The clock stage's tree is timed again at each corner, in a session with that corner's Liberty alone, because
+# one session of several corners mixes their delays. The check fails the stage on a register clock pin above
+# the bound at TT, and on a session that ended early or figures that it cannot read.
+CLOCK_SLEW_CORNERS := SS TT FF
+CLOCK_SLEW_INPUTS := flow/clock_slew.tcl flow/check_clock_slew.py
+
+# clock_slew(LEVEL, STAGE FOLDER)
+define clock_slew
+rm -f $(2)/clock_slew_*.txt $(2)/clock_slew.rpt; \
+for corner in $(CLOCK_SLEW_CORNERS); do \
+  ( cd $(2) && env LEVEL=$(1) FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) CORNER=$$corner FIGURES=clock_slew_$$corner.txt \
+    SDC=$(abspath $(firstword $(call sdc,$(1)))) PREVIOUS_DB=$(abspath $(2))/cts.odb $(ENV_$(1)) \
+    $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/clock_slew.tcl > clock_slew_$$corner.log 2>&1 ) \
+  || echo "clock slew: the $$corner session ended in an error, see $(2)/clock_slew_$$corner.log"; done; \
+$(PYTHON) flow/check_clock_slew.py --level $(1) --report $(2)/clock_slew.rpt \
+  --figures $(foreach corner,$(CLOCK_SLEW_CORNERS),$(corner)=$(2)/clock_slew_$(corner).txt)
 endef
 
 define level_rules
@@ -82,18 +101,29 @@ $(call stage,$(1),macros,floorplan,flow/macros.tcl)
 $(call stage,$(1),pins,macros,flow/pins.tcl)
 $(call stage,$(1),pdn,pins,flow/pdn.tcl)
 $(call stage,$(1),scan,pdn,flow/scan_swap.tcl)
-$(call stage,$(1),place,scan,flow/place.tcl,$(call sdc,$(1)))
+$(call stage,$(1),place,scan,flow/place.tcl,$(call sdc,$(1)) flow/spares.tcl flow/spare_check.tcl)
 $(call stage,$(1),stitch,place,flow/scan_stitch.tcl,$(call sdc,$(1)))
 $(call stage,$(1),cts,stitch,flow/cts.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),grt,cts,flow/grt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),drt,grt,flow/drt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),eco,drt,flow/eco.tcl,$(call sdc,$(1)) flow/clock_figures.tcl $(ECO_INPUTS_$(1)))
-$(call stage,$(1),final,eco,flow/final.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
+$(call stage,$(1),final,eco,flow/final.tcl,$(call sdc,$(1)) flow/clock_figures.tcl flow/spare_check.tcl)
+
+# The clock slew check only reads the tree, so it is no input of later stages, but global route waits for it.
+$(BUILD)/$(1)/cts/clock_slew.sha256: FORCE $(BUILD)/$(1)/cts/cts.odb
+	$$(call hash_inputs,$(FLOW_COMMON) $(sort $(wildcard flow/$(1)/*.tcl)) $(CLOCK_SLEW_INPUTS) $(BUILD)/$(1)/cts/inputs.sha256)
+
+$(BUILD)/$(1)/cts/clock_slew.pass: $(BUILD)/$(1)/cts/clock_slew.sha256
+	@rm -f $$@
+	@$$(call clock_slew,$(1),$(BUILD)/$(1)/cts)
+	@touch $$@
+
+$(BUILD)/$(1)/grt/inputs.sha256: $(BUILD)/$(1)/cts/clock_slew.pass
 
 synth-$(1): $(call netlist,$(1))
 floorplan-$(1): $(BUILD)/$(1)/scan/scan.odb $(BUILD)/$(1)/pdn/pdn.png
 place-$(1): $(BUILD)/$(1)/place/place.odb $(BUILD)/$(1)/place/place.png check-$(1)
-cts-$(1): $(BUILD)/$(1)/cts/cts.odb
+cts-$(1): $(BUILD)/$(1)/cts/cts.odb $(BUILD)/$(1)/cts/clock_slew.pass
 grt-$(1): $(BUILD)/$(1)/grt/grt.odb
 drt-$(1): $(BUILD)/$(1)/drt/drt.odb
 eco-$(1): $(BUILD)/$(1)/eco/eco.odb
@@ -177,7 +207,7 @@ $(foreach level,$(LEVELS),image-$(level)): image-%:
 	@mkdir -p $(IMAGE_DIR)
 	$(PYTHON) flow/gds_image.py --gds $(BUILD)/$*/final/final.gds --out $(IMAGE_DIR)/$*.png \
 	  --lyp $(ASAP7_DIR)/KLayout/asap7.lyp --lyt $(ASAP7_DIR)/KLayout/asap7.lyt \
-	  --lef $(IMAGE_LEFS) $(IMAGE_SIZE_$*) --threads $(THREADS)
+	  --lef $(IMAGE_LEFS) $(IMAGE_SIZE_$*) --threads $(THREADS) --spares-def $(BUILD)/$*/final/final.def
 
 # CHECK OF THE CHECK
 # The floorplan check must reject a layout that breaks the plan.
@@ -228,7 +258,7 @@ function: function-bf_partition function-whitby_bf
 # CONTINUOUS INTEGRATION
 # Model, vectors, function sign-off, the flow as far as it goes, its checks, early sign-off and equivalence.
 ci: model-test cases-check bank-latency function final-bf_partition final-whitby_bf check-bf_partition check-whitby_bf test-check-floorplan \
-    check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity
+    check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew test-spare-check
 
 .PHONY: check-slack
 check-slack: final-bf_partition final-whitby_bf
@@ -261,6 +291,31 @@ bank-latency: $(KIT_SEQ_MODEL)
 	$(BUILD)/bank_latency/sim | tee $(BUILD)/bank_latency.log
 	grep -qx "BENCH PASS" $(BUILD)/bank_latency.log
 	! grep -q "BENCH FAIL" $(BUILD)/bank_latency.log
+
+# SPARE CELL CHECK
+# The check that the place and final stages run must reject a register out of reach and a spare that moved.
+SPARE_TEST := $(BUILD)/spare_test
+.PHONY: test-spare-check
+
+# spare_check(case, environment)
+define spare_check
+	mkdir -p $(SPARE_TEST)/$(1) && cd $(SPARE_TEST)/$(1) && env LEVEL=bf_partition FLOW_DIR=$(ROOT)/flow $(2) \
+	  PREVIOUS_DB=$(abspath $(BUILD)/bf_partition/final/final.odb) \
+	  $(PNR) -threads 1 -no_init -no_splash -exit $(ROOT)/tests/spare_check_on_db.tcl > check.log 2>&1
+endef
+
+test-spare-check: $(BUILD)/bf_partition/final/final.odb
+	rm -rf $(SPARE_TEST)
+	$(call spare_check,clean,SPARE_PLACED=$(abspath $(BUILD)/bf_partition/place/spares.tsv)) \
+	  || { tail -n 5 $(abspath $(SPARE_TEST))/clean/check.log; echo "the spare check failed the final layout"; exit 1; }
+	@if $(call spare_check,reach,SPARE_REACH=1.0); then echo "the spare check passed a 1 um reach"; exit 1; fi
+	grep -q "from the nearest cluster, over 1.00 um" $(SPARE_TEST)/reach/check.log
+	mkdir -p $(SPARE_TEST)/moved
+	awk -F'\t' -v OFS='\t' 'NR == 1 { $$3 += 54 } { print }' $(BUILD)/bf_partition/place/spares.tsv > $(SPARE_TEST)/moved/placed.tsv
+	@if $(call spare_check,moved,SPARE_PLACED=$(abspath $(SPARE_TEST)/moved/placed.tsv)); then \
+	  echo "the spare check passed a moved spare"; exit 1; fi
+	grep -q "1 spare cells differ" $(SPARE_TEST)/moved/check.log
+	@echo "the spare check rejected a 1 um reach and a moved spare, as it must"
 
 # THRESHOLD VOLTAGE MIX
 # Cells are counted by flavour from their names, with SLVT held to a share of the standard cells.
@@ -309,7 +364,7 @@ XCHECK_CYCLES ?= 200
 XCHECK_SEED ?= 1
 XCHECK_SEEDS ?= 1 2
 XCHECK_PLUSARGS ?=
-XCHECK_KIT_CELLS := ICGx1 INVx1 AO22x1
+XCHECK_KIT_CELLS := ICGx1 INVx1 AO22x1 TIEHIx1 TIELOx1
 XCHECK_KIT_MODELS := $(XCHECK)/kit_cells.v
 XCHECK_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/whitby_bf.json'))['files']))")
 XCHECK_FILES = $(XCHECK_RTL) $(sort $(wildcard models/*.v)) $(XCHECK_KIT_MODELS) tb/reset_xcheck_tb.sv
@@ -408,6 +463,57 @@ test-clamp-parity: $(XCHECK_KIT_MODELS)
 	@! grep "^ERROR" $(CLAMP_PARITY)/patched/sim.log | grep -v "^ERROR edge [0-9]*: read of 0004: rdata" \
 	  || { echo "the patched run failed for another reason as well"; exit 1; }
 	@echo "the clamp run rejected the patched RTL, as it must"
+
+# CLOCK SLEW CHECK
+# The clock slew check must stop the top's clock stage when two focus tables hang on one register leaf, as
+# they did before the fix of run so11. The stage is rebuilt in a scratch folder from the stitched database,
+# with a copy of the flow whose cts.tcl is patched, and the check must fail on a register clock pin at TT.
+CTS_SLEW_TEST := $(BUILD)/test_cts_slew
+CTS_SLEW_PATCH := tests/patches/cts_two_memories_one_leaf.patch
+CTS_SLEW_STAGE := $(CTS_SLEW_TEST)/whitby_bf/cts
+.PHONY: test-cts-slew
+
+test-cts-slew: $(BUILD)/whitby_bf/cts/clock_slew.pass
+	@rm -rf $(CTS_SLEW_TEST) && mkdir -p $(CTS_SLEW_TEST)/patched $(CTS_SLEW_STAGE)
+	@date +%s > $(CTS_SLEW_TEST)/start
+	cp -r flow $(CTS_SLEW_TEST)/patched/
+	patch -p1 -d $(CTS_SLEW_TEST)/patched --forward --batch < $(CTS_SLEW_PATCH) > $(CTS_SLEW_TEST)/patch.log 2>&1 \
+	  || { cat $(CTS_SLEW_TEST)/patch.log; echo "clock slew test: the patch does not apply"; exit 1; }
+	@! cmp -s flow/cts.tcl $(CTS_SLEW_TEST)/patched/flow/cts.tcl || { echo "clock slew test: the patch changed nothing"; exit 1; }
+	cd $(CTS_SLEW_STAGE) && env LEVEL=whitby_bf FLOW_DIR=$(abspath $(CTS_SLEW_TEST))/patched/flow THREADS=$(THREADS) \
+	  NETLIST=$(abspath $(call netlist,whitby_bf)) SDC=$(abspath $(firstword $(call sdc,whitby_bf))) \
+	  PREVIOUS_DB=$(abspath $(BUILD)/whitby_bf/stitch/stitch.odb) $(ENV_whitby_bf) \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(abspath $(CTS_SLEW_TEST))/patched/flow/cts.tcl > cts.log 2>&1 \
+	  || { tail -n 40 cts.log; echo "clock slew test: the patched clock stage ended in an error"; exit 1; }
+	@grep "^CTS .* on clknet_" $(CTS_SLEW_STAGE)/cts.log
+	@test -n "$$(sed -n 's/^CTS .* on \(clknet_[^,]*\),.*/\1/p' $(CTS_SLEW_STAGE)/cts.log | sort | uniq -d)" \
+	  || { echo "clock slew test: the patched stage hung no two tables on one leaf"; exit 1; }
+	@if $(call clock_slew,whitby_bf,$(CTS_SLEW_STAGE)) > $(CTS_SLEW_TEST)/check.log 2>&1; then \
+	  cat $(CTS_SLEW_TEST)/check.log; echo "the clock slew check passed two tables on one leaf"; exit 1; fi
+	@cat $(CTS_SLEW_TEST)/check.log
+	@grep -q "^CLOCK SLEW FAIL whitby_bf:" $(CTS_SLEW_TEST)/check.log \
+	  || { echo "clock slew test: the check ended without its verdict"; exit 1; }
+	@grep -q "^MISS: TT clk: [0-9.]* ps at gen_table\[[0-3]\]\.u_table_port\.[^ ]*/CLK, above" $(CTS_SLEW_STAGE)/clock_slew.rpt \
+	  || { echo "clock slew test: the check failed for another reason"; exit 1; }
+	@! grep "^MISS:" $(CTS_SLEW_STAGE)/clock_slew.rpt | grep -v "^MISS: TT clk: [0-9.]* ps at gen_table" \
+	  || { echo "clock slew test: the check failed for another reason as well"; exit 1; }
+	@echo "the clock slew check rejected two tables on one leaf, as it must ($$(( $$(date +%s) - $$(cat $(CTS_SLEW_TEST)/start) )) s)"
+	@mkdir -p $(CTS_SLEW_TEST)/figures
+	head -n -1 $(BUILD)/whitby_bf/cts/clock_slew_TT.txt > $(CTS_SLEW_TEST)/figures/clock_slew_TT.txt
+	$(call clock_slew_reject,TT=$(CTS_SLEW_TEST)/figures/clock_slew_TT.txt,ends before its last figure)
+	sed '5s/ [0-9.]* / fast /' $(BUILD)/whitby_bf/cts/clock_slew_TT.txt > $(CTS_SLEW_TEST)/figures/clock_slew_TT.txt
+	$(call clock_slew_reject,TT=$(CTS_SLEW_TEST)/figures/clock_slew_TT.txt,cannot read 'pin)
+	$(call clock_slew_reject,TT=$(CTS_SLEW_TEST)/figures/missing.txt,cannot read)
+	@echo "the clock slew check rejected figures cut short, unreadable and missing, as it must"
+
+# clock_slew_reject(TT FIGURES, MISS)
+define clock_slew_reject
+	@if $(PYTHON) flow/check_clock_slew.py --level whitby_bf --report $(CTS_SLEW_TEST)/figures/check.rpt \
+	    --figures SS=$(BUILD)/whitby_bf/cts/clock_slew_SS.txt $(1) FF=$(BUILD)/whitby_bf/cts/clock_slew_FF.txt \
+	    > /dev/null; then echo "check_clock_slew.py passed $(1)"; exit 1; fi
+	@grep -F "MISS: corner TT: " $(CTS_SLEW_TEST)/figures/check.rpt | grep -F "$(2)"
+
+endef
 
 # SCAN SHIFT
 # Every chain of the final netlist is flushed, before and after one capture clock.
@@ -737,6 +843,7 @@ handoff-check: handoff
 	$(PYTHON) flow/check_handoff_gds.py --gds $(HANDOFF_CHECK_VIEWS)/whitby_bf.gds --lef $(HANDOFF_CHECK_VIEWS)/whitby_bf.lef \
 	  $(addprefix --block ,$(HANDOFF_GDS_BLOCKS)) > $(HANDOFF_CHECK)/gds.rpt || { cat $(HANDOFF_CHECK)/gds.rpt; status=1; }; \
 	tail -n 1 $(HANDOFF_CHECK)/gds.rpt; \
+	$(MAKE) --no-print-directory handoff-check-lef VIEWS=$(VIEWS) || status=1; \
 	for run in $(HANDOFF_CHECK_RUNS); do \
 	  $(MAKE) --no-print-directory handoff-check-$$run VIEWS=$(VIEWS) || status=1; done; \
 	echo "read-back: $$(( $$(date +%s) - $$(cat $(HANDOFF_CHECK)/start) )) s"; exit $$status
@@ -744,8 +851,34 @@ handoff-check: handoff
 $(addprefix handoff-check-,$(HANDOFF_CHECK_RUNS)): handoff-check-%:
 	$(call readback,$(firstword $(subst ., ,$*)),$(lastword $(subst ., ,$*)))
 
+# PARTITION LEF
+# The hand-off LEF read into the partition's final database, against that layout and against the
+# abstract that the top's database holds.
+# lef_session(SOURCE, LEVEL, SETTINGS)
+define lef_session
+	cd $(HANDOFF_CHECK) && env LEVEL=$(2) FLOW_DIR=$(ROOT)/flow SOURCE=$(1) DESCRIPTION=lef.$(1).txt $(3) \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/handoff_lef.tcl > lef.$(1).log 2>&1 \
+	  || { tail -n 20 lef.$(1).log; echo "read-back: lef.$(1).log ended in an error"; exit 1; }
+
+endef
+
+.PHONY: handoff-check-lef
+handoff-check-lef: VIEWS = $(abspath $(HANDOFF_CHECK_VIEWS))
+handoff-check-lef:
+	@mkdir -p $(HANDOFF_CHECK)
+	@rm -f $(HANDOFF_CHECK)/lef.*
+	$(call lef_session,top,whitby_bf,$(HANDOFF_TOP_DB))
+	$(call lef_session,layout,bf_partition,PREVIOUS_DB=$(abspath $(HANDOFF_FINAL_bf_partition))/final.odb)
+	$(call lef_session,lef,bf_partition,PREVIOUS_DB=$(abspath $(HANDOFF_FINAL_bf_partition))/final.odb \
+	  HANDOFF_LEF=$(VIEWS)/bf_partition.lef)
+	$(PYTHON) flow/check_handoff_lef.py --lef $(HANDOFF_CHECK)/lef.lef.txt --layout $(HANDOFF_CHECK)/lef.layout.txt \
+	  --top $(HANDOFF_CHECK)/lef.top.txt --report $(HANDOFF_CHECK)/lef.rpt > /dev/null \
+	  || { cat $(HANDOFF_CHECK)/lef.rpt; exit 1; }
+	@tail -n 1 $(HANDOFF_CHECK)/lef.rpt
+
 # The read-back must stop on a LEF that lacks one of the netlist's ports, on a pin off its layer and on
-# a Liberty view without one port's arcs,
+# a Liberty view without one port's arcs, the partition's LEF read-back on a pin moved or missing, a
+# wrong size and a file cut short,
 # the GDS check must refuse a LEF of another size, and the figure check must refuse a slack off the
 # netlists' by more than its tolerance, a negative slack, a blocked M9, a missing supply pin, figures
 # with an interface missing and figures of a session that ended early. The SDC writer must stop on a
@@ -758,6 +891,20 @@ HANDOFF_TEST_EDITS := s/^setup_beam_out_ps.*/setup_beam_out_ps~180.0/:view~reads
   s/^hold_sample_in_ps.*/hold_sample_in_ps~-1.0/:misses~by \
   s/^obstructions_M9.*/obstructions_M9~1/:obstructions_M9~is~1 \
   s/^supply_pins_VSS_M9.*/supply_pins_VSS_M9~0/:supply_pins_VSS_M9~is~0
+
+# Broken copies of the partition's LEF, each with the miss that the LEF read-back must report
+HANDOFF_TEST_LEF_PIN := scan_in[3]
+HANDOFF_TEST_LEF_CASES := moved missing size cut
+
+# lef_reject(CASE, MISS)
+define lef_reject
+	@if $(MAKE) --no-print-directory handoff-check-lef VIEWS=$(abspath $(HANDOFF_TEST))/lef/$(1) \
+	    HANDOFF_CHECK=$(HANDOFF_TEST)/lef/$(1)/check > $(HANDOFF_TEST)/lef/$(1).log 2>&1; then \
+	  echo "the LEF read-back passed the $(1) case"; exit 1; fi
+	@grep -F "$(2)" $(HANDOFF_TEST)/lef/$(1).log \
+	  || { tail -n 20 $(HANDOFF_TEST)/lef/$(1).log; echo "the LEF read-back failed the $(1) case for another reason"; exit 1; }
+
+endef
 
 # handoff_reject(EDIT:MISS)
 define handoff_reject
@@ -787,6 +934,21 @@ test-handoff-check: handoff-check
 	@if $(PYTHON) flow/check_handoff_gds.py --gds $(HANDOFF)/whitby_bf.gds --lef $(HANDOFF_TEST)/narrow.lef \
 	    > $(HANDOFF_TEST)/gds.rpt; then echo "check_handoff_gds.py passed a LEF of another size"; exit 1; fi
 	@grep "MISS: the GDS spans" $(HANDOFF_TEST)/gds.rpt
+	@mkdir -p $(addprefix $(HANDOFF_TEST)/lef/,$(HANDOFF_TEST_LEF_CASES))
+	awk -v pin='$(HANDOFF_TEST_LEF_PIN)' '$$1 == "PIN" { inside = ($$2 == pin) } \
+	  inside && $$1 == "RECT" { $$3 += 0.96; $$5 += 0.96; $$0 = "        " $$0 } { print }' \
+	  $(HANDOFF)/bf_partition.lef > $(HANDOFF_TEST)/lef/moved/bf_partition.lef
+	awk '$$1 == "PIN" && $$2 == "psum_valid" { skip = 1 } !skip { print } $$1 == "END" && $$2 == "psum_valid" { skip = 0 }' \
+	  $(HANDOFF)/bf_partition.lef > $(HANDOFF_TEST)/lef/missing/bf_partition.lef
+	sed 's/^  SIZE 82.08 BY /  SIZE 82.512 BY /' $(HANDOFF)/bf_partition.lef > $(HANDOFF_TEST)/lef/size/bf_partition.lef
+	head -c 20000 $(HANDOFF)/bf_partition.lef > $(HANDOFF_TEST)/lef/cut/bf_partition.lef
+	@for case in $(HANDOFF_TEST_LEF_CASES); do \
+	  cmp -s $(HANDOFF)/bf_partition.lef $(HANDOFF_TEST)/lef/$$case/bf_partition.lef \
+	    && { echo "the $$case LEF equals the hand-off LEF"; exit 1; }; done; true
+	$(call lef_reject,moved,MISS: against the final layout$(comma) only in the hand-off LEF: $(HANDOFF_TEST_LEF_PIN) INPUT)
+	$(call lef_reject,missing,MISS: pin psum_valid of the final layout is missing from the LEF)
+	$(call lef_reject,size,MISS: the LEF is 82.512 by 181.440 um)
+	$(call lef_reject,cut,read-back: lef.lef.log ended in an error)
 	@mkdir -p $(HANDOFF_TEST)/layer/views $(HANDOFF_TEST)/layer/check
 	@for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_TEST)/layer/views/$$view; done
 	rm $(HANDOFF_TEST)/layer/views/whitby_bf.lef
