@@ -5,7 +5,7 @@ set start [clock milliseconds]
 
 # Spare cells and the metal-programmable tie cells of the ID register; every other cell may only
 # have an input pin moved from one net to another.
-set spare_patterns {spare_* *id_rev_tie*}
+set spare_patterns {spare_* u_axi.u_revision.g_bit*}
 
 proc refuse {line message} {
     puts "METAL ECO REFUSED: $message"
@@ -109,23 +109,30 @@ foreach name $new_nets {
 set touched_nets [dict create]
 set touched_cells [dict create]
 set touched_pins {}
-# Spares are dont_touch, which bars rewiring as well, so it is lifted for the change and set again.
+# Spares and their tie nets are dont_touch, which bars rewiring as well, so it is lifted for each
+# change and set again.
+proc with_touch {object script} {
+    set touch [$object isDoNotTouch]
+    $object setDoNotTouch 0
+    uplevel 1 $script
+    $object setDoNotTouch $touch
+}
+
 foreach change $changes {
     lassign $change verb iterm net_name line
     set inst [$iterm getInst]
-    set touch [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
     set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        dict set touched_nets [$old getName] 1
-        $iterm disconnect
+    with_touch $inst {
+        if {$old ne "NULL"} {
+            dict set touched_nets [$old getName] 1
+            with_touch $old { $iterm disconnect }
+        }
+        if {$verb eq "connect"} {
+            set net [find_net $net_name]
+            with_touch $net { $iterm connect $net }
+            dict set touched_nets [$net getName] 1
+        }
     }
-    if {$verb eq "connect"} {
-        set net [find_net $net_name]
-        $iterm connect $net
-        dict set touched_nets [$net getName] 1
-    }
-    $inst setDoNotTouch $touch
     dict set touched_cells [$inst getName] [expr {[is_spare $inst] ? "spare" : "logic"}]
     lappend touched_pins [list [$inst getName]/[[$iterm getMTerm] getName] \
         [expr {$old eq "NULL" ? "-" : [$old getName]}] [expr {$verb eq "connect" ? $net_name : "-"}]]

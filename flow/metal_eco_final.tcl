@@ -13,12 +13,22 @@ foreach corner $repair_corners {
 }
 set block [ord::get_db_block]
 
-# The DEF carries no dont_touch, so the spares get it back for the next change.
+# The DEF carries no dont_touch, so the spares and the revision ties get it back for the next change.
 set spares 0
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] || [string match u_axi.u_revision.g_bit* [$inst getName]]} {
         $inst setDoNotTouch 1
         incr spares
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_*_low [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match u_axi.u_revision.g_bit* [[$iterm getInst] getName]]} {
+            $net setDoNotTouch 1
+        }
     }
 }
 write_db metal_eco.odb
