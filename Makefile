@@ -1072,9 +1072,11 @@ rehearsal-$(1): $(BUILD)/$(2)/final/final.gds
 	@rm -rf $(REHEARSAL)/$(1) && mkdir -p $(REHEARSAL)/$(1)/base $(REHEARSAL)/$(1)/tree
 	cp $(BUILD)/$(2)/final/final.odb $(BUILD)/$(2)/final/final.def $(REHEARSAL)/$(1)/base/
 	$$(call metal_eco,$(2),tests/eco/$(1)/changes.eco,$(REHEARSAL)/$(1)/base,$(REHEARSAL)/$(1)/metal_eco)
-	cp -r rtl tb tests $(REHEARSAL)/$(1)/tree/
+	cp -r rtl tb tests model $(REHEARSAL)/$(1)/tree/
 	patch -p1 -d $(REHEARSAL)/$(1)/tree --forward --batch < tests/eco/$(1)/rtl.patch > $(REHEARSAL)/$(1)/patch.log 2>&1 \
 	  || { cat $(REHEARSAL)/$(1)/patch.log; echo "tests/eco/$(1)/rtl.patch does not apply"; exit 1; }
+	cmp -s tests/gen_cases.py $(REHEARSAL)/$(1)/tree/tests/gen_cases.py \
+	  || $(PYTHON) $(REHEARSAL)/$(1)/tree/tests/gen_cases.py > $(REHEARSAL)/$(1)/cases.log
 	files=""; for file in $(RTL_FILES); do \
 	  if cmp -s $$$$file $(REHEARSAL)/$(1)/tree/$$$$file; then files="$$$$files $$$$file"; \
 	  else files="$$$$files $(REHEARSAL)/$(1)/tree/$$$$file"; fi; done; \

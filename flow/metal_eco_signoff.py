@@ -64,6 +64,26 @@ def main():
     with open(f"designs/{args.level}.json") as stream:
         design = json.load(stream)
     design["files"] = [patched(path, tree) for path in design["files"]]
+
+    # Where the patch changes the bench's vectors, a copy of the bench reads them from the rehearsal.
+    cases = "tests/cases"
+    if "data" in design["bench"] and cases in design["bench"]["data"] and os.path.isdir(os.path.join(tree, cases)):
+        fresh = os.path.join(tree, cases)
+        changed_cases = [name for name in sorted(os.listdir(cases)) if name.endswith((".stim", ".beam"))
+                         and not filecmp.cmp(os.path.join(cases, name), os.path.join(fresh, name), shallow=False)]
+        if changed_cases:
+            readers = 0
+            for path in design["bench"]["files"]:
+                with open(path) as stream:
+                    text = stream.read()
+                if f'"{cases}/"' in text:
+                    readers += 1
+                    with open(os.path.join(tree, path), "w") as stream:
+                        stream.write(text.replace(f'"{cases}/"', f'"{fresh}/"'))
+            if not readers:
+                fail(f"no file of the bench reads its vectors from {cases}")
+            design["bench"]["data"] = [fresh if path == cases else path for path in design["bench"]["data"]]
+            print(f"metal_eco_signoff: the bench reads {fresh}, where {', '.join(changed_cases)} changed")
     design["bench"]["files"] = [patched(path, tree) for path in design["bench"]["files"]]
     changed = [path for path in design["files"] + design["bench"]["files"] if path.startswith(tree)]
     if not changed:
