@@ -371,14 +371,20 @@ XCHECK_FILES = $(XCHECK_RTL) $(sort $(wildcard models/*.v)) $(XCHECK_KIT_MODELS)
 .PHONY: reset-xcheck reset-xcheck-random test-reset-xcheck
 
 # The kit has RVT models only, so the cells that the RTL instantiates are cut out and renamed.
-$(XCHECK_KIT_MODELS): $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*RVT*.v)
+# The list of cells is a prerequisite by content, so that a cell added to it rebuilds the models.
+$(XCHECK)/kit_cells.list: FORCE
+	@mkdir -p $(@D)
+	@echo "$(XCHECK_KIT_CELLS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(XCHECK_KIT_MODELS): $(XCHECK)/kit_cells.list $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*RVT*.v)
 	@mkdir -p $(@D)
 	awk -v cells="$(XCHECK_KIT_CELLS)" \
 	  'BEGIN { split(cells, list, " "); for (i in list) wanted[list[i] "_ASAP7_75t_R"] = 1 } \
 	   $$1 == "module" && ($$2 in wanted) { keep = 1; delete wanted[$$2] } \
 	   $$1 == "primitive" && $$2 == "altos_latch" && !latch++ { keep = 1 } \
 	   keep { print } \
-	   /^end(module|primitive)/ { keep = 0 }' $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@.new
+	   /^end(module|primitive)/ { keep = 0 }' $(filter %.v,$^) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@.new
 	@test "$$(grep -c '^module' $@.new)" -eq $(words $(XCHECK_KIT_CELLS)) \
 	  || { echo "kit models: not every one of $(XCHECK_KIT_CELLS) was found"; rm -f $@.new; exit 1; }
 	@mv $@.new $@
