@@ -413,7 +413,12 @@ class Checker:
         plain = [twins[i] for i in range(0, len(twins), 2)]
         scan = [twins[i] for i in range(1, len(twins), 2)]
         left = [n for n, c in self.d["components"].items() if c["master"].startswith(tuple(plain))]
-        flops = {n for n, c in self.d["components"].items() if c["master"].startswith(tuple(scan))}
+        # Spare flops stand outside the chains with their scan pins tied, and are checked by the spare check.
+        flops = {n for n, c in self.d["components"].items()
+                 if c["master"].startswith(tuple(scan)) and not n.startswith("spare_")}
+        spares = sum(n.startswith("spare_") and c["master"].startswith(tuple(scan))
+                     for n, c in self.d["components"].items())
+        self.passes.append(f"scan: {spares} spare flops left out of the chains")
         self.expect(not left, f"scan: {len(left)} flops not swapped {left[:3]}")
         self.expect(len(flops) > 0, f"scan: {len(flops)} scan flops")
         pin_net = {}
