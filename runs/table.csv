@@ -57,3 +57,6 @@ rv11,cfaa5f7,bf_partition,cts,,,,,,,,"clock slew check of the release tree, plac
 rv11,cfaa5f7,whitby_bf,cts,,,,,,,,"same check: 56.2 ps at TT (sign-off so13 45.7), 70.4 ps SS, 49.7 ps FF; table clock pin 80.2 ps at TT not judged; test-cts-slew with two tables on one leaf: 96.1 ps at TT (so11 99.1), CLOCK SLEW FAIL as required, 94 to 110 s at THREADS=3"
 rv12,999d11b,whitby_bf,signoff,,,,,,,,"signoff --only sdc on the so13 layout with chain 8's ports at 740 ps in the configuration: sdc passes (21 of 21), no entry unmatched (PARTIAL)"
 h3,999d11b,whitby_bf,handoff,28.1,0.0,11.1,,,,,"make test-handoff-check on the release build: every mode and corner passes as in h2; partition LEF equal to its final layout and the top's abstract (263 pins, 329 shapes, M1-M6 and Vt layers obstructed); four broken LEFs rejected"
+me1,6191eee,bf_partition,signoff,11.9,0.0,10.1,0,0,6670.1,43947,"release 1.1 partition rebuilt on this branch, signoff --record -j 4: SIGNOFF PASS (28 checks), 34 min; the reference for the top rehearsal's levels check"
+me2,6191eee,bf_partition,metal eco,11.9,0.0,10.1,0,0,6670.1,43947,"rehearsal clamp_collision: 11 cells (10 spares), 34 pins, 19 nets (10 new), no other DEF entry changed, stage 78 s; SIGNOFF PASS (30 checks, frozen 0 cells moved or resized, 19 nets rerouted, equiv and rtl against the patched RTL), 35 min"
+me3,6191eee,whitby_bf,metal eco,29.8,0.0,7.9,0,0,2948.7,20465,"rehearsal revision_02 (0x01 to 0x02): 4 revision ties, 4 pins, 4 nets, no other DEF entry changed, stage 159 s; SIGNOFF PASS (31 checks with levels, frozen with clock_tree, 2 nets rerouted), 67 min"
