@@ -60,3 +60,6 @@ h3,999d11b,whitby_bf,handoff,28.1,0.0,11.1,,,,,"make test-handoff-check on the r
 mu3,40d72d0,bf_partition,mutants,,,,,,,,"mutants check as the release judges it (top-level testbench alone): all 29 of 30, control 14 of 20 (bar 14); the six survivors cannot show at the top ports"
 mu4,40d72d0,whitby_bf,mutants,,,,,,,,"mutants check as the release judges it: all 29 of 30, control 16 of 20; top-level testbench unchanged (12 runs, 4.85 s in fn3)"
 mt1,78da8e4,bf_partition,mutants,,,,,,,,"survivor miter (tests/survivors/run.sh): no survivor changes a top output over the 12 runs; 108 and 91 show with seeds 2 and 3 edges early"
+me1,6191eee,bf_partition,signoff,11.9,0.0,10.1,0,0,6670.1,43947,"release 1.1 partition rebuilt on this branch, signoff --record -j 4: SIGNOFF PASS (28 checks), 34 min; the reference for the top rehearsal's levels check"
+me2,6191eee,bf_partition,metal eco,11.9,0.0,10.1,0,0,6670.1,43947,"rehearsal clamp_collision: 11 cells (10 spares), 34 pins, 19 nets (10 new), no other DEF entry changed, stage 78 s; SIGNOFF PASS (30 checks, frozen 0 cells moved or resized, 19 nets rerouted, equiv and rtl against the patched RTL), 35 min"
+me3,6191eee,whitby_bf,metal eco,29.8,0.0,7.9,0,0,2948.7,20465,"rehearsal revision_02 (0x01 to 0x02): 4 revision ties, 4 pins, 4 nets, no other DEF entry changed, stage 159 s; SIGNOFF PASS (31 checks with levels, frozen with clock_tree, 2 nets rerouted), 67 min"
