@@ -685,6 +685,24 @@ cell to its twin, which is a change of metal and vias only. The cells are
 ``u_axi.u_revision.g_bit[n].u_high`` and ``u_low``, held as written by
 synthesis and locked in place like the spares.
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A new revision is made in metal and vias alone. For each revision bit that
+changes, the bit's read net moves from its tie cell to the twin beside it, and
+the open net of the unused cell moves the other way. A logic fix is first
+written and proved as an RTL change and synthesized. The changed cone is then
+mapped by hand onto the nearest spare cluster, taking its inputs from buffered
+nets near the cluster rather than from a register's own output, and clocking a
+spare flop from the nearest leaf of the register tree with its scan pins left
+tied. Either change is a file of connections on the final layout. The
+metal-only ECO stage refuses a file that would add, remove, move or resize a
+cell, or rewire a logic cell beyond moving one of its inputs. It routes only
+the changed nets, holds every other wire as it was, and writes a new
+database, DEF, netlist, SPEF and GDS. Sign-off then judges the result whole,
+with a ``[frozen]`` table against the released layout and equivalence against
+the netlist of the changed RTL.
+
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
