@@ -11,7 +11,7 @@ interface.
 
 Every figure below stands in a table that names the run which gave it, as
 listed in the run table (``runs/table.csv``). The figures are those of release
-1.0 (commit 3bc4e73), from one ``make signoff`` run on a fresh clone and the
+1.1 (commit 72d2da2), from one ``make signoff`` run on a fresh clone and the
 hand-off runs on its layouts:
 
 .. list-table:: Runs behind the figures
@@ -19,13 +19,13 @@ hand-off runs on its layouts:
 
    * - run
      - what it is
-   * - so12
-     - sign-off of the partition, whose layout equals that of run l8 byte for byte
-   * - so13
+   * - so14
+     - sign-off of the partition, on its layout built in the same run from an empty build folder
+   * - so15
      - sign-off of the top, on the top's layout built in the same run
-   * - f5
-     - flat timing across both levels on the layouts of so12 and so13
-   * - r2
+   * - f6
+     - flat timing across both levels on the layouts of so14 and so15
+   * - r3
      - ``signoff run --release`` on the same layouts
    * - h2
      - the hand-off views built from the same layouts and read back
@@ -39,10 +39,12 @@ and budgets) carry no run.
 .. image:: images/whitby_bf.png
    :width: 600
 
-The picture is the merged GDS of the release layout (runs so12 and so13), drawn
-by ``flow/gds_image.py`` with the supply layers above M7 left out. The
-partitions stand in the middle row, each with its eight banks in two columns,
-and the focus tables in the west column.
+The picture is the merged GDS of release 1.0's layout (runs so12 and so13),
+drawn by ``flow/gds_image.py`` with the supply layers above M7 left out. It has
+not been drawn again for release 1.1, so it shows no spare-cell clusters, but
+the outline, the macros and the partitions stand where they are in release 1.1.
+The partitions stand in the middle row, each with its eight banks in two
+columns, and the focus tables in the west column.
 
 Outline and placement
 ---------------------
@@ -59,19 +61,19 @@ Outline and placement
      - 434.592 x 213.84
      - 92,933
      - 432.432 x 211.68
-     - so13
+     - so15
    * - ``bf_partition``
      - 82.08 x 181.44
      - 14,893
      - 79.92 x 179.28
-     - so12
+     - so14
 
 Both outlines have been fixed since RTL freeze. Positions below are in um from
 the die's south-west corner. The top's macros are placed by
 ``flow/whitby_bf/macros.tcl``, and the final DEF holds them here (the DEF
 writes R0 as N and MY as FN):
 
-.. list-table:: Macros in the final DEF of the top, run so13
+.. list-table:: Macros in the final DEF of the top, run so15
    :header-rows: 1
 
    * - instance
@@ -135,7 +137,7 @@ stand in the flow's order rather than in bit order, so each pin's position is
 read from the final DEF (``build/whitby_bf/final/final.def``) or the block's
 LEF. The positions below move whenever the top is placed again.
 
-.. list-table:: Top pins in the final DEF of run so13, by edge from west to east and from south to north
+.. list-table:: Top pins in the final DEF of run so15, by edge from west to east and from south to north
    :header-rows: 1
 
    * - edge, layer
@@ -143,7 +145,7 @@ LEF. The positions below move whenever the top is placed again.
      - pins
      - order
    * - north, M5 (x)
-     - 54.684
+     - 54.588
      - ``smp_valid``
      -
    * - north, M5 (x)
@@ -151,13 +153,13 @@ LEF. The positions below move whenever the top is placed again.
      - ``smp_data[511:0]``
      - element e (bits 16e+15:16e) over its partition, elements 0 to 31 from west to east
    * - south, M5 (x)
-     - 111.804
+     - 221.724
      - ``beam_valid``
-     - south of ``u_part0``
+     - south of ``u_part1``
    * - south, M5 (x)
-     - 219.516 to 242.364
+     - 224.700 to 248.124
      - ``beam_data[127:0]``
-     - flow's order, south of the east end of ``u_part1``
+     - flow's order, south of the east end of ``u_part1`` and the channel east of it
    * - south, M5 (x)
      - 250.764
      - ``clk``
@@ -171,28 +173,28 @@ LEF. The positions below move whenever the top is placed again.
      - ``scan_in[7:2]``
      - 7 to 2 from the south
    * - west, M4 (y)
-     - 36.252
-     - ``scan_out[8]``
-     -
-   * - west, M4 (y)
-     - 42.972
+     - 42.204
      - ``scan_en``
      -
    * - west, M4 (y)
-     - 49.308
+     - 47.292
+     - ``scan_out[8]``
+     -
+   * - west, M4 (y)
+     - 53.340
      - ``s_axi_rresp[0]``
      -
    * - west, M4 (y)
-     - 50.076
+     - 55.068
      - ``test_mode``
      -
    * - west, M4 (y)
-     - 55.260
+     - 67.068
      - ``rst_n``
      -
    * - west, M4 (y)
-     - 76.284 to 116.412
-     - the other 113 ``s_axi_*`` pins, ``axi_aresetn`` (93.948) and ``axi_aclk`` (106.908)
+     - 76.668 to 115.644
+     - the other 113 ``s_axi_*`` pins, ``axi_aresetn`` (101.820) and ``axi_aclk`` (105.468)
      - flow's order
    * - west, M4 (y)
      - 171.996 to 173.532
@@ -208,7 +210,7 @@ over the partition that serves it. Element 8p+s of partition p has the slot from
 x0 + 10.26s + 0.1 to x0 + 10.26(s+1) - 0.1 um, where x0 is the partition's west
 edge.
 
-.. list-table:: Sample pins in the final DEF of run so13, all 512 in their element's slot
+.. list-table:: Sample pins in the final DEF of run so15, all 512 in their element's slot
    :header-rows: 1
 
    * - partition
@@ -322,49 +324,49 @@ least to spare on our side.
      - corner
      - run
    * - inputs on ``clk``, setup (``smp_valid`` to ``u_capture.u_data_gate``), sign-off
-     - +23.3 ps
+     - +29.8 ps
      - SS
-     - so13
+     - so15
    * - inputs on ``clk``, setup (same endpoint), flat
-     - +41.3 ps
+     - +40.0 ps
      - SS
-     - f5
+     - f6
    * - inputs on ``axi_aclk``, setup (``axi_aresetn`` to ``u_axi_reset.first_n``)
-     - +165.8 ps
+     - +163.5 ps
      - SS
-     - f5
+     - f6
    * - outputs on ``clk``, setup (``scan_out[7]``)
-     - +103.2 ps
+     - +119.0 ps
      - SS
-     - f5
+     - f6
    * - outputs on ``axi_aclk``, setup (``scan_out[8]``)
-     - +416.6 ps
+     - +468.8 ps
      - SS
-     - f5
+     - f6
    * - inputs on ``clk``, hold
-     - +14.1 ps
+     - +23.0 ps
      - FF
-     - f5
+     - f6
    * - inputs on ``axi_aclk``, hold
-     - +19.0 ps
+     - +15.8 ps
      - FF
-     - f5
+     - f6
    * - outputs on ``clk``, hold
-     - +25.8 ps
+     - +39.7 ps
      - FF
-     - f5
+     - f6
    * - outputs on ``axi_aclk``, hold
-     - +38.0 ps
+     - +38.6 ps
      - FF
-     - f5
-   * - whole subsystem, setup
-     - +5.2 ps
+     - f6
+   * - whole subsystem, setup (``u_part0``, ``g_lane[1].u_lane.u_farrow.square[0][10]``)
+     - +6.5 ps
      - SS
-     - f5
+     - f6
    * - whole subsystem, hold
-     - +8.2 ps
+     - +8.4 ps
      - FF
-     - f5
+     - f6
 
 Clocks
 ------
@@ -390,55 +392,55 @@ level's registers.
      - limit
      - run
    * - ``clk`` insertion (34,251 flops and 36 SRAM clock pins)
-     - 333.9 to 396.8 ps, mean 350.5
-     - 204.6 to 257.2 ps, mean 216.6
+     - 338.9 to 397.3 ps, mean 351.4
+     - 209.4 to 260.7 ps, mean 219.6
      - at most 650 ps
-     - f5
+     - f6
    * - ``clk`` skew
-     - 62.9 ps
-     - 52.6 ps
+     - 58.4 ps
+     - 51.3 ps
      - at most 120 ps
-     - f5
+     - f6
    * - ``axi_aclk`` insertion (462 flops)
-     - 365.4 to 368.9 ps, mean 367.4
-     - 219.1 to 224.4 ps, mean 221.5
+     - 362.3 to 367.1 ps, mean 365.3
+     - 217.6 to 221.2 ps, mean 219.6
      - at most 650 ps
-     - f5
+     - f6
    * - ``axi_aclk`` skew
+     - 4.8 ps
      - 3.6 ps
-     - 5.3 ps
      - at most 120 ps
-     - f5
+     - f6
    * - ``clk`` mean at the top's registers
-     - 362.6 ps
-     - 223.9 ps
+     - 359.1 ps
+     - 223.8 ps
      -
-     - f5
+     - f6
    * - spread of the top's 654 ``clk`` port registers
-     - 21.9 ps
-     - 8.5 ps
+     - 20.3 ps
+     - 8.2 ps
      - within 25 ps
-     - f5
+     - f6
    * - ``clk`` mean at each partition's registers
-     - 340.8 to 357.5 ps
-     - 210.3 to 221.7 ps
+     - 347.8 to 352.8 ps
+     - 214.3 to 224.7 ps
      -
-     - f5
+     - f6
    * - spread of each partition's 255 to 257 port registers
-     - 16.6 ps
-     - 8.8 ps
+     - 5.5 ps
+     - 2.9 ps
      - within 25 ps
-     - f5
+     - f6
    * - ``axi_aclk`` mean at the top's registers
-     - 367.4 ps
-     - 221.5 ps
+     - 365.3 ps
+     - 219.6 ps
      -
-     - f5
+     - f6
    * - spread of the top's 99 ``axi_aclk`` port registers
-     - 2.1 ps
-     - 2.8 ps
+     - 3.0 ps
+     - 1.2 ps
      - within 25 ps
-     - f5
+     - f6
 
 The insertion splits between the levels as the final stage of each level
 reports it:
@@ -451,25 +453,25 @@ reports it:
      - FF
      - run
    * - top pin to the four partition clock pins
-     - 173.7 to 191.8 ps
-     - 105.3 to 117.9 ps
-     - so13
+     - 171.1 to 176.1 ps
+     - 104.4 to 114.7 ps
+     - so15
    * - partition clock pin to its registers
-     - 176.4 to 199.9 ps (skew 23.5 ps)
-     - 105.3 to 120.8 ps
-     - so12
+     - 190.8 to 210.3 ps (skew 19.4 ps)
+     - 112.7 to 126.7 ps
+     - so14
    * - partition clock pin to its eight banks
-     - 196.2 to 202.0 ps
-     - 117.8 to 122.7 ps
-     - so12
+     - 207.2 to 213.4 ps
+     - 126.1 to 129.4 ps
+     - so14
    * - top pin to the top's own registers
-     - 340.8 to 381.2 ps (skew 40.5 ps)
-     - 214.4 to 241.1 ps
-     - so13
+     - 338.9 to 376.8 ps (skew 38.0 ps)
+     - 216.0 to 241.5 ps
+     - so15
    * - top pin to the focus tables
-     - 380.9 to 396.8 ps
-     - 240.2 to 257.2 ps
-     - so13
+     - 377.4 to 397.3 ps
+     - 239.7 to 260.7 ps
+     - so15
 
 The specification's clocking plan gave 200 ps to the top and 350 ps to the
 partition. The partition pins see the edge before the 200 ps of that plan, and
@@ -488,35 +490,35 @@ its Liberty view, so the top's figures cover its own registers:
      - limit
      - run
    * - ``clk`` mean arrival at SS, TT, FF
-     - 182.2, 136.4, 110.8 ps
-     - 370.4, 281.2, 230.9 ps
+     - 195.4, 146.3, 118.8 ps
+     - 363.4, 276.2, 227.5 ps
      -
-     - so12, so13
+     - so14, so15
    * - ``axi_aclk`` mean arrival at SS, TT, FF
      -
-     - 365.7, 273.0, 220.8 ps
+     - 363.9, 271.2, 219.0 ps
      -
-     - so13
+     - so15
    * - skew
-     - 22.8 ps
-     - 38.5 ps
+     - 19.2 ps
+     - 37.7 ps
      -
-     - so12, so13
+     - so14, so15
    * - port registers about the mean, ``clk``, SS
-     - 16.0 ps
-     - 23.0 ps
+     - 5.1 ps
+     - 19.7 ps
      - 37.0 ps (5% of the period)
-     - so12, so13
+     - so14, so15
    * - port registers about the mean, ``axi_aclk``, SS
      -
-     - 1.7 ps
+     - 2.7 ps
      - 74.1 ps (5% of the period)
-     - so13
+     - so15
    * - clock slew at TT
-     - 52.4 ps
-     - 45.7 ps
+     - 52.6 ps
+     - 52.6 ps
      - 60 ps
-     - so12, so13
+     - so14, so15
 
 Alignment of ``axi_aclk`` to ``clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -534,15 +536,15 @@ on its own estimates. The difference left after routing is small:
      - FF
      - run
    * - at the top's registers, flat timing
-     - +4.8 ps
+     - +6.2 ps
      -
-     - -2.4 ps
-     - f5
+     - -4.2 ps
+     - f6
    * - at the top's registers, sign-off
-     - -4.7 ps
-     - -8.2 ps
-     - -10.1 ps
-     - so13
+     - +0.4 ps
+     - -5.1 ps
+     - -8.5 ps
+     - so15
 
 Every timing run drives the two pins with the same edge at the same instant.
 We have not measured how much skew between the ``clk`` and ``axi_aclk`` pins
@@ -578,7 +580,7 @@ The supply pins are VDD and VSS on M9, 80 straps each, 1.6 um wide and running
 north to south from y = 1.071 to 212.769 um. A VSS and a VDD strap form a pair
 1.1 um apart, and the pairs repeat every 5.4 um, with VSS centred at
 x = 3.08 + 5.4k um and VDD at x = 5.78 + 5.4k um for k = 0 to 79 (final DEF,
-run so13). The chip's grid connects to these straps. No signal is routed on M8
+run so15). The chip's grid connects to these straps. No signal is routed on M8
 or M9.
 
 .. list-table:: Top grid, from ``flow/whitby_bf/settings.tcl`` and ``flow/whitby_bf/pdn.tcl``
@@ -643,7 +645,8 @@ A partition has M1 and M2 rails every 0.54 um, M5 straps as at the top, and
 M6 straps (0.288 um, 0.096 um apart, every 5.4 um) that are its supply pins.
 There are 34 VDD and 34 VSS pins running east to west from x = 1.08 to 81.0 um,
 with VSS centred at y = 1.593 + 5.4k um and VDD at y = 1.977 + 5.4k um in the
-partition (abstract LEF of run so12, read back in h3). Sign-off feeds each
+partition (abstract LEF of run so14, which is byte for byte release 1.0's LEF
+that run h3 read back). Sign-off feeds each
 partition pin at its middle, so the top grid puts an M7 pair on the middle of
 every pin and an M8
 pair over every pin row.
@@ -668,13 +671,13 @@ figures.
      - 0.72% (5.06 mV)
      - bank ``g_bank[5]``
      - 1%
-     - so12
+     - so14
    * - ``whitby_bf``
-     - 0.80% (5.59 mV)
-     - 0.83% (5.82 mV)
+     - 0.80% (5.61 mV)
+     - 0.83% (5.84 mV)
      - over ``u_part3`` (VDD) and ``u_part2`` (VSS)
      - 1%
-     - so13
+     - so15
 
 The worst drops of the two levels add to less than the 2%, and as they lie in
 different places, their sum is a bound.
@@ -688,26 +691,26 @@ power is left out.
    :header-rows: 1
 
    * - share
-     - partition, so12
-     - top, so13
+     - partition, so14
+     - top, so15
    * - clock network
-     - 4.68 mW
-     - 2.71 mW
+     - 4.81 mW
+     - 2.53 mW
    * - registers
-     - 16.37 mW
+     - 16.38 mW
      - 4.58 mW
    * - other logic
-     - 11.86 mW
-     - 4.20 mW
+     - 11.98 mW
+     - 4.08 mW
    * - macros
      - 50.32 mW (eight banks)
-     - 364.02 mW (four partitions at 83.23 mW each, four focus tables)
+     - 365.07 mW (four partitions at 83.49 mW each, four focus tables)
    * - leakage, included above
      - 1.09 mW
      - 0.54 mW
    * - total
-     - 83.23 mW
-     - 375.52 mW
+     - 83.49 mW
+     - 376.26 mW
    * - supply current at the typical 0.70 V, derived from the total and not measured
      -
      - about 0.54 A
@@ -755,26 +758,30 @@ frame. The rules are in the specification (sections Resets and Schedules):
      - ``clk``
      - 8 ``clk`` cycles
      - ``u_core_reset.first_n``
-     - 230 ps
-     - f5
+     - 195 ps
+     - so15
    * - ``axi_aresetn``
      - ``axi_aclk``
      - 4 ``axi_aclk`` cycles
      - ``u_axi_reset.first_n``
-     - 152 ps
-     - f5
+     - 158 ps
+     - f6
 
 The functional SDC bounds the wire from each reset pin to its first stage to
 one ``clk`` period and gives the reset pins no hold check, since the
-synchronisers take any arrival. The two delays above
-are read from the path reports of the flat run (arrival at the first stage less
-the input's external delay), and most of each is hold padding that scan shift
-needs.
+synchronisers take any arrival. Each delay above is the arrival at the first
+stage less the input's external delay. That of ``axi_aresetn`` is read from the
+path report of the flat run. The flat run reports only the three worst paths
+of each group, and the ``rst_n`` path is not among them, so its delay is read
+from the path report of the top's sign-off. Most of each delay is hold padding
+that scan shift needs.
 
 Scan
 ----
 
-Every flop is a scan flop, and the chains are stitched after placement. In
+Every flop of the design is a scan flop, and the chains are stitched after
+placement. The spare flops have their clock and scan pins tied and stay out of
+the chains (see Spare cells and revision). In
 scan shift ``test_mode`` and ``scan_en`` are both 1 and both clocks run at
 10 ns (100 MHz). ``scan_en`` selects the scan inputs and opens every clock
 gate. ``test_mode`` bypasses both reset synchronisers, so the tester drives
@@ -791,7 +798,7 @@ Every scan flop passes QN to the next scan input, so a chain of odd parity
 (flops plus inverters) gives at ``scan_out`` the complement of the bits shifted
 in.
 
-.. list-table:: Chains of the final netlists, scan shift check of the so12 and so13 run
+.. list-table:: Chains of the final netlists, scan shift check of the so14 and so15 run
    :header-rows: 1
 
    * - top chain
@@ -885,15 +892,15 @@ found no mismatch on any chain of either level.
    * - bits checked on each chain
      - 1,024 to 1,026
      - as in the chains table
-     - so12, so13
+     - so14, so15
    * - setup at SS, shift mode (sign-off)
      - +6.72 ns
-     - +6.47 ns
-     - so12, so13
+     - +6.48 ns
+     - so14, so15
    * - hold at FF, shift mode (sign-off)
-     - +7.5 ps
+     - +10.1 ps
      - +7.9 ps
-     - so12, so13
+     - so14, so15
 
 No test patterns or fault coverage have been produced, and there is no
 constraint for the capture mode. Equivalence of the netlists with the RTL is
@@ -904,8 +911,8 @@ Partition abstract
 
 ``make abstract-bf_partition`` writes the partition's LEF and one Liberty view
 per corner (SS, TT, FF) from the final, routed partition (``flow/abstract.tcl``).
-The views in use were written from the partition's layout of run so12, and the
-top of run so13 was built and signed off with them.
+The views in use were written from the partition's layout of run so14, and the
+top of run so15 was built and signed off with them.
 
 - The LEF is a block of 82.08 x 181.44 um with 261 signal pins and the VDD
   and VSS pins on M6. It obstructs M1 to M6 over the whole area, so the top
@@ -922,7 +929,7 @@ gives 444.4 ps outside and 296.3 ps inside. The budgets count from the
 partition's mean clock arrival at its registers (sign-off clock figures). In
 shift, every port has 3 ns each way at 10 ns.
 
-.. list-table:: Partition pins in the abstract LEF of run so12, by edge from west to east and from south to north
+.. list-table:: Partition pins in the abstract LEF of run so14, by edge from west to east and from south to north
    :header-rows: 1
 
    * - edge, layer
@@ -978,6 +985,60 @@ The budgets are those of ``constraints/bf_partition.func.sdc``. Within each
 group the bits stand in the flow's order, and the LEF gives each pin's exact
 place. The positions equal those of the partition's final DEF.
 
+Spare cells and revision
+------------------------
+
+Both levels carry clusters of spare cells in their base layers, so that a fix
+after tape-out needs new metal and vias only (specification, section Spare
+cells). A cluster holds 14 cells and the tie cell that holds their inputs low.
+The spares are placed after global placement, marked dont_touch and locked, and
+take no part in the clock trees or the scan chains. The final stage of each
+level checks that every spare is tied and stands where placement put it, and
+measures the Manhattan distance from every register to the centre of the
+nearest cluster:
+
+.. list-table:: Spare cells in the final layouts (``spares.rpt`` of the final stage)
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - area
+     - share of the standard-cell area
+     - reach of the farthest register
+     - bound
+     - run
+   * - ``bf_partition``
+     - 71
+     - 1,065
+     - 109.73 um2
+     - 1.65%
+     - 17.44 um
+     - 20 um
+     - so14
+   * - ``whitby_bf``
+     - 33
+     - 495
+     - 51.00 um2
+     - 1.73%
+     - 31.60 um
+     - 35 um
+     - so15
+
+The subsystem holds 4,755 spare cells in all, 1,065 in each partition and 495
+at the top.
+
+The ID register reads ``0x574246`` in bits 31 to 8 and the revision in bits 7
+to 0, ``0x01`` in release 1.1 (Whitby-BF interface). Each of the eight revision
+bits has a tie-high and a tie-low cell side by side at the top
+(``u_axi.u_revision.g_bit[n].u_high`` and ``u_low``), and only the cell that
+gives the bit's value drives the read logic. The final stage of the top found
+the eight pairs with one cell of each connected (run so15). A revision moves
+each changed bit's net to the other cell of its pair, so software can tell a
+block changed in metal from the original by reading ID. Such a change alters
+the block's GDS, netlists and parasitics but leaves the outline and every cell
+where it is, and its hand-off views must be built and read back again.
+
 Estimates and gaps
 ------------------
 
@@ -1014,15 +1075,15 @@ estimates:
    * - DRC windows checked
      - 36 of 171
      - 194 of 968
-     - so12, so13
+     - so14, so15
    * - rules with markers that stock blocks break too, not judged
      - 11
      - 15
-     - so12, so13
+     - so14, so15
    * - extracted wire capacitance, every corner
-     - 31.06 pF
-     - 33.45 pF
-     - so12, so13
+     - 31.81 pF
+     - 33.13 pF
+     - so14, so15
 
 Not measured: the skew between the ``clk`` and ``axi_aclk`` pins that the
 crossing tolerates, dynamic IR drop, the chip's drop down to the M9 straps,
