@@ -771,19 +771,18 @@ The functional SDC bounds the wire from each reset pin to its first stage to
 one ``clk`` period and gives the reset pins no hold check, since the
 synchronisers take any arrival. Each delay above is the arrival at the first
 stage less the input's external delay. That of ``axi_aresetn`` is read from the
-path report of the flat run. The flat run reports only the three worst paths
-of each group, and the ``rst_n`` path is not among them, so its delay is read
-from the path report of the top's sign-off. Most of each delay is hold padding
-that scan shift needs.
+path report of the flat run. That report lists only the worst few paths of each
+path group, and the ``rst_n`` path is not among them, so its delay is read from
+the path report of the top's sign-off. Most of each delay is hold padding that
+scan shift needs.
 
 Scan
 ----
 
 Every flop of the design is a scan flop, and the chains are stitched after
 placement. The spare flops have their clock and scan pins tied and stay out of
-the chains (see Spare cells and revision). In
-scan shift ``test_mode`` and ``scan_en`` are both 1 and both clocks run at
-10 ns (100 MHz). ``scan_en`` selects the scan inputs and opens every clock
+the chains (see Spare cells and revision). In scan shift ``test_mode`` and
+``scan_en`` are both 1 and both clocks run at 10 ns (100 MHz). ``scan_en`` selects the scan inputs and opens every clock
 gate. ``test_mode`` bypasses both reset synchronisers, so the tester drives
 ``rst_n`` and ``axi_aresetn`` directly on the shift clock. Both controls are
 static buffered nets and never registered. No chain crosses clocks, so there
