@@ -11,8 +11,9 @@ interface.
 
 Every figure below stands in a table that names the run which gave it, as
 listed in the run table (``runs/table.csv``). The figures are those of release
-1.1 (commit 72d2da2), from one ``make signoff`` run on a fresh clone and the
-hand-off runs on its layouts:
+1.1 (commit 72d2da2), from one ``make signoff`` run on a fresh clone, except
+for the hand-off read-back. That of release 1.1 had not finished when these
+notes were written, so the read-back figures are still release 1.0's:
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
@@ -28,9 +29,9 @@ hand-off runs on its layouts:
    * - r3
      - ``signoff run --release`` on the same layouts
    * - h2
-     - the hand-off views built from the same layouts and read back
+     - release 1.0's hand-off views, built from the layouts of its runs so12 and so13 and read back
    * - h3
-     - the hand-off read-back again, with the partition's LEF read back too
+     - release 1.0's hand-off read-back again, with the partition's LEF read back too
 
 When a layout changes, the runs named in a table are replaced by the new ones,
 row by row. Figures that the design fixes (outlines, macro origins, grid pitches
@@ -1110,6 +1111,11 @@ directions, layers, shapes and edges), its supply pins and its obstructions
 with that layout and with the abstract held in the top's database. Each view,
 what it contains and where its figures come from is listed in the record of
 run h1.
+
+The figures below are release 1.0's, read back from the views of its layouts,
+which had no spare cells. Of release 1.1's views only the partition's LEF is
+byte for byte the same, and its Liberty views differ. Release 1.1's views are
+to be read back in run h4, whose figures then replace these.
 
 .. list-table:: Hand-off read-back
    :header-rows: 1
