@@ -13,7 +13,13 @@ Every figure below stands in a table that names the run which gave it, as
 listed in the run table (``runs/table.csv``). The figures are those of release
 1.1 (commit 72d2da2), from one ``make signoff`` run on a fresh clone, except
 for the hand-off read-back. That of release 1.1 had not finished when these
-notes were written, so the read-back figures are still release 1.0's:
+notes were written, so the read-back figures are still release 1.0's. The
+clean run had then written the partition's sign-off report (so14) and its
+layouts, but not yet the top's sign-off, flat timing or scan shift reports.
+Those figures (so15, f6 and the scan shift check) were read from an earlier
+build of the same layouts, whose final DEF, netlists and spare-cell reports are
+byte for byte those of the clean run, and the top's sign-off timing, IR and power files that the clean
+run had written by then equal that build's:
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
