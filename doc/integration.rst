@@ -11,15 +11,8 @@ interface.
 
 Every figure below stands in a table that names the run which gave it, as
 listed in the run table (``runs/table.csv``). The figures are those of release
-1.1 (commit 72d2da2), from one ``make signoff`` run on a fresh clone, except
-for the hand-off read-back. That of release 1.1 had not finished when these
-notes were written, so the read-back figures are still release 1.0's. The
-clean run had then written the partition's sign-off report (so14) and its
-layouts, but not yet the top's sign-off, flat timing or scan shift reports.
-Those figures (so15, f6 and the scan shift check) were read from an earlier
-build of the same layouts, whose final DEF, netlists and spare-cell reports are
-byte for byte those of the clean run, and the top's sign-off timing, IR and power files that the clean
-run had written by then equal that build's:
+1.1 (commit 72d2da2), from one ``make signoff``, ``make release`` and ``make
+handoff handoff-check`` run on a fresh clone:
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
@@ -34,10 +27,8 @@ run had written by then equal that build's:
      - flat timing across both levels on the layouts of so14 and so15
    * - r3
      - ``signoff run --release`` on the same layouts
-   * - h2
-     - release 1.0's hand-off views, built from the layouts of its runs so12 and so13 and read back
-   * - h3
-     - release 1.0's hand-off read-back again, with the partition's LEF read back too
+   * - h4
+     - the hand-off views built from the layouts of so14 and so15 and read back, the partition's LEF included
 
 When a layout changes, the runs named in a table are replaced by the new ones,
 row by row. Figures that the design fixes (outlines, macro origins, grid pitches
@@ -46,11 +37,9 @@ and budgets) carry no run.
 .. image:: images/whitby_bf.png
    :width: 600
 
-The picture is the merged GDS of release 1.0's layout (runs so12 and so13),
-drawn by ``flow/gds_image.py`` with the supply layers above M7 left out. It has
-not been drawn again for release 1.1, so it shows no spare-cell clusters, but
-the outline, the macros and the partitions stand where they are in release 1.1.
-The partitions stand in the middle row, each with its eight banks in two
+The picture is the merged GDS of release 1.1's layout (runs so14 and so15),
+drawn by ``flow/gds_image.py`` with the supply layers above M7 left out and the
+top's spare-cell clusters framed in cyan. The partitions stand in the middle row, each with its eight banks in two
 columns, and the focus tables in the west column.
 
 Outline and placement
@@ -652,8 +641,7 @@ A partition has M1 and M2 rails every 0.54 um, M5 straps as at the top, and
 M6 straps (0.288 um, 0.096 um apart, every 5.4 um) that are its supply pins.
 There are 34 VDD and 34 VSS pins running east to west from x = 1.08 to 81.0 um,
 with VSS centred at y = 1.593 + 5.4k um and VDD at y = 1.977 + 5.4k um in the
-partition (abstract LEF of run so14, which is byte for byte release 1.0's LEF
-that run h3 read back). Sign-off feeds each
+partition (abstract LEF of run so14, read back in run h4). Sign-off feeds each
 partition pin at its middle, so the top grid puts an M7 pair on the middle of
 every pin and an M8
 pair over every pin row.
@@ -1118,11 +1106,6 @@ with that layout and with the abstract held in the top's database. Each view,
 what it contains and where its figures come from is listed in the record of
 run h1.
 
-The figures below are release 1.0's, read back from the views of its layouts,
-which had no spare cells. Of release 1.1's views only the partition's LEF is
-byte for byte the same, and its Liberty views differ. Release 1.1's views are
-to be read back in run h4, whose figures then replace these.
-
 .. list-table:: Hand-off read-back
    :header-rows: 1
 
@@ -1130,17 +1113,17 @@ to be read back in run h4, whose figures then replace these.
      - value
      - run
    * - least port slack, netlists flat, setup at SS
-     - +28.1 ps (sample bus)
-     - h2
+     - +31.6 ps (sample bus)
+     - h4
    * - least port slack, netlists flat, hold at FF
-     - +11.1 ps (beam bus)
-     - h2
+     - +15.5 ps (AXI outputs)
+     - h4
    * - Liberty view against the flat netlists, largest difference
-     - 2.8 ps (the check allows 5 ps)
-     - h2
+     - 1.9 ps at SS, ``scan_in`` on ``clk`` (the check allows 5 ps)
+     - h4
    * - partition LEF: outline, pins and supply pins against the final layout and the top's abstract
      - equal: 82.08 x 181.44 um, 263 pins in 329 shapes, 34 VDD and 34 VSS pins on M6
-     - h3
+     - h4
    * - partition LEF: obstructions
      - the whole outline on M1 to M6 and the six Vt layers, the layers that the layout occupies
-     - h3
+     - h4

@@ -63,3 +63,8 @@ mt1,78da8e4,bf_partition,mutants,,,,,,,,"survivor miter (tests/survivors/run.sh)
 me1,6191eee,bf_partition,signoff,11.9,0.0,10.1,0,0,6670.1,43947,"release 1.1 partition rebuilt on this branch, signoff --record -j 4: SIGNOFF PASS (28 checks), 34 min; the reference for the top rehearsal's levels check"
 me2,6191eee,bf_partition,metal eco,11.9,0.0,10.1,0,0,6670.1,43947,"rehearsal clamp_collision: 11 cells (10 spares), 34 pins, 19 nets (10 new), no other DEF entry changed, stage 78 s; SIGNOFF PASS (30 checks, frozen 0 cells moved or resized, 19 nets rerouted, equiv and rtl against the patched RTL), 35 min"
 me3,6191eee,whitby_bf,metal eco,29.8,0.0,7.9,0,0,2948.7,20465,"rehearsal revision_02 (0x01 to 0x02): 4 revision ties, 4 pins, 4 nets, no other DEF entry changed, stage 159 s; SIGNOFF PASS (31 checks with levels, frozen with clock_tree, 2 nets rerouted), 67 min"
+so14,72d2da2,bf_partition,signoff,11.9,0.0,10.1,0,0,6670.1,43947,"release 1.1 from a clean clone: SIGNOFF PASS (28 checks); 71 spare clusters, 1065 cells, 1.65% of cell area; IR 0.72%; 83.49 mW"
+so15,72d2da2,whitby_bf,signoff,29.8,0.0,7.9,0,0,2948.7,20465,"same run: SIGNOFF PASS (29 checks with levels); 33 spare clusters, 495 cells, 1.73%; revision tie pairs; IR 0.83%; 376.26 mW; clock slew 52.6 ps; own checks pass"
+r3,72d2da2,both levels,release,,,,,,,,"signoff run --release on so14/so15 layouts: SIGNOFF PASS at both levels (29 and 30 checks); mutants 29/30 and 14/20 (partition), 29/30 and 16/20 (top)"
+f6,72d2da2,both levels flat,final,6.5,0.0,8.4,,,,,"flat timing of so14/so15 layouts: clk insertion 339-397 ps at SS (skew 58.4), axi_aclk 362-367 ps; port spread 20.3 ps top, 5.5 ps partition"
+h4,72d2da2,whitby_bf,handoff,31.6,0.0,15.5,,,,,"make handoff and handoff-check from the clean run: every mode and corner passes, partition LEF read back equal; view against flat netlists within 1.9 ps"
