@@ -43,7 +43,7 @@ SYNTH_MACROS_whitby_bf ?= fakeram_256x128
 SYNTH_PARTITION_LIB ?=
 SYNTH_LIBS_whitby_bf ?= $(SYNTH_PARTITION_LIB)
 SYNTH_BLACKBOXES_whitby_bf ?= $(if $(SYNTH_PARTITION_LIB),,bf_partition)
-SYNTH_SDC_COMMON = $(CONSTRAINTS_DIR)/common.sdc
+SYNTH_SDC_COMMON = $(CONSTRAINTS_DIR)/common.sdc $(CONSTRAINTS_DIR)/period.sdc
 synth_sdc = $(CONSTRAINTS_DIR)/$(1).func.sdc
 synth_dir = $(BUILD_DIR)/$(1)/synth
 
@@ -66,6 +66,6 @@ define synth
 endef
 
 .SECONDEXPANSION:
-$(BUILD_DIR)/%/synth/synth.v: $$(RTL_FILES_$$*) $$(call synth_sdc,$$*) $$(SYNTH_SDC_COMMON) \
+$(BUILD_DIR)/%/synth/synth.v: $$(RTL_FILES_$$*) $$(call synth_sdc,$$*) $$(SYNTH_SDC_COMMON) $$(PERIOD_STAMP) \
                               $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 	$(call synth,$*)
