@@ -9,6 +9,13 @@ include tools/pnr.mk
 include tools/equiv.mk
 
 LEVELS := bf_partition whitby_bf
+
+# CLOCK PERIOD
+# The layouts are built at the clock of release 1.2's grade, 666.667 ps (1.5 GHz), and signed off there and at the
+# specification's 740.7 ps. The constraints read the period from CLK_PERIOD_PS (constraints/period.sdc). The
+# stamp below changes only with the number, and synthesis and every floorplan stage depend on it.
+CLK_PERIOD_PS ?= 666.667
+export CLK_PERIOD_PS
 CORNERS := SS TT FF
 ROOT := $(CURDIR)
 BUILD := $(BUILD_DIR)
@@ -20,7 +27,7 @@ RTL_FILES_whitby_bf ?= $(RTL_FILES)
 
 # LEVEL INPUTS
 netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth/synth.v)
-sdc = $(CONSTRAINTS_DIR)/$(1).func.sdc $(CONSTRAINTS_DIR)/common.sdc
+sdc = $(CONSTRAINTS_DIR)/$(1).func.sdc $(CONSTRAINTS_DIR)/common.sdc $(CONSTRAINTS_DIR)/period.sdc $(PERIOD_STAMP)
 ABSTRACT := $(BUILD)/bf_partition/abstract
 ABSTRACT_FILES := $(ABSTRACT)/bf_partition.lef $(foreach corner,$(CORNERS),$(ABSTRACT)/bf_partition_$(corner).lib)
 BLOCKS_bf_partition :=
@@ -49,6 +56,12 @@ place: place-bf_partition place-whitby_bf
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so dates alone never start a stage.
+PERIOD_STAMP := $(BUILD)/clock_period.txt
+$(PERIOD_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo "CLK_PERIOD_PS $(CLK_PERIOD_PS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "clock period changed: $(CLK_PERIOD_PS) ps"; fi
+
 define hash_inputs
 	@mkdir -p $(@D)
 	@{ $(PNR_VERSION_COMMAND); sha256sum $(1); } > $@.new

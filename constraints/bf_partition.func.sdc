@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 740.7 [get_ports clk]
+source [file join [file dirname [info script]] period.sdc]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 source [file join [file dirname [info script]] common.sdc]
 
@@ -16,14 +17,14 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set boundary_inputs [get_ports {rst_n smp_valid smp_data[*] seed_valid seed_lane[*] seed_half seed_data[*]}]
 set boundary_outputs [get_ports {psum_valid psum_lane[*] psum_clamp psum_data[*]}]
-set_input_delay {*}$core_edge -max 444.4 $boundary_inputs
+set_input_delay {*}$core_edge -max [expr {0.6 * $clk_period}] $boundary_inputs
 set_input_delay {*}$core_edge -min 0 $boundary_inputs
-set_output_delay {*}$core_edge -max 444.4 $boundary_outputs
+set_output_delay {*}$core_edge -max [expr {0.6 * $clk_period}] $boundary_outputs
 set_output_delay {*}$core_edge -min 0 $boundary_outputs
 
 # SCAN PORTS
 # The chains are idle in this mode, so the scan ports get about half a period each way.
-set_input_delay {*}$core_edge -max 370 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -max [expr {0.5 * $clk_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 370 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max [expr {0.5 * $clk_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]

@@ -1,7 +1,8 @@
 # CLOCKS
-create_clock -name clk -period 740.7 [get_ports clk]
+source [file join [file dirname [info script]] period.sdc]
+create_clock -name clk -period $clk_period [get_ports clk]
 # axi_aclk comes from the same source as clk at half the rate, so the two are timed together at their real edge pairs.
-create_clock -name axi_aclk -period 1481.4 -waveform {0 740.7} [get_ports axi_aclk]
+create_clock -name axi_aclk -period $axi_period -waveform [list 0 $clk_period] [get_ports axi_aclk]
 
 source [file join [file dirname [info script]] common.sdc]
 
@@ -38,9 +39,9 @@ set_input_delay {*}$core_edge -max 100 $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
 set_output_delay {*}$core_edge -max 100 $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
-set_input_delay {*}$axi_edge -max 740 [get_ports {scan_in[8]}]
+set_input_delay {*}$axi_edge -max [expr {$clk_period - 0.7}] [get_ports {scan_in[8]}]
 set_input_delay {*}$axi_edge -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$axi_edge -max 740 [get_ports {scan_out[8]}]
+set_output_delay {*}$axi_edge -max [expr {$clk_period - 0.7}] [get_ports {scan_out[8]}]
 set_output_delay {*}$axi_edge -min 0 [get_ports {scan_out[8]}]
 
 # RESETS
@@ -48,6 +49,6 @@ set_output_delay {*}$axi_edge -min 0 [get_ports {scan_out[8]}]
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$axi_edge 0 [get_ports axi_aresetn]
 # rst_n and axi_aresetn are asynchronous at the pins and enter two-flop synchronisers that clock both assertion and release, so only the wire to the first stage is bounded, to one clk period.
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports {rst_n axi_aresetn}]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n axi_aresetn}]
 # The synchronisers absorb any arrival of the asynchronous resets, so they have no hold check.
 set_false_path -hold -from [get_ports {rst_n axi_aresetn}]

@@ -10,10 +10,12 @@ gds = "build/bf_partition/final/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/bf_partition.func.sdc"]
+vars = { CLK_PERIOD_PS = "740.7" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bf_partition.shift.sdc"]
+vars = { CLK_PERIOD_PS = "740.7" }
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -11,10 +11,12 @@ gds = "build/whitby_bf/final/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/whitby_bf.func.sdc"]
+vars = { CLK_PERIOD_PS = "740.7" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/whitby_bf.shift.sdc"]
+vars = { CLK_PERIOD_PS = "740.7" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -38,7 +40,7 @@ reason = "test_mode bypasses the synchronisers, and the tester drives both reset
 
 # SCAN PORT BUDGETS
 # Functional mode only, which the locked limits leave out. Chain 8 starts and ends on axi_aclk registers
-# and gets 740 ps of its clock, as in the SDC. It comes first, because the first entry that matches binds.
+# and gets all but 0.7 ps of a clk period (740 ps at 740.7), as in the SDC. It comes first, because the first entry that matches binds.
 [[timing.port]]
 name = ["scan_in[8]"]
 modes = ["func"]
@@ -66,9 +68,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan and stitched after placement"
 
-# The hardened partition, by its abstract and its timing views, each corner written in a session of its own
+# The hardened partition, by its abstract and its timing views, each corner written in a session of its own.
+# levels and the partitions' power come from the partition's run at the same clock.
 [[macro]]
 name = "bf_partition"
 lef = "build/bf_partition/abstract/bf_partition.lef"
 gds = "build/bf_partition/final/final.gds"
+report = "build/signoff/bf_partition/report.json"
 lib = { slow = "build/bf_partition/abstract/bf_partition_SS.lib", typical = "build/bf_partition/abstract/bf_partition_TT.lib", fast = "build/bf_partition/abstract/bf_partition_FF.lib" }
