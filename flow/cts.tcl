@@ -72,6 +72,8 @@ proc iterm_centre {iterm} {
 
 # One memory a leaf: two table clock pins (25 fF each) on one leaf took its slew to 98 ps at TT (run so11).
 set memory_leaves [dict create]
+set memory_twins 0
+set block [ord::get_db_block]
 foreach pair $memory_pins {
     lassign $pair iterm net
     lassign [iterm_centre $iterm] px py
@@ -88,6 +90,7 @@ foreach pair $memory_pins {
         set distance [expr {abs($dx - $px) + abs($dy - $py)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $leaf
+            set best_driver $driver
             set best_distance $distance
         }
     }
@@ -95,8 +98,33 @@ foreach pair $memory_pins {
         set best $net
     }
     dict set memory_leaves [$best getName] 1
-    $iterm connect $best
-    puts [format "CTS %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
+    # A memory's clock pin on a full leaf took that leaf's slew to 63 ps at TT (trial placement at 666.667 ps).
+    # Beside a leaf of more than memory_leaf_sinks_max sinks, the memory gets a leaf buffer of its own, a twin
+    # of that leaf's driver on the same parent net, so that it stays at the registers' depth.
+    set sinks [llength [lsearch -all -not -exact [lmap candidate [$best getITerms] { $candidate getIoType }] OUTPUT]]
+    if {$best ne $net && $sinks > $memory_leaf_sinks_max} {
+        set driver_inst [$best_driver getInst]
+        set parent [[$driver_inst findITerm A] getNet]
+        set name [format "clkmem_%d" [incr memory_twins]]
+        set twin [odb::dbInst_create $block [$driver_inst getMaster] $name]
+        set twin_net [odb::dbNet_create $block ${name}_net]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect $parent
+        [$twin findITerm Y] connect $twin_net
+        $twin setLocation [expr {int(($px + [lindex [iterm_centre $best_driver] 0]) / 2)}] \
+            [expr {int(($py + [lindex [iterm_centre $best_driver] 1]) / 2)}]
+        $twin setPlacementStatus PLACED
+        $iterm connect $twin_net
+        puts [format "CTS %s on %s, a twin of %s (%d sinks) on %s" [[$iterm getInst] getName] [$twin_net getName] \
+            [$driver_inst getName] $sinks [$parent getName]]
+    } else {
+        $iterm connect $best
+        puts [format "CTS %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
+    }
+}
+if {$memory_twins} {
+    global_connect
+    detailed_placement
 }
 
 # ESTIMATES AFTER THE TREE

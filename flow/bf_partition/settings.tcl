@@ -1,7 +1,7 @@
 # FLOORPLAN
-set core_utilization 0.62
+set die_size {82.08 181.44}            ;# fixed at RTL freeze
+set core_utilization 0.62               ;# band of the cells' share of the core at the start of placement
 set utilization_tolerance 0.03
-set aspect_ratio 2.235                  ;# 190 um tall by 85 um wide
 set core_margin 1.08
 set die_step_x 0.432                    ;# sites (0.054) and M5 tracks (0.048)
 set die_step_y 2.16                     ;# rows (0.27) and M4 tracks (0.048)
@@ -74,6 +74,7 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_memories {fakeram7_128x64}
 set clock_memory_pin clk
+set memory_leaf_sinks_max 45             ;# a memory's clock pin joins no fuller leaf
 set setup_margin 0
 set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
