@@ -55,6 +55,62 @@ if {![llength $clusters]} {
     error "no bin of $spare_pitch um holds $spare_bin_cells cells"
 }
 
+# REACH
+# Where the logic is sparse (the top's beam registers by the east edge, in the trial at 666.667 ps) a register can
+# lie beyond spare_reach of every cluster. The farthest such register gets a cluster at the centroid of the cells
+# around it, and the search repeats. Legalisation moves a cluster by a few um, so the aim is 90% of the reach.
+proc nearest_cluster {clusters x y} {
+    set nearest 1e9
+    foreach cluster $clusters {
+        set distance [expr {abs($x - [lindex $cluster 1]) + abs($y - [lindex $cluster 2])}]
+        if {$distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    return $nearest
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    set box [$inst getBBox]
+    lappend registers [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set reach_aim [expr {0.9 * $spare_reach}]
+while 1 {
+    set worst 0.0
+    set worst_point {}
+    foreach point $registers {
+        set distance [nearest_cluster $clusters {*}$point]
+        if {$distance > $worst} {
+            set worst $distance
+            set worst_point $point
+        }
+    }
+    if {$worst <= $reach_aim} break
+    lassign $worst_point rx ry
+    set key [list [expr {int(($rx - $core_x0) / $spare_pitch)}] [expr {int(($ry - $core_y0) / $spare_pitch)}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach point [dict get $bins $key] {
+        lassign $point x y
+        if {abs($x - $rx) + abs($y - $ry) <= $spare_reach / 2} {
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    # An added cluster is named by its quarter-bin in three digits, apart from the bins' two.
+    set tag [format "%03d_%03d" [expr {int(($rx - $core_x0) / $sub_pitch)}] [expr {int(($ry - $core_y0) / $sub_pitch)}]]
+    if {[lsearch -exact -index 0 $clusters $tag] >= 0} {
+        error "a second cluster for quarter-bin $tag"
+    }
+    lappend clusters [list $tag [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    puts [format "SPARES cluster %s added for a register %.1f um from the nearest" $tag $worst]
+}
+
 # CLUSTERS
 # Inputs are tied low by the cluster's own tie cell, outputs stay open, and the flop's clock is on the tie net,
 # so that no spare loads a clock tree or a scan chain. The cells are created in a row centred on the centroid.
