@@ -23,8 +23,9 @@ set_output_delay {*}$core_edge -max [expr {0.6 * $clk_period}] $boundary_outputs
 set_output_delay {*}$core_edge -min 0 $boundary_outputs
 
 # SCAN PORTS
-# The chains are idle in this mode, so the scan ports get about half a period each way.
-set_input_delay {*}$core_edge -max [expr {0.5 * $clk_period}] [get_ports {scan_in[*]}]
+# The chains run from partition to partition, so the scan ports take the functional ports' split, 60% of the
+# period outside. Half each way left the top no time for the wire between two partitions at 666.667 ps.
+set_input_delay {*}$core_edge -max [expr {0.6 * $clk_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max [expr {0.5 * $clk_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max [expr {0.6 * $clk_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]

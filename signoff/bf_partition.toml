@@ -41,12 +41,12 @@ output_ns = [0.0, 0.4444]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.370]
+input_ns = [0.0, 0.4444]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.370]
+output_ns = [0.0, 0.4444]
 
 [[timing.port]]
 name = ["*"]

@@ -43,12 +43,12 @@ output_ns = [0.0, 0.400]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.3333]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.3333]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["*"]
