@@ -98,9 +98,9 @@ foreach pair $memory_pins {
         set best $net
     }
     dict set memory_leaves [$best getName] 1
-    # A memory's clock pin on a full leaf took that leaf's slew to 63 ps at TT (trial placement at 666.667 ps).
-    # Beside a leaf of more than memory_leaf_sinks_max sinks, the memory gets a leaf buffer of its own, a twin
-    # of that leaf's driver on the same parent net, so that it stays at the registers' depth.
+    # A memory's clock pin on a leaf of 51 registers took its slew to 63 ps at TT, and on one of 43 to 60.6 ps
+    # (trial placements at 666.667 ps). Beside a leaf of more than memory_leaf_sinks_max sinks, the memory gets
+    # a leaf buffer of its own, a twin of that leaf's driver on the same parent net, at the registers' depth.
     set sinks [llength [lsearch -all -not -exact [lmap candidate [$best getITerms] { $candidate getIoType }] OUTPUT]]
     if {$best ne $net && $sinks > $memory_leaf_sinks_max} {
         set driver_inst [$best_driver getInst]

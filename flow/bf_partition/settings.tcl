@@ -74,7 +74,7 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_memories {fakeram7_128x64}
 set clock_memory_pin clk
-set memory_leaf_sinks_max 45             ;# a memory's clock pin joins no fuller leaf
+set memory_leaf_sinks_max 0              ;# every memory gets a leaf buffer of its own
 set setup_margin 0
 set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

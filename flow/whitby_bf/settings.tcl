@@ -18,6 +18,8 @@ set hold_band 4.32                      ;# about 5 buffers on each of 138 inputs
 set hold_band_density 50
 set pin_band 6.48                       ;# below the partitions' pin edge, where global route overflowed (run l11)
 set pin_band_density 50
+set table_west_band 4.32                ;# west of the east table column, where global route overflowed at 666.667 ps
+set table_west_band_density 50
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
@@ -86,7 +88,7 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_memories {fakeram_256x128}
 set clock_memory_pin clk
-set memory_leaf_sinks_max 45             ;# a memory's clock pin joins no fuller leaf
+set memory_leaf_sinks_max 0              ;# every memory gets a leaf buffer of its own
 set setup_margin 12                  ;# flat timing across both levels read 11 ps worse than this level alone (run f3)
 set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
