@@ -607,6 +607,97 @@ final partition and the routed top first, and an endpoint of the top that flat t
 3 ps raises the top's target by the difference. Endpoints inside a partition can only be mended in
 the partition, so they are reported and left to flat timing's own check.
 
+Speed grade 1.5 GHz
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds a faster grade of the same design: ``clk`` at 666.667 ps (1.5 GHz) and
+``axi_aclk`` at exactly twice that, 1,333.334 ps, from the same source at half the rate. A
+beat every 8 cycles then gives 187.5 Msps per element and per beam. Corners, OCV, clock
+uncertainty, scan shift at 10 ns and every limit of this specification in picoseconds stay as
+they are: 300 ps input delay on ``smp_*``, 330 ps output delay on ``beam_*``, 650 ps each way on
+``s_axi_*``, 650 ps insertion, 120 ps skew, 60 ps clock slew at TT, 25% SLVT and 1% static
+drop per level. Function, ports, port cycles, memories, outline, pin order, layers, spare
+clusters and revision ties do not change.
+
+One set of layouts serves both grades. It is built at 666.667 ps and signed off at both
+clocks, each level by two configurations that include the same limits. The constraints take
+both clocks from one number, the ``clk`` period (``CLK_PERIOD_PS``, 740.7 ps unless set), so
+that the edge pairs of ``clk`` and ``axi_aclk`` stay exact at either grade. Each top
+configuration names the partition's sign-off report at its own clock, so that ``levels`` and
+the partitions' power in the top's drop come from the run at that clock.
+
+At 666.667 ps a partition boundary path gets 400 ps outside and 266.7 ps inside. The
+partition's scan ports take the same split, since the chains run from partition to partition
+and an even split left the top no time for the wire between two partitions.
+
+Trial placement
+^^^^^^^^^^^^^^^
+
+Release 1.1's RTL was placed and routed at 666.667 ps (run t1). The partition met the clock
+once the tree was built (+15.0 ps) and ended at +3.4 ps. The top ended 75 ps short, but its
+worst endpoints were false: the flow leaves ``test_mode`` free, so it timed the reset pins
+through the synchronisers' test bypass against the functional clock. Timed in the functional
+mode, 43 endpoints of the top failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - worst
+     - cause
+   * - ``u_combiner.total_i``, ``total_q`` (5)
+     - -48.7 ps
+     - a 23-bit carry chain, built slow because synthesis took the clock as out of reach
+   * - ``u_capture.u_data_gate`` (1)
+     - -41.4 ps
+     - ``smp_valid`` to the data gate's enable, against the gate's early clock
+   * - ``gen_schedule[*].u_schedule.due`` (4)
+     - -21.7 ps
+     - a 32-bit compare of the frame with START
+   * - ``u_part1``, ``u_part2`` scan inputs (2)
+     - -19.8 ps
+     - half a period each way inside the partitions left nothing for the top's wire
+   * - ``u_capture.beat_data`` (21)
+     - -6.3 ps
+     - hold buffers on the sample inputs
+   * - ``u_seed_gen.seed_data`` (10)
+     - -1.8 ps
+     - a carry chain in the seed sums
+
+Changes
+^^^^^^^
+
+- Capture. The data gate opens in every cycle that can accept a beat (``warm`` and the
+  hold-off count at zero), whether or not ``smp_valid`` is high, and ``smp_valid`` reaches
+  only the D inputs of ``beat_valid``, ``drop`` and the acceptance counters. The port cycles
+  stay as they are. ``beat_data`` may then load a sample that is not accepted, in a cycle
+  where ``beat_valid`` stays low. Its only readers are the partitions' sample registers, whose
+  gate opens on ``beat_valid``, so what the partitions read is unchanged.
+- Flow. The reset pins' paths through the test bypass leave setup repair, as they leave hold
+  repair already, since they exist only in scan shift.
+- Partition scan ports at 60% outside and 40% inside, as above.
+- Clock tree. Every memory's clock pin gets a leaf buffer of its own beside the nearest
+  register leaf, at the registers' depth. On a full leaf a memory had taken the clock slew to
+  63 ps at TT.
+- Floorplan. The partition's outline is held at 82.08 x 181.44 um rather than derived from the
+  cell area, and the floorplan stops if the cells leave the 62% +/- 3% band. A band at 50%
+  density west of the east table column keeps the seed generator's select gates from packing
+  where their wires cross the column.
+- Spare cells. A register that lies beyond 90% of the reach from every cluster gets a cluster
+  among the cells around it.
+
+If after these changes a path still misses at placement or global route by more than
+5% of the period, the next changes, in this order, are: the combiner's totals summed with the
+rounding constant folded into the carry-save stage and a faster adder, the START compare
+taken from a registered ``frame + 1``, and the seed sums split at a register already on the
+path. Each must keep every port event in its cycle. The recurrence and the accumulator stay
+single-cycle loops and every bank access stays at 5 cycles.
+
+Each changed unit is proved equal to its release 1.1 version from reset (a miter of the two
+versions, with the outputs compared where they are read), and mutants are drawn afresh on the
+changed RTL. The benches and their vectors are those of release 1.1, unchanged. Three
+well-founded attempts that miss the grade would leave it listed with its best period and cause.
+
 Scan
 ~~~~
 
