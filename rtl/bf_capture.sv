@@ -15,11 +15,13 @@ module bf_capture (
 
   logic [2:0] holdoff;
   logic       warm;
+  logic       ready;
   logic       accept;
   logic       data_clk;
 
   // BEAT ACCEPTANCE
-  assign accept = smp_valid && warm && (holdoff == '0);
+  assign ready = warm && (holdoff == '0);
+  assign accept = smp_valid && ready;
 
   // The countdown starts at WAKE while in reset, so the first normal edge after release (m+2)
   // is followed by four edges of ignored beats and the first beat is accepted at edge m+6.
@@ -42,9 +44,11 @@ module bf_capture (
   end
 
   // SAMPLE REGISTERS
+  // The gate opens in every cycle that could accept a beat, whether or not smp_valid is high, so that the
+  // sample bus's valid reaches registers only. beat_data is read only with beat_valid.
   clock_gate u_data_gate (
     .clk(clk),
-    .enable(accept || !reset_n),
+    .enable(ready || !reset_n),
     .test_enable(scan_en),
     .gated_clk(data_clk)
   );
