@@ -251,6 +251,74 @@ test-equiv: $(EQUIV_NETLIST_bf_partition) $(EQUIV_NETLIST_whitby_bf)
 	$(call equiv,bf_partition,$(EQUIV_NETLIST_bf_partition),$(call equiv_dir,bf_partition)/mutant,--mutate)
 	$(call equiv,whitby_bf,$(EQUIV_NETLIST_whitby_bf),$(call equiv_dir,whitby_bf)/mutant,--mutate)
 
+# UNIT EQUIVALENCE
+# Every RTL unit that differs from release 1.1 is listed in tests/equiv/units.txt and proved equal to its
+# release 1.1 copy, after the copies are checked against the release commit.
+UNIT_EQUIV := $(BUILD)/unit_equiv
+UNIT_EQUIV_TIMEOUT ?= 900
+UNIT_EQUIV_DEPTH ?=
+.PHONY: unit-equiv test-unit-equiv
+
+unit-equiv:
+	$(PYTHON) tests/equiv/gen_release.py --check
+	$(PYTHON) tests/equiv/unit_equiv.py --work $(UNIT_EQUIV)/proofs --threads $(THREADS) \
+	  --timeout $(UNIT_EQUIV_TIMEOUT) $(if $(UNIT_EQUIV_DEPTH),--depth $(UNIT_EQUIV_DEPTH))
+
+# Each mutant is a scratch copy of a unit with one gate changed, and the proof must fail at the named output.
+# The bounded run of a mutant takes the depth after the colon.
+UNIT_EQUIV_MUTANTS := capture_accept capture_gate capture_gate:12
+UNIT_EQUIV_FILE_capture_accept := rtl/bf_capture.sv
+UNIT_EQUIV_EDIT_capture_accept := s/assign accept = smp_valid \&\& ready;/assign accept = smp_valid || ready;/
+UNIT_EQUIV_MISS_capture_accept := beat_valid
+UNIT_EQUIV_FILE_capture_gate := rtl/bf_capture.sv
+UNIT_EQUIV_EDIT_capture_gate := s/\.enable(ready || !reset_n)/.enable(ready \&\& !reset_n)/
+UNIT_EQUIV_MISS_capture_gate := beat_data
+
+# unit_equiv_mutant(NAME, DEPTH)
+define unit_equiv_mutant
+	@mkdir -p $(UNIT_EQUIV)/mutants/$(1)
+	sed -e "$(UNIT_EQUIV_EDIT_$(1))" $(UNIT_EQUIV_FILE_$(1)) > $(UNIT_EQUIV)/mutants/$(1)/$(notdir $(UNIT_EQUIV_FILE_$(1)))
+	@test "$$(diff $(UNIT_EQUIV_FILE_$(1)) $(UNIT_EQUIV)/mutants/$(1)/$(notdir $(UNIT_EQUIV_FILE_$(1))) | grep -c '^>')" -eq 1 \
+	  || { echo "mutant $(1): the edit did not change exactly one line"; exit 1; }
+	@if $(PYTHON) tests/equiv/unit_equiv.py --work $(UNIT_EQUIV)/mutants/$(1)/work$(2) --threads $(THREADS) \
+	    --timeout $(UNIT_EQUIV_TIMEOUT) --units $(basename $(notdir $(UNIT_EQUIV_FILE_$(1)))) $(if $(2),--depth $(2)) \
+	    --replace $(UNIT_EQUIV_FILE_$(1))=$(UNIT_EQUIV)/mutants/$(1)/$(notdir $(UNIT_EQUIV_FILE_$(1))) \
+	    > $(UNIT_EQUIV)/mutants/$(1)$(2).log; then \
+	  cat $(UNIT_EQUIV)/mutants/$(1)$(2).log; echo "the unit proof passed mutant $(1)"; exit 1; fi
+	@grep ": FAIL .* differs at $(UNIT_EQUIV_MISS_$(1))\b" $(UNIT_EQUIV)/mutants/$(1)$(2).log \
+	  || { cat $(UNIT_EQUIV)/mutants/$(1)$(2).log; echo "mutant $(1) failed for another reason"; exit 1; }
+
+endef
+
+# The proof must also fail on the real RTL when beat_data is compared in every cycle, since the data gate now
+# opens in cycles without a beat, and the copy check must fail on an edited copy and in a clone without the
+# release commit.
+test-unit-equiv: unit-equiv
+	$(foreach mutant,$(UNIT_EQUIV_MUTANTS),$(call unit_equiv_mutant,$(firstword $(subst :, ,$(mutant))),$(word 2,$(subst :, ,$(mutant)))))
+	@mkdir -p $(UNIT_EQUIV)/unobserved
+	sed 's/beat_data:beat_valid$$/-/' tests/equiv/units.txt > $(UNIT_EQUIV)/unobserved/units.txt
+	@! cmp -s tests/equiv/units.txt $(UNIT_EQUIV)/unobserved/units.txt || { echo "the observation edit changed nothing"; exit 1; }
+	@if $(PYTHON) tests/equiv/unit_equiv.py --list $(UNIT_EQUIV)/unobserved/units.txt --work $(UNIT_EQUIV)/unobserved/work \
+	    --threads $(THREADS) --timeout $(UNIT_EQUIV_TIMEOUT) > $(UNIT_EQUIV)/unobserved.log; then \
+	  cat $(UNIT_EQUIV)/unobserved.log; echo "the unit proof passed beat_data compared in every cycle"; exit 1; fi
+	@grep ": FAIL .* differs at beat_data\b" $(UNIT_EQUIV)/unobserved.log \
+	  || { cat $(UNIT_EQUIV)/unobserved.log; echo "the unobserved run failed for another reason"; exit 1; }
+	@rm -rf $(UNIT_EQUIV)/clone && mkdir -p $(UNIT_EQUIV)/clone/tests
+	cp -r rtl $(UNIT_EQUIV)/clone/ && cp -r tests/equiv $(UNIT_EQUIV)/clone/tests/ && git -C $(UNIT_EQUIV)/clone init -q
+	sed -i 's/holdoff <= 3.(SPACING - 1);/holdoff <= 3'"'"'(SPACING - 2);/' $(UNIT_EQUIV)/clone/tests/equiv/release_1_1/bf_capture.sv
+	@if $(PYTHON) $(UNIT_EQUIV)/clone/tests/equiv/gen_release.py --check > $(UNIT_EQUIV)/clone.log 2>&1; then \
+	  echo "the copy check passed in a folder that is no clone"; exit 1; fi
+	@grep "commit 794ca0f of release 1.1 is not in this clone" $(UNIT_EQUIV)/clone.log \
+	  || { cat $(UNIT_EQUIV)/clone.log; echo "the copy check failed for another reason"; exit 1; }
+	@rm -rf $(UNIT_EQUIV)/edited && mkdir -p $(UNIT_EQUIV)/edited
+	cp $(UNIT_EQUIV)/clone/tests/equiv/release_1_1/bf_capture.sv $(UNIT_EQUIV)/edited/
+	@! cmp -s tests/equiv/release_1_1/bf_capture.sv $(UNIT_EQUIV)/edited/bf_capture.sv || { echo "the copy edit changed nothing"; exit 1; }
+	@if $(PYTHON) tests/equiv/gen_release.py --check --copies $(UNIT_EQUIV)/edited > $(UNIT_EQUIV)/edited.log 2>&1; then \
+	  echo "the copy check passed an edited copy"; exit 1; fi
+	@grep "release_1_1/bf_capture.sv differs from rtl/bf_capture.sv at 794ca0f" $(UNIT_EQUIV)/edited.log \
+	  || { cat $(UNIT_EQUIV)/edited.log; echo "the copy check failed for another reason"; exit 1; }
+	@echo "the unit proofs rejected every mutant, beat_data seen in every cycle and a bad copy, as they must"
+
 # MODEL AND VECTORS
 .PHONY: model-test cases-check function-bf_partition function-whitby_bf function ci
 
@@ -271,7 +339,8 @@ function: function-bf_partition function-whitby_bf
 # CONTINUOUS INTEGRATION
 # Model, vectors, function sign-off, the flow as far as it goes, its checks, early sign-off and equivalence.
 ci: model-test cases-check bank-latency function final-bf_partition final-whitby_bf check-bf_partition check-whitby_bf test-check-floorplan \
-    check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew test-spare-check test-metal-eco
+    check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew test-spare-check test-metal-eco \
+    unit-equiv test-unit-equiv
 
 .PHONY: check-slack
 check-slack: final-bf_partition final-whitby_bf
@@ -1017,7 +1086,7 @@ test-handoff-check: handoff-check
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and then on the top, and the project's own
 # checks. Every step runs, and the target fails at the end if any failed.
-SIGNOFF_OWN_CHECKS := flat-timing scan-shift-bf_partition scan-shift-whitby_bf reset-xcheck vt
+SIGNOFF_OWN_CHECKS := flat-timing scan-shift-bf_partition scan-shift-whitby_bf reset-xcheck vt unit-equiv
 
 .PHONY: signoff release
 signoff: gds-bf_partition abstract-bf_partition gds-whitby_bf
