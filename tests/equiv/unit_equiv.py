@@ -216,7 +216,7 @@ def prove(unit, arguments, replace):
     failed = sorted({checked[int(line)] for line in re.findall(rf"{name}_miter\.sv:(\d+)", log)
                      if int(line) in checked})
     steps = re.findall(r"failed assertion .* step (\d+)", log)
-    line = f"unit-equiv {name}: {verdict} (exit {status}) in {seconds:.0f} s, {kind}, {shown} against release 1.1"
+    line = f"unit-equiv {name}: {verdict} (sby exit {status}) in {seconds:.0f} s, {kind}, {shown} against release 1.1"
     if verdict == "PASS" and status == 0:
         return PROVED, f"{line}; {scope}"
     if verdict == "FAIL":
