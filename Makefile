@@ -340,7 +340,24 @@ function: function-bf_partition function-whitby_bf
 # Model, vectors, function sign-off, the flow as far as it goes, its checks, early sign-off and equivalence.
 ci: model-test cases-check bank-latency function final-bf_partition final-whitby_bf check-bf_partition check-whitby_bf test-check-floorplan \
     check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew test-spare-check test-metal-eco \
-    unit-equiv test-unit-equiv
+    unit-equiv test-unit-equiv grade-designs-check test-grade-designs-check
+
+# GRADE DESIGN DESCRIPTIONS
+# The 1.5 GHz grade's design descriptions are written from the levels' own by designs/make_grade.py.
+.PHONY: grade-designs grade-designs-check test-grade-designs-check
+grade-designs:
+	$(foreach level,$(LEVELS),$(PYTHON) designs/make_grade.py --base designs/$(level).json --out designs/$(level)_grade.json;)
+
+grade-designs-check:
+	$(foreach level,$(LEVELS),$(PYTHON) designs/make_grade.py --base designs/$(level).json --out designs/$(level)_grade.json --check &&) true
+
+# The check must refuse a grade description whose clock was edited by hand.
+test-grade-designs-check:
+	@mkdir -p $(BUILD)/test_grade_designs
+	@sed 's/0.666667/0.6667/' designs/bf_partition_grade.json > $(BUILD)/test_grade_designs/bf_partition_grade.json
+	@if $(PYTHON) designs/make_grade.py --base designs/bf_partition.json --out $(BUILD)/test_grade_designs/bf_partition_grade.json \
+	    --check > $(BUILD)/test_grade_designs/check.log; then echo "the grade check passed an edited clock"; exit 1; fi
+	@grep "GRADE DESIGN FAIL" $(BUILD)/test_grade_designs/check.log
 
 .PHONY: check-slack
 check-slack: final-bf_partition final-whitby_bf
