@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second review of the plan added cases R2-1
 to R2-5, a review of this specification added the rows marked S, and a review
-of the signed-off layouts, benches and notes added the rows marked RV. Every
+of the signed-off layouts, benches and notes added the rows marked RV. The plan
+of the 1.5 GHz grade (release 1.2) came with the risks marked SG, and a review of
+that plan, by a reviewer who had only the requirements and the plan, added the
+rows marked PR. Every
 finding below has been fixed in the plan and the specification as written in
 the fix column. The last column names the test or run that covers it; a run
 is a plusargs entry of the top-level testbench.
@@ -219,3 +222,78 @@ is a plusargs entry of the top-level testbench.
      - minor
      - None possible at the top, so the testbench and the RTL are unchanged. Each survivor shows only with seeds two or three edges earlier than the top's seed generator sends them, with a reset shorter than the minimum, on partial outputs outside ``psum_valid``, or on bank addresses that are rewritten before any frame reads them. The partition bench catches 91, 102, 108 and 112. The draw stays at 14 of 20 and the top's at 16 of 20.
      - mutants runs mu3 and mu4; survivor miter mt1 (``tests/survivors/run.sh``): no survivor changes a top output over the 12 runs, and 108 and 91 show once the seeds come two and three edges earlier
+   * - SG-1
+     - With the partition signed off at both clocks, the top's ``levels`` check and the partitions' power in its drop would read the newest partition report on the same GDS, so the top at 1.35 GHz could read the grade's report, or the top at the grade count each partition at its 1.35 GHz power.
+     - serious
+     - Each top configuration names the partition's report at its own clock (``report`` under the partition's macro entry).
+     - the top runs at each clock, whose ``levels`` and power lines name the partition run at that clock (release 1.2 record)
+   * - SG-2
+     - 2 x 666.7 = 1,333.4 ps, so an ``axi_aclk`` written as 1,333.3 ps is no longer harmonic with ``clk``: every ``axi_aclk`` to ``clk`` path gets an edge pair 0.1 ps apart, and a goal at 1.3333 ns fails a 1,333.4 ps clock.
+     - serious
+     - The constraints take both clocks from one number, the ``clk`` period, with ``axi_aclk`` at exactly twice it; the grade's design descriptions are generated from the levels' own with the same pair, and the goals are 0.666667 and 1.333334 ns.
+     - ``sdc`` and ``goals`` checks of the grade's runs; ``make grade-designs-check``
+   * - SG-3
+     - ``smp_valid`` to the capture registers' clock gate used about 386 ps after the 300 ps input delay; at 666.7 ps it has 341.7 ps, and the locked 300 ps does not move with the split.
+     - serious
+     - The data gate opens on ``ready`` (a beat can be accepted), so ``smp_valid`` reaches register D inputs only; port cycles are unchanged. The path headed the trial's list at -41.4 ps.
+     - trial run t1; ``make unit-equiv`` (capture against release 1.1); the grade's top sign-off
+   * - SG-4
+     - Equivalence proves each netlist equal to the new RTL, but nothing compared the new RTL with release 1.1's, and the locked runs catch 14 of 20 partition control mutants.
+     - serious
+     - Each changed unit is listed with its method in ``tests/equiv/units.txt`` and proved against a copy of its release 1.1 version generated from the release commit: a miter of both versions from reset, proved by PDR for every reachable state, with outputs compared where they are read.
+     - ``make unit-equiv`` in CI and ``make signoff``; ``make test-unit-equiv`` fails on one-gate mutants and on a stale copy
+   * - SG-5
+     - Mutants are drawn afresh on changed RTL, and with the partition's control share at the bar and the benches locked, one new survivor fails ``--release`` at both clocks.
+     - serious
+     - The mutants were run on the changed RTL before the plan's review closed. ``signoff run --release`` refuses ``--only``, so they ran as ``--only mutants`` and their control share was read against the release bar; the release runs repeat them. A survivor would be answered by a bench file of the project's own beside the locked benches.
+     - runs mu5 and mu6 (partition 18 of 20 with both benches, 14 of 20 by its own bench, as in release 1.1); release run r4
+   * - PR-1
+     - The flow's exception for the reset pins through the test bypass could take functional paths of the synchronously reset registers with it, or leave the false paths timed.
+     - minor
+     - The exception is ``-from`` the reset pins ``-through`` the bypass output only, so paths from the synchronisers are kept; it is the flow's alone, as sign-off holds ``test_mode`` at 0 by case analysis. Its reason now says that the path exists only with ``test_mode`` high (scan shift or capture), not in scan shift alone.
+     - the grade's top flow (run t2: clock tree stage +2.6 ps with the reset endpoints timed from the synchronisers)
+   * - PR-2
+     - A layout built at 666.667 ps uses more SLVT, area and power, so the limits that do not depend on the period could fail at 1.35 GHz although a 740.7 ps build met them.
+     - serious
+     - The specification states that those limits bind the grade's layout at both clocks, and that a miss rebuilds the layouts at 740.7 ps with the grade listed.
+     - sign-off at the specification's clocks on the grade's layouts (release 1.2 record)
+   * - PR-3
+     - The rule for further RTL changes (more than 5% of the period at placement or global route) skipped endpoints of t1 that missed by less, such as the START compare at -21.7 ps.
+     - minor
+     - None in the RTL: with the reset paths out of repair the top met setup after the clock tree (runs t2 to t4) with the RTL of release 1.1 apart from the capture. Any endpoint below the ECO margin after routing would have started the listed changes.
+     - runs t2 to t4; the grade's top sign-off
+   * - PR-4
+     - ``drop`` and the acceptance counters take ``smp_valid`` and are port registers, outside the capture's branch of the tree.
+     - minor
+     - None needed: they took ``smp_valid`` in release 1.1 too, and sign-off's clock check holds every register on a port path within 5% of the period (33.3 ps at the grade) of the mean.
+     - ``clocks`` check of both levels at both clocks
+   * - PR-5
+     - The plan's 25 ps window for port registers allows 50 ps between two of them, over 5% of the period if the limit were a spread.
+     - minor
+     - None: sign-off measures each register against the mean, so 25 ps stays inside 33.3 ps.
+     - ``clocks`` check
+   * - PR-6
+     - The constraints default to 740.7 ps, so a build without the variable would be made at the specification's clock and judged at the grade.
+     - minor
+     - The Makefile sets ``CLK_PERIOD_PS`` to 666.667 ps for synthesis, the flow, CI and the hand-off, and every sign-off configuration sets its own period; the hand-off has one set of views for each clock.
+     - ``make handoff handoff-check`` (both sets)
+   * - PR-7
+     - A mutant of the data gate's enable changes no port, since ``beat_data`` is read only with ``beat_valid``, so it would survive the locked benches.
+     - minor
+     - None in the RTL. Such a mutant is an equivalent one at the ports; the unit proof shows which cycles differ. None was drawn in run mu6.
+     - run mu6; ``make test-unit-equiv`` (two gate-enable mutants rejected)
+   * - PR-8
+     - The memories' power is given per macro at 1.35 GHz; at the grade they draw about 11% more, so the grade's drop leaves that out.
+     - minor
+     - The figures are locked limits and the grade includes them unchanged. The specification states the omission (about 2 mW a partition, 1.8 mW at the top) against the drop's margin.
+     - drop figures of the grade's runs (release 1.2 record)
+   * - PR-9
+     - The opening, "Clocks and crossings", the physical plan, the spare cells' section and the interface gave only the 1.35 GHz clocks, a derived partition outline and a 740 ps period for the spares.
+     - minor
+     - Each now names the grade, the held outline and the clock period.
+     - specification and interface
+   * - RV-15
+     - The README named release 1.1 by its tag alone, and tags do not travel with the repository: a fresh clone of main has neither v1.0 nor v1.1, so "builds at tag v1.0" could not be followed.
+     - minor
+     - The README has a table of releases with number, commit, what changed and sign-off runs, and says that each builds from its commit with the same command.
+     - README

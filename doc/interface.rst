@@ -25,13 +25,13 @@ clock. All functional outputs come straight from registers.
      - 1
      -
      - south
-     - core clock, 740.7 ps
+     - core clock, 740.7 ps (666.667 ps at the 1.5 GHz grade)
    * - ``axi_aclk``
      - in
      - 1
      -
      - west
-     - AXI4-Lite clock, 1481.4 ps, rising edges on every other ``clk`` rising edge
+     - AXI4-Lite clock, twice the ``clk`` period (1481.4 ps, or 1,333.334 ps at the grade), rising edges on every other ``clk`` rising edge
    * - ``rst_n``
      - in
      - 1

@@ -9,7 +9,8 @@ gives one 32-bit complex sample per user beam at the same rate.
 
 The design is built on ASAP7 as a top level, ``whitby_bf``, that holds four
 instances of one hardened partition, ``bf_partition`` (``u_part0`` to
-``u_part3``, west to east). Partition p serves elements 8p to 8p+7. Ports and
+``u_part3``, west to east). Partition p serves elements 8p to 8p+7. A faster grade
+runs the same design at 1.5 GHz (see Speed grade 1.5 GHz). Ports and
 registers are listed in the interface specification (``doc/interface.rst``);
 this document gives the function, the number formats, the timing and the
 physical plan.
@@ -430,8 +431,8 @@ Both resets together act as each alone.
 Clocks and crossings
 --------------------
 
-``clk`` (740.7 ps) drives everything except the AXI4-Lite block, which
-``axi_aclk`` (1481.4 ps) drives. Both come from the same source, and every
+``clk`` (740.7 ps, or 666.667 ps at the 1.5 GHz grade) drives everything except the
+AXI4-Lite block, which ``axi_aclk`` (exactly twice the ``clk`` period) drives. Both come from the same source, and every
 rising edge of ``axi_aclk`` coincides with a rising edge of ``clk``. The
 crossing is synchronous and fully timed, with no synchroniser and no false
 path. A path between them is timed at its real edge pair, one ``clk`` period.
@@ -501,7 +502,8 @@ s1 and p1) replaced them:
      - 434.59 x 213.84
      - 73.7%, partitions and tables included
 
-The partition die is derived from its cell and macro area at 62%. The west
+The partition die was derived from its cell and macro area at 62% and is held at
+that outline since release 1.2, with the cells kept within 62% +/- 3% of the core. The west
 column is 69.12 um rather than 53 um, because each of its two table columns
 needs rows at least 14 um wide on its pin side for taps and hold buffers. The
 channels between partitions are 11.66 um, and the partitions start 25.92 um
@@ -581,15 +583,16 @@ are:
      - top
      - reason
    * - repair up to detailed routing, setup
-     - 0 ps
+     - 6 ps
      - 12 ps
-     - flat timing read the top's worst endpoints up to 11 ps below the top alone (run f3)
+     - flat timing read the top's worst endpoints up to 11 ps below the top alone (run f3), and
+       the partition's 5.4 ps below the partition alone (runs so14 and f6)
    * - repair up to detailed routing, hold
      - 8 ps
      - 8 ps
      - leaves the ECO margin after the fill and the final extraction
    * - ECO, setup
-     - 3 ps
+     - 8 ps
      - 5 ps
      - sign-off read the top's setup 2.8 ps below the flow (runs l11 and so7)
    * - ECO, hold
@@ -616,13 +619,21 @@ beat every 8 cycles then gives 187.5 Msps per element and per beam. Corners, OCV
 uncertainty, scan shift at 10 ns and every limit of this specification in picoseconds stay as
 they are: 300 ps input delay on ``smp_*``, 330 ps output delay on ``beam_*``, 650 ps each way on
 ``s_axi_*``, 650 ps insertion, 120 ps skew, 60 ps clock slew at TT, 25% SLVT and 1% static
-drop per level. Function, ports, port cycles, memories, outline, pin order, layers, spare
-clusters and revision ties do not change.
+drop per level. Function, ports, port cycles, memories, outline, pin order, layers, the spare
+cells' mix and rules, and the revision ties do not change.
 
-One set of layouts serves both grades. It is built at 666.667 ps and signed off at both
-clocks, each level by two configurations that include the same limits. The constraints take
-both clocks from one number, the ``clk`` period (``CLK_PERIOD_PS``, 740.7 ps unless set), so
-that the edge pairs of ``clk`` and ``axi_aclk`` stay exact at either grade. Each top
+One set of layouts serves both grades. The build sets ``CLK_PERIOD_PS`` to 666.667 ps, so
+synthesis and layout work at the grade, and the layouts are signed off at both clocks, each
+level by two configurations that include the same limits and set the period themselves. The
+constraints take both clocks from that one number (740.7 ps where it is not set), so that the
+edge pairs of ``clk`` and ``axi_aclk`` stay exact at either grade. The limits that do not
+depend on the period (SLVT share, utilisation band, slew, capacitance, hold) bind the grade's
+layout at both clocks. Should the grade's layout miss one of them, the layouts are built at
+740.7 ps again and the grade is listed with its best period and cause.
+
+The memories' power in sign-off comes from the specification's figures per macro (2.5 mW a
+bank, 4 mW a table), which hold at 1.35 GHz. At the grade they draw about 11% more, which the
+drop figures of the grade leave out (about 2 mW a partition and 1.8 mW at the top). Each top
 configuration names the partition's sign-off report at its own clock, so that ``levels`` and
 the partitions' power in the top's drop come from the run at that clock.
 
@@ -747,11 +758,12 @@ The mix covers a changed condition of two or three terms and one added
 register. The flow places the clusters after global placement, one in each bin
 of the logic area that holds at least 40 cells, at the centroid of the
 quarter-bin with the least cell area so that a cluster never adds to a bin's
-densest spot. The bin pitch is 12.96 um in the partition and 25.92 um at the
+densest spot. A register that still lies beyond 80% of the reach gets a further
+cluster among the cells around it. The bin pitch is 12.96 um in the partition and 25.92 um at the
 top, where the top's own cells are spread thinly between the tables and the
 partitions. Every register then lies within 20 um (partition) or 35 um (top)
 of a cluster's centre, Manhattan, so that a fix's new wires stay short
-against the 740 ps period. The spares take about 1.5% of each level's
+against the clock period. The spares take about 1.5% of each level's
 standard-cell area, enough for several independent fixes in any region without
 a measurable cost in utilisation.
 
