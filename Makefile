@@ -1103,22 +1103,30 @@ test-handoff-check: handoff-check
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and then on the top, and the project's own
 # checks. Every step runs, and the target fails at the end if any failed.
-SIGNOFF_OWN_CHECKS := flat-timing scan-shift-bf_partition scan-shift-whitby_bf reset-xcheck vt unit-equiv
+SIGNOFF_OWN_CHECKS := flat-timing flat-timing-spec scan-shift-bf_partition scan-shift-whitby_bf reset-xcheck vt unit-equiv
 
-.PHONY: signoff release
+# Each level is signed off at the specification's clocks and at the 1.5 GHz grade, the partition ahead of the
+# top at each clock, since each top configuration reads the partition's report at its own clock.
+SIGNOFF_CONFIGS := bf_partition whitby_bf bf_partition_grade whitby_bf_grade
+
+.PHONY: signoff release flat-timing-spec
 signoff: gds-bf_partition abstract-bf_partition gds-whitby_bf
 	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --record -j $(THREADS) || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --record -j $(THREADS) || status=1; done; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
 	exit $$status
 
-# The release bars on the layouts that make signoff judged, each level in a folder of its own
+# Flat timing at the specification's clocks, on the same layouts, in a folder of its own
+flat-timing-spec:
+	$(MAKE) --no-print-directory flat-timing CLK_PERIOD_PS=740.7 FLAT=$(BUILD)/flat_spec
+
+# The release bars on the layouts that make signoff judged, each configuration in a folder of its own
 release:
 	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --release --out $(BUILD)/signoff_release/$$level -j $(THREADS) || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --release --out $(BUILD)/signoff_release/$$config -j $(THREADS) || status=1; done; \
 	exit $$status
 
 # METAL-ONLY ECO
