@@ -193,8 +193,8 @@ proc free_test_controls {} {
     if {[llength $synchroniser_inputs]} {
         unset_path_exceptions -hold -from [get_ports $synchroniser_inputs]
         set_false_path -hold -from [get_ports $synchroniser_inputs] -through [get_pins $synchroniser_bypass_pins]
-        # The bypass carries a reset pin onwards in scan shift alone, at 10 ns, so it has no setup path at the
-        # functional clock either; left in, it took repair 75 ps short of 666.667 ps on false paths.
+        # The bypass passes a reset pin on only with test_mode high, which the functional clock never times, so
+        # those paths leave setup repair too. Left in, they took the top's repair 75 ps short at 666.667 ps.
         set_false_path -setup -from [get_ports $synchroniser_inputs] -through [get_pins $synchroniser_bypass_pins]
     }
 }

@@ -58,7 +58,8 @@ if {![llength $clusters]} {
 # REACH
 # Where the logic is sparse (the top's beam registers by the east edge, in the trial at 666.667 ps) a register can
 # lie beyond spare_reach of every cluster. The farthest such register gets a cluster at the centroid of the cells
-# around it, and the search repeats. Legalisation moves a cluster by a few um, so the aim is 90% of the reach.
+# around it, and the search repeats. Legalisation and repair moved a register by over 4 um (35.8 um against an aim
+# of 31.5 at 666.667 ps), so the aim is 80% of the reach.
 proc nearest_cluster {clusters x y} {
     set nearest 1e9
     foreach cluster $clusters {
@@ -77,7 +78,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend registers [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-set reach_aim [expr {0.9 * $spare_reach}]
+set reach_aim [expr {0.8 * $spare_reach}]
 while 1 {
     set worst 0.0
     set worst_point {}
