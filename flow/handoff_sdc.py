@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
 import argparse
 import re
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 KEPT = ("create_clock", "set_case_analysis", "set_clock_uncertainty", "set_load", "set_max_delay",
         "set_false_path", "set_driving_cell")
-DELAY = re.compile(r"^(set_input_delay|set_output_delay) \{\*\}\$(\w+)( -max| -min)? (\S+) (.+)$")
+DELAY = re.compile(r"^(set_input_delay|set_output_delay) \{\*\}\$(\w+)( -max| -min)? (\[expr \{[^{}\[\]]+\}\]|\S+) (.+)$")
+EXPRESSION = re.compile(r"^\[expr \{([^{}\[\]]+)\}\]$")
 ARRIVAL = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]$")
 PORT_LIST = re.compile(r"^set \w+ \[(get_ports|concat) .*\]$")
 SOURCE_LOCAL = re.compile(r"^source \[file join \[file dirname \[info script\]\] (\S+)\]$")
+PERIOD_FILE = "period.sdc"
 SIGNOFF_HELPER = "source /opt/signoff/sdc.tcl"
 HEADING = re.compile(r"^# [A-Z][A-Z0-9\-]*( [A-Z0-9\-]+)*( \(.*\))?$")
 VIEW_GUARD = re.compile(r"^if \{!\(\[info exists ::timing_views\] && \$::timing_views\)\} \{$")
@@ -34,7 +38,11 @@ def read_arrivals(path):
 
 def delay_lines(command, clock, side, value, target):
     """The budget against the port register's arrival, late for setup and early for hold."""
-    float(value)
+    expression = EXPRESSION.match(value)
+    if expression:
+        value = f"({expression.group(1).strip()})"
+    else:
+        float(value)
     sides = [side.strip()] if side else ["-max", "-min"]
     lines = []
     for option in sides:
@@ -47,7 +55,33 @@ def delay_lines(command, clock, side, value, target):
     return lines
 
 
-def convert(path, arrivals, clean, derates, edges):
+def period_note(period):
+    return f"# Periods for CLK_PERIOD_PS = {period} ps"
+
+
+def period_variables(path, period):
+    """The variables that the period file sets for CLK_PERIOD_PS = period, evaluated by Tcl."""
+    script = (f"set ::CLK_PERIOD_PS {{{period}}}\n"
+              "proc report {before path} {\n"
+              "    uplevel #0 [list source $path]\n"
+              "    foreach name [info globals] { if {$name ni $before} { puts \"$name [set ::$name]\" } }\n"
+              "}\n"
+              f"report [info globals] {{{path}}}\n")
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl") as file:
+        file.write(script)
+        file.flush()
+        result = subprocess.run(["tclsh", file.name], capture_output=True, text=True)
+    if result.returncode:
+        raise Unknown(f"{path} fails for CLK_PERIOD_PS {period}: {result.stderr.strip()}")
+    variables = [line.split() for line in result.stdout.splitlines()]
+    if not variables or any(len(words) != 2 for words in variables):
+        raise Unknown(f"{path} sets no plain variables: {result.stdout!r}")
+    for name, value in variables:
+        float(value)
+    return [f"set {name} {value}" for name, value in sorted(variables)]
+
+
+def convert(path, arrivals, period, clean, derates, edges):
     """Appends the statements of one SDC file to clean and derates; comments go with the next statement."""
     comments = []
     lines = Path(path).read_text().splitlines()
@@ -73,9 +107,16 @@ def convert(path, arrivals, clean, derates, edges):
         comments = []
 
         source = SOURCE_LOCAL.match(line)
+        if source and source.group(1) == PERIOD_FILE:
+            if period is None:
+                raise Unknown(f"{path} reads the clock period, and no --period was given")
+            clean.extend(heading + notes)
+            clean.append(period_note(period))
+            clean.extend(period_variables(Path(path).parent / PERIOD_FILE, period))
+            continue
         if source:
             clean.extend(heading + notes)
-            convert(Path(path).parent / source.group(1), arrivals, clean, derates, edges)
+            convert(Path(path).parent / source.group(1), arrivals, period, clean, derates, edges)
             continue
         if line == SIGNOFF_HELPER:
             clean.extend(heading)
@@ -139,6 +180,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdc", required=True, help="the mode's SDC under constraints/")
     parser.add_argument("--arrivals", required=True, help="clock arrivals of the final layout at one corner")
+    parser.add_argument("--period", help="CLK_PERIOD_PS, the clk period in ps that the file is written for")
     parser.add_argument("--out", required=True)
     parser.add_argument("--derates", help="file for the on-chip variation of the subsystem's own cells")
     parser.add_argument("--view-derates", help="file for the derates of the subsystem's timing view as one cell")
@@ -148,7 +190,7 @@ def main():
     try:
         arrivals = read_arrivals(args.arrivals)
         clean, derates, edges = [], [], {}
-        convert(Path(args.sdc), arrivals, clean, derates, edges)
+        convert(Path(args.sdc), arrivals, args.period, clean, derates, edges)
     except (Unknown, OSError, ValueError) as error:
         print(f"HANDOFF SDC FAIL: {error}")
         return 1
@@ -158,7 +200,8 @@ def main():
 
     corner = arrivals["corner"]
     header = [
-        f"# Written by flow/handoff_sdc.py from {args.sdc} and the final layout's clock arrivals at {corner}.",
+        f"# Written by flow/handoff_sdc.py from {args.sdc} and the final layout's clock arrivals at {corner}"
+        + (f", with CLK_PERIOD_PS = {args.period} ps." if period_note(args.period) in clean else "."),
         "",
         f"# CLOCK ARRIVAL AT THE PORT REGISTERS ({corner})",
         "# Budgets count from the clock's arrival at the register nearest the mean arrival, late for setup",
