@@ -709,112 +709,159 @@ test-flat-timing:
 	@echo "flat timing rejected every bad input, as it must"
 
 # HAND-OFF
-# The views that the chip receives for whitby_bf, all from the final databases of both levels.
-# Every timing view and SDC is written in a session of its own, one corner and one mode each.
+# The views that the chip receives for whitby_bf, all from the final databases of both levels, in one set
+# for each clock that release 1.2 signs off. The layout's views are written once into build/handoff/layout
+# and linked into every set. The timing views and the SDC of a set are written at its own CLK_PERIOD_PS,
+# every one in a session of its own, one corner and one mode each.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_SETS := spec grade
+HANDOFF_PERIOD_spec := 740.7
+HANDOFF_PERIOD_grade := 666.667
+HANDOFF_CLOCK_spec := the specification's clock, 1.35 GHz
+HANDOFF_CLOCK_grade := the 1.5 GHz grade of release 1.2
 HANDOFF_MODES := func shift
 HANDOFF_FINAL_bf_partition ?= $(BUILD)/bf_partition/final
 HANDOFF_FINAL_whitby_bf ?= $(BUILD)/whitby_bf/final
-HANDOFF_SESSIONS := $(HANDOFF)/sessions
-HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/whitby_bf.$(mode).$(corner).sdc))
-HANDOFF_VIEWS = $(HANDOFF)/whitby_bf.gds $(HANDOFF)/whitby_bf.lef \
-  $(foreach corner,$(CORNERS),$(HANDOFF)/whitby_bf_$(corner).lib $(HANDOFF)/whitby_bf_shift_$(corner).lib) \
-  $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v $(HANDOFF)/$(level).spef) \
-  $(HANDOFF_SDC) $(HANDOFF)/whitby_bf.ocv.sdc $(HANDOFF)/whitby_bf.view.sdc \
-  $(HANDOFF)/bf_partition.lef $(foreach corner,$(CORNERS),$(HANDOFF)/bf_partition_$(corner).lib)
-.PHONY: handoff handoff-check test-handoff-check
+HANDOFF_LAYOUT := $(HANDOFF)/layout
+HANDOFF_LAYOUT_VIEWS := whitby_bf.gds whitby_bf.lef $(foreach level,$(LEVELS),$(level).v $(level).spef) bf_partition.lef
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),whitby_bf.$(mode).$(corner).sdc))
+HANDOFF_TIMING_VIEWS := $(foreach corner,$(CORNERS),whitby_bf_$(corner).lib whitby_bf_shift_$(corner).lib) \
+  $(HANDOFF_SDC) whitby_bf.ocv.sdc whitby_bf.view.sdc $(foreach corner,$(CORNERS),bf_partition_$(corner).lib)
+HANDOFF_VIEWS := $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_TIMING_VIEWS)
+.PHONY: handoff handoff-check test-handoff-check $(addprefix handoff-check-,$(HANDOFF_SETS))
 
-handoff: $(HANDOFF)/contents.sha256
+handoff: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(set)/contents.sha256)
 
-$(HANDOFF)/contents.sha256: $(HANDOFF_VIEWS)
-	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) > contents.sha256
-	@echo "hand-off: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+# handoff_session(STEP, LOG, LEVEL, SETTINGS, FOLDER)
+define handoff_session
+	@mkdir -p $(5)
+	cd $(5) && env LEVEL=$(3) FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) HANDOFF_STEP=$(1) $(4) \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/handoff.tcl > $(2) 2>&1 \
+	  || { tail -n 20 $(2); echo "hand-off: $(5)/$(2) ended in an error"; exit 1; }
+endef
+HANDOFF_TOP_DB = PREVIOUS_DB=$(abspath $(HANDOFF_FINAL_whitby_bf))/final.odb
 
+# LAYOUT VIEWS
 # The final layouts and the partition's abstract are read as they stand, never rebuilt here, and their
 # contents enter the stamp, so that the views follow any later change to them.
 HANDOFF_LAYOUTS = $(addprefix $(HANDOFF_FINAL_whitby_bf)/,final.odb final.v final.gds) \
   $(addprefix $(HANDOFF_FINAL_bf_partition)/,final.odb final.v) $(ABSTRACT_FILES)
+HANDOFF_LAYOUT_SESSIONS := $(HANDOFF_LAYOUT)/sessions
 
-$(HANDOFF)/inputs.sha256: FORCE
+$(HANDOFF_LAYOUT)/inputs.sha256: FORCE
 	@for file in $(HANDOFF_LAYOUTS); do test -s $$file || { echo "hand-off: $$file is missing"; exit 1; }; done
-	$(call hash_inputs,$(FLOW_COMMON) flow/handoff.tcl flow/handoff_sdc.py flow/whitby_bf/settings.tcl \
-	  $(foreach mode,$(HANDOFF_MODES),$(CONSTRAINTS_DIR)/whitby_bf.$(mode).sdc) $(CONSTRAINTS_DIR)/common.sdc \
+	$(call hash_inputs,$(FLOW_COMMON) flow/handoff.tcl $(foreach level,$(LEVELS),flow/$(level)/settings.tcl) \
 	  $(HANDOFF_LAYOUTS))
 
-# handoff_session(STEP, LOG, LEVEL, SETTINGS)
-define handoff_session
-	@mkdir -p $(HANDOFF_SESSIONS)
-	cd $(HANDOFF_SESSIONS) && env LEVEL=$(3) FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) HANDOFF_STEP=$(1) $(4) \
-	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/handoff.tcl > $(2) 2>&1 \
-	  || { tail -n 20 $(2); echo "hand-off: $(2) ended in an error"; exit 1; }
-endef
-HANDOFF_TOP_DB = PREVIOUS_DB=$(abspath $(HANDOFF_FINAL_whitby_bf))/final.odb
+$(HANDOFF_LAYOUT)/whitby_bf.gds: $(HANDOFF_LAYOUT)/inputs.sha256
+	cp $(HANDOFF_FINAL_whitby_bf)/final.gds $@.new && mv $@.new $@
 
-# Layout
-$(HANDOFF)/whitby_bf.gds: $(HANDOFF)/inputs.sha256
-	cp $(HANDOFF_FINAL_whitby_bf)/final.gds $@
+$(HANDOFF_LAYOUT)/whitby_bf.lef: $(HANDOFF_LAYOUT)/inputs.sha256
+	$(call handoff_session,lef,lef.log,whitby_bf,$(HANDOFF_TOP_DB),$(HANDOFF_LAYOUT_SESSIONS))
+	mv $(HANDOFF_LAYOUT_SESSIONS)/whitby_bf.lef $@
+	@grep "^HANDOFF" $(HANDOFF_LAYOUT_SESSIONS)/lef.log
 
-$(HANDOFF)/whitby_bf.lef: $(HANDOFF)/inputs.sha256
-	$(call handoff_session,lef,lef.log,whitby_bf,$(HANDOFF_TOP_DB))
-	mv $(HANDOFF_SESSIONS)/whitby_bf.lef $@
-	@grep "^HANDOFF" $(HANDOFF_SESSIONS)/lef.log
+$(foreach level,$(LEVELS),$(HANDOFF_LAYOUT)/$(level).v): $(HANDOFF_LAYOUT)/%.v: $(HANDOFF_LAYOUT)/inputs.sha256
+	cp $(HANDOFF_FINAL_$*)/final.v $@.new && mv $@.new $@
 
-# Timing views, functional and shift
+# The platform's rules hold a single model, so one SPEF of each level serves every corner and both sets.
+$(foreach level,$(LEVELS),$(HANDOFF_LAYOUT)/$(level).spef): $(HANDOFF_LAYOUT)/%.spef: $(HANDOFF_LAYOUT)/inputs.sha256
+	$(call handoff_session,spef,spef_$*.log,$*,PREVIOUS_DB=$(abspath $(HANDOFF_FINAL_$*))/final.odb SPEF=$*.spef,$(HANDOFF_LAYOUT_SESSIONS))
+	mv $(HANDOFF_LAYOUT_SESSIONS)/$*.spef $@
+
+$(HANDOFF_LAYOUT)/bf_partition.lef: $(HANDOFF_LAYOUT)/inputs.sha256
+	cp $(ABSTRACT)/bf_partition.lef $@.new && mv $@.new $@
+
+# SETS
 # The SRAMs have a typical view only, so every timing view is marked as an estimate in its header.
 HANDOFF_ESTIMATE := Estimate: the SRAM paths inside rest on typical-only memory timing, derated by 10%.
+HANDOFF_CONSTRAINTS := $(foreach level,$(LEVELS),$(CONSTRAINTS_DIR)/$(level).func.sdc) $(CONSTRAINTS_DIR)/whitby_bf.shift.sdc \
+  $(CONSTRAINTS_DIR)/common.sdc $(CONSTRAINTS_DIR)/period.sdc
 
-$(HANDOFF)/whitby_bf_%.lib: $(HANDOFF)/inputs.sha256
-	$(call handoff_session,liberty,liberty_$*.log,whitby_bf,$(HANDOFF_TOP_DB) CORNER=$* LIBERTY=whitby_bf_$*.lib \
-	  ESTIMATE="$(HANDOFF_ESTIMATE)" \
-	  SDC=$(abspath $(CONSTRAINTS_DIR)/whitby_bf.func.sdc) BLOCK_LIBS_$*=$(abspath $(ABSTRACT)/bf_partition_$*.lib))
-	mv $(HANDOFF_SESSIONS)/whitby_bf_$*.lib $@
+# handoff_set(SET)
+define handoff_set
+$(HANDOFF)/$(1)/clock_period.txt: FORCE
+	@mkdir -p $$(@D)
+	@echo "CLK_PERIOD_PS $(HANDOFF_PERIOD_$(1))" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(HANDOFF)/whitby_bf_shift_%.lib: $(HANDOFF)/inputs.sha256
-	$(call handoff_session,liberty,liberty_shift_$*.log,whitby_bf,$(HANDOFF_TOP_DB) CORNER=$* \
-	  LIBERTY=whitby_bf_shift_$*.lib ESTIMATE="$(HANDOFF_ESTIMATE)" SDC=$(abspath $(CONSTRAINTS_DIR)/whitby_bf.shift.sdc) \
-	  BLOCK_LIBS_$*=$(abspath $(ABSTRACT)/bf_partition_$*.lib))
-	mv $(HANDOFF_SESSIONS)/whitby_bf_shift_$*.lib $@
+$(HANDOFF)/$(1)/inputs.sha256: FORCE $(HANDOFF)/$(1)/clock_period.txt $(HANDOFF_LAYOUT)/inputs.sha256
+	$$(call hash_inputs,$(FLOW_COMMON) flow/handoff.tcl flow/abstract.tcl flow/handoff_sdc.py \
+	  $(foreach level,$(LEVELS),flow/$(level)/settings.tcl) $(HANDOFF_CONSTRAINTS) $(HANDOFF)/$(1)/clock_period.txt \
+	  $(HANDOFF_LAYOUT)/inputs.sha256)
 
-# Netlists and parasitics
-$(foreach level,$(LEVELS),$(HANDOFF)/$(level).v): $(HANDOFF)/%.v: $(HANDOFF)/inputs.sha256
-	cp $(HANDOFF_FINAL_$*)/final.v $@
+$(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_LAYOUT_VIEWS)): $(HANDOFF)/$(1)/%: $(HANDOFF_LAYOUT)/%
+	@mkdir -p $$(@D)
+	ln -f $$< $$@ 2> /dev/null || cp $$< $$@
 
-$(foreach level,$(LEVELS),$(HANDOFF)/$(level).spef): $(HANDOFF)/%.spef: $(HANDOFF)/inputs.sha256
-	$(call handoff_session,spef,spef_$*.log,$*,PREVIOUS_DB=$(abspath $(HANDOFF_FINAL_$*))/final.odb SPEF=$*.spef)
-	mv $(HANDOFF_SESSIONS)/$*.spef $@
+# Partition's timing views, from the partition's final database as its abstract is written
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/bf_partition_$(corner).lib): $(HANDOFF)/$(1)/bf_partition_%.lib: $(HANDOFF)/$(1)/inputs.sha256
+	@mkdir -p $(HANDOFF)/$(1)/sessions
+	cd $(HANDOFF)/$(1)/sessions && env LEVEL=bf_partition FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) VIEW=$$* \
+	  CLK_PERIOD_PS=$(HANDOFF_PERIOD_$(1)) SDC=$(abspath $(CONSTRAINTS_DIR)/bf_partition.func.sdc) \
+	  PREVIOUS_DB=$(abspath $(HANDOFF_FINAL_bf_partition))/final.odb \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/abstract.tcl > abstract_$$*.log 2>&1 \
+	  || { tail -n 20 abstract_$$*.log; echo "hand-off: $(HANDOFF)/$(1)/sessions/abstract_$$*.log ended in an error"; exit 1; }
+	sed 's/^  comment : "";$$$$/  comment : "$(HANDOFF_ESTIMATE)";/' $(HANDOFF)/$(1)/sessions/bf_partition_$$*.lib > $$@.new
+	@test "$$$$(grep -c '^  comment : "Estimate: ' $$@.new)" -eq 1 || { echo "hand-off: no comment to mark in $$@"; exit 1; }
+	mv $$@.new $$@
+
+# Timing views of the top, functional and shift
+$(HANDOFF)/$(1)/whitby_bf_%.lib: $(HANDOFF)/$(1)/inputs.sha256 $(HANDOFF)/$(1)/bf_partition_%.lib
+	$$(call handoff_session,liberty,liberty_$$*.log,whitby_bf,$(HANDOFF_TOP_DB) CORNER=$$* LIBERTY=whitby_bf_$$*.lib \
+	  CLK_PERIOD_PS=$(HANDOFF_PERIOD_$(1)) ESTIMATE="$$(HANDOFF_ESTIMATE)" SDC=$(abspath $(CONSTRAINTS_DIR)/whitby_bf.func.sdc) \
+	  BLOCK_LIBS_$$*=$(abspath $(HANDOFF)/$(1))/bf_partition_$$*.lib,$(HANDOFF)/$(1)/sessions)
+	mv $(HANDOFF)/$(1)/sessions/whitby_bf_$$*.lib $$@
+
+$(HANDOFF)/$(1)/whitby_bf_shift_%.lib: $(HANDOFF)/$(1)/inputs.sha256 $(HANDOFF)/$(1)/bf_partition_%.lib
+	$$(call handoff_session,liberty,liberty_shift_$$*.log,whitby_bf,$(HANDOFF_TOP_DB) CORNER=$$* \
+	  LIBERTY=whitby_bf_shift_$$*.lib CLK_PERIOD_PS=$(HANDOFF_PERIOD_$(1)) ESTIMATE="$$(HANDOFF_ESTIMATE)" \
+	  SDC=$(abspath $(CONSTRAINTS_DIR)/whitby_bf.shift.sdc) BLOCK_LIBS_$$*=$(abspath $(HANDOFF)/$(1))/bf_partition_$$*.lib,$(HANDOFF)/$(1)/sessions)
+	mv $(HANDOFF)/$(1)/sessions/whitby_bf_shift_$$*.lib $$@
 
 # Constraints
 # The budgets become numbers after the clock arrivals of the final layout, one file a mode and corner.
-$(HANDOFF)/arrivals/%.txt: $(HANDOFF)/inputs.sha256
-	@mkdir -p $(@D)
-	$(call handoff_session,arrivals,arrivals_$*.log,whitby_bf,$(HANDOFF_TOP_DB) CORNER=$(lastword $(subst ., ,$*)) \
-	  ARRIVALS=$(abspath $@) SDC=$(abspath $(CONSTRAINTS_DIR)/whitby_bf.$(firstword $(subst ., ,$*)).sdc) \
-	  BLOCK_LIBS_$(lastword $(subst ., ,$*))=$(abspath $(ABSTRACT)/bf_partition_$(lastword $(subst ., ,$*)).lib))
+$(HANDOFF)/$(1)/arrivals/%.txt: $(HANDOFF)/$(1)/inputs.sha256 $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/bf_partition_$(corner).lib)
+	@mkdir -p $$(@D)
+	$$(call handoff_session,arrivals,arrivals_$$*.log,whitby_bf,$(HANDOFF_TOP_DB) CORNER=$$(lastword $$(subst ., ,$$*)) \
+	  CLK_PERIOD_PS=$(HANDOFF_PERIOD_$(1)) ARRIVALS=$$(abspath $$@) \
+	  SDC=$(abspath $(CONSTRAINTS_DIR))/whitby_bf.$$(firstword $$(subst ., ,$$*)).sdc \
+	  BLOCK_LIBS_$$(lastword $$(subst ., ,$$*))=$(abspath $(HANDOFF)/$(1))/bf_partition_$$(lastword $$(subst ., ,$$*)).lib,$(HANDOFF)/$(1)/sessions)
 
-$(HANDOFF_SDC): $(HANDOFF)/whitby_bf.%.sdc: $(HANDOFF)/arrivals/%.txt flow/handoff_sdc.py
-	$(PYTHON) flow/handoff_sdc.py --sdc $(CONSTRAINTS_DIR)/whitby_bf.$(firstword $(subst ., ,$*)).sdc \
-	  --arrivals $< --out $@
+$(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_SDC)): $(HANDOFF)/$(1)/whitby_bf.%.sdc: $(HANDOFF)/$(1)/arrivals/%.txt flow/handoff_sdc.py
+	$(PYTHON) flow/handoff_sdc.py --sdc $(CONSTRAINTS_DIR)/whitby_bf.$$(firstword $$(subst ., ,$$*)).sdc \
+	  --period $(HANDOFF_PERIOD_$(1)) --arrivals $$< --out $$@
 
-$(HANDOFF)/whitby_bf.ocv.sdc $(HANDOFF)/whitby_bf.view.sdc &: $(HANDOFF)/arrivals/func.SS.txt flow/handoff_sdc.py
-	$(PYTHON) flow/handoff_sdc.py --sdc $(CONSTRAINTS_DIR)/whitby_bf.func.sdc --arrivals $< \
-	  --out $(HANDOFF_SESSIONS)/ocv_source.sdc --derates $(HANDOFF)/whitby_bf.ocv.sdc \
-	  --view-derates $(HANDOFF)/whitby_bf.view.sdc --view-cell whitby_bf
+$(HANDOFF)/$(1)/whitby_bf.ocv.sdc $(HANDOFF)/$(1)/whitby_bf.view.sdc &: $(HANDOFF)/$(1)/arrivals/func.SS.txt flow/handoff_sdc.py
+	$(PYTHON) flow/handoff_sdc.py --sdc $(CONSTRAINTS_DIR)/whitby_bf.func.sdc --period $(HANDOFF_PERIOD_$(1)) --arrivals $$< \
+	  --out $(HANDOFF)/$(1)/sessions/ocv_source.sdc --derates $(HANDOFF)/$(1)/whitby_bf.ocv.sdc \
+	  --view-derates $(HANDOFF)/$(1)/whitby_bf.view.sdc --view-cell whitby_bf
 
-# Partition abstract
-$(HANDOFF)/bf_partition.lef: $(HANDOFF)/inputs.sha256
-	cp $(ABSTRACT)/bf_partition.lef $@
+# Contents
+# The README names the set's clocks as its functional SDC gives them.
+$(HANDOFF)/$(1)/contents.sha256: $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_VIEWS))
+	axi=$$$$(sed -n 's/^set axi_period //p' $$(@D)/whitby_bf.func.SS.sdc); clk=$$$$(sed -n 's/^set clk_period //p' $$(@D)/whitby_bf.func.SS.sdc); \
+	test "$$$$clk" = "$(HANDOFF_PERIOD_$(1))" -a -n "$$$$axi" || { echo "hand-off: the $(1) SDC gives clk '$$$$clk' and axi_aclk '$$$$axi'"; exit 1; }; \
+	{ echo "Hand-off views of whitby_bf for clk at $$$$clk ps ($(HANDOFF_CLOCK_$(1))) and axi_aclk at $$$$axi ps."; \
+	  echo; \
+	  echo "The Liberty views and the SDC files in this folder were written with CLK_PERIOD_PS = $(HANDOFF_PERIOD_$(1)),"; \
+	  echo "so they serve this clock alone. The GDS, the LEF files, the netlists and the SPEF are the same in every set."; \
+	  echo "contents.sha256 lists every file with its SHA-256."; } > $$(@D)/README
+	cd $$(@D) && sha256sum README $(HANDOFF_VIEWS) > contents.sha256
+	@echo "hand-off: $(words $(HANDOFF_VIEWS)) views in $$(@D), clk at $(HANDOFF_PERIOD_$(1)) ps"
+endef
 
-$(foreach corner,$(CORNERS),$(HANDOFF)/bf_partition_$(corner).lib): $(HANDOFF)/%: $(HANDOFF)/inputs.sha256
-	sed 's/^  comment : "";$$/  comment : "$(HANDOFF_ESTIMATE)";/' $(ABSTRACT)/$* > $@.new
-	@test "$$(grep -c '^  comment : "Estimate: ' $@.new)" -eq 1 || { echo "hand-off: no comment to mark in $(ABSTRACT)/$*"; exit 1; }
-	mv $@.new $@
+$(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_set,$(set))))
 
 # READ-BACK
 # The views as the chip reads them: whitby_bf as one macro in a wrapper, and both netlists flat with
 # their SPEF. For reference, the flat design is also read with the project's SDC, as flat timing reads
-# it, and the routed top with the partitions' views, as the top's sign-off reads it.
-HANDOFF_CHECK ?= $(HANDOFF)/check
-HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
+# it, and the routed top with the partitions' views, as the top's sign-off reads it. Every reading of a
+# set runs at the set's CLK_PERIOD_PS. The single read-back targets below work on HANDOFF_SET.
+HANDOFF_SET ?= grade
+HANDOFF_CHECK ?= $(HANDOFF)/$(HANDOFF_SET)/check
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF)/$(HANDOFF_SET)
+HANDOFF_CHECK_PERIOD = $(HANDOFF_PERIOD_$(HANDOFF_SET))
 HANDOFF_CHECK_CORNERS := SS TT FF
 HANDOFF_CHECK_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(mode).$(corner)))
 HANDOFF_GDS_BLOCKS := bf_partition=4 fakeram_256x128=4
@@ -824,7 +871,7 @@ HANDOFF_LIBERTY_shift = whitby_bf_shift_$(1).lib
 # readback_session(READING, MODE, CORNER, SETTINGS)
 define readback_session
 	cd $(HANDOFF_CHECK) && env LEVEL=whitby_bf FLOW_DIR=$(ROOT)/flow READING=$(1) MODE=$(2) CORNER=$(3) \
-	  FIGURES=$(1).$(2).$(3).txt PATHS=$(1).$(2).$(3).paths $(4) \
+	  CLK_PERIOD_PS=$(HANDOFF_CHECK_PERIOD) FIGURES=$(1).$(2).$(3).txt PATHS=$(1).$(2).$(3).paths $(4) \
 	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/handoff_check.tcl > $(1).$(2).$(3).log 2>&1 \
 	  || { tail -n 20 $(1).$(2).$(3).log; echo "read-back: $(1).$(2).$(3).log ended in an error"; exit 1; }
 
@@ -843,7 +890,7 @@ define readback
 	  SDC=$(ROOT)/$(CONSTRAINTS_DIR)/whitby_bf.$(1).sdc)
 	$(call readback_session,top,$(1),$(2),$(HANDOFF_TOP_DB) SDC=$(ROOT)/$(CONSTRAINTS_DIR)/whitby_bf.$(1).sdc \
 	  BLOCK_LIBS_$(2)=$(VIEWS)/bf_partition_$(2).lib)
-	$(PYTHON) flow/check_handoff.py --mode $(1) --corner $(2) \
+	$(PYTHON) flow/check_handoff.py --mode $(1) --corner $(2) --period $(HANDOFF_CHECK_PERIOD) \
 	  $(foreach reading,macro flat flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).$(1).$(2).txt) \
 	  --report $(HANDOFF_CHECK)/$(1).$(2).rpt > $(HANDOFF_CHECK)/$(1).$(2).check.log \
 	  || { cat $(HANDOFF_CHECK)/$(1).$(2).check.log; exit 1; }
@@ -851,9 +898,14 @@ define readback
 
 endef
 
-# Every mode and corner is read, and the target fails after the last if any missed.
-handoff-check: VIEWS = $(abspath $(HANDOFF_CHECK_VIEWS))
+# Every set, mode and corner is read, and the target fails after the last if any missed.
 handoff-check: handoff
+	@status=0; for set in $(HANDOFF_SETS); do \
+	  $(MAKE) --no-print-directory handoff-check-$$set HANDOFF_SET=$$set || status=1; done; exit $$status
+
+$(foreach set,$(HANDOFF_SETS),$(eval handoff-check-$(set): HANDOFF_SET = $(set)))
+$(addprefix handoff-check-,$(HANDOFF_SETS)): VIEWS = $(abspath $(HANDOFF_CHECK_VIEWS))
+$(addprefix handoff-check-,$(HANDOFF_SETS)): handoff-check-%: $(HANDOFF)/%/contents.sha256
 	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
 	@date +%s > $(HANDOFF_CHECK)/start
 	$(PYTHON) flow/handoff_wrapper.py --netlist $(HANDOFF_CHECK_VIEWS)/whitby_bf.v --top whitby_bf \
@@ -862,10 +914,11 @@ handoff-check: handoff
 	$(PYTHON) flow/check_handoff_gds.py --gds $(HANDOFF_CHECK_VIEWS)/whitby_bf.gds --lef $(HANDOFF_CHECK_VIEWS)/whitby_bf.lef \
 	  $(addprefix --block ,$(HANDOFF_GDS_BLOCKS)) > $(HANDOFF_CHECK)/gds.rpt || { cat $(HANDOFF_CHECK)/gds.rpt; status=1; }; \
 	tail -n 1 $(HANDOFF_CHECK)/gds.rpt; \
-	$(MAKE) --no-print-directory handoff-check-lef VIEWS=$(VIEWS) || status=1; \
+	$(MAKE) --no-print-directory handoff-check-lef VIEWS=$(VIEWS) HANDOFF_SET=$(HANDOFF_SET) || status=1; \
 	for run in $(HANDOFF_CHECK_RUNS); do \
-	  $(MAKE) --no-print-directory handoff-check-$$run VIEWS=$(VIEWS) || status=1; done; \
-	echo "read-back: $$(( $$(date +%s) - $$(cat $(HANDOFF_CHECK)/start) )) s"; exit $$status
+	  $(MAKE) --no-print-directory handoff-check-$$run VIEWS=$(VIEWS) HANDOFF_SET=$(HANDOFF_SET) || status=1; done; \
+	echo "read-back of $(HANDOFF_SET) (CLK_PERIOD_PS $(HANDOFF_CHECK_PERIOD)): $$(( $$(date +%s) - $$(cat $(HANDOFF_CHECK)/start) )) s"; \
+	exit $$status
 
 $(addprefix handoff-check-,$(HANDOFF_CHECK_RUNS)): handoff-check-%:
 	$(call readback,$(firstword $(subst ., ,$*)),$(lastword $(subst ., ,$*)))
@@ -899,17 +952,21 @@ handoff-check-lef:
 # a Liberty view without one port's arcs, the partition's LEF read-back on a pin moved or missing, a
 # wrong size and a file cut short,
 # the GDS check must refuse a LEF of another size, and the figure check must refuse a slack off the
-# netlists' by more than its tolerance, a negative slack, a blocked M9, a missing supply pin, figures
-# with an interface missing and figures of a session that ended early. The SDC writer must stop on a
-# command that it has no rule for.
+# netlists' by more than its tolerance, a negative slack, a blocked M9, a missing supply pin, readings
+# at two periods or at another set's, figures with an interface missing and figures of a session that
+# ended early. The SDC writer must stop on a command that it has no rule for and on a period that the
+# period file refuses. The test works on the views and read-back of HANDOFF_SET.
 HANDOFF_TEST := $(HANDOFF)/test
+HANDOFF_TEST_VIEWS = $(HANDOFF)/$(HANDOFF_SET)
+HANDOFF_TEST_PERIOD := 700
 HANDOFF_TEST_PORT := smp_data[5]
 
 # Edits of the macro reading's figures, each with the miss that the check must report (~ for a space)
 HANDOFF_TEST_EDITS := s/^setup_beam_out_ps.*/setup_beam_out_ps~180.0/:view~reads \
-  s/^hold_sample_in_ps.*/hold_sample_in_ps~-1.0/:misses~by \
+  s/^hold_sample_in_ps.*/hold_sample_in_ps~-1.0/:hold~of~sample_in~misses~by~1.0 \
   s/^obstructions_M9.*/obstructions_M9~1/:obstructions_M9~is~1 \
-  s/^supply_pins_VSS_M9.*/supply_pins_VSS_M9~0/:supply_pins_VSS_M9~is~0
+  s/^supply_pins_VSS_M9.*/supply_pins_VSS_M9~0/:supply_pins_VSS_M9~is~0 \
+  s/^period_clk_ps.*/period_clk_ps~$(HANDOFF_TEST_PERIOD).000/:readings~time~clk~at~different~periods
 
 # Broken copies of the partition's LEF, each with the miss that the LEF read-back must report
 HANDOFF_TEST_LEF_PIN := scan_in[3]
@@ -917,7 +974,7 @@ HANDOFF_TEST_LEF_CASES := moved missing size cut
 
 # lef_reject(CASE, MISS)
 define lef_reject
-	@if $(MAKE) --no-print-directory handoff-check-lef VIEWS=$(abspath $(HANDOFF_TEST))/lef/$(1) \
+	@if $(MAKE) --no-print-directory handoff-check-lef VIEWS=$(abspath $(HANDOFF_TEST))/lef/$(1) HANDOFF_SET=$(HANDOFF_SET) \
 	    HANDOFF_CHECK=$(HANDOFF_TEST)/lef/$(1)/check > $(HANDOFF_TEST)/lef/$(1).log 2>&1; then \
 	  echo "the LEF read-back passed the $(1) case"; exit 1; fi
 	@grep -F "$(2)" $(HANDOFF_TEST)/lef/$(1).log \
@@ -928,7 +985,8 @@ endef
 # handoff_reject(EDIT:MISS)
 define handoff_reject
 	sed '$(subst ~, ,$(firstword $(subst :, ,$(1))))' $(HANDOFF_CHECK)/macro.func.SS.txt > $(HANDOFF_TEST)/figures/edited.txt
-	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS --macro $(HANDOFF_TEST)/figures/edited.txt \
+	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS --period $(HANDOFF_CHECK_PERIOD) \
+	    --macro $(HANDOFF_TEST)/figures/edited.txt \
 	    $(foreach reading,flat flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).func.SS.txt) \
 	    --report $(HANDOFF_TEST)/figures/edited.rpt > /dev/null; then \
 	  echo "check_handoff.py passed $(subst ~, ,$(1))"; exit 1; fi
@@ -936,83 +994,94 @@ define handoff_reject
 
 endef
 
-test-handoff-check: handoff-check
+test-handoff-check: handoff-check-$(HANDOFF_SET)
 	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/views $(HANDOFF_TEST)/figures
-	@for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_TEST)/views/$$view; done
+	@for view in $(HANDOFF_VIEWS); do ln -s $(abspath $(HANDOFF_TEST_VIEWS))/$$view $(HANDOFF_TEST)/views/$$view; done
 	rm $(HANDOFF_TEST)/views/whitby_bf.lef
 	awk -v pin='$(HANDOFF_TEST_PORT)' '$$1 == "PIN" && $$2 == pin { skip = 1 } !skip { print } \
-	  $$1 == "END" && $$2 == pin { skip = 0 }' $(HANDOFF)/whitby_bf.lef > $(HANDOFF_TEST)/views/whitby_bf.lef
-	@test "$$(grep -c 'PIN ' $(HANDOFF)/whitby_bf.lef)" -eq "$$(( $$(grep -c 'PIN ' $(HANDOFF_TEST)/views/whitby_bf.lef) + 1 ))" \
+	  $$1 == "END" && $$2 == pin { skip = 0 }' $(HANDOFF_TEST_VIEWS)/whitby_bf.lef > $(HANDOFF_TEST)/views/whitby_bf.lef
+	@test "$$(grep -c 'PIN ' $(HANDOFF_TEST_VIEWS)/whitby_bf.lef)" -eq "$$(( $$(grep -c 'PIN ' $(HANDOFF_TEST)/views/whitby_bf.lef) + 1 ))" \
 	  || { echo "the bad LEF does not lack exactly one pin"; exit 1; }
-	@if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_VIEWS=$(HANDOFF_TEST)/views \
+	@if $(MAKE) --no-print-directory handoff-check-$(HANDOFF_SET) HANDOFF_CHECK_VIEWS=$(HANDOFF_TEST)/views \
 	    HANDOFF_CHECK=$(HANDOFF_TEST)/check > $(HANDOFF_TEST)/port.log 2>&1; then \
 	  echo "the read-back passed a LEF without $(HANDOFF_TEST_PORT)"; exit 1; fi
 	@grep -F "port $(HANDOFF_TEST_PORT) has no pin in the LEF" $(HANDOFF_TEST)/check/macro.func.SS.log \
 	  || { tail -n 20 $(HANDOFF_TEST)/port.log; echo "the read-back failed for another reason"; exit 1; }
-	sed 's/^  SIZE 434.592 BY /  SIZE 434.16 BY /' $(HANDOFF)/whitby_bf.lef > $(HANDOFF_TEST)/narrow.lef
-	@if $(PYTHON) flow/check_handoff_gds.py --gds $(HANDOFF)/whitby_bf.gds --lef $(HANDOFF_TEST)/narrow.lef \
+	sed 's/^  SIZE 434.592 BY /  SIZE 434.16 BY /' $(HANDOFF_TEST_VIEWS)/whitby_bf.lef > $(HANDOFF_TEST)/narrow.lef
+	@if $(PYTHON) flow/check_handoff_gds.py --gds $(HANDOFF_TEST_VIEWS)/whitby_bf.gds --lef $(HANDOFF_TEST)/narrow.lef \
 	    > $(HANDOFF_TEST)/gds.rpt; then echo "check_handoff_gds.py passed a LEF of another size"; exit 1; fi
 	@grep "MISS: the GDS spans" $(HANDOFF_TEST)/gds.rpt
 	@mkdir -p $(addprefix $(HANDOFF_TEST)/lef/,$(HANDOFF_TEST_LEF_CASES))
 	awk -v pin='$(HANDOFF_TEST_LEF_PIN)' '$$1 == "PIN" { inside = ($$2 == pin) } \
 	  inside && $$1 == "RECT" { $$3 += 0.96; $$5 += 0.96; $$0 = "        " $$0 } { print }' \
-	  $(HANDOFF)/bf_partition.lef > $(HANDOFF_TEST)/lef/moved/bf_partition.lef
+	  $(HANDOFF_TEST_VIEWS)/bf_partition.lef > $(HANDOFF_TEST)/lef/moved/bf_partition.lef
 	awk '$$1 == "PIN" && $$2 == "psum_valid" { skip = 1 } !skip { print } $$1 == "END" && $$2 == "psum_valid" { skip = 0 }' \
-	  $(HANDOFF)/bf_partition.lef > $(HANDOFF_TEST)/lef/missing/bf_partition.lef
-	sed 's/^  SIZE 82.08 BY /  SIZE 82.512 BY /' $(HANDOFF)/bf_partition.lef > $(HANDOFF_TEST)/lef/size/bf_partition.lef
-	head -c 20000 $(HANDOFF)/bf_partition.lef > $(HANDOFF_TEST)/lef/cut/bf_partition.lef
+	  $(HANDOFF_TEST_VIEWS)/bf_partition.lef > $(HANDOFF_TEST)/lef/missing/bf_partition.lef
+	sed 's/^  SIZE 82.08 BY /  SIZE 82.512 BY /' $(HANDOFF_TEST_VIEWS)/bf_partition.lef > $(HANDOFF_TEST)/lef/size/bf_partition.lef
+	head -c 20000 $(HANDOFF_TEST_VIEWS)/bf_partition.lef > $(HANDOFF_TEST)/lef/cut/bf_partition.lef
 	@for case in $(HANDOFF_TEST_LEF_CASES); do \
-	  cmp -s $(HANDOFF)/bf_partition.lef $(HANDOFF_TEST)/lef/$$case/bf_partition.lef \
+	  cmp -s $(HANDOFF_TEST_VIEWS)/bf_partition.lef $(HANDOFF_TEST)/lef/$$case/bf_partition.lef \
 	    && { echo "the $$case LEF equals the hand-off LEF"; exit 1; }; done; true
 	$(call lef_reject,moved,MISS: against the final layout$(comma) only in the hand-off LEF: $(HANDOFF_TEST_LEF_PIN) INPUT)
 	$(call lef_reject,missing,MISS: pin psum_valid of the final layout is missing from the LEF)
 	$(call lef_reject,size,MISS: the LEF is 82.512 by 181.440 um)
 	$(call lef_reject,cut,read-back: lef.lef.log ended in an error)
 	@mkdir -p $(HANDOFF_TEST)/layer/views $(HANDOFF_TEST)/layer/check
-	@for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_TEST)/layer/views/$$view; done
+	@for view in $(HANDOFF_VIEWS); do ln -s $(abspath $(HANDOFF_TEST_VIEWS))/$$view $(HANDOFF_TEST)/layer/views/$$view; done
 	rm $(HANDOFF_TEST)/layer/views/whitby_bf.lef
 	awk '$$1 == "PIN" && $$2 == "smp_valid" { pin = 1 } pin && $$1 == "LAYER" { sub("M5", "M6"); pin = 0 } { print }' \
-	  $(HANDOFF)/whitby_bf.lef > $(HANDOFF_TEST)/layer/views/whitby_bf.lef
+	  $(HANDOFF_TEST_VIEWS)/whitby_bf.lef > $(HANDOFF_TEST)/layer/views/whitby_bf.lef
 	cp $(HANDOFF_CHECK)/wrapper.v $(HANDOFF_TEST)/layer/check/
-	@if $(MAKE) --no-print-directory handoff-check-func.SS VIEWS=$(abspath $(HANDOFF_TEST))/layer/views \
+	@if $(MAKE) --no-print-directory handoff-check-func.SS VIEWS=$(abspath $(HANDOFF_TEST))/layer/views HANDOFF_SET=$(HANDOFF_SET) \
 	    HANDOFF_CHECK=$(HANDOFF_TEST)/layer/check > $(HANDOFF_TEST)/layer.log 2>&1; then \
 	  echo "the read-back passed smp_valid on M6"; exit 1; fi
 	@grep "pin smp_valid is not on the north edge on M5" $(HANDOFF_TEST)/layer/check/macro.func.SS.log \
 	  || { tail -n 20 $(HANDOFF_TEST)/layer.log; echo "the read-back failed for another reason"; exit 1; }
 	rm $(HANDOFF_TEST)/layer/views/whitby_bf_SS.lib $(HANDOFF_TEST)/layer/views/whitby_bf.lef
-	ln -s $(abspath $(HANDOFF))/whitby_bf.lef $(HANDOFF_TEST)/layer/views/whitby_bf.lef
+	ln -s $(abspath $(HANDOFF_TEST_VIEWS))/whitby_bf.lef $(HANDOFF_TEST)/layer/views/whitby_bf.lef
 	awk -v pin='$(HANDOFF_TEST_PORT)' '$$1 == "pin(\"" pin "\")" { skip = 1; depth = 0 } \
 	  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!depth) skip = 0; next } { print }' \
-	  $(HANDOFF)/whitby_bf_SS.lib > $(HANDOFF_TEST)/layer/views/whitby_bf_SS.lib
+	  $(HANDOFF_TEST_VIEWS)/whitby_bf_SS.lib > $(HANDOFF_TEST)/layer/views/whitby_bf_SS.lib
 	@test "$$(grep -c 'pin("$(HANDOFF_TEST_PORT)")' $(HANDOFF_TEST)/layer/views/whitby_bf_SS.lib)" -eq 0 \
 	  || { echo "the bad Liberty view still holds $(HANDOFF_TEST_PORT)"; exit 1; }
-	@if $(MAKE) --no-print-directory handoff-check-func.SS VIEWS=$(abspath $(HANDOFF_TEST))/layer/views \
+	@if $(MAKE) --no-print-directory handoff-check-func.SS VIEWS=$(abspath $(HANDOFF_TEST))/layer/views HANDOFF_SET=$(HANDOFF_SET) \
 	    HANDOFF_CHECK=$(HANDOFF_TEST)/layer/check > $(HANDOFF_TEST)/arcs.log 2>&1; then \
 	  echo "the read-back passed a Liberty view without the arcs of $(HANDOFF_TEST_PORT)"; exit 1; fi
 	@grep -F "MISS: macro reading: 1 ports start or end no timed path" $(HANDOFF_TEST)/layer/check/func.SS.rpt \
 	  || { tail -n 20 $(HANDOFF_TEST)/arcs.log; echo "the read-back failed for another reason"; exit 1; }
 	$(foreach edit,$(HANDOFF_TEST_EDITS),$(call handoff_reject,$(edit)))
 	grep -v "^setup_beam_out_ps " $(HANDOFF_CHECK)/macro.func.SS.txt > $(HANDOFF_TEST)/figures/macro.func.SS.txt
-	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS \
+	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS --period $(HANDOFF_CHECK_PERIOD) \
 	    $(foreach reading,flat flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).func.SS.txt) \
 	    --macro $(HANDOFF_TEST)/figures/macro.func.SS.txt --report $(HANDOFF_TEST)/figures/section.rpt > /dev/null; then \
 	  echo "check_handoff.py passed figures without setup_beam_out_ps"; exit 1; fi
 	@grep "MISS: .*figure setup_beam_out_ps is missing" $(HANDOFF_TEST)/figures/section.rpt
 	grep -v "^complete " $(HANDOFF_CHECK)/flat.func.SS.txt > $(HANDOFF_TEST)/figures/flat.func.SS.txt
-	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS \
+	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS --period $(HANDOFF_CHECK_PERIOD) \
 	    $(foreach reading,macro flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).func.SS.txt) \
 	    --flat $(HANDOFF_TEST)/figures/flat.func.SS.txt --report $(HANDOFF_TEST)/figures/early.rpt > /dev/null; then \
 	  echo "check_handoff.py passed figures of a session that ended early"; exit 1; fi
 	@grep "MISS: .*ended before its last figure" $(HANDOFF_TEST)/figures/early.rpt
+	@if $(PYTHON) flow/check_handoff.py --mode func --corner SS --period $(HANDOFF_TEST_PERIOD) \
+	    $(foreach reading,macro flat flat_project top,--$(subst _,-,$(reading)) $(HANDOFF_CHECK)/$(reading).func.SS.txt) \
+	    --report $(HANDOFF_TEST)/figures/period.rpt > /dev/null; then \
+	  echo "check_handoff.py passed readings at $(HANDOFF_CHECK_PERIOD) ps for a set at $(HANDOFF_TEST_PERIOD) ps"; exit 1; fi
+	@grep "MISS: macro, flat, flat_project, top reading: clk is not at the set's $(HANDOFF_TEST_PERIOD) ps" \
+	  $(HANDOFF_TEST)/figures/period.rpt
 	@mkdir -p $(HANDOFF_TEST)/constraints
-	cp $(CONSTRAINTS_DIR)/common.sdc $(HANDOFF_TEST)/constraints/
+	cp $(CONSTRAINTS_DIR)/common.sdc $(CONSTRAINTS_DIR)/period.sdc $(HANDOFF_TEST)/constraints/
 	{ cat $(CONSTRAINTS_DIR)/whitby_bf.func.sdc; echo "set_multicycle_path 2 -setup -from [get_ports smp_valid]"; } \
 	  > $(HANDOFF_TEST)/constraints/whitby_bf.func.sdc
-	@if $(PYTHON) flow/handoff_sdc.py --sdc $(HANDOFF_TEST)/constraints/whitby_bf.func.sdc \
-	    --arrivals $(HANDOFF)/arrivals/func.SS.txt --out $(HANDOFF_TEST)/constraints/out.sdc > $(HANDOFF_TEST)/sdc.log; then \
+	@if $(PYTHON) flow/handoff_sdc.py --sdc $(HANDOFF_TEST)/constraints/whitby_bf.func.sdc --period $(HANDOFF_CHECK_PERIOD) \
+	    --arrivals $(HANDOFF_TEST_VIEWS)/arrivals/func.SS.txt --out $(HANDOFF_TEST)/constraints/out.sdc > $(HANDOFF_TEST)/sdc.log; then \
 	  echo "handoff_sdc.py passed a command that it has no rule for"; exit 1; fi
 	@grep "HANDOFF SDC FAIL: .*no rule for: set_multicycle_path" $(HANDOFF_TEST)/sdc.log
+	@if $(PYTHON) flow/handoff_sdc.py --sdc $(CONSTRAINTS_DIR)/whitby_bf.func.sdc --period fast \
+	    --arrivals $(HANDOFF_TEST_VIEWS)/arrivals/func.SS.txt --out $(HANDOFF_TEST)/constraints/fast.sdc > $(HANDOFF_TEST)/period.log; then \
+	  echo "handoff_sdc.py passed a period that is no number"; exit 1; fi
+	@grep "HANDOFF SDC FAIL: .*CLK_PERIOD_PS is not a period in ps: 'fast'" $(HANDOFF_TEST)/period.log
 	@echo "the hand-off read-back rejected every bad input, as it must"
+
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and then on the top, and the project's own

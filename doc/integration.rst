@@ -1086,25 +1086,53 @@ test patterns and fault coverage, and timing in a capture mode.
 Handoff views
 -------------
 
-``make handoff`` writes the views that the chip team integrates:
+``make handoff`` writes the views that the chip team integrates, in one set
+for each clock that release 1.2 signs off:
+
+.. list-table:: Hand-off sets
+   :header-rows: 1
+
+   * - folder
+     - clk
+     - axi_aclk
+   * - ``build/handoff/spec``
+     - 740.7 ps, the specification's clock
+     - 1,481.4 ps
+   * - ``build/handoff/grade``
+     - 666.667 ps, the 1.5 GHz grade
+     - 1,333.334 ps
+
+Each set holds:
 
 - the merged GDS of ``whitby_bf`` with the partitions' GDS in it,
 - a LEF abstract of ``whitby_bf``,
-- Liberty views of ``whitby_bf`` at SS, TT and FF, each written in a session of
-  its own,
+- Liberty views of ``whitby_bf`` at SS, TT and FF in each mode (func, shift),
+  each written in a session of its own,
 - the final netlists of ``whitby_bf`` and ``bf_partition``,
-- SPEF of both levels at each extraction corner,
-- the SDC of each mode (func, shift) as an integrator reads it,
-- the partition abstract, with its LEF and its Liberty views at SS, TT and FF.
+- SPEF of both levels, one file for every corner,
+- the SDC of each mode and corner as an integrator reads it,
+- the partition abstract, with its LEF and its Liberty views at SS, TT and FF,
+- a ``README`` that names the set's clocks, and ``contents.sha256``.
 
-``make handoff-check`` reads them back. It times the subsystem's Liberty view
-in a wrapper and the netlists with their SPEF read flat, in every mode and
-corner, and compares the two. It reads the partition's LEF into the
-partition's final database and compares its outline, its pins (names,
-directions, layers, shapes and edges), its supply pins and its obstructions
-with that layout and with the abstract held in the top's database. Each view,
-what it contains and where its figures come from is listed in the record of
-run h1.
+The GDS, the LEF files, the netlists and the SPEF come from the final layouts
+alone. They are written once, into ``build/handoff/layout``, and are the same
+files in both sets. The Liberty views and the SDC of a set are written with
+``CLK_PERIOD_PS`` at the set's clk period, so a set must be used with its own
+clock. In the SDC the clock periods stand as numbers, and the port budgets
+count from the clock arrivals of the final layout. A set is built again when
+the layouts, the constraints, the scripts or its period change.
+
+``make handoff-check`` reads both sets back, each at its own clock. It times
+the subsystem's Liberty view in a wrapper and the netlists with their SPEF read
+flat, in every mode and corner, and compares the two. For reference, the flat
+netlists are also timed with the project's SDC, as flat timing reads them, and
+the routed top with the partition's views. Every reading runs at the set's
+``CLK_PERIOD_PS`` and must time clk at the set's period. It reads the
+partition's LEF into the partition's final database and compares its outline,
+its pins (names, directions, layers, shapes and edges), its supply pins and its
+obstructions with that layout and with the abstract held in the top's database.
+The reports are in ``build/handoff/<set>/check``. Each view, what it contains
+and where its figures come from is listed in the record of run h1.
 
 .. list-table:: Hand-off read-back
    :header-rows: 1

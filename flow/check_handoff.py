@@ -23,6 +23,12 @@ NOT_COMPARED = {
 # The view and the netlists differ by the interpolation of the view's tables alone, seen at up to 3 ps.
 TOLERANCE_PS = 5.0
 
+# Every reading must time the same clocks. In the functional mode clk runs at the set's CLK_PERIOD_PS,
+# while the shift clocks are slow and the same in every set.
+CLOCKS = ("clk", "axi_aclk")
+SET_CLOCK = {"func": "clk"}
+PERIOD_TOLERANCE_PS = 0.001
+
 MACRO_FIGURES = {
     "ports_missing": lambda value: value == 0,
     "pins_misplaced": lambda value: value == 0,
@@ -70,12 +76,13 @@ def main():
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--report", type=Path, required=True)
+    parser.add_argument("--period", type=float, required=True, help="CLK_PERIOD_PS of the set, in ps")
     for reading in READINGS:
         parser.add_argument(f"--{reading.replace('_', '-')}", type=Path, required=True, help=f"figures of the {reading} reading")
     args = parser.parse_args()
 
     misses = []
-    lines = [f"mode {args.mode}", f"corner {args.corner}"]
+    lines = [f"mode {args.mode}", f"corner {args.corner}", f"clk_period_ps {args.period:.10g}"]
     try:
         figures = {}
         for reading in READINGS:
@@ -84,6 +91,21 @@ def main():
             for key, expected in (("reading", reading), ("mode", args.mode), ("corner", args.corner)):
                 if figures[reading].get(key) != expected:
                     raise Missing(f"{path}: {key} is {figures[reading].get(key)!r}, not {expected}")
+
+        # CLOCK PERIODS
+        lines.append("clock periods: " + " ".join(READINGS))
+        for clock in CLOCKS:
+            name = f"period_{clock}_ps"
+            periods = [number(figures[reading], name, getattr(args, reading)) for reading in READINGS]
+            lines.append(f"{name} " + " ".join(f"{period:.10g}" for period in periods))
+            if max(periods) - min(periods) > PERIOD_TOLERANCE_PS:
+                misses.append(f"the readings time {clock} at different periods: "
+                              + ", ".join(f"{reading} {period:.10g} ps" for reading, period in zip(READINGS, periods)))
+            if SET_CLOCK.get(args.mode) == clock:
+                wrong = [reading for reading, period in zip(READINGS, periods)
+                         if abs(period - args.period) > PERIOD_TOLERANCE_PS]
+                if wrong:
+                    misses.append(f"{', '.join(wrong)} reading: {clock} is not at the set's {args.period:.10g} ps")
 
         for name, good in MACRO_FIGURES.items():
             value = number(figures["macro"], name, args.macro)
@@ -141,7 +163,7 @@ def main():
     lines.append(f"result {verdict}")
     args.report.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    print(f"HANDOFF CHECK {args.mode} {args.corner}: {verdict}")
+    print(f"HANDOFF CHECK {args.mode} {args.corner} (CLK_PERIOD_PS {args.period:.10g}): {verdict}")
     return 1 if misses else 0
 
 

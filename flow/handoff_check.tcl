@@ -156,6 +156,11 @@ if {$reading eq "top"} {
 
 if {$reading ni {macro flat flat_project top}} { error "unknown READING $reading" }
 
+# CLOCK PERIODS
+foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    figure period_${name}_ps [format %.3f [get_property [get_clocks $name] period]]
+}
+
 # PORTS WITHOUT TIMING
 # Every port but the clocks and the test controls must start or end a timed path, so that a view
 # that leaves a port's arcs out is seen, even where its Liberty bus still holds the pin.
