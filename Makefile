@@ -663,7 +663,8 @@ define flat_run
 	@echo "flat timing $(1): $$(( $$(date +%s) - $$(cat $(2)/start) )) s" | tee $(2)/elapsed
 	$(PYTHON) flow/check_flat.py --figures $(2)/figures.txt --reports $(2) --report $(3) --corner $(1) \
 	  --clocks $(FLAT_CLOCKS) --port-levels $(FLAT_PORT_LEVELS) --insertion-max $(FLAT_INSERTION_MAX) \
-	  --skew-max $(FLAT_SKEW_MAX) --port-spread-max $(FLAT_PORT_SPREAD_MAX)
+	  --skew-max $(FLAT_SKEW_MAX) --port-spread-max $(FLAT_PORT_SPREAD_MAX) \
+	  --spef bf_partition=$(if $(filter /%,$(FLAT_PARTITION_SPEF)),,$(2)/)$(FLAT_PARTITION_SPEF) --spef whitby_bf=$(2)/whitby_bf.spef
 endef
 
 # Flat timing ahead of the top's ECO, from the final partition and the routed top

@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import pathlib
 import re
 import sys
 
+SPARE = re.compile(r"(^|/)spare_\d+_\d+_[a-z0-9]+_\d+/[^/]+$")
+CLASSES = ("spare", "tie", "port", "other")
+SHOWN_MAX = 20
 ROW = re.compile(r"^(\S+)(?: \([^)]*\))?\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+) \((VIOLATED|MET)\)$")
 SIDES = {"setup": "max_delay/setup", "hold": "min_delay/hold"}
 
@@ -29,6 +33,76 @@ def number(figures, name):
         return float(figures[name])
     except ValueError:
         raise Missing(f"figure {name} is not a number: {figures[name]!r}") from None
+
+
+# Spare cells by their names from the spare stage, ties by master
+def driver_class(driver, master):
+    if master == "port":
+        return "port"
+    if SPARE.search(driver):
+        return "spare"
+    if master.startswith(("TIEHI", "TIELO")):
+        return "tie"
+    return "other"
+
+
+# Unannotated drivers as the timing session listed them, with the number of loads of each
+def read_unannotated(path, count):
+    if not path.is_file():
+        raise Missing(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["driver", "master", "net", "loads", "first_load"]:
+        raise Missing(f"{path}: no header")
+    drivers = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 5 or not fields[3].isdigit():
+            raise Missing(f"{path}:{number}: unparsed line {line!r}")
+        drivers.append((fields[0], fields[1], fields[2], int(fields[3]), fields[4]))
+    if len(drivers) != count:
+        raise Missing(f"{path}: {len(drivers)} drivers listed, the timer counted {count}")
+    return drivers
+
+
+# Names of the nets that a SPEF gives parasitics, through its name map
+def spef_nets(path):
+    if not path.is_file():
+        raise Missing(f"{path} is missing")
+    names = {}
+    nets = set()
+    section = None
+    with path.open() as spef:
+        for line in spef:
+            if line.startswith("*D_NET "):
+                key = line.split()[1]
+                nets.add(names.get(key, key))
+            elif line.startswith("*NAME_MAP"):
+                section = "map"
+            elif section == "map" and line.startswith("*") and line[1:2].isdigit():
+                words = line.split()
+                if len(words) != 2:
+                    raise Missing(f"{path}: unparsed name map line {line.strip()!r}")
+                names[words[0]] = words[1]
+            elif line.strip():
+                section = None
+    if not nets:
+        raise Missing(f"{path}: no *D_NET section")
+    return nets
+
+
+# Signal nets of two pins or more, as the extraction listed them from the layout
+def layout_nets(path):
+    if not path.is_file():
+        raise Missing(f"{path} is missing")
+    nets = path.read_text().split()
+    if not nets:
+        raise Missing(f"{path} lists no net")
+    return nets
+
+
+def listed(items):
+    more = f" and {len(items) - SHOWN_MAX} more" if len(items) > SHOWN_MAX else ""
+    return ", ".join(items[:SHOWN_MAX]) + more
 
 
 # Endpoint slacks of one report_checks -format end
@@ -63,6 +137,8 @@ def main():
     parser.add_argument("--clocks", required=True, help="clocks that must be found, separated by commas")
     parser.add_argument("--port-levels", required=True,
                         help="CLOCK:LEVEL pairs whose port registers must be found, separated by commas")
+    parser.add_argument("--spef", action="append", default=[], metavar="LEVEL=PATH",
+                        help="SPEF that the session read for a level, whose nets the extraction listed in LEVEL.nets")
     parser.add_argument("--insertion-max", type=float, default=650.0, help="ps")
     parser.add_argument("--skew-max", type=float, default=120.0, help="ps")
     parser.add_argument("--port-spread-max", type=float, default=25.0, help="ps")
@@ -84,11 +160,38 @@ def main():
         out("corner", options.corner)
 
         # ANNOTATION
-        out("unannotated_drivers", int(number(figures, "unannotated_drivers")))
-        loaded = int(number(figures, "unannotated_loaded_drivers"))
-        out("unannotated_loaded_drivers", loaded, "drivers with loads but no parasitics" if loaded else None)
+        # Drivers without loads are counted by class, and every one with a load is a miss.
+        total = int(number(figures, "unannotated_drivers"))
+        drivers = read_unannotated(options.reports / "unannotated.tsv", total)
+        out("unannotated_drivers", total)
+        unloaded = [driver for driver in drivers if driver[3] == 0]
+        loaded = [driver for driver in drivers if driver[3] > 0]
+        out("unannotated_unloaded_drivers", len(unloaded))
+        out("unannotated_unloaded_without_net", sum(1 for driver in unloaded if driver[2] == "-"))
+        masters = collections.Counter((driver_class(name, master), master) for name, master, *_ in unloaded)
+        for kind in CLASSES:
+            out(f"unannotated_unloaded_{kind}", sum(count for (group, _), count in masters.items() if group == kind))
+            if kind != "port":
+                for (group, master), count in sorted(masters.items()):
+                    if group == kind:
+                        out(f"unannotated_unloaded_{kind}_{master}", count)
+        shown = listed([f"{name} ({master}) on {net}, {loads} loads from {first}"
+                        for name, master, net, loads, first in loaded])
+        out("unannotated_loaded_drivers", len(loaded),
+            f"drivers with loads but no parasitics: {shown}" if loaded else None)
         partial = int(number(figures, "partially_annotated_drivers"))
         out("partially_annotated_drivers", partial, "parasitics that miss pins of the netlist" if partial else None)
+
+        # A net that crosses into a partition keeps the parasitics of the other level when its own are
+        # missing, and the timer then counts its driver as annotated, so every SPEF is held to its layout too.
+        if not options.spef:
+            raise Missing("no --spef given")
+        for pair in options.spef:
+            level, _, path = pair.partition("=")
+            read = spef_nets(pathlib.Path(path))
+            missing = [net for net in layout_nets(options.reports / f"{level}.nets") if net not in read]
+            out(f"spef_missing_nets_{level}", len(missing),
+                f"nets of the layout without parasitics: {listed(missing)}" if missing else None)
 
         # SLACK
         groups = figures.get("path_groups", "").split(",")

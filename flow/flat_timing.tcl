@@ -2,11 +2,18 @@ source $::env(FLOW_DIR)/common.tcl
 set corner $::env(CORNER)
 
 # EXTRACTION
-# The platform's rules hold a single model, so both corners are timed on the same wires.
+# The platform's rules hold a single model, so both corners are timed on the same wires. Every signal net of
+# the layout with two pins or more is listed beside the SPEF, for the check to find each one in the SPEF read.
 if {$::env(FLAT_STEP) eq "extract"} {
     read_db $::env(LAYOUT_DB)
     extract_for_timing $platform/rcx_patterns.rules
     write_spef $::env(SPEF)
+    set listing [open [file rootname $::env(SPEF)].nets w]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { puts $listing [$net getName] }
+    }
+    close $listing
     exit
 }
 
@@ -45,24 +52,49 @@ proc figure {name value} {
 figure corner $corner
 
 # ANNOTATION
-# Outputs that drive nothing have no wire, so only drivers with loads count against the run.
-# A SPEF from another netlist than the one linked leaves drivers partly annotated.
+# Every driver that the timer lists without parasitics is written with its net and loads, for the check to
+# split open outputs from wires missing in a SPEF. A load is a leaf input pin (a cell or a memory) or an output
+# port of the top, followed across the partitions' boundaries. A SPEF from another netlist than the one linked
+# leaves drivers partly annotated.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
-        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+set lines [split $text "\n"]
+set first [lsearch -regexp $lines {^Found \d+ unannotated drivers\.$}]
+set second [lsearch -regexp $lines {^Found \d+ partially unannotated drivers\.$}]
+if {$first < 0 || $second < $first} {
     error "no count of unannotated drivers in: [string range $text 0 200]"
 }
-set loaded 0
-foreach line [split $text "\n"] {
-    if {![regexp {^\s+(\S+)$} $line -> name]} continue
-    set net [get_nets -of_objects [get_pins $name]]
-    if {[llength [get_pins -of_objects $net]] > 1} {
-        puts "unannotated driver with loads: $name"
-        incr loaded
-    }
+regexp {\d+} [lindex $lines $first] unannotated
+regexp {\d+} [lindex $lines $second] partial
+set names [lrange $lines [expr {$first + 1}] [expr {$second - 1}]]
+if {[llength $names] != $unannotated} {
+    error "$unannotated unannotated drivers counted, [llength $names] listed"
 }
+
+set listing [open unannotated.tsv w]
+puts $listing "driver\tmaster\tnet\tloads\tfirst_load"
+foreach line $names {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+        error "unparsed line among the unannotated drivers: '$line'"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        error "unannotated driver $name is not in the netlist"
+    }
+    set master [expr {[$pin is_top_level_port] ? "port" : [get_property [$pin instance] ref_name]}]
+    set net [$pin net]
+    set net_name [expr {$net eq "NULL" ? "-" : [get_full_name $net]}]
+    set loads {}
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {$other ne $pin && [$other is_load]} { lappend loads [get_full_name $other] }
+    }
+    $iterator finish
+    set first_load [expr {[llength $loads] ? [lindex [lsort $loads] 0] : "-"}]
+    puts $listing [join [list $name $master $net_name [llength $loads] $first_load] \t]
+}
+close $listing
 figure unannotated_drivers $unannotated
-figure unannotated_loaded_drivers $loaded
 figure partially_annotated_drivers $partial
 
 # PATH GROUPS
