@@ -709,6 +709,44 @@ test-flat-timing:
 	  echo "check_flat.py passed empty figures"; exit 1; fi
 	@echo "flat timing rejected every bad input, as it must"
 
+# The extracted SPEFs must pass the annotation checks. A partition SPEF without one net must fail them, with
+# the net named: one whose loads are inside the partition leaves its driver unannotated in every partition,
+# and one that only a port loads is found by the SPEF's count against the layout alone. Only the annotation
+# is judged, because the slack of the layouts is flat-timing's to judge.
+FLAT_ANNOTATION_TEST := $(FLAT)/test_annotation
+FLAT_PARTITION_INSTANCES := u_part0 u_part1 u_part2 u_part3
+.PHONY: test-flat-annotation
+
+# flat_dropped(CASE, OPTION): flat timing at SS with the clean partition SPEF less one net
+define flat_dropped
+	$(PYTHON) tests/spef_drop_net.py --spef $(FLAT_ANNOTATION_TEST)/clean/SS/bf_partition.spef $(2) \
+	  --out $(FLAT_ANNOTATION_TEST)/$(1).spef > $(FLAT_ANNOTATION_TEST)/$(1).net
+	@if $(MAKE) --no-print-directory flat-timing-SS FLAT=$(FLAT_ANNOTATION_TEST)/$(1) \
+	    FLAT_PARTITION_SPEF=$(abspath $(FLAT_ANNOTATION_TEST))/$(1).spef > $(FLAT_ANNOTATION_TEST)/$(1).log 2>&1; then \
+	  echo "flat timing passed a partition SPEF without net $$(cat $(FLAT_ANNOTATION_TEST)/$(1).net)"; exit 1; fi
+	@grep -Fx "FLAT SS MISS: spef_missing_nets_bf_partition 1: nets of the layout without parasitics: $$(cat $(FLAT_ANNOTATION_TEST)/$(1).net)" \
+	  $(FLAT_ANNOTATION_TEST)/$(1).log \
+	  || { tail -n 20 $(FLAT_ANNOTATION_TEST)/$(1).log; echo "flat timing did not name the net missing from the SPEF"; exit 1; }
+endef
+
+test-flat-annotation: $(BUILD)/bf_partition/final/final.odb $(BUILD)/whitby_bf/final/final.odb
+	@rm -rf $(FLAT_ANNOTATION_TEST) && mkdir -p $(FLAT_ANNOTATION_TEST)
+	@$(MAKE) --no-print-directory flat-timing-SS FLAT=$(FLAT_ANNOTATION_TEST)/clean \
+	  > $(FLAT_ANNOTATION_TEST)/clean.log 2>&1 || grep "^FLAT SS" $(FLAT_ANNOTATION_TEST)/clean.log || true
+	@grep -E "^(unannotated_|partially_|spef_)" $(FLAT_ANNOTATION_TEST)/clean/SS.rpt \
+	  || { tail -n 20 $(FLAT_ANNOTATION_TEST)/clean.log; echo "flat timing ended without its annotation figures"; exit 1; }
+	@if grep -E "MISS: (unannotated|partially|spef)_" $(FLAT_ANNOTATION_TEST)/clean.log; then \
+	  echo "flat timing found parasitics missing from the extracted SPEFs"; exit 1; fi
+	$(call flat_dropped,inside,)
+	@net=$$(cat $(FLAT_ANNOTATION_TEST)/inside.net); for instance in $(FLAT_PARTITION_INSTANCES); do \
+	  grep "MISS: unannotated_loaded_drivers $(words $(FLAT_PARTITION_INSTANCES)):" $(FLAT_ANNOTATION_TEST)/inside.log \
+	    | grep -qF " on $$instance/$$net," || { echo "no unannotated driver with loads on $$instance/$$net"; exit 1; }; done
+	@grep "MISS: unannotated_loaded_drivers" $(FLAT_ANNOTATION_TEST)/inside.log
+	$(call flat_dropped,port,--port)
+	@grep -x "unannotated_loaded_drivers [0-9]*" $(FLAT_ANNOTATION_TEST)/port/SS.rpt
+	@echo "flat timing rejected partition SPEFs without net $$(cat $(FLAT_ANNOTATION_TEST)/inside.net)" \
+	  "and without net $$(cat $(FLAT_ANNOTATION_TEST)/port.net), as it must"
+
 # HAND-OFF
 # The views that the chip receives for whitby_bf, all from the final databases of both levels.
 # Every timing view and SDC is written in a session of its own, one corner and one mode each.
