@@ -271,7 +271,8 @@ function: function-bf_partition function-whitby_bf
 # CONTINUOUS INTEGRATION
 # Model, vectors, function sign-off, the flow as far as it goes, its checks, early sign-off and equivalence.
 ci: model-test cases-check bank-latency function final-bf_partition final-whitby_bf check-bf_partition check-whitby_bf test-check-floorplan \
-    check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew test-spare-check test-metal-eco
+    check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew test-spare-check test-metal-eco \
+    test-flat-annotation
 
 .PHONY: check-slack
 check-slack: final-bf_partition final-whitby_bf
