@@ -340,7 +340,7 @@ function: function-bf_partition function-whitby_bf
 # Model, vectors, function sign-off, the flow as far as it goes, its checks, early sign-off and equivalence.
 ci: model-test cases-check bank-latency function final-bf_partition final-whitby_bf check-bf_partition check-whitby_bf test-check-floorplan \
     check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew test-spare-check test-metal-eco \
-    unit-equiv test-unit-equiv grade-designs-check test-grade-designs-check
+    unit-equiv test-unit-equiv grade-designs-check test-grade-designs-check test-flat-annotation
 
 # GRADE DESIGN DESCRIPTIONS
 # The 1.5 GHz grade's design descriptions are written from the levels' own by designs/make_grade.py.
@@ -749,7 +749,8 @@ define flat_run
 	@echo "flat timing $(1): $$(( $$(date +%s) - $$(cat $(2)/start) )) s" | tee $(2)/elapsed
 	$(PYTHON) flow/check_flat.py --figures $(2)/figures.txt --reports $(2) --report $(3) --corner $(1) \
 	  --clocks $(FLAT_CLOCKS) --port-levels $(FLAT_PORT_LEVELS) --insertion-max $(FLAT_INSERTION_MAX) \
-	  --skew-max $(FLAT_SKEW_MAX) --port-spread-max $(FLAT_PORT_SPREAD_MAX)
+	  --skew-max $(FLAT_SKEW_MAX) --port-spread-max $(FLAT_PORT_SPREAD_MAX) \
+	  --spef bf_partition=$(if $(filter /%,$(FLAT_PARTITION_SPEF)),,$(2)/)$(FLAT_PARTITION_SPEF) --spef whitby_bf=$(2)/whitby_bf.spef
 endef
 
 # Flat timing ahead of the top's ECO, from the final partition and the routed top
@@ -793,6 +794,44 @@ test-flat-timing:
 	    --report $(FLAT)/test_empty/SS.rpt --corner SS --clocks $(FLAT_CLOCKS) --port-levels $(FLAT_PORT_LEVELS); then \
 	  echo "check_flat.py passed empty figures"; exit 1; fi
 	@echo "flat timing rejected every bad input, as it must"
+
+# The extracted SPEFs must pass the annotation checks. A partition SPEF without one net must fail them, with
+# the net named: one whose loads are inside the partition leaves its driver unannotated in every partition,
+# and one that only a port loads is found by the SPEF's count against the layout alone. Only the annotation
+# is judged, because the slack of the layouts is flat-timing's to judge.
+FLAT_ANNOTATION_TEST := $(FLAT)/test_annotation
+FLAT_PARTITION_INSTANCES := u_part0 u_part1 u_part2 u_part3
+.PHONY: test-flat-annotation
+
+# flat_dropped(CASE, OPTION): flat timing at SS with the clean partition SPEF less one net
+define flat_dropped
+	$(PYTHON) tests/spef_drop_net.py --spef $(FLAT_ANNOTATION_TEST)/clean/SS/bf_partition.spef $(2) \
+	  --out $(FLAT_ANNOTATION_TEST)/$(1).spef > $(FLAT_ANNOTATION_TEST)/$(1).net
+	@if $(MAKE) --no-print-directory flat-timing-SS FLAT=$(FLAT_ANNOTATION_TEST)/$(1) \
+	    FLAT_PARTITION_SPEF=$(abspath $(FLAT_ANNOTATION_TEST))/$(1).spef > $(FLAT_ANNOTATION_TEST)/$(1).log 2>&1; then \
+	  echo "flat timing passed a partition SPEF without net $$(cat $(FLAT_ANNOTATION_TEST)/$(1).net)"; exit 1; fi
+	@grep -Fx "FLAT SS MISS: spef_missing_nets_bf_partition 1: nets of the layout without parasitics: $$(cat $(FLAT_ANNOTATION_TEST)/$(1).net)" \
+	  $(FLAT_ANNOTATION_TEST)/$(1).log \
+	  || { tail -n 20 $(FLAT_ANNOTATION_TEST)/$(1).log; echo "flat timing did not name the net missing from the SPEF"; exit 1; }
+endef
+
+test-flat-annotation: $(BUILD)/bf_partition/final/final.odb $(BUILD)/whitby_bf/final/final.odb
+	@rm -rf $(FLAT_ANNOTATION_TEST) && mkdir -p $(FLAT_ANNOTATION_TEST)
+	@$(MAKE) --no-print-directory flat-timing-SS FLAT=$(FLAT_ANNOTATION_TEST)/clean \
+	  > $(FLAT_ANNOTATION_TEST)/clean.log 2>&1 || grep "^FLAT SS" $(FLAT_ANNOTATION_TEST)/clean.log || true
+	@grep -E "^(unannotated_|partially_|spef_)" $(FLAT_ANNOTATION_TEST)/clean/SS.rpt \
+	  || { tail -n 20 $(FLAT_ANNOTATION_TEST)/clean.log; echo "flat timing ended without its annotation figures"; exit 1; }
+	@if grep -E "MISS: (unannotated|partially|spef)_" $(FLAT_ANNOTATION_TEST)/clean.log; then \
+	  echo "flat timing found parasitics missing from the extracted SPEFs"; exit 1; fi
+	$(call flat_dropped,inside,)
+	@net=$$(cat $(FLAT_ANNOTATION_TEST)/inside.net); for instance in $(FLAT_PARTITION_INSTANCES); do \
+	  grep "MISS: unannotated_loaded_drivers $(words $(FLAT_PARTITION_INSTANCES)):" $(FLAT_ANNOTATION_TEST)/inside.log \
+	    | grep -qF " on $$instance/$$net," || { echo "no unannotated driver with loads on $$instance/$$net"; exit 1; }; done
+	@grep "MISS: unannotated_loaded_drivers" $(FLAT_ANNOTATION_TEST)/inside.log
+	$(call flat_dropped,port,--port)
+	@grep -x "unannotated_loaded_drivers [0-9]*" $(FLAT_ANNOTATION_TEST)/port/SS.rpt
+	@echo "flat timing rejected partition SPEFs without net $$(cat $(FLAT_ANNOTATION_TEST)/inside.net)" \
+	  "and without net $$(cat $(FLAT_ANNOTATION_TEST)/port.net), as it must"
 
 # HAND-OFF
 # The views that the chip receives for whitby_bf, all from the final databases of both levels, in one set
