@@ -44,9 +44,24 @@ foreach {column} {0 1} {
         $inst setPlacementStatus FIRM
     }
     set pin_edge [expr {$x + $table_width}]
+    # The seed generator's select gates gather between the table columns, and their wires cross the east column
+    # on M6, the only horizontal layer over a table, or run along it. Packed there, they left 1 to 3 gcell edges
+    # over capacity at 666.667 ps, so the channel between the columns is held at reduced density.
+    if {$column > 0} {
+        create_blockage -region [list $channel_x0 [expr {$stack_y - $macro_halo - $pin_band}] \
+            [expr {$x - $macro_halo}] [expr {$stack_y + $stack_height + $macro_halo}]] \
+            -max_density $table_channel_density
+    }
     create_blockage -region [list [expr {max($x - $macro_halo, $core_x0)}] [expr {$stack_y - $macro_halo}] \
         [expr {$pin_edge + $macro_halo}] [expr {$stack_y + $stack_height + $macro_halo}]]
     create_blockage -region [list [expr {$pin_edge + $macro_halo}] [expr {$stack_y - $macro_halo}] \
         [expr {$pin_edge + $macro_halo + $hold_band}] [expr {$stack_y + $stack_height + $macro_halo}]] \
         -max_density $hold_band_density
+    set channel_x0 [expr {$pin_edge + $macro_halo + $hold_band}]
 }
+
+# The seed generator's hold registers for the tables' read data gather in the strip south of the columns, where
+# their wires to the channel and east of the columns left one edge over capacity at 666.667 ps. The strip is held
+# at the channel's density.
+create_blockage -region [list $core_x0 $core_y0 $channel_x0 [expr {$stack_y - $macro_halo - $pin_band}]] \
+    -max_density $table_channel_density

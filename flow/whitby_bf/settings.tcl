@@ -18,8 +18,7 @@ set hold_band 4.32                      ;# about 5 buffers on each of 138 inputs
 set hold_band_density 50
 set pin_band 6.48                       ;# below the partitions' pin edge, where global route overflowed (run l11)
 set pin_band_density 50
-set table_west_band 4.32                ;# west of the east table column, where global route overflowed at 666.667 ps
-set table_west_band_density 50
+set table_channel_density 55           ;# between the table columns, where global route overflowed at 666.667 ps
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
@@ -55,8 +54,11 @@ set top_routing_layer M7
 set min_clock_layer M4
 set routing_adjustment 0.25
 # The focus tables block M1 to M4, so over them M6 is the only horizontal layer, and no pin of the
-# top lies on it. At the common share the crossings over the tables ran out of M6 tracks.
-set layer_adjustments {M6 0.10}
+# top lies on it. At the common share the crossings over the tables ran out of M6 tracks. The wires that
+# go round a table's foot instead run on M2 to M4, where single edges beside the tables' halos stayed
+# one track over capacity at 666.667 ps, so those layers hold back 20% at global route. M5 is the lower
+# vertical layer over the tables and beside their pin edges, and holds back 15%.
+set layer_adjustments {M2 0.20 M3 0.20 M4 0.20 M5 0.15 M6 0.10}
 
 # PLACEMENT
 set place_density 0.65
