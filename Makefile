@@ -1213,18 +1213,34 @@ test-handoff-check: handoff-check-$(HANDOFF_SET)
 # checks. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_OWN_CHECKS := flat-timing flat-timing-spec scan-shift-bf_partition scan-shift-whitby_bf reset-xcheck vt unit-equiv
 
-# Each level is signed off at the specification's clocks and at the 1.5 GHz grade, the partition ahead of the
-# top at each clock, since each top configuration reads the partition's report at its own clock.
-SIGNOFF_CONFIGS := bf_partition whitby_bf bf_partition_grade whitby_bf_grade
+# Each level is signed off at the specification's clocks and at the 1.5 GHz grade. Both partition runs go side by
+# side, then both top runs, since each top configuration reads the partition's report at its own clock.
+SIGNOFF_CONFIG_PAIRS := bf_partition,bf_partition_grade whitby_bf,whitby_bf_grade
 
-.PHONY: signoff release flat-timing-spec
+# signoff_pairs(OPTIONS, OUT FOLDER OR EMPTY)
+define signoff_pairs
+	@status=0; jobs=""; \
+	for pair in $(SIGNOFF_CONFIG_PAIRS); do \
+	  for config in $$(echo $$pair | tr , ' '); do \
+	    signoff run signoff/$$config.toml $(1) $(if $(2),--out $(2)/$$config) -j $(THREADS) > $(BUILD)/signoff_$$config$(if $(2),_release).log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || status=1; done; jobs=""; \
+	  for config in $$(echo $$pair | tr , ' '); do tail -n 1 $(BUILD)/signoff_$$config$(if $(2),_release).log; done; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: signoff signoff-levels release flat-timing-spec
 signoff: gds-bf_partition abstract-bf_partition gds-whitby_bf
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml --record -j $(THREADS) || status=1; done; \
+	$(MAKE) --no-print-directory signoff-levels || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; done; \
 	exit $$status
+
+signoff-levels:
+	$(call signoff_pairs,--record,)
 
 # Flat timing at the specification's clocks, on the same layouts, in a folder of its own
 flat-timing-spec:
@@ -1232,10 +1248,8 @@ flat-timing-spec:
 
 # The release bars on the layouts that make signoff judged, each configuration in a folder of its own
 release:
-	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml --release --out $(BUILD)/signoff_release/$$config -j $(THREADS) || status=1; done; \
-	exit $$status
+	@mkdir -p $(BUILD)
+	$(call signoff_pairs,--release,$(BUILD)/signoff_release)
 
 # METAL-ONLY ECO
 # A change file rewires spare and tie cells on a level's final layout, with every cell where and what it
