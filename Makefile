@@ -1215,23 +1215,23 @@ SIGNOFF_OWN_CHECKS := flat-timing flat-timing-spec scan-shift-bf_partition scan-
 
 # Each level is signed off at the specification's clocks and at the 1.5 GHz grade. Both partition runs go side by
 # side, then both top runs, since each top configuration reads the partition's report at its own clock.
-SIGNOFF_CONFIG_PAIRS := bf_partition,bf_partition_grade whitby_bf,whitby_bf_grade
+SIGNOFF_PAIR_bf_partition := bf_partition bf_partition_grade
+SIGNOFF_PAIR_whitby_bf := whitby_bf whitby_bf_grade
 
-# signoff_pairs(OPTIONS, OUT FOLDER OR EMPTY)
-define signoff_pairs
+# signoff_pair(LEVEL, OPTIONS, OUT FOLDER OR EMPTY)
+define signoff_pair
+	@mkdir -p $(BUILD)
 	@status=0; jobs=""; \
-	for pair in $(SIGNOFF_CONFIG_PAIRS); do \
-	  for config in $$(echo $$pair | tr , ' '); do \
-	    signoff run signoff/$$config.toml $(1) $(if $(2),--out $(2)/$$config) -j $(THREADS) > $(BUILD)/signoff_$$config$(if $(2),_release).log 2>&1 & \
-	    jobs="$$jobs $$!"; \
-	  done; \
-	  for job in $$jobs; do wait $$job || status=1; done; jobs=""; \
-	  for config in $$(echo $$pair | tr , ' '); do tail -n 1 $(BUILD)/signoff_$$config$(if $(2),_release).log; done; \
+	for config in $(SIGNOFF_PAIR_$(1)); do \
+	  signoff run signoff/$$config.toml $(2) $(if $(3),--out $(3)/$$config) -j $(THREADS) > $(BUILD)/signoff_$${config}$(if $(3),_release).log 2>&1 & \
+	  jobs="$$jobs $$!"; \
 	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for config in $(SIGNOFF_PAIR_$(1)); do tail -n 1 $(BUILD)/signoff_$${config}$(if $(3),_release).log; done; \
 	exit $$status
 endef
 
-.PHONY: signoff signoff-levels release flat-timing-spec
+.PHONY: signoff signoff-levels release flat-timing-spec $(foreach level,$(LEVELS),signoff-$(level) release-$(level))
 signoff: gds-bf_partition abstract-bf_partition gds-whitby_bf
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
@@ -1240,16 +1240,22 @@ signoff: gds-bf_partition abstract-bf_partition gds-whitby_bf
 	exit $$status
 
 signoff-levels:
-	$(call signoff_pairs,--record,)
+	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; exit $$status
+
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+	$(call signoff_pair,$*,--record,)
 
 # Flat timing at the specification's clocks, on the same layouts, in a folder of its own
 flat-timing-spec:
 	$(MAKE) --no-print-directory flat-timing CLK_PERIOD_PS=740.7 FLAT=$(BUILD)/flat_spec
 
-# The release bars on the layouts that make signoff judged, each configuration in a folder of its own
+# The release bars on the layouts that make signoff judged, each configuration in a folder of its own. A level's
+# release runs compare their figures with the records that its sign-off runs wrote.
 release:
-	@mkdir -p $(BUILD)
-	$(call signoff_pairs,--release,$(BUILD)/signoff_release)
+	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory release-$$level || status=1; done; exit $$status
+
+$(foreach level,$(LEVELS),release-$(level)): release-%:
+	$(call signoff_pair,$*,--release,$(BUILD)/signoff_release)
 
 # METAL-ONLY ECO
 # A change file rewires spare and tie cells on a level's final layout, with every cell where and what it
