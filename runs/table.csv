@@ -68,3 +68,16 @@ so15,72d2da2,whitby_bf,signoff,29.8,0.0,7.9,0,0,2948.7,20465,"same run: SIGNOFF 
 r3,72d2da2,both levels,release,,,,,,,,"signoff run --release on so14/so15 layouts: SIGNOFF PASS at both levels (29 and 30 checks); mutants 29/30 and 14/20 (partition), 29/30 and 16/20 (top)"
 f6,72d2da2,both levels flat,final,6.5,0.0,8.4,,,,,"flat timing of so14/so15 layouts: clk insertion 339-397 ps at SS (skew 58.4), axi_aclk 362-367 ps; port spread 20.3 ps top, 5.5 ps partition"
 h4,72d2da2,whitby_bf,handoff,31.6,0.0,15.5,,,,,"make handoff and handoff-check from the clean run: every mode and corner passes, partition LEF read back equal; view against flat netlists within 1.9 ps"
+t1,f2a6c61,bf_partition,final,3.4,0.0,11.0,0,0,6753.1,44863,"trial at 666.667 ps with release 1.1 RTL: outline held at 82.08 x 181.44 um (start 62.6%); clock stage +15.0 ps"
+t1,f2a6c61,whitby_bf,final,-75.0,-9181.1,8.7,0,0,2999.8,21065,"trial at 666.667 ps: worst endpoints false (reset pins through the test bypass, test_mode free in the flow); functional mode: 43 endpoints, worst -48.7 ps (combiner totals), capture gate -41.4 ps"
+t2,f46095f,bf_partition,final,7.1,0.0,10.5,0,0,6735.5,44446,"capture gate on ready, bypass out of setup repair, scan ports 60/40, memories on leaf buffers of their own; clock slew 29.9 ps at TT"
+t2,f46095f,whitby_bf,grt,2.6,0.0,-22.2,3,,2673.9,17407,"clock stage met setup; global route 3 edges over capacity west of the east table column"
+t3,7b78422,bf_partition,final,3.7,0.0,10.7,0,0,6758.1,44862,"spare reach aim 80%: 80 clusters"
+t3,7b78422,whitby_bf,grt,0.5,0.0,-39.5,1,,2692.6,17567,"band at 50% west of the east table column; 1 edge at its foot"
+t4,1e3811a,bf_partition,final,14.5,0.0,10.8,0,0,6755.4,44787,"partition repair margins 6 ps and 8 ps (ECO)"
+t4,1e3811a,whitby_bf,grt,2.1,0.0,-49.0,1,,2708.7,17765,"band taken below the column; 1 edge in the channel between the columns"
+t5,,whitby_bf,grt,4.2,0.0,-46.9,1,,2693.2,17508,"working tree on af6da18: channel between the columns at 55%; 1 edge under the east column"
+t6,,whitby_bf,grt,4.2,0.0,-46.9,1,,2693.2,17508,"working tree: M6 at 5% at global route; no change"
+t7,,whitby_bf,grt,3.6,0.0,-21.1,1,,2706.7,17588,"working tree: strip south of the columns at 55%; 1 edge on M2 at the east column's foot"
+t8,,whitby_bf,grt,3.6,0.0,-21.1,1,,2706.7,17588,"working tree: M2 to M4 at 20% at global route; 1 vertical edge at the east column's pin edge"
+t9,ec45512,whitby_bf,final,17.1,0.0,8.1,0,0,2973.1,20680,"M5 at 15% at global route: 0 overflow, 0 router violations; flat ahead of the ECO 0 endpoints below the margins"
