@@ -1260,7 +1260,7 @@ REHEARSAL := $(BUILD)/rehearsal
 REHEARSALS := $(patsubst tests/eco/%/changes.eco,%,$(wildcard tests/eco/*/changes.eco))
 eco_level = $(shell awk '$$1 == "level" { print $$2; exit }' $(1))
 .PHONY: $(foreach level,$(LEVELS),metal-eco-$(level)) test-metal-eco
-.PHONY: $(foreach name,$(REHEARSALS),rehearsal-$(name) rehearsal-signoff-$(name))
+.PHONY: $(foreach name,$(REHEARSALS),rehearsal-$(name) rehearsal-signoff-$(name) rehearsal-signoff-grade-$(name))
 
 # eco_session(LEVEL, FOLDER, SCRIPT, LOG, VARIABLES)
 define eco_session
@@ -1316,11 +1316,14 @@ rehearsal-$(1): $(BUILD)/$(2)/final/final.gds
 	  if cmp -s $$$$file $(REHEARSAL)/$(1)/tree/$$$$file; then files="$$$$files $$$$file"; \
 	  else files="$$$$files $(REHEARSAL)/$(1)/tree/$$$$file"; fi; done; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(REHEARSAL)/$(1) RTL_FILES="$$$$files" $(REHEARSAL)/$(1)/$(2)/synth/synth.v
-	$(PYTHON) flow/metal_eco_signoff.py --level $(2) --folder $(REHEARSAL)/$(1) --frozen tests/eco/$(1)/frozen.toml
-	signoff validate $(REHEARSAL)/$(1)/$(2).toml
+	$(foreach config,$(2) $(2)_grade,$(PYTHON) flow/metal_eco_signoff.py --level $(2) --folder $(REHEARSAL)/$(1) \
+	  --frozen tests/eco/$(1)/frozen.toml --base signoff/$(config).toml && signoff validate $(REHEARSAL)/$(1)/$(config).toml &&) true
 
 rehearsal-signoff-$(1):
 	signoff run $(REHEARSAL)/$(1)/$(2).toml --out $(REHEARSAL)/$(1)/signoff -j $(THREADS)
+
+rehearsal-signoff-grade-$(1):
+	signoff run $(REHEARSAL)/$(1)/$(2)_grade.toml --out $(REHEARSAL)/$(1)/signoff_grade -j $(THREADS)
 endef
 
 $(foreach name,$(REHEARSALS),$(eval $(call rehearsal_rules,$(name),$(call eco_level,tests/eco/$(name)/changes.eco))))
