@@ -1328,6 +1328,19 @@ endef
 
 $(foreach name,$(REHEARSALS),$(eval $(call rehearsal_rules,$(name),$(call eco_level,tests/eco/$(name)/changes.eco))))
 
+# CHANGE FILES
+# The rehearsals' change files and the refused ones name cells and nets of the final layouts, so they are
+# written from them by tests/eco/derive.tcl, and must be written again whenever a layout changes.
+METAL_ECO_REVISION := 0x02
+.PHONY: metal-eco-changes
+metal-eco-changes: $(BUILD)/bf_partition/final/final.odb $(BUILD)/whitby_bf/final/final.odb
+	@for level in $(LEVELS); do \
+	  (cd $(BUILD) && env ECO_DB=$(abspath $(BUILD))/$$level/final/final.odb ECO_TESTS=$(ROOT)/tests/eco \
+	    ECO_REVISION=$(METAL_ECO_REVISION) $(PNR) -no_init -no_splash -exit $(ROOT)/tests/eco/derive.tcl \
+	    > metal_eco_changes_$$level.log 2>&1) || { tail -n 20 $(BUILD)/metal_eco_changes_$$level.log; exit 1; }; \
+	  grep "^METAL ECO CHANGES" $(BUILD)/metal_eco_changes_$$level.log; \
+	done
+
 # The stage must refuse every change file in tests/eco/refused, each for its own reason.
 METAL_ECO_REFUSED := $(sort $(wildcard tests/eco/refused/*.eco))
 
