@@ -56,8 +56,8 @@ def main():
     folder = args.folder.rstrip("/")
     base = args.base or f"signoff/{args.level}.toml"
     with open(base) as stream:
-        text = stream.read()
-    config = tomllib.loads(text)
+        base_text = stream.read()
+    config = tomllib.loads(base_text)
     if "frozen" in config:
         fail(f"{base} already has a [frozen] table")
     files = config.get("files", {})
@@ -107,7 +107,7 @@ def main():
 
     # CONFIGURATION
     # A whole copy of the base configuration, since included files cannot override each other.
-    text = re.sub(r'(?m)^design\s*=\s*"[^"]*"', f'design = "{design_path}"', text, count=1)
+    text = re.sub(r'(?m)^design\s*=\s*"[^"]*"', f'design = "{design_path}"', base_text, count=1)
     text = set_key(text, "files", "synth", f"{folder}/{args.level}/synth/synth.v")
     text = set_key(text, "files", "def", f"{folder}/metal_eco/metal_eco.def")
     text = set_key(text, "files", "gds", f"{folder}/metal_eco/metal_eco.gds")
