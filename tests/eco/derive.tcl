@@ -89,25 +89,27 @@ if {$level eq "bf_partition"} {
     foreach register [lrange $registers 1 end] { lappend ready_n [pin_net $register QN] }
 
     # RESET COPY
-    # The reset register's QN net goes through buffers and inverters only. Of the copies in true polarity,
-    # the one with a pin nearest the cluster is taken, never the register's own net.
+    # The AOI21 and the OAI21 take the reset active high, which is the polarity of the reset register's QN.
+    # Its net is followed through buffers and inverters only, and of the copies in that polarity the one with
+    # a pin nearest the cluster is taken, never the register's own net.
     set reset [find_instance {reset_n$_DFF_P_}]
-    set front [list [list [$block findNet [pin_net $reset QN]] 0]]
+    set reset_net [$block findNet [pin_net $reset QN]]
+    set front [list [list $reset_net 1]]
     set copies {}
     while {[llength $front]} {
         set front [lassign $front item]
-        lassign $item net true
-        if {$true} { lappend copies $net }
+        lassign $item net high
+        if {$high && $net ne $reset_net} { lappend copies $net }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set master [[$iterm getInst] getMaster]
             if {![regexp {^(BUF|INV|HB)} [$master getName] -> kind]} continue
             set output [[$iterm getInst] findITerm Y]
             if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-            lappend front [list [$output getNet] [expr {$kind eq "INV" ? !$true : $true}]]
+            lappend front [list [$output getNet] [expr {$kind eq "INV" ? !$high : $high}]]
         }
     }
-    if {![llength $copies]} { error "the reset register's net has no buffered copy in true polarity" }
+    if {![llength $copies]} { error "the reset register's net has no buffered copy active high" }
     set reset_copy ""
     set reset_reach 1e9
     foreach net $copies {
@@ -234,8 +236,9 @@ connect %1$s_inv_0/A u_output.collision_two
 connect %1$s_inv_0/Y u_output.collision_two_n
 
 # STICKY FLAG
-# The reset is taken from %9$s, the buffered copy nearest the cluster (%10$.1f um), since the reset
-# register's own output is on critical paths. The flop's clock is the nearest leaf of the free-running tree.
+# The reset, active high, is taken from %9$s, the buffered copy nearest the cluster (%10$.1f um), since
+# the reset register's own output is on critical paths. The flop's clock is the nearest leaf of the
+# free-running tree.
 connect %1$s_aoi21_0/A1 u_output.collision_n
 connect %1$s_aoi21_0/A2 u_output.collision_two_n
 connect %1$s_aoi21_0/B %9$s
