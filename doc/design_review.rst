@@ -297,3 +297,8 @@ is a plusargs entry of the top-level testbench.
      - minor
      - The README has a table of releases with number, commit, what changed and sign-off runs, and says that each builds from its commit with the same command.
      - README
+   * - RV-16
+     - Flat timing counted 4,722 drivers without parasitics in release 1.1 (260 in f5) and called a driver loaded only if its own net had another pin, so a driver whose only load was an output port counted as open; and a partition net missing from the partition's SPEF but reaching the top kept its driver annotated from the top's SPEF, so neither count showed it.
+     - minor
+     - Flat timing lists each unannotated driver with its loads, followed across the partitions (a leaf input or memory pin, or a top output port), fails on any driver with a load, and counts the rest by class. Every signal net of two pins or more in each layout must also have a ``*D_NET`` in the SPEF read.
+     - ``make test-flat-annotation`` (in CI) fails on a partition SPEF without ``_00001_`` and without ``psum_clamp`` and passes on the extracted ones; runs f7 and f8: 5,357 unannotated drivers, none with a load (5,026 spare-cell outputs, 13 open ties, 318 unused full-adder outputs), no net missing from a SPEF

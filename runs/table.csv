@@ -81,3 +81,12 @@ t6,,whitby_bf,grt,4.2,0.0,-46.9,1,,2693.2,17508,"working tree: M6 at 5% at globa
 t7,,whitby_bf,grt,3.6,0.0,-21.1,1,,2706.7,17588,"working tree: strip south of the columns at 55%; 1 edge on M2 at the east column's foot"
 t8,,whitby_bf,grt,3.6,0.0,-21.1,1,,2706.7,17588,"working tree: M2 to M4 at 20% at global route; 1 vertical edge at the east column's pin edge"
 t9,ec45512,whitby_bf,final,17.1,0.0,8.1,0,0,2973.1,20680,"M5 at 15% at global route: 0 overflow, 0 router violations; flat ahead of the ECO 0 endpoints below the margins"
+mu5,7b78422,bf_partition,mutants,,,,,,,,"signoff run --only mutants on the changed RTL before the plan's review closed: 29 of 30, control 18 of 20 (14 of 20 by the top-level testbench alone, the release bar)"
+mu6,7b78422,whitby_bf,mutants,,,,,,,,"same on the top: 29 of 30, control 16 of 20; the one capture mutant drawn was caught by test=drops"
+b11,794ca0f,both levels,final,,,,0,0,,,"release 1.1 rebuilt from its commit: 43,947 and 20,465 cells, 6,670.1 and 2,948.7 um2 as in so14 and so15; 5,171 and 6,368 hold buffers"
+so16,aa8de49,bf_partition,signoff,46.0,0.0,10.5,0,0,6755.4,44787,"release 1.2 from a clean clone, 740.7 ps: SIGNOFF PASS (27 checks); IR 0.72%; 84.01 mW; 80 spare clusters; clock slew 34.9 ps"
+so17,aa8de49,bf_partition,signoff,16.4,0.0,10.5,0,0,6755.4,44787,"same layout at the 1.5 GHz grade (666.667 ps): SIGNOFF PASS (27 checks); IR 0.77%; 91.00 mW"
+so18,aa8de49,whitby_bf,signoff,93.8,0.0,7.5,0,0,2973.1,20680,"same run, 740.7 ps: SIGNOFF PASS (28 checks with levels from so16); IR 0.84%; 379.58 mW; 39 spare clusters"
+so19,aa8de49,whitby_bf,signoff,19.7,0.0,7.5,0,0,2973.1,20680,"same layout at the grade: SIGNOFF PASS (28 checks with levels from so17; period goals 0.666667 and 1.333334 ns); IR 0.91%; 410.54 mW"
+f7,aa8de49,both levels flat,final,11.2,0.0,8.1,,,,,"flat timing at the grade: clk insertion 338-384 ps at SS (skew 46.0), axi_aclk 368.3-372.1 ps; 5,357 unannotated drivers, none loaded"
+f8,aa8de49,both levels flat,final,85.2,0.0,8.1,,,,,"flat timing at 740.7 ps on the same layouts"
