@@ -9,27 +9,48 @@ west edge, and the east edge has no pins. The function and timing are in the
 Whitby-BF specification, and the ports and registers in the Whitby-BF
 interface.
 
+Release 1.2 adds the 1.5 GHz grade of the same design (specification, section
+Speed grade 1.5 GHz). One set of layouts is signed off at two clocks, the
+specification's (``clk`` at 740.7 ps, ``axi_aclk`` at 1,481.4 ps) and the
+grade's (``clk`` at 666.667 ps, ``axi_aclk`` at exactly twice that,
+1,333.334 ps), and the chip may run Whitby-BF at either. The layouts were built
+at the grade's clock.
+
 Every figure below stands in a table that names the run which gave it, as
 listed in the run table (``runs/table.csv``). The figures are those of release
-1.1 (commit 72d2da2), from one ``make signoff``, ``make release`` and ``make
-handoff handoff-check`` run on a fresh clone:
+1.2 (commit aa8de49), from one run on a fresh clone with an empty build folder.
+It built both layouts, signed off each level at both clocks and timed both
+levels flat at both clocks, then went on to the release runs and the hand-off:
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
 
    * - run
      - what it is
-   * - so14
-     - sign-off of the partition, on its layout built in the same run from an empty build folder
-   * - so15
-     - sign-off of the top, on the top's layout built in the same run
-   * - f6
-     - flat timing across both levels on the layouts of so14 and so15
-   * - r3
-     - ``signoff run --release`` on the same layouts
+   * - so16
+     - sign-off of the partition at 740.7 ps, on its layout built in the same run
+   * - so17
+     - sign-off of the same partition layout at 666.667 ps
+   * - so18
+     - sign-off of the top at 740.7 ps, on the top's layout built in the same run
+   * - so19
+     - sign-off of the same top layout at 666.667 ps
+   * - f7
+     - flat timing across both levels at 666.667 ps, on the layouts of so16 to so19
+   * - f8
+     - flat timing across both levels at 740.7 ps, on the same layouts
+   * - r4
+     - ``signoff run --release`` on the same layouts, each level at both clocks
+   * - h5
+     - the hand-off views of both sets built from the same layouts and read back, the partition's LEF included
+   * - so14, so15
+     - release 1.1's sign-off of the partition and the top, whose layout the picture below shows
    * - h4
-     - the hand-off views built from the layouts of so14 and so15 and read back, the partition's LEF included
+     - release 1.1's hand-off views, read back at 740.7 ps
 
+Timing tables give the two clocks side by side, the specification's first.
+Figures of the layouts themselves (the final DEF, the LEF and the final stage's
+reports) do not depend on the clock and name both sign-off runs of their level.
 When a layout changes, the runs named in a table are replaced by the new ones,
 row by row. Figures that the design fixes (outlines, macro origins, grid pitches
 and budgets) carry no run.
@@ -40,7 +61,37 @@ and budgets) carry no run.
 The picture is the merged GDS of release 1.1's layout (runs so14 and so15),
 drawn by ``flow/gds_image.py`` with the supply layers above M7 left out and the
 top's spare-cell clusters framed in cyan. The partitions stand in the middle row, each with its eight banks in two
-columns, and the focus tables in the west column.
+columns, and the focus tables in the west column. It has not been drawn again
+for release 1.2. The outline, the macros and the supply grid are as shown, but
+the standard cells and the spare clusters have moved (see Spare cells and
+revision).
+
+Release 1.2
+-----------
+
+For the chip, release 1.2 differs from release 1.1 in these points:
+
+- The grade. The chip may supply the grade's clocks instead of the
+  specification's. Both clocks still come from one source, and ``axi_aclk`` is
+  exactly twice ``clk`` at either (see Clocks). The specification's limits in
+  picoseconds (port budgets, insertion, skew, slew) stay as they are.
+- Budgets that follow the period. The partition's boundary budgets are a share
+  of the period, the bound on the reset pins is one ``clk`` period, and scan
+  chain 8 gets a ``clk`` period less 0.7 ps (see Budgets and Partition
+  abstract).
+- Partition scan ports. They now take the same 60/40 split as the functional
+  ports. In release 1.1 they had half the period each way, which at the grade
+  left the top no time for the wire between two partitions.
+- Hand-off views in two sets, ``build/handoff/spec`` and
+  ``build/handoff/grade``, each to be used with its own clock only (see Handoff
+  views).
+- New layouts. Both levels were built again at the grade's clock. The outlines,
+  the macros, the supply pins and the pin order of the sample bus are
+  unchanged, but the cells, the spare clusters and the pins that the flow
+  places have moved, so their positions below replace those of release 1.1.
+- The function, the ports, the registers and the ID register's revision byte
+  (``0x01``) are those of release 1.1, so software cannot tell the releases
+  apart, nor the clock at which a subsystem runs.
 
 Outline and placement
 ---------------------
@@ -57,19 +108,19 @@ Outline and placement
      - 434.592 x 213.84
      - 92,933
      - 432.432 x 211.68
-     - so15
+     - so18, so19
    * - ``bf_partition``
      - 82.08 x 181.44
      - 14,893
      - 79.92 x 179.28
-     - so14
+     - so16, so17
 
 Both outlines have been fixed since RTL freeze. Positions below are in um from
 the die's south-west corner. The top's macros are placed by
 ``flow/whitby_bf/macros.tcl``, and the final DEF holds them here (the DEF
 writes R0 as N and MY as FN):
 
-.. list-table:: Macros in the final DEF of the top, run so15
+.. list-table:: Macros in the final DEF of the top, runs so18 and so19
    :header-rows: 1
 
    * - instance
@@ -133,7 +184,7 @@ stand in the flow's order rather than in bit order, so each pin's position is
 read from the final DEF (``build/whitby_bf/final/final.def``) or the block's
 LEF. The positions below move whenever the top is placed again.
 
-.. list-table:: Top pins in the final DEF of run so15, by edge from west to east and from south to north
+.. list-table:: Top pins in the final DEF of runs so18 and so19, by edge from west to east and from south to north
    :header-rows: 1
 
    * - edge, layer
@@ -141,7 +192,7 @@ LEF. The positions below move whenever the top is placed again.
      - pins
      - order
    * - north, M5 (x)
-     - 54.588
+     - 61.308
      - ``smp_valid``
      -
    * - north, M5 (x)
@@ -149,17 +200,17 @@ LEF. The positions below move whenever the top is placed again.
      - ``smp_data[511:0]``
      - element e (bits 16e+15:16e) over its partition, elements 0 to 31 from west to east
    * - south, M5 (x)
-     - 221.724
-     - ``beam_valid``
-     - south of ``u_part1``
-   * - south, M5 (x)
-     - 224.700 to 248.124
-     - ``beam_data[127:0]``
-     - flow's order, south of the east end of ``u_part1`` and the channel east of it
-   * - south, M5 (x)
      - 250.764
      - ``clk``
      - fixed, midway between ``u_part1`` and ``u_part2``
+   * - south, M5 (x)
+     - 257.052
+     - ``beam_valid``
+     - south of the west end of ``u_part2``
+   * - south, M5 (x)
+     - 261.948 to 287.196
+     - ``beam_data[127:0]``
+     - flow's order, south of the west end of ``u_part2``
    * - west, M4 (y)
      - 2.172
      - ``scan_in[8]``
@@ -169,33 +220,33 @@ LEF. The positions below move whenever the top is placed again.
      - ``scan_in[7:2]``
      - 7 to 2 from the south
    * - west, M4 (y)
-     - 42.204
-     - ``scan_en``
-     -
-   * - west, M4 (y)
-     - 47.292
+     - 39.900
      - ``scan_out[8]``
      -
    * - west, M4 (y)
-     - 53.340
-     - ``s_axi_rresp[0]``
-     -
-   * - west, M4 (y)
-     - 55.068
-     - ``test_mode``
-     -
-   * - west, M4 (y)
-     - 67.068
+     - 41.148
      - ``rst_n``
      -
    * - west, M4 (y)
-     - 76.668 to 115.644
-     - the other 113 ``s_axi_*`` pins, ``axi_aresetn`` (101.820) and ``axi_aclk`` (105.468)
+     - 44.220
+     - ``s_axi_rresp[0]``
+     -
+   * - west, M4 (y)
+     - 45.084
+     - ``scan_en``
+     -
+   * - west, M4 (y)
+     - 53.340
+     - ``test_mode``
+     -
+   * - west, M4 (y)
+     - 74.748 to 128.412
+     - the other 113 ``s_axi_*`` pins, ``axi_aresetn`` (120.828) and ``axi_aclk`` (122.940)
      - flow's order
    * - west, M4 (y)
-     - 171.996 to 173.532
+     - 127.644 to 130.716
      - ``scan_out[7:0]``
-     - 1, 7, 3, 0, 2, 5, 6, 4 from the south
+     - 1, 3, 2, 4, 7, 0, 6, 5 from the south, with eight ``s_axi_wdata`` pins (127.740 to 128.412) between 1 and 3
    * - west, M4 (y)
      - 205.020 to 205.116
      - ``scan_in[1:0]``
@@ -206,7 +257,7 @@ over the partition that serves it. Element 8p+s of partition p has the slot from
 x0 + 10.26s + 0.1 to x0 + 10.26(s+1) - 0.1 um, where x0 is the partition's west
 edge.
 
-.. list-table:: Sample pins in the final DEF of run so15, all 512 in their element's slot
+.. list-table:: Sample pins in the final DEF of runs so18 and so19, all 512 in their element's slot
    :header-rows: 1
 
    * - partition
@@ -281,14 +332,14 @@ are locked in sign-off, and the others are the project's.
      - ``scan_in[8]``, ``scan_out[8]``
      - ``axi_aclk``
      - func
-     - 740 / 0 ps
-     - 740 / 0 ps
+     - 740.0 / 0 ps (666.0 / 0 ps at the grade)
+     - 740.0 / 0 ps (666.0 / 0 ps at the grade)
      - project's
    * - resets
      - ``rst_n``, ``axi_aresetn``
      - ``clk``, ``axi_aclk``
      - func
-     - pin to first synchroniser stage within 740.7 ps, no hold check
+     - pin to first synchroniser stage within one ``clk`` period, no hold check
      -
      - project's
    * - every port
@@ -303,75 +354,96 @@ are locked in sign-off, and the others are the project's.
 shift, and have no budget. Every input is driven by ``BUFx4_ASAP7_75t_L`` and
 every output loads 4 fF (the specification's). The SDC adds 25 ps of setup and
 10 ps of hold uncertainty to both clocks, and derates cells and wires by 5%
-each way (10% on the SRAM macros). The scan ports carry no data in the
-functional mode, so their budgets there are the project's own. The sign-off
-configuration of the top holds them at the same values and clocks as the SDC:
-chain 8 has its own entry at 740 ps, ahead of the 100 ps of chains 0 to 7.
+each way (10% on the SRAM macros). The budgets of the sample bus, the beam
+bus, the AXI4-Lite ports and chains 0 to 7 are the same at both clocks. Those of
+chain 8 and the resets follow the period, since the SDC derives them from the
+``clk`` period. The scan ports carry no data in the functional mode, so their
+budgets there are the project's own. The sign-off configurations of the top
+hold them at the same clocks as the SDC, and chain 8 has its own entry ahead of
+the 100 ps of chains 0 to 7. That entry is 740 ps in the configuration at the
+specification's clock and 665 ps in the grade's, 0.97 ps less than the SDC
+gives.
 
-Inside the subsystem, the worst setup path at sign-off runs from ``smp_valid``
-into the clock gate of the capture registers, which is where the sample bus has
-least to spare on our side.
+Inside the subsystem, the worst setup path at sign-off runs from the sample bus
+(``smp_data[510]``) into its capture register, which is where the sample bus
+has least to spare on our side. In release 1.1 it ran from ``smp_valid`` into
+the clock gate of the capture registers, which now opens in every cycle that
+can accept a beat, whatever ``smp_valid`` is (specification, section Speed
+grade 1.5 GHz). Hold does not depend on the period, and the runs at both
+clocks read the same hold slacks.
 
 .. list-table:: Margins left inside the subsystem
    :header-rows: 1
 
    * - paths, with the worst endpoint
-     - slack
+     - slack at 740.7 ps
+     - slack at 666.667 ps
      - corner
-     - run
-   * - inputs on ``clk``, setup (``smp_valid`` to ``u_capture.u_data_gate``), sign-off
-     - +29.8 ps
+     - runs
+   * - inputs on ``clk``, setup (``smp_data[510]`` to ``u_capture.beat_data[510]``), sign-off
+     - +93.8 ps
+     - +19.7 ps
      - SS
-     - so15
-   * - inputs on ``clk``, setup (same endpoint), flat
-     - +40.0 ps
+     - so18, so19
+   * - inputs on ``clk``, setup (``u_capture.beat_data[501]``), flat
+     - +94.2 ps
+     - +20.2 ps
      - SS
-     - f6
+     - f8, f7
    * - inputs on ``axi_aclk``, setup (``axi_aresetn`` to ``u_axi_reset.first_n``)
-     - +163.5 ps
+     - +131.8 ps
+     - +57.8 ps
      - SS
-     - f6
-   * - outputs on ``clk``, setup (``scan_out[7]``)
-     - +119.0 ps
+     - f8, f7
+   * - outputs on ``clk``, setup (``beam_data[71]``)
+     - +151.0 ps
+     - +77.0 ps
      - SS
-     - f6
+     - f8, f7
    * - outputs on ``axi_aclk``, setup (``scan_out[8]``)
-     - +468.8 ps
+     - +444.8 ps
+     - +370.8 ps
      - SS
-     - f6
+     - f8, f7
    * - inputs on ``clk``, hold
-     - +23.0 ps
+     - +24.7 ps
+     - +24.7 ps
      - FF
-     - f6
+     - f8, f7
    * - inputs on ``axi_aclk``, hold
-     - +15.8 ps
+     - +11.8 ps
+     - +11.8 ps
      - FF
-     - f6
+     - f8, f7
    * - outputs on ``clk``, hold
-     - +39.7 ps
+     - +18.2 ps
+     - +18.2 ps
      - FF
-     - f6
+     - f8, f7
    * - outputs on ``axi_aclk``, hold
-     - +38.6 ps
+     - +36.2 ps
+     - +36.2 ps
      - FF
-     - f6
-   * - whole subsystem, setup (``u_part0``, ``g_lane[1].u_lane.u_farrow.square[0][10]``)
-     - +6.5 ps
+     - f8, f7
+   * - whole subsystem, setup (``u_part2``, ``g_lane[1].u_lane.u_recurrence.phase_step[23]``)
+     - +85.2 ps
+     - +11.2 ps
      - SS
-     - f6
+     - f8, f7
    * - whole subsystem, hold
-     - +8.4 ps
+     - +8.1 ps
+     - +8.1 ps
      - FF
-     - f6
+     - f8, f7
 
 Clocks
 ------
 
-``clk`` (740.7 ps) and ``axi_aclk`` (1481.4 ps) come from one source, and every
-rising edge of ``axi_aclk`` coincides with a rising edge of ``clk``. The
-crossing between them is synchronous and fully timed (specification, section
-Clocks and crossings), so the chip must deliver both pins from that source
-with this phase.
+At either clock, ``clk`` and ``axi_aclk`` come from one source, ``axi_aclk``
+at exactly twice the ``clk`` period, and every rising edge of ``axi_aclk``
+coincides with a rising edge of ``clk``. The crossing between them is
+synchronous and fully timed (specification, section Clocks and crossings), so
+the chip must deliver both pins from that source with this phase.
 
 Flat timing reads both levels' routed netlists and extracted wires as one
 design. The figures below are at the clock pins of the flops and SRAM macros,
@@ -379,64 +451,64 @@ from the ``clk`` or ``axi_aclk`` pin of ``whitby_bf``. The spread is the
 largest distance of a port register's clock arrival from the mean of its
 level's registers.
 
-.. list-table:: Flat timing of both levels
+.. list-table:: Flat timing of both levels, the same at both clocks
    :header-rows: 1
 
    * - figure
      - SS
      - FF
      - limit
-     - run
+     - runs
    * - ``clk`` insertion (34,251 flops and 36 SRAM clock pins)
-     - 338.9 to 397.3 ps, mean 351.4
-     - 209.4 to 260.7 ps, mean 219.6
+     - 338.0 to 384.0 ps, mean 354.6
+     - 218.1 to 246.5 ps, mean 229.8
      - at most 650 ps
-     - f6
+     - f8, f7
    * - ``clk`` skew
-     - 58.4 ps
-     - 51.3 ps
+     - 46.0 ps
+     - 28.4 ps
      - at most 120 ps
-     - f6
+     - f8, f7
    * - ``axi_aclk`` insertion (462 flops)
-     - 362.3 to 367.1 ps, mean 365.3
-     - 217.6 to 221.2 ps, mean 219.6
+     - 368.3 to 372.1 ps, mean 370.1
+     - 220.6 to 226.9 ps, mean 222.5
      - at most 650 ps
-     - f6
+     - f8, f7
    * - ``axi_aclk`` skew
-     - 4.8 ps
-     - 3.6 ps
+     - 3.8 ps
+     - 6.3 ps
      - at most 120 ps
-     - f6
+     - f8, f7
    * - ``clk`` mean at the top's registers
-     - 359.1 ps
-     - 223.8 ps
+     - 357.5 ps
+     - 228.5 ps
      -
-     - f6
+     - f8, f7
    * - spread of the top's 654 ``clk`` port registers
-     - 20.3 ps
-     - 8.2 ps
+     - 19.5 ps
+     - 5.0 ps
      - within 25 ps
-     - f6
+     - f8, f7
    * - ``clk`` mean at each partition's registers
-     - 347.8 to 352.8 ps
-     - 214.3 to 224.7 ps
+     - 351.5 to 357.6 ps
+     - 226.4 to 233.0 ps
      -
-     - f6
-   * - spread of each partition's 255 to 257 port registers
-     - 5.5 ps
-     - 2.9 ps
+     - f8, f7
+   * - spread of each partition's 256 to 258 port registers
+     - 8.7 ps
+     - 8.3 ps
      - within 25 ps
-     - f6
+     - f8, f7
    * - ``axi_aclk`` mean at the top's registers
-     - 365.3 ps
-     - 219.6 ps
+     - 370.1 ps
+     - 222.5 ps
      -
-     - f6
+     - f8, f7
    * - spread of the top's 99 ``axi_aclk`` port registers
-     - 3.0 ps
-     - 1.2 ps
+     - 2.0 ps
+     - 4.4 ps
      - within 25 ps
-     - f6
+     - f8, f7
 
 The insertion splits between the levels as the final stage of each level
 reports it:
@@ -449,33 +521,35 @@ reports it:
      - FF
      - run
    * - top pin to the four partition clock pins
-     - 171.1 to 176.1 ps
-     - 104.4 to 114.7 ps
-     - so15
+     - 188.3 to 194.4 ps
+     - 123.9 to 130.5 ps
+     - so18, so19
    * - partition clock pin to its registers
-     - 190.8 to 210.3 ps (skew 19.4 ps)
-     - 112.7 to 126.7 ps
-     - so14
+     - 172.5 to 190.9 ps (skew 18.4 ps)
+     - 101.2 to 118.3 ps
+     - so16, so17
    * - partition clock pin to its eight banks
-     - 207.2 to 213.4 ps
-     - 126.1 to 129.4 ps
-     - so14
+     - 176.4 to 191.4 ps
+     - 105.1 to 117.9 ps
+     - so16, so17
    * - top pin to the top's own registers
-     - 338.9 to 376.8 ps (skew 38.0 ps)
-     - 216.0 to 241.5 ps
-     - so15
+     - 338.0 to 369.6 ps (skew 31.6 ps)
+     - 221.5 to 236.9 ps
+     - so18, so19
    * - top pin to the focus tables
-     - 377.4 to 397.3 ps
-     - 239.7 to 260.7 ps
-     - so15
+     - 374.0 to 384.0 ps
+     - 239.8 to 246.5 ps
+     - so18, so19
 
 The specification's clocking plan gave 200 ps to the top and 350 ps to the
-partition. The partition pins see the edge before the 200 ps of that plan, and
-the partitions' registers sit ahead of the top's at SS (compare the means in
-the flat timing table).
+partition. The partition pins see the edge before the 200 ps of that plan. At
+SS the partitions' registers see the edge level with the top's or ahead of them
+(compare the means in the flat timing table).
 
 Sign-off measures each level alone, and at the top it times each partition by
-its Liberty view, so the top's figures cover its own registers:
+its Liberty view, so the top's figures cover its own registers. The runs at
+both clocks read the same figures, and only the limits on the port registers
+follow the period:
 
 .. list-table:: Sign-off clock figures
    :header-rows: 1
@@ -483,45 +557,46 @@ its Liberty view, so the top's figures cover its own registers:
    * - figure
      - partition
      - top
-     - limit
-     - run
+     - limit at 740.7 ps, at 666.667 ps
+     - runs
    * - ``clk`` mean arrival at SS, TT, FF
-     - 195.4, 146.3, 118.8 ps
-     - 363.4, 276.2, 227.5 ps
+     - 179.6, 134.5, 109.5 ps
+     - 357.8, 275.9, 229.8 ps
      -
-     - so14, so15
+     - so16, so17, so18, so19
    * - ``axi_aclk`` mean arrival at SS, TT, FF
      -
-     - 363.9, 271.2, 219.0 ps
+     - 369.1, 275.3, 222.2 ps
      -
-     - so15
+     - so18, so19
    * - skew
-     - 19.2 ps
-     - 37.7 ps
+     - 18.3 ps
+     - 29.2 ps
      -
-     - so14, so15
+     - so16, so17, so18, so19
    * - port registers about the mean, ``clk``, SS
-     - 5.1 ps
-     - 19.7 ps
-     - 37.0 ps (5% of the period)
-     - so14, so15
+     - 8.9 ps
+     - 18.3 ps
+     - 37.0 ps, 33.3 ps (5% of the period)
+     - so16, so17, so18, so19
    * - port registers about the mean, ``axi_aclk``, SS
      -
-     - 2.7 ps
-     - 74.1 ps (5% of the period)
-     - so15
+     - 2.1 ps
+     - 74.1 ps, 66.7 ps (5% of the period)
+     - so18, so19
    * - clock slew at TT
-     - 52.6 ps
-     - 52.6 ps
-     - 60 ps
-     - so14, so15
+     - 34.9 ps
+     - 30.2 ps
+     - 60 ps, 60 ps
+     - so16, so17, so18, so19
 
 Alignment of ``axi_aclk`` to ``clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock tree stage brings the two clocks to one mean arrival at their
 registers with buffers at the root of the earlier one, to within 10 ps at SS
-on its own estimates. The difference left after routing is small:
+on its own estimates. The difference left after routing is the same at both
+clocks:
 
 .. list-table::
    :header-rows: 1
@@ -530,17 +605,17 @@ on its own estimates. The difference left after routing is small:
      - SS
      - TT
      - FF
-     - run
+     - runs
    * - at the top's registers, flat timing
-     - +6.2 ps
+     - +12.6 ps
      -
-     - -4.2 ps
-     - f6
+     - -6.0 ps
+     - f8, f7
    * - at the top's registers, sign-off
-     - +0.4 ps
-     - -5.1 ps
-     - -8.5 ps
-     - so15
+     - +11.4 ps
+     - -0.6 ps
+     - -7.5 ps
+     - so18, so19
 
 Every timing run drives the two pins with the same edge at the same instant.
 We have not measured how much skew between the ``clk`` and ``axi_aclk`` pins
@@ -576,7 +651,7 @@ The supply pins are VDD and VSS on M9, 80 straps each, 1.6 um wide and running
 north to south from y = 1.071 to 212.769 um. A VSS and a VDD strap form a pair
 1.1 um apart, and the pairs repeat every 5.4 um, with VSS centred at
 x = 3.08 + 5.4k um and VDD at x = 5.78 + 5.4k um for k = 0 to 79 (final DEF,
-run so15). The chip's grid connects to these straps. No signal is routed on M8
+runs so18 and so19). The chip's grid connects to these straps. No signal is routed on M8
 or M9.
 
 .. list-table:: Top grid, from ``flow/whitby_bf/settings.tcl`` and ``flow/whitby_bf/pdn.tcl``
@@ -641,7 +716,7 @@ A partition has M1 and M2 rails every 0.54 um, M5 straps as at the top, and
 M6 straps (0.288 um, 0.096 um apart, every 5.4 um) that are its supply pins.
 There are 34 VDD and 34 VSS pins running east to west from x = 1.08 to 81.0 um,
 with VSS centred at y = 1.593 + 5.4k um and VDD at y = 1.977 + 5.4k um in the
-partition (abstract LEF of run so14, read back in run h4). Sign-off feeds each
+partition (abstract LEF of runs so16 and so17). Sign-off feeds each
 partition pin at its middle, so the top grid puts an M7 pair on the middle of
 every pin and an M8
 pair over every pin row.
@@ -656,59 +731,96 @@ figures.
    :header-rows: 1
 
    * - level
+     - clock
      - VDD
      - VSS
      - worst point
      - limit
      - run
    * - ``bf_partition``
+     - 740.7 ps
      - 0.71% (4.94 mV)
-     - 0.72% (5.06 mV)
+     - 0.72% (5.05 mV)
      - bank ``g_bank[5]``
      - 1%
-     - so14
+     - so16
+   * - ``bf_partition``
+     - 666.667 ps
+     - 0.75% (5.26 mV)
+     - 0.77% (5.38 mV)
+     - bank ``g_bank[5]``
+     - 1%
+     - so17
    * - ``whitby_bf``
-     - 0.80% (5.61 mV)
-     - 0.83% (5.84 mV)
+     - 740.7 ps
+     - 0.81% (5.64 mV)
+     - 0.84% (5.88 mV)
      - over ``u_part3`` (VDD) and ``u_part2`` (VSS)
      - 1%
-     - so15
+     - so18
+   * - ``whitby_bf``
+     - 666.667 ps
+     - 0.87% (6.11 mV)
+     - 0.91% (6.37 mV)
+     - over ``u_part3`` (VDD) and ``u_part2`` (VSS)
+     - 1%
+     - so19
 
-The worst drops of the two levels add to less than the 2%, and as they lie in
-different places, their sum is a bound.
+At each clock, the worst drops of the two levels add to less than the 2%, and
+as they lie in different places, their sum is a bound. The drop at the grade
+takes the macros' power at the specification's figures, which hold at the
+specification's clock, and so leaves out the macros' extra draw at the grade
+(specification, section Speed grade 1.5 GHz).
 
 Power is taken at TT in the functional mode with the activity of the top-level
-testbench's workload run (``test=workload``, 8,590 ns with ``clk`` at
-0.74 ns). The activity comes from a simulation without cell delays, so glitch
-power is left out.
+testbench's workload run (``test=workload``). The run takes 8,590 ns with
+``clk`` at 0.74 ns for the specification's clock and 7,731 ns with ``clk`` at
+0.666 ns for the grade. The activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 .. list-table:: Power of the workload run (estimates, see Estimates and gaps)
    :header-rows: 1
 
    * - share
-     - partition, so14
-     - top, so15
+     - partition, 740.7 ps, so16
+     - partition, 666.667 ps, so17
+     - top, 740.7 ps, so18
+     - top, 666.667 ps, so19
    * - clock network
-     - 4.81 mW
-     - 2.53 mW
+     - 4.61 mW
+     - 5.12 mW
+     - 3.22 mW
+     - 3.58 mW
    * - registers
-     - 16.38 mW
-     - 4.58 mW
+     - 16.47 mW
+     - 18.30 mW
+     - 4.95 mW
+     - 5.49 mW
    * - other logic
-     - 11.98 mW
-     - 4.08 mW
+     - 12.65 mW
+     - 14.05 mW
+     - 4.26 mW
+     - 4.74 mW
    * - macros
-     - 50.32 mW (eight banks)
-     - 365.07 mW (four partitions at 83.49 mW each, four focus tables)
+     - 50.28 mW (eight banks)
+     - 53.53 mW (eight banks)
+     - 367.15 mW (four partitions at 84.01 mW each, four focus tables)
+     - 396.73 mW (four partitions at 91.00 mW each, four focus tables)
    * - leakage, included above
-     - 1.09 mW
+     - 1.10 mW
+     - 1.10 mW
+     - 0.54 mW
      - 0.54 mW
    * - total
-     - 83.49 mW
-     - 376.26 mW
+     - 84.01 mW
+     - 91.00 mW
+     - 379.58 mW
+     - 410.54 mW
    * - supply current at the typical 0.70 V, derived from the total and not measured
      -
+     -
      - about 0.54 A
+     - about 0.59 A
 
 Resets and frame alignment
 --------------------------
@@ -748,28 +860,32 @@ frame. The rules are in the specification (sections Resets and Schedules):
      - minimum low
      - first stage
      - pin to first stage, SS
-     - run
+     - slack to the bound at 740.7 ps, at 666.667 ps
+     - runs
    * - ``rst_n``
      - ``clk``
      - 8 ``clk`` cycles
      - ``u_core_reset.first_n``
-     - 195 ps
-     - so15
+     - 201 ps
+     - +134.2 ps, +60.2 ps
+     - so18, so19
    * - ``axi_aresetn``
      - ``axi_aclk``
      - 4 ``axi_aclk`` cycles
      - ``u_axi_reset.first_n``
-     - 158 ps
-     - f6
+     - 190 ps
+     - +133.2 ps, +59.1 ps
+     - so18, so19
 
 The functional SDC bounds the wire from each reset pin to its first stage to
 one ``clk`` period and gives the reset pins no hold check, since the
 synchronisers take any arrival. Each delay above is the arrival at the first
-stage less the input's external delay. That of ``axi_aresetn`` is read from the
-path report of the flat run. That report lists only the worst few paths of each
-path group, and the ``rst_n`` path is not among them, so its delay is read from
-the path report of the top's sign-off. Most of each delay is hold padding that
-scan shift needs.
+stage less the input's external delay, read from the path report of the top's
+sign-off (functional mode, SS), and is the same at both clocks. Most of each
+delay is hold padding that scan shift needs. The sign-off counts the arrival
+from the clock edge at the register that the input delay refers to, so the
+bound also takes in that register's clock arrival, and its slack shrinks with
+the period.
 
 Scan
 ----
@@ -792,7 +908,7 @@ Every scan flop passes QN to the next scan input, so a chain of odd parity
 (flops plus inverters) gives at ``scan_out`` the complement of the bits shifted
 in.
 
-.. list-table:: Chains of the final netlists, scan shift check of the so14 and so15 run
+.. list-table:: Chains of the final netlists, scan shift check in the run of so16 to so19
    :header-rows: 1
 
    * - top chain
@@ -882,19 +998,19 @@ found no mismatch on any chain of either level.
    * - figure
      - partition
      - top
-     - run
+     - runs
    * - bits checked on each chain
      - 1,024 to 1,026
      - as in the chains table
-     - so14, so15
-   * - setup at SS, shift mode (sign-off)
-     - +6.72 ns
-     - +6.48 ns
-     - so14, so15
-   * - hold at FF, shift mode (sign-off)
-     - +10.1 ps
-     - +7.9 ps
-     - so14, so15
+     - the run of so16 to so19
+   * - setup at SS, shift mode (sign-off, the same at both clocks)
+     - +6.75 ns
+     - +6.16 ns
+     - so16, so17, so18, so19
+   * - hold at FF, shift mode (sign-off, the same at both clocks)
+     - +10.5 ps
+     - +7.5 ps
+     - so16, so17, so18, so19
 
 No test patterns or fault coverage have been produced, and there is no
 constraint for the capture mode. Equivalence of the netlists with the RTL is
@@ -905,8 +1021,11 @@ Partition abstract
 
 ``make abstract-bf_partition`` writes the partition's LEF and one Liberty view
 per corner (SS, TT, FF) from the final, routed partition (``flow/abstract.tcl``).
-The views in use were written from the partition's layout of run so14, and the
-top of run so15 was built and signed off with them.
+The views in use were written at the build's clock, 666.667 ps, from the
+partition's layout of runs so16 and so17, and the top was built with them and
+signed off with them at both clocks (runs so18 and so19). The hand-off writes
+the partition's views again for each set at the set's clock (see Handoff
+views).
 
 - The LEF is a block of 82.08 x 181.44 um with 261 signal pins and the VDD
   and VSS pins on M6. It obstructs M1 to M6 over the whole area, so the top
@@ -918,66 +1037,83 @@ top of run so15 was built and signed off with them.
   same views.
 
 Every functional partition port is registered next to its pin, and the period
-of a boundary path is split as 60% outside the partition and 40% inside, which
-gives 444.4 ps outside and 296.3 ps inside. The budgets count from the
-partition's mean clock arrival at its registers (sign-off clock figures). In
-shift, every port has 3 ns each way at 10 ns.
+of a boundary path is split as 60% outside the partition and 40% inside. The
+scan ports take the same split in release 1.2, since the chains run from
+partition to partition. The budgets count from the partition's mean clock
+arrival at its registers (sign-off clock figures). In shift, every port has
+3 ns each way at 10 ns.
 
-.. list-table:: Partition pins in the abstract LEF of run so14, by edge from west to east and from south to north
+.. list-table:: Partition boundary budgets in the functional mode
+   :header-rows: 1
+
+   * - clock
+     - outside (input and output delay, max / min)
+     - inside
+   * - 740.7 ps
+     - 444.4 / 0 ps
+     - 296.3 ps
+   * - 666.667 ps
+     - 400.0 / 0 ps
+     - 266.7 ps
+
+.. list-table:: Partition pins in the abstract LEF of runs so16 and so17, by edge from west to east and from south to north
    :header-rows: 1
 
    * - edge, layer
      - position (um)
      - pins
-     - functional budget outside
+     - functional budget
    * - south, M5 (x)
      - 2.172
      - ``test_mode``
      - static
    * - south, M5 (x)
-     - 30.108 to 37.404
-     - ``psum_data[39:0]`` in the flow's order, with ``psum_lane[0]`` (36.252), ``psum_valid`` (36.348), ``psum_lane[1]`` (36.444) and ``psum_clamp`` (36.540) among them
-     - output 444.4 / 0 ps
-   * - south, M5 (x)
-     - 40.092
+     - 28.188
      - ``rst_n``
-     - input 444.4 / 0 ps
+     - input, 60% outside
+   * - south, M5 (x)
+     - 32.604 to 44.604
+     - ``seed_data[63:0]`` in the flow's order, with ``seed_valid`` (38.652), ``seed_lane[1:0]`` (38.844 and 39.132, 0 first), ``seed_half`` (39.420) and ``scan_en`` (40.956) among them, and ``clk`` between ``scan_en`` and ``seed_data[2]`` (41.052)
+     - input, 60% outside, ``scan_en`` static
    * - south, M5 (x)
      - 41.004
      - ``clk``
-     - fixed, at the middle of the edge
+     - fixed, at the middle of the edge, one track (0.048 um) from ``scan_en`` and ``seed_data[2]``
    * - south, M5 (x)
-     - 47.196 to 66.972
-     - ``seed_data[63:0]`` in the flow's order, with ``scan_en`` (48.444), ``seed_lane[1:0]`` (55.068 and 55.164, 0 first), ``seed_half`` (55.260) and ``seed_valid`` (55.356) among them
-     - input 444.4 / 0 ps, ``scan_en`` static
+     - 47.292 to 55.164
+     - ``psum_data[39:0]`` in the flow's order, with ``psum_lane[1:0]`` (51.516 and 51.804, 1 first), ``psum_valid`` (52.380) and ``psum_clamp`` (54.972) among them
+     - output, 60% outside
    * - north, M5 (x)
-     - 12.732 to 25.788
+     - 13.308 to 23.100
      - ``smp_data[63:0]`` (elements 0 to 3)
-     - input 444.4 / 0 ps
+     - input, 60% outside
    * - north, M5 (x)
-     - 54.300
+     - 44.316
      - ``smp_valid``
-     - input 444.4 / 0 ps
+     - input, 60% outside
    * - north, M5 (x)
-     - 54.396 to 60.924
+     - 54.876 to 63.612
      - ``smp_data[127:64]`` (elements 4 to 7)
-     - input 444.4 / 0 ps
+     - input, 60% outside
    * - west, M4 (y)
      - 2.172 to 2.652
      - ``scan_in[7:2]``, 7 to 2 from the south
-     - input 370 / 0 ps
+     - input, 60% outside
    * - west, M4 (y)
      - 179.100 to 179.196
      - ``scan_in[1:0]``, 1 first
-     - input 370 / 0 ps
+     - input, 60% outside
    * - east, M4 (y)
-     - 146.076 to 147.612
-     - ``scan_out[7:0]``, 1, 7, 3, 0, 2, 5, 6, 4 from the south
-     - output 370 / 0 ps
+     - 101.724 to 104.796
+     - ``scan_out[7:0]``, 1, 3, 2, 4, 7, 0, 6, 5 from the south
+     - output, 60% outside
 
 The budgets are those of ``constraints/bf_partition.func.sdc``. Within each
 group the bits stand in the flow's order, and the LEF gives each pin's exact
-place. The positions equal those of the partition's final DEF.
+place. The positions equal those of the partition's final DEF. The flow keeps
+the pins that it places two tracks apart from each other but not from the
+hand-placed ``clk``, so ``scan_en`` and ``seed_data[2]`` stand on the tracks
+next to it.
 
 Spare cells and revision
 ------------------------
@@ -1003,31 +1139,31 @@ nearest cluster:
      - bound
      - run
    * - ``bf_partition``
-     - 71
-     - 1,065
-     - 109.73 um2
-     - 1.65%
-     - 17.44 um
+     - 80
+     - 1,200
+     - 123.64 um2
+     - 1.83%
+     - 15.95 um
      - 20 um
-     - so14
+     - so16, so17
    * - ``whitby_bf``
-     - 33
-     - 495
-     - 51.00 um2
-     - 1.73%
-     - 31.60 um
+     - 39
+     - 585
+     - 60.27 um2
+     - 2.03%
+     - 27.10 um
      - 35 um
-     - so15
+     - so18, so19
 
-The subsystem holds 4,755 spare cells in all, 1,065 in each partition and 495
+The subsystem holds 5,385 spare cells in all, 1,200 in each partition and 585
 at the top.
 
 The ID register reads ``0x574246`` in bits 31 to 8 and the revision in bits 7
-to 0, ``0x01`` in release 1.1 (Whitby-BF interface). Each of the eight revision
+to 0, ``0x01`` in releases 1.1 and 1.2 (Whitby-BF interface). Each of the eight revision
 bits has a tie-high and a tie-low cell side by side at the top
 (``u_axi.u_revision.g_bit[n].u_high`` and ``u_low``), and only the cell that
 gives the bit's value drives the read logic. The final stage of the top found
-the eight pairs with one cell of each connected (run so15). A revision moves
+the eight pairs with one cell of each connected (runs so18 and so19). A revision moves
 each changed bit's net to the other cell of its pair, so software can tell a
 block changed in metal from the original by reading ID. Such a change alters
 the block's GDS, netlists and parasitics but leaves the outline and every cell
@@ -1059,25 +1195,25 @@ estimates:
 - One set of RC rules serves the slow and the fast corner, so the extracted
   wire capacitance is the same at every corner.
 
-.. list-table:: Samples and extraction at sign-off
+.. list-table:: Samples and extraction at sign-off, the same at both clocks
    :header-rows: 1
 
    * - figure
      - partition
      - top
-     - run
+     - runs
    * - DRC windows checked
      - 36 of 171
      - 194 of 968
-     - so14, so15
+     - so16, so17, so18, so19
    * - rules with markers that stock blocks break too, not judged
      - 11
      - 15
-     - so14, so15
+     - so16, so17, so18, so19
    * - extracted wire capacitance, every corner
-     - 31.81 pF
-     - 33.13 pF
-     - so14, so15
+     - 31.21 pF
+     - 33.80 pF
+     - so16, so17, so18, so19
 
 Not measured: the skew between the ``clk`` and ``axi_aclk`` pins that the
 crossing tolerates, dynamic IR drop, the chip's drop down to the M9 straps,
@@ -1134,24 +1270,35 @@ obstructions with that layout and with the abstract held in the top's database.
 The reports are in ``build/handoff/<set>/check``. Each view, what it contains
 and where its figures come from is listed in the record of run h1.
 
+Run h5 had not finished when these figures were gathered, so the table below
+still holds the read-back of release 1.1 (run h4), which read one set at
+740.7 ps on release 1.1's layouts. Its figures are not re-measured for release
+1.2 and stand only until h5 replaces them, one column for each set.
+
 .. list-table:: Hand-off read-back
    :header-rows: 1
 
    * - figure
-     - value
+     - set ``spec`` (740.7 ps)
+     - set ``grade`` (666.667 ps)
      - run
    * - least port slack, netlists flat, setup at SS
-     - +31.6 ps (sample bus)
+     - +31.6 ps (sample bus), release 1.1 figure (run h4), not re-measured
+     - not measured
      - h4
    * - least port slack, netlists flat, hold at FF
-     - +15.5 ps (AXI outputs)
+     - +15.5 ps (AXI outputs), release 1.1 figure (run h4), not re-measured
+     - not measured
      - h4
    * - Liberty view against the flat netlists, largest difference
-     - 1.9 ps at SS, ``scan_in`` on ``clk`` (the check allows 5 ps)
+     - 1.9 ps at SS, ``scan_in`` on ``clk`` (the check allows 5 ps), release 1.1 figure (run h4), not re-measured
+     - not measured
      - h4
    * - partition LEF: outline, pins and supply pins against the final layout and the top's abstract
-     - equal: 82.08 x 181.44 um, 263 pins in 329 shapes, 34 VDD and 34 VSS pins on M6
+     - equal: 82.08 x 181.44 um, 263 pins in 329 shapes, 34 VDD and 34 VSS pins on M6, release 1.1 figure (run h4), not re-measured
+     - not measured
      - h4
    * - partition LEF: obstructions
-     - the whole outline on M1 to M6 and the six Vt layers, the layers that the layout occupies
+     - the whole outline on M1 to M6 and the six Vt layers, the layers that the layout occupies, release 1.1 figure (run h4), not re-measured
+     - not measured
      - h4
