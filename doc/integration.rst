@@ -45,8 +45,6 @@ levels flat at both clocks, then went on to the release runs and the hand-off:
      - the hand-off views of both sets built from the same layouts and read back, the partition's LEF included
    * - so14, so15
      - release 1.1's sign-off of the partition and the top, whose layout the picture below shows
-   * - h4
-     - release 1.1's hand-off views, read back at 740.7 ps
 
 Timing tables give the two clocks side by side, the specification's first.
 Figures of the layouts themselves (the final DEF, the LEF and the final stage's
@@ -716,7 +714,7 @@ A partition has M1 and M2 rails every 0.54 um, M5 straps as at the top, and
 M6 straps (0.288 um, 0.096 um apart, every 5.4 um) that are its supply pins.
 There are 34 VDD and 34 VSS pins running east to west from x = 1.08 to 81.0 um,
 with VSS centred at y = 1.593 + 5.4k um and VDD at y = 1.977 + 5.4k um in the
-partition (abstract LEF of runs so16 and so17). Sign-off feeds each
+partition (abstract LEF of runs so16 and so17, read back in run h5). Sign-off feeds each
 partition pin at its middle, so the top grid puts an M7 pair on the middle of
 every pin and an M8
 pair over every pin row.
@@ -1270,10 +1268,8 @@ obstructions with that layout and with the abstract held in the top's database.
 The reports are in ``build/handoff/<set>/check``. Each view, what it contains
 and where its figures come from is listed in the record of run h1.
 
-Run h5 had not finished when these figures were gathered, so the table below
-still holds the read-back of release 1.1 (run h4), which read one set at
-740.7 ps on release 1.1's layouts. Its figures are not re-measured for release
-1.2 and stand only until h5 replaces them, one column for each set.
+Both sets passed the read-back in every mode and corner (run h5). Hold does not
+depend on the period, and the LEF checks read the same layout in both sets:
 
 .. list-table:: Hand-off read-back
    :header-rows: 1
@@ -1283,22 +1279,22 @@ still holds the read-back of release 1.1 (run h4), which read one set at
      - set ``grade`` (666.667 ps)
      - run
    * - least port slack, netlists flat, setup at SS
-     - +31.6 ps (sample bus), release 1.1 figure (run h4), not re-measured
-     - not measured
-     - h4
+     - +91.1 ps (sample bus)
+     - +17.0 ps (sample bus)
+     - h5
    * - least port slack, netlists flat, hold at FF
-     - +15.5 ps (AXI outputs), release 1.1 figure (run h4), not re-measured
-     - not measured
-     - h4
-   * - Liberty view against the flat netlists, largest difference
-     - 1.9 ps at SS, ``scan_in`` on ``clk`` (the check allows 5 ps), release 1.1 figure (run h4), not re-measured
-     - not measured
-     - h4
+     - +7.3 ps (beam bus outputs)
+     - +7.3 ps (beam bus outputs)
+     - h5
+   * - Liberty view against the flat netlists, largest difference (the check allows 5 ps)
+     - 1.5 ps at SS, ``scan_in`` on ``clk``
+     - 1.6 ps at SS, ``scan_in`` on ``clk``
+     - h5
    * - partition LEF: outline, pins and supply pins against the final layout and the top's abstract
-     - equal: 82.08 x 181.44 um, 263 pins in 329 shapes, 34 VDD and 34 VSS pins on M6, release 1.1 figure (run h4), not re-measured
-     - not measured
-     - h4
+     - equal: 82.08 x 181.44 um, 263 pins in 329 shapes, 34 VDD and 34 VSS pins on M6
+     - equal, as in the set ``spec``
+     - h5
    * - partition LEF: obstructions
-     - the whole outline on M1 to M6 and the six Vt layers, the layers that the layout occupies, release 1.1 figure (run h4), not re-measured
-     - not measured
-     - h4
+     - the whole outline on M1 to M6 and the six Vt layers, the layers that the layout occupies
+     - as in the set ``spec``
+     - h5
