@@ -43,8 +43,6 @@ levels flat at both clocks, then went on to the release runs and the hand-off:
      - ``signoff run --release`` on the same layouts, each level at both clocks
    * - h5
      - the hand-off views of both sets built from the same layouts and read back, the partition's LEF included
-   * - so14, so15
-     - release 1.1's sign-off of the partition and the top, whose layout the picture below shows
 
 Timing tables give the two clocks side by side, the specification's first.
 Figures of the layouts themselves (the final DEF, the LEF and the final stage's
@@ -56,13 +54,10 @@ and budgets) carry no run.
 .. image:: images/whitby_bf.png
    :width: 600
 
-The picture is the merged GDS of release 1.1's layout (runs so14 and so15),
+The picture is the merged GDS of release 1.2's layout (runs so18 and so19),
 drawn by ``flow/gds_image.py`` with the supply layers above M7 left out and the
 top's spare-cell clusters framed in cyan. The partitions stand in the middle row, each with its eight banks in two
-columns, and the focus tables in the west column. It has not been drawn again
-for release 1.2. The outline, the macros and the supply grid are as shown, but
-the standard cells and the spare clusters have moved (see Spare cells and
-revision).
+columns, and the focus tables in the west column.
 
 Release 1.2
 -----------
