@@ -196,10 +196,9 @@ What failed, and what went unchecked
 - The top rehearsal was not signed off, at either clock. Its ``levels``
   check reads a passing sign-off report of the product's partition, and this
   build holds none.
-- ``record`` failed at the grade for want of a recorded row of
-  ``bf_partition_grade``. No ``--record`` run of the release 1.2 partition was
-  made here, so the rehearsal was not compared with its base's sign-off
-  figures.
+- ``record`` failed at the grade in me4 for want of a recorded row of
+  ``bf_partition_grade``. Run me7 repeated the grade's sign-off once the release
+  run had written the rows (see below), and passed.
 - The sign-off at the specification's clocks (me5) did not finish, so
   ``equiv`` and the timing at 740.7 ps were not judged there.
 - The spare flop is outside the scan chains, and the project's own checks
@@ -209,3 +208,21 @@ What failed, and what went unchecked
   them pick another cell. ``make test-metal-eco`` then reports a file refused
   for another reason, and the rehearsal's sign-off shows a wrong cone, as
   ``equiv`` did above.
+
+Run me7: the partition rehearsal at the grade with the release's records
+-------------------------------------------------------------------------
+
+Once the clean release run (so16 to so19) had written ``runs/signoff.csv`` with rows for
+``bf_partition_grade``, ``make rehearsal-signoff-grade-clamp_collision THREADS=3`` ran again on
+the same rehearsal layout, with that file in the working tree (52 minutes, beside the release
+runs)::
+
+  PASS  frozen       12 of 12 items passed, 311 s
+  PASS  equiv        6 of 6 items passed, 1094 s
+  PASS  slack        36 of 36 items passed, 1129 s
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS bf_partition_grade: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+So the rehearsed fix of the partition's layout is signed off at the grade, with ``frozen`` and
+``equiv``, and its figures lie within 2% of the release's own. The sign-off at 740.7 ps (me5)
+and the top rehearsal's sign-off were not repeated.

@@ -90,3 +90,4 @@ so18,aa8de49,whitby_bf,signoff,93.8,0.0,7.5,0,0,2973.1,20680,"same run, 740.7 ps
 so19,aa8de49,whitby_bf,signoff,19.7,0.0,7.5,0,0,2973.1,20680,"same layout at the grade: SIGNOFF PASS (28 checks with levels from so17; period goals 0.666667 and 1.333334 ns); IR 0.91%; 410.54 mW"
 f7,aa8de49,both levels flat,final,11.2,0.0,8.1,,,,,"flat timing at the grade: clk insertion 338-384 ps at SS (skew 46.0), axi_aclk 368.3-372.1 ps; 5,357 unannotated drivers, none loaded"
 f8,aa8de49,both levels flat,final,85.2,0.0,8.1,,,,,"flat timing at 740.7 ps on the same layouts"
+me7,ce2e171,bf_partition,rehearsal signoff,16.4,0.0,9.9,0,0,,,"clamp_collision rehearsal at the grade with the release records: SIGNOFF PASS (29 checks) with frozen 12/12, equiv 6/6, record 15/15"
