@@ -91,3 +91,5 @@ so19,aa8de49,whitby_bf,signoff,19.7,0.0,7.5,0,0,2973.1,20680,"same layout at the
 f7,aa8de49,both levels flat,final,11.2,0.0,8.1,,,,,"flat timing at the grade: clk insertion 338-384 ps at SS (skew 46.0), axi_aclk 368.3-372.1 ps; 5,357 unannotated drivers, none loaded"
 f8,aa8de49,both levels flat,final,85.2,0.0,8.1,,,,,"flat timing at 740.7 ps on the same layouts"
 me7,ce2e171,bf_partition,rehearsal signoff,16.4,0.0,9.9,0,0,,,"clamp_collision rehearsal at the grade with the release records: SIGNOFF PASS (29 checks) with frozen 12/12, equiv 6/6, record 15/15"
+r4,aa8de49,both levels,release,,,,,,,,"signoff run --release on so16 to so19 layouts: SIGNOFF PASS for all four configurations (partition 28 checks at each clock, top 30 with lock and levels); mutants 29/30 and 14/20 (partition), 29/30 and 16/20 (top)"
+h5,aa8de49,whitby_bf,handoff,17.0,0.0,7.3,,,,,"make handoff handoff-check, two sets (740.7 ps and grade): every mode and corner PASS at both clocks, GDS and LEF PASS; least flat port setup +91.1 ps (740.7) and +17.0 ps (grade)"
