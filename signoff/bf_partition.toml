@@ -76,3 +76,13 @@ plusargs = ["+test=seeds", "+test=clamp", "+test=reset", "+test=wrap"]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchroniser to bypass; test_mode reaches it as a static net for the chip's test controller and is read only at the top"
+
+# AREA AND POWER
+# Release 1.3 keeps cell area and power at or below release 1.2's figures for this configuration (runs so16 to so19).
+[[goal]]
+figure = "cell_area_um2"
+max = 6755.4
+
+[[goal]]
+figure = "power_mw"
+max = 84.01

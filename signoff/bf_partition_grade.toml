@@ -84,3 +84,13 @@ reason = "the partition has no reset synchroniser to bypass; test_mode reaches i
 [[goal]]
 figure = "period_clk_ns"
 max = 0.666667
+
+# AREA AND POWER
+# Release 1.3 keeps cell area and power at or below release 1.2's figures for this configuration (runs so16 to so19).
+[[goal]]
+figure = "cell_area_um2"
+max = 6755.4
+
+[[goal]]
+figure = "power_mw"
+max = 91.00

@@ -76,3 +76,13 @@ lef = "build/bf_partition/abstract/bf_partition.lef"
 gds = "build/bf_partition/final/final.gds"
 report = "build/signoff/bf_partition/report.json"
 lib = { slow = "build/bf_partition/abstract/bf_partition_SS.lib", typical = "build/bf_partition/abstract/bf_partition_TT.lib", fast = "build/bf_partition/abstract/bf_partition_FF.lib" }
+
+# AREA AND POWER
+# Release 1.3 keeps cell area and power at or below release 1.2's figures for this configuration (runs so16 to so19).
+[[goal]]
+figure = "cell_area_um2"
+max = 2973.1
+
+[[goal]]
+figure = "power_mw"
+max = 379.58

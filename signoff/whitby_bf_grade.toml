@@ -89,3 +89,13 @@ max = 0.666667
 [[goal]]
 figure = "period_axi_aclk_ns"
 max = 1.333334
+
+# AREA AND POWER
+# Release 1.3 keeps cell area and power at or below release 1.2's figures for this configuration (runs so16 to so19).
+[[goal]]
+figure = "cell_area_um2"
+max = 2973.1
+
+[[goal]]
+figure = "power_mw"
+max = 410.54
