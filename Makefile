@@ -340,7 +340,7 @@ function: function-bf_partition function-whitby_bf
 # Model, vectors, function sign-off, the flow as far as it goes, its checks, early sign-off and equivalence.
 ci: model-test cases-check bank-latency function final-bf_partition final-whitby_bf check-bf_partition check-whitby_bf test-check-floorplan \
     check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew test-spare-check test-metal-eco \
-    unit-equiv test-unit-equiv grade-designs-check test-grade-designs-check test-flat-annotation
+    unit-equiv test-unit-equiv grade-designs-check test-grade-designs-check test-flat-annotation hold-census test-hold-census
 
 # GRADE DESIGN DESCRIPTIONS
 # The 1.5 GHz grade's design descriptions are written from the levels' own by designs/make_grade.py.
@@ -415,6 +415,93 @@ test-spare-check: $(BUILD)/bf_partition/final/final.odb
 	  echo "the spare check passed a moved spare"; exit 1; fi
 	grep -q "1 spare cells differ" $(SPARE_TEST)/moved/check.log
 	@echo "the spare check rejected a 1 um reach and a moved spare, as it must"
+
+# HOLD CELL CENSUS
+# Each hold cell of a level's final layout is sorted by the path that it serves and timed on extracted wires in
+# both sign-off modes at every corner. The layouts are read where they lie, with no rule to build them, because a
+# rule on final.odb starts synthesis again. CI builds them before.
+HOLD_CENSUS_MODES := func shift
+HOLD_CENSUS_CORNERS := FF SS TT
+HOLD_CENSUS_STAGES := cts/cts.v grt/grt.def drt/drt.v
+HOLD_CENSUS_FINAL_bf_partition ?= $(BUILD)/bf_partition/final
+HOLD_CENSUS_FINAL_whitby_bf ?= $(BUILD)/whitby_bf/final
+HOLD_CENSUS_OPTIONS_whitby_bf := --top
+HOLD_CENSUS_TEST := $(BUILD)/hold_census_test
+HOLD_CENSUS_TEST_CELL ?= hold2451
+hold_margin = $(shell awk '$$1 == "set" && $$2 == "hold_margin" { print $$3 }' flow/$(1)/settings.tcl)
+.PHONY: hold-census $(foreach level,$(LEVELS),hold-census-$(level)) test-hold-census
+
+# census_session(LEVEL, MODE, DATABASE, OUT FOLDER)
+define census_session
+(cd $(4) && env LEVEL=$(1) FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) SDC=$(abspath $(CONSTRAINTS_DIR)/$(1).$(2).sdc) \
+	  PREVIOUS_DB=$(abspath $(3)) $(ENV_$(1)) CENSUS_MODE=$(2) CENSUS_CORNERS="$(HOLD_CENSUS_CORNERS)" CENSUS_OUT=. \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/hold_census.tcl > $(2).log 2>&1)
+endef
+
+# census_mode(LEVEL, MODE)
+define census_mode
+	$(call census_session,$(1),$(2),$(HOLD_CENSUS_FINAL_$(1))/final.odb,$(BUILD)/$(1)/census) \
+	  || { tail -n 20 $(BUILD)/$(1)/census/$(2).log; exit 1; }
+	@grep -h "^CENSUS" $(BUILD)/$(1)/census/$(2).log
+
+endef
+
+# census_summary(LEVEL, NETLIST, FOLDER)
+define census_summary
+	$(PYTHON) flow/hold_census.py --level $(1) $(HOLD_CENSUS_OPTIONS_$(1)) --netlist $(2) --folder $(3) \
+	  --modes $(HOLD_CENSUS_MODES) --corners $(HOLD_CENSUS_CORNERS) --margin $(call hold_margin,$(1)) \
+	  $(foreach stage,$(HOLD_CENSUS_STAGES),--stage $(firstword $(subst /, ,$(stage)))=$(BUILD)/$(1)/$(stage)) \
+	  --table $(3)/hold_cells.tsv --report $(3)/hold_census.rpt
+endef
+
+hold-census: $(foreach level,$(LEVELS),hold-census-$(level))
+
+$(foreach level,$(LEVELS),hold-census-$(level)): hold-census-%:
+	@for file in $(HOLD_CENSUS_FINAL_$*)/final.odb $(HOLD_CENSUS_FINAL_$*)/final.v; do \
+	  test -f $$file || { echo "CENSUS FAIL: $$file is missing"; exit 1; }; done
+	@rm -rf $(BUILD)/$*/census && mkdir -p $(BUILD)/$*/census
+	$(foreach mode,$(HOLD_CENSUS_MODES),$(call census_mode,$*,$(mode)))
+	$(call census_summary,$*,$(HOLD_CENSUS_FINAL_$*)/final.v,$(BUILD)/$*/census)
+
+# census_reject(CASE, MISS)
+define census_reject
+	@if $(call census_summary,bf_partition,$(HOLD_CENSUS_TEST)/$(1)/final.v,$(HOLD_CENSUS_TEST)/$(1)) \
+	    > $(HOLD_CENSUS_TEST)/$(1).log; then echo "the census passed case $(1)"; exit 1; fi
+	@grep -F "CENSUS FAIL: " $(HOLD_CENSUS_TEST)/$(1).log | grep -F "$(2)" \
+	  || { cat $(HOLD_CENSUS_TEST)/$(1).log; echo "the census refused case $(1) for another reason"; exit 1; }
+
+endef
+
+# census_case(CASE): a copy of the partition's census files to spoil
+define census_case
+	@rm -rf $(HOLD_CENSUS_TEST)/$(1) && mkdir -p $(HOLD_CENSUS_TEST)/$(1)
+	cp $(BUILD)/bf_partition/census/*.tsv $(HOLD_CENSUS_FINAL_bf_partition)/final.v $(HOLD_CENSUS_TEST)/$(1)/
+endef
+
+# The census must refuse a hold cell whose output was left open, a missing section, an unparsed line, a missing
+# file and a netlist whose hold cells differ from the ones timed.
+test-hold-census: hold-census-bf_partition
+	@rm -rf $(HOLD_CENSUS_TEST)/open && mkdir -p $(HOLD_CENSUS_TEST)/open
+	cd $(HOLD_CENSUS_TEST)/open && env LEVEL=bf_partition FLOW_DIR=$(ROOT)/flow PREVIOUS_DB=$(abspath $(HOLD_CENSUS_FINAL_bf_partition))/final.odb \
+	  OPEN_CELL=$(HOLD_CENSUS_TEST_CELL) OPEN_DB=open.odb $(PNR) -threads 1 -no_init -no_splash -exit $(ROOT)/tests/hold_census_open.tcl > open.log 2>&1 \
+	  || { tail -n 20 open.log; exit 1; }
+	@if $(call census_session,bf_partition,func,$(HOLD_CENSUS_TEST)/open/open.odb,$(HOLD_CENSUS_TEST)/open); then \
+	  echo "the census timed a layout with $(HOLD_CENSUS_TEST_CELL)/Y open"; exit 1; fi
+	@grep "CENSUS FAIL: cannot follow $(HOLD_CENSUS_TEST_CELL): $(HOLD_CENSUS_TEST_CELL)/Y drives no load" $(HOLD_CENSUS_TEST)/open/func.log \
+	  || { tail -n 20 $(HOLD_CENSUS_TEST)/open/func.log; echo "the census failed the open layout for another reason"; exit 1; }
+	$(call census_case,section)
+	sed -i '/^# delay cells$$/,/^# end$$/{/^# end$$/!d}' $(HOLD_CENSUS_TEST)/section/topology.shift.tsv
+	$(call census_reject,section,the section 'delay cells' is missing)
+	$(call census_case,unparsed)
+	sed -i '3s/\t[-0-9.]*\t/\tfast\t/' $(HOLD_CENSUS_TEST)/unparsed/paths.func.derated.tsv
+	$(call census_reject,unparsed,paths.func.derated.tsv:3: unparsed line)
+	$(call census_case,missing)
+	rm $(HOLD_CENSUS_TEST)/missing/paths.shift.nominal.tsv
+	$(call census_reject,missing,cannot read $(HOLD_CENSUS_TEST)/missing/paths.shift.nominal.tsv)
+	$(call census_case,count)
+	sed -i 's/ $(HOLD_CENSUS_TEST_CELL) (/ hold_spare (/' $(HOLD_CENSUS_TEST)/count/final.v
+	$(call census_reject,count,not in the netlist: ['$(HOLD_CENSUS_TEST_CELL)'])
+	@echo "the census refused an open hold cell, a missing section, an unparsed line, a missing file and a wrong count, as it must"
 
 # THRESHOLD VOLTAGE MIX
 # Cells are counted by flavour from their names, with SLVT held to a share of the standard cells.
