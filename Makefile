@@ -340,7 +340,8 @@ function: function-bf_partition function-whitby_bf
 # Model, vectors, function sign-off, the flow as far as it goes, its checks, early sign-off and equivalence.
 ci: model-test cases-check bank-latency function final-bf_partition final-whitby_bf check-bf_partition check-whitby_bf test-check-floorplan \
     check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew test-spare-check test-metal-eco \
-    unit-equiv test-unit-equiv grade-designs-check test-grade-designs-check test-flat-annotation hold-census test-hold-census
+    unit-equiv test-unit-equiv grade-designs-check test-grade-designs-check test-flat-annotation hold-census test-hold-census \
+    test-power-groups
 
 # GRADE DESIGN DESCRIPTIONS
 # The 1.5 GHz grade's design descriptions are written from the levels' own by designs/make_grade.py.
@@ -502,6 +503,43 @@ test-hold-census: hold-census-bf_partition
 	sed -i 's/ $(HOLD_CENSUS_TEST_CELL) (/ hold_spare (/' $(HOLD_CENSUS_TEST)/count/final.v
 	$(call census_reject,count,not in the netlist: ['$(HOLD_CENSUS_TEST_CELL)'])
 	@echo "the census refused an open hold cell, a missing section, an unparsed line, a missing file and a wrong count, as it must"
+
+# POWER BY GROUP
+# The sign-off's power of each instance, summed into memories, registers and clock gates, the clock network, hold
+# cells and the rest, at both clocks. The clock network is traced in the final netlist from the clock ports.
+# SIGNOFF_POWER names the folder that holds the sign-off configurations' folders.
+SIGNOFF_POWER ?= $(BUILD)/signoff
+POWER_GROUPS := $(BUILD)/power_groups
+POWER_CLOCKS_bf_partition := clk
+POWER_CLOCKS_whitby_bf := clk axi_aclk
+POWER_BLOCK_whitby_bf := bf_partition
+.PHONY: power-groups test-power-groups
+
+power-groups:
+	@mkdir -p $(POWER_GROUPS)
+	$(foreach level,$(LEVELS),$(PYTHON) flow/power_groups.py --netlist $(BUILD)/$(level)/final/final.v \
+	  $(addprefix --clock ,$(POWER_CLOCKS_$(level))) $(addprefix --block ,$(POWER_BLOCK_$(level))) \
+	  $(foreach config,$(SIGNOFF_PAIR_$(level)),--run $(config)=$(SIGNOFF_POWER)/$(config)/power/instances.tsv) \
+	  --report $(POWER_GROUPS)/$(level).rpt &&) true
+
+# power_reject(FILE, MISS)
+define power_reject
+	@if $(PYTHON) flow/power_groups.py --netlist $(BUILD)/bf_partition/final/final.v --clock clk \
+	    --run test=$(POWER_GROUPS)/test/$(1) --report $(POWER_GROUPS)/test/report.rpt > $(POWER_GROUPS)/test/$(1).log; then \
+	  echo "power_groups.py passed $(1)"; exit 1; fi
+	@grep -F "POWER FAIL: " $(POWER_GROUPS)/test/$(1).log | grep -F "$(2)" \
+	  || { cat $(POWER_GROUPS)/test/$(1).log; echo "power_groups.py refused $(1) for another reason"; exit 1; }
+
+endef
+
+# The sums must refuse an unparsed line and a missing file.
+test-power-groups:
+	@rm -rf $(POWER_GROUPS)/test && mkdir -p $(POWER_GROUPS)/test
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nclkbuf_0_clk\tBUFx12f_ASAP7_75t_L\t1e-4\tlow\t0\t1e-4\n' \
+	  > $(POWER_GROUPS)/test/unparsed.tsv
+	$(call power_reject,unparsed.tsv,unparsed.tsv:2: unparsed line)
+	$(call power_reject,missing.tsv,cannot read $(POWER_GROUPS)/test/missing.tsv)
+	@echo "power_groups.py refused an unparsed line and a missing file, as it must"
 
 # THRESHOLD VOLTAGE MIX
 # Cells are counted by flavour from their names, with SLVT held to a share of the standard cells.
