@@ -352,6 +352,8 @@ def write_report(args, records, delays, stages):
     out.append(f"hold cells {len(records)}, {total_area:.2f} um2, flow hold margin {args.margin:g} ps")
     out.append("cause: check = slack without the path's hold cells below 0 ps, margin = from 0 to the flow's margin, "
                "estimate = at or above the margin")
+    out.append("launch: a register's clock pin; a port's data arrival (zero input delay from a register's clock); "
+               "a partition pin's clock pin, with the partition's own tree inside its arc")
     out.append("")
 
     by_group = collections.defaultdict(dict)
@@ -431,7 +433,7 @@ def write_report(args, records, delays, stages):
 
     # NOTES BY PORT, HOP AND UNIT
     out.append("# cells by source port, hop or unit")
-    out.append("\t".join(["group", "key", "cells", "endpoints", "worst_slack_ps", "median_without_ps", "causes"]))
+    out.append("\t".join(["group", "key", "cells", "starts", "endpoints", "worst_slack_ps", "median_without_ps", "causes"]))
     for group in GROUPS:
         members, _, _ = details[group]
         keyed = collections.defaultdict(list)
@@ -456,8 +458,9 @@ def write_report(args, records, delays, stages):
             items = keyed[key]
             checks = [record["check"] for record in items if record["check"]]
             ends = {check["row"]["endpoint"][0] for check in checks}
+            starts = {check["row"]["start"][0] for check in checks}
             causes = collections.Counter(check["cause"] for check in checks)
-            out.append("\t".join([group, key, str(len(items)), str(len(ends)),
+            out.append("\t".join([group, key, str(len(items)), str(len(starts)), str(len(ends)),
                                   fmt(min((check["slack"] for check in checks), default=None)),
                                   fmt(median([check["without"] for check in checks])),
                                   ",".join(f"{cause}:{causes[cause]}" for cause in CAUSES if causes[cause]) or "-"]))
