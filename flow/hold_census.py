@@ -466,6 +466,23 @@ def write_report(args, records, delays, stages):
                                   ",".join(f"{cause}:{causes[cause]}" for cause in CAUSES if causes[cause]) or "-"]))
     out.append("")
 
+    # ENDPOINT KINDS
+    out.append("# hold cells by the kind of endpoint")
+    out.append("\t".join(["group", "endpoint_kind", "cells", "area_um2", "endpoints", "median_library_hold_ps"] + CAUSES))
+    for group in GROUPS:
+        kinds = collections.defaultdict(list)
+        for record in details[group][0].values():
+            if record["check"]:
+                kinds[record["check"]["row"]["endpoint"][1]].append(record)
+        for kind in sorted(kinds):
+            items = kinds[kind]
+            causes = collections.Counter(record["check"]["cause"] for record in items)
+            out.append("\t".join([group, kind, str(len(items)), f"{sum(r['info']['area'] for r in items):.2f}",
+                                  str(len({r["check"]["row"]["endpoint"][0] for r in items})),
+                                  fmt(median([r["check"]["row"]["library_hold"] for r in items]))]
+                                 + [str(causes[cause]) for cause in CAUSES]))
+    out.append("")
+
     # SCAN HOPS BY LENGTH
     scan = details["scan_hops"][1]
     if scan:
