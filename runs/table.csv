@@ -93,3 +93,5 @@ f8,aa8de49,both levels flat,final,85.2,0.0,8.1,,,,,"flat timing at 740.7 ps on t
 me7,ce2e171,bf_partition,rehearsal signoff,16.4,0.0,9.9,0,0,,,"clamp_collision rehearsal at the grade with the release records: SIGNOFF PASS (29 checks) with frozen 12/12, equiv 6/6, record 15/15"
 r4,aa8de49,both levels,release,,,,,,,,"signoff run --release on so16 to so19 layouts: SIGNOFF PASS for all four configurations (partition 28 checks at each clock, top 30 with lock and levels); mutants 29/30 and 14/20 (partition), 29/30 and 16/20 (top)"
 h5,aa8de49,whitby_bf,handoff,17.0,0.0,7.3,,,,,"make handoff handoff-check, two sets (740.7 ps and grade): every mode and corner PASS at both clocks, GDS and LEF PASS; least flat port setup +91.1 ps (740.7) and +17.0 ps (grade)"
+hc1,818a916,bf_partition,hold census,,,14.5,,,353.6,4339,"hold cells of release 1.2 by path: sample 65, scan hops 1694, partition pins 196 (seed ports), inside units 2384 (1804 on memory inputs); needed by the check 2422, margin 989, estimate 928; all at FF; 0.52 mW at 740.7 ps"
+hc1,818a916,whitby_bf,hold census,,,11.9,,,547.0,6376,"hold cells by path: sample 2633 (512 smp_data ports, mostly 5 each), AXI 121, scan hops 1222, partition pins 69, inside units 2324 (751 on table inputs), resets 7; needed by the check 4576, margin 983, estimate 817; 2.21 mW (8.0% of the top's cells) at 740.7 ps"
