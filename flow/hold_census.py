@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Sorts a level's hold cells by the paths they serve and writes the census table and report."""
-
 import argparse
 import collections
 import re
@@ -327,7 +325,7 @@ def write_table(args, records):
 
 
 def endpoint_table(records):
-    """Worst check of each endpoint, over the hold cells that serve it"""
+    # worst check of each endpoint over its hold cells
     endpoints = {}
     for cell, record in records.items():
         check = record["check"]

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Sums a sign-off run's per-instance power by group, with the clock network read from the final netlist."""
-
 import argparse
 import collections
 import re
@@ -46,7 +44,7 @@ def netlist_instances(path):
 
 
 def clock_cells(instances, clocks):
-    """Buffers and inverters on the nets that the clock ports reach, through clock gates"""
+    # buffers and inverters on the nets that the clock ports reach, through clock gates
     loads = collections.defaultdict(list)
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
