@@ -44,14 +44,16 @@ SYNTH_PARTITION_LIB ?=
 SYNTH_LIBS_whitby_bf ?= $(SYNTH_PARTITION_LIB)
 SYNTH_BLACKBOXES_whitby_bf ?= $(if $(SYNTH_PARTITION_LIB),,bf_partition)
 SYNTH_SDC_COMMON = $(CONSTRAINTS_DIR)/common.sdc $(CONSTRAINTS_DIR)/period.sdc
-synth_sdc = $(CONSTRAINTS_DIR)/$(1).func.sdc
+func_sdc = $(CONSTRAINTS_DIR)/$(1).func.sdc
+# A level's synthesis-only constraints, where it has them, source its func SDC and add to it.
+synth_sdc = $(or $(wildcard $(CONSTRAINTS_DIR)/$(1).synth.sdc),$(call func_sdc,$(1)))
 synth_dir = $(BUILD_DIR)/$(1)/synth
 
 # synth(LEVEL): netlist, reports, stages and log in $(BUILD_DIR)/LEVEL/synth from $(RTL_FILES_LEVEL)
 define synth
 	@mkdir -p $(call synth_dir,$(1))
 	cp $(call synth_sdc,$(1)) $(call synth_dir,$(1))/synth.sdc
-	cp $(SYNTH_SDC_COMMON) $(call synth_dir,$(1))/
+	cp $(SYNTH_SDC_COMMON) $(call func_sdc,$(1)) $(call synth_dir,$(1))/
 	$(GATESYN) --run-record $(call synth_dir,$(1))/run.json $(TOOLS_DIR)/synth.tcl \
 	  -top $(1) -out $(call synth_dir,$(1)) -threads $(SYNTH_THREADS) -effort $(SYNTH_EFFORT) \
 	  -libs "$(SYNTH_CELL_LIBS)" \
@@ -66,6 +68,6 @@ define synth
 endef
 
 .SECONDEXPANSION:
-$(BUILD_DIR)/%/synth/synth.v: $$(RTL_FILES_$$*) $$(call synth_sdc,$$*) $$(SYNTH_SDC_COMMON) $$(PERIOD_STAMP) \
+$(BUILD_DIR)/%/synth/synth.v: $$(RTL_FILES_$$*) $$(call synth_sdc,$$*) $$(call func_sdc,$$*) $$(SYNTH_SDC_COMMON) $$(PERIOD_STAMP) \
                               $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 	$(call synth,$*)
