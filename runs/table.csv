@@ -93,3 +93,6 @@ f8,aa8de49,both levels flat,final,85.2,0.0,8.1,,,,,"flat timing at 740.7 ps on t
 me7,ce2e171,bf_partition,rehearsal signoff,16.4,0.0,9.9,0,0,,,"clamp_collision rehearsal at the grade with the release records: SIGNOFF PASS (29 checks) with frozen 12/12, equiv 6/6, record 15/15"
 r4,aa8de49,both levels,release,,,,,,,,"signoff run --release on so16 to so19 layouts: SIGNOFF PASS for all four configurations (partition 28 checks at each clock, top 30 with lock and levels); mutants 29/30 and 14/20 (partition), 29/30 and 16/20 (top)"
 h5,aa8de49,whitby_bf,handoff,17.0,0.0,7.3,,,,,"make handoff handoff-check, two sets (740.7 ps and grade): every mode and corner PASS at both clocks, GDS and LEF PASS; least flat port setup +91.1 ps (740.7) and +17.0 ps (grade)"
+rs1,76bc5cf,whitby_bf,synthesis,-27.3,-48,,,,7327,11166,"ideal clocks and fan-out wires; the synthesis estimate meets 666.667 ps by 7.5 ps with the clock as given (release 1.2: -116.8 ps and a relaxed clock); SLVT 3.1%"
+rs1,76bc5cf,whitby_bf,cts,1.2,0.0,-2.4,,,2684.5,17469,"rs1 netlist on release 1.2's partition abstract; 3,553 hold buffers; SLVT 2.8%"
+rs1,76bc5cf,whitby_bf,grt,-16.4,-73.5,6.7,1,,2909.3,20107,"stage failed on one gcell edge over capacity east of the east table column; setup repair reached +18 ps and was taken back for hold; 5,877 hold buffers; SLVT 3.1%"
