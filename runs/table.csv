@@ -95,3 +95,6 @@ r4,aa8de49,both levels,release,,,,,,,,"signoff run --release on so16 to so19 lay
 h5,aa8de49,whitby_bf,handoff,17.0,0.0,7.3,,,,,"make handoff handoff-check, two sets (740.7 ps and grade): every mode and corner PASS at both clocks, GDS and LEF PASS; least flat port setup +91.1 ps (740.7) and +17.0 ps (grade)"
 hc1,818a916,bf_partition,hold census,,,14.5,,,353.6,4339,"hold cells of release 1.2 by path: sample 65, scan hops 1694, partition pins 196 (seed ports), inside units 2384 (1804 on memory inputs); needed by the check 2422, margin 989, estimate 928; all at FF; 0.52 mW at 740.7 ps"
 hc1,818a916,whitby_bf,hold census,,,11.9,,,547.0,6376,"hold cells by path: sample 2633 (512 smp_data ports, mostly 5 each), AXI 121, scan hops 1222, partition pins 69, inside units 2324 (751 on table inputs), resets 7; needed by the check 4576, margin 983, estimate 817; 2.21 mW (8.0% of the top's cells) at 740.7 ps"
+rs1,76bc5cf,whitby_bf,synthesis,-27.3,-48,,,,7327,11166,"ideal clocks and fan-out wires; the synthesis estimate meets 666.667 ps by 7.5 ps with the clock as given (release 1.2: -116.8 ps and a relaxed clock); SLVT 3.1%"
+rs1,76bc5cf,whitby_bf,cts,1.2,0.0,-2.4,,,2684.5,17469,"rs1 netlist on release 1.2's partition abstract; 3,553 hold buffers; SLVT 2.8%"
+rs1,76bc5cf,whitby_bf,grt,-16.4,-73.5,6.7,1,,2909.3,20107,"stage failed on one gcell edge over capacity east of the east table column; setup repair reached +18 ps and was taken back for hold; 5,877 hold buffers; SLVT 3.1%"
