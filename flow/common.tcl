@@ -198,3 +198,22 @@ proc free_test_controls {} {
         set_false_path -setup -from [get_ports $synchroniser_inputs] -through [get_pins $synchroniser_bypass_pins]
     }
 }
+
+# HOLD REPAIR
+# Hold padding is built from the kit's delay cells. A BUFx2 gives 13 ps at FF against 34 ps for an
+# HB4xp67 of 1.4 times its area, so the small plain buffers are barred while hold is repaired.
+proc bar_small_buffers {} {
+    global small_buffers
+    set_dont_use [get_lib_cells $small_buffers]
+}
+
+proc free_small_buffers {} {
+    global small_buffers
+    unset_dont_use [get_lib_cells $small_buffers]
+}
+
+proc repair_hold {margin} {
+    bar_small_buffers
+    repair_timing -hold -hold_margin $margin
+    free_small_buffers
+}

@@ -105,7 +105,9 @@ set violations 0
 if {$repair} {
     set start [clock seconds]
     remove_fillers
+    bar_small_buffers
     repair_extracted_timing $setup_target $hold_target [list -ext_model_file $platform/rcx_patterns.rules]
+    free_small_buffers
     set violations [finish_detailed_route]
     filler_placement $fill_cells
     global_connect

@@ -39,7 +39,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $placed_hold_margin
 detailed_placement
 check_placement
 

@@ -76,14 +76,17 @@ set clock_memories {fakeram7_128x64}
 set clock_memory_pin clk
 set memory_leaf_sinks_max 0              ;# every memory gets a leaf buffer of its own
 set setup_margin 6                   ;# flat timing read setup 5.4 ps below the partition alone (runs so14, f6)
-set hold_margin 8
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set placed_hold_margin -3            ;# placement and global-route estimates read hold up to 3.4 ps off extraction
+set hold_margin 3                    ;# sign-off 0.7 ps and flat timing up to 2.3 ps below this level on extracted wires
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+                HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set small_buffers {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_*}
 
 # ECO ON THE ROUTED LAYOUT
 # Sign-off read this level's hold 0.7 ps below the flow (l8 against so5), and flat timing can read hold
 # inside a block a few ps below the block alone, as its clock meets the top's tree.
 set eco_setup_margin 8
-set eco_hold_margin 6
+set eco_hold_margin 3
 
 # FILL
 set fill_cells {FILLER*_ASAP7_75t_*}   ;# every flavour; no decap, which after routing can break spacing to wires

@@ -92,15 +92,18 @@ set clock_memories {fakeram_256x128}
 set clock_memory_pin clk
 set memory_leaf_sinks_max 0              ;# every memory gets a leaf buffer of its own
 set setup_margin 12                  ;# flat timing across both levels read 11 ps worse than this level alone (run f3)
-set hold_margin 8
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set placed_hold_margin -3            ;# placement and global-route estimates read hold up to 3.4 ps off extraction
+set hold_margin 3                    ;# sign-off 0.7 ps and flat timing up to 2.3 ps below this level on extracted wires
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+                HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set small_buffers {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_*}
 
 # ECO ON THE ROUTED LAYOUT
 # Sign-off read this level's setup 2.8 ps and hold 0.5 ps below the flow (l11 against so7). Flat timing
 # of both levels is read before the stage, and its own margins cover the difference between its
 # extraction of the partitions and sign-off's.
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 3
 set flat_setup_margin 3
 set flat_hold_margin 3
 
