@@ -428,7 +428,7 @@ HOLD_CENSUS_FINAL_bf_partition ?= $(BUILD)/bf_partition/final
 HOLD_CENSUS_FINAL_whitby_bf ?= $(BUILD)/whitby_bf/final
 HOLD_CENSUS_OPTIONS_whitby_bf := --top
 HOLD_CENSUS_TEST := $(BUILD)/hold_census_test
-HOLD_CENSUS_TEST_CELL ?= hold2451
+HOLD_CENSUS_TEST_CELL ?= $(shell awk '$$2 ~ /^hold[0-9]+$$/ { print $$2; exit }' $(HOLD_CENSUS_FINAL_bf_partition)/final.v 2>/dev/null)
 hold_margin = $(shell awk '$$1 == "set" && $$2 == "hold_margin" { print $$3 }' flow/$(1)/settings.tcl)
 .PHONY: hold-census $(foreach level,$(LEVELS),hold-census-$(level)) test-hold-census
 

@@ -5,7 +5,10 @@ import re
 import statistics
 import sys
 
-GROUPS = ["sample_inputs", "axi_inputs", "scan_hops", "partition_pins", "inside_unit", "other"]
+GROUPS = ["sample_inputs", "axi_inputs", "scan_hops", "partition_pins", "memory_inputs", "inside_unit", "other"]
+# Held in place by a figure that the release may not change, so counted apart from the aim
+LOCKED = {"sample_inputs": "the ports' 0 ps min input delay from the mean clock arrival against the capture clock's OCV",
+          "memory_inputs": "the memories' 50 ps library hold on every input"}
 CAUSES = ["check", "margin", "estimate"]
 TOPOLOGY_HEADER = ["cell", "master", "area_um2", "source", "sinks"]
 PATH_HEADER = ["cell", "corner", "slack", "start", "endpoint", "group", "launch", "capture", "crpr",
@@ -179,9 +182,16 @@ def group_of(start, end, level_is_top):
             return "partition_pins"
         if end_kind == "port":
             return "partition_pins"
-    if start_kind in ("register", "memory") and end_kind in ("register", "memory"):
+    if start_kind in ("register", "memory") and end_kind == "memory":
+        return "memory_inputs"
+    if start_kind in ("register", "memory") and end_kind == "register":
         return "inside_unit"
     return "other"
+
+
+def level_has_locked(args, group):
+    # The partition's sample inputs meet hold without padding, so only the top counts them apart.
+    return group != "sample_inputs" or args.top
 
 
 def unit_of(name):
@@ -379,6 +389,14 @@ def write_report(args, records, delays, stages):
                               fmt(unbuffered)] + [str(causes[cause]) for cause in CAUSES]))
         details[group] = (members, endpoints, worst)
     out.append("total\t%d\t%.2f" % (len(records), total_area))
+    locked = [record for record in records.values() if record["group"] in LOCKED and level_has_locked(args, record["group"])]
+    out.append("outside_locked\t%d\t%.2f" % (len(records) - len(locked),
+                                              total_area - sum(record["info"]["area"] for record in locked)))
+    out.append("")
+    out.append("# groups counted apart, with the figure that holds them")
+    for group, reason in LOCKED.items():
+        if level_has_locked(args, group):
+            out.append(f"{group}\t{reason}")
     out.append("")
 
     # CAUSES AT THE WORST ENDPOINT
@@ -447,7 +465,7 @@ def write_report(args, records, delays, stages):
             elif group == "partition_pins":
                 side = start if start[1] in ("port", "block") else end
                 key = port_base(side[0].rsplit("/", 1)[-1]) + (" (in)" if side is start else " (out)")
-            elif group == "inside_unit":
+            elif group in ("inside_unit", "memory_inputs"):
                 key = unit_of(end[0])
             else:
                 key = f"{start[0]} -> {end[0]}"
