@@ -884,8 +884,9 @@ Scan
 ----
 
 Every flop of the design is a scan flop, and the chains are stitched after
-placement. The spare flops have their clock and scan pins tied and stay out of
-the chains (see Spare cells and revision). In scan shift ``test_mode`` and
+placement and again by clock leaf once the clock tree is built. The spare
+flops have their clock and scan pins tied and stay out of the chains (see
+Spare cells and revision). In scan shift ``test_mode`` and
 ``scan_en`` are both 1 and both clocks run at 10 ns (100 MHz). ``scan_en`` selects the scan inputs and opens every clock
 gate. ``test_mode`` bypasses both reset synchronisers, so the tester drives
 ``rst_n`` and ``axi_aresetn`` directly on the shift clock. Both controls are
@@ -976,9 +977,10 @@ in.
      - 8,668
 
 A partition's even chains hold 964 flops (parity 0) and its odd chains 963
-(parity 1). The order of the flops in each chain is written by the stitch stage
-to ``scan_order.tsv`` (chain, position from ``scan_in``, instance). Port
-buffers and hold repair come later and add buffers and inverter pairs on the
+(parity 1). The clock stage orders the flops of each chain by clock leaf, so that
+consecutive flops mostly share one, and writes the order to
+``build/<level>/cts/scan_order.tsv`` (chain, position from ``scan_in``,
+instance). Hold repair comes later and adds buffers and inverter pairs on the
 chain nets without changing the order.
 
 The scan shift check simulates each level's final netlist without cell delays,

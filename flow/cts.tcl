@@ -168,6 +168,10 @@ if {[info exists balanced_clocks] && [llength $balanced_clocks] > 1} {
     estimate_parasitics -placement
 }
 
+# SCAN CHAINS BY CLOCK LEAF
+# The chains are stitched again now that each register's leaf is known, so that most shift paths see no skew.
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # PORT BUDGETS AFTER THE TREE
 read_port_budgets
 estimate_parasitics -placement
