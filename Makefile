@@ -572,7 +572,9 @@ test-clamp-parity: $(XCHECK_KIT_MODELS)
 # CLOCK SLEW CHECK
 # The clock slew check must stop the top's clock stage when two focus tables hang on one register leaf, as
 # they did before the fix of run so11. The stage is rebuilt in a scratch folder from the stitched database,
-# with a copy of the flow whose cts.tcl is patched, and the check must fail on a register clock pin at TT.
+# with a copy of the flow whose cts.tcl is patched, and the check must fail on a register clock pin at TT. Its
+# worst pin must lie on the leaf that carries the two tables, which may be a table port register or another
+# register of that leaf, depending on the placement.
 CTS_SLEW_TEST := $(BUILD)/test_cts_slew
 CTS_SLEW_PATCH := tests/patches/cts_two_memories_one_leaf.patch
 CTS_SLEW_STAGE := $(CTS_SLEW_TEST)/whitby_bf/cts
@@ -600,8 +602,10 @@ test-cts-slew: $(BUILD)/whitby_bf/cts/clock_slew.pass
 	  || { echo "clock slew test: the check ended without its verdict"; exit 1; }
 	@grep -q "^MISS: TT clk: [0-9.]* ps at gen_table\[[0-3]\]\.u_table_port\.[^ ]*/CLK, above" $(CTS_SLEW_STAGE)/clock_slew.rpt \
 	  || { echo "clock slew test: the check failed for another reason"; exit 1; }
-	@grep "^MISS:" $(CTS_SLEW_STAGE)/clock_slew.rpt | sort -t ' ' -k4 -rn | head -n 1 | grep -q "ps at gen_table" \
-	  || { echo "clock slew test: the worst pin is not a table port register"; exit 1; }
+	@leaf=$$(sed -n 's/^CTS .* on \(clknet_[^,]*\),.*/\1/p' $(CTS_SLEW_STAGE)/cts.log | sort | uniq -d | head -n 1); \
+	  pin=$$(grep "^MISS:" $(CTS_SLEW_STAGE)/clock_slew.rpt | sort -t ' ' -k4 -rn | head -n 1 | sed -n 's|.* ps at \(.*\)/CLK, above.*|\1|p'); \
+	  test -n "$$leaf" -a -n "$$pin" && grep -F -- "$$pin " $(CTS_SLEW_STAGE)/cts.v | grep -qF ".CLK($$leaf)" \
+	  || { echo "clock slew test: the worst pin ($$pin) is not on the leaf with two tables ($$leaf)"; exit 1; }
 	@echo "the clock slew check rejected two tables on one leaf, as it must ($$(( $$(date +%s) - $$(cat $(CTS_SLEW_TEST)/start) )) s)"
 	@mkdir -p $(CTS_SLEW_TEST)/figures
 	head -n -1 $(BUILD)/whitby_bf/cts/clock_slew_TT.txt > $(CTS_SLEW_TEST)/figures/clock_slew_TT.txt
