@@ -18,7 +18,7 @@ set hold_band 4.32                      ;# about 5 buffers on each of 138 inputs
 set hold_band_density 50
 set pin_band 6.48                       ;# below the partitions' pin edge, where global route overflowed (run l11)
 set pin_band_density 50
-set table_channel_density 55           ;# between the table columns, where global route overflowed at 666.667 ps
+set table_channel_density 45           ;# between the table columns, where global route overflowed at 666.667 ps (55% left two edges over in run int2)
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
