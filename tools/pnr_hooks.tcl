@@ -27,6 +27,11 @@ proc extract_for_timing {rules} {
     extract_parasitics -ext_model_file $rules -for_timing
 }
 
+# Inputs of a gate that carry one signal are timed one at a time, as sign-off's timer does
+proc time_inputs_apart {} {
+    set_joint_inputs 0
+}
+
 # Clock tree from one buffer cell, with the skew bounded, since the tree builder otherwise trades skew for slack
 proc build_clock_tree {buffer max_skew} {
     clock_tree_synthesis -root_buf $buffer -buf_list $buffer -max_skew $max_skew
