@@ -45,6 +45,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Inside an instance of the partition the router times related inputs of a gate as switching together, far more
+# than in its timing of the partition alone, and sign-off's timer not at all. On release 1.2 that added 14 to
+# 21 ps to SLVT full adders and AO33 gates of the recurrence, so inputs are timed one at a time here.
+time_inputs_apart
+
 set figures [open $::env(FIGURES) w]
 proc figure {name value} {
     puts $::figures "$name $value"
