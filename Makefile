@@ -46,7 +46,7 @@ ENV_whitby_bf_eco = FLAT_ENDPOINTS="$(abspath $(ECO_FLAT_ENDPOINTS))"
 comma := ,
 
 .PHONY: all place FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level) early-$(level))
-.PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) drt-$(level) eco-$(level) final-$(level))
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) drt-$(level) eco-$(level) leakage-$(level) final-$(level))
 .PHONY: abstract-bf_partition test-check-floorplan
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%.image.sha256 $(BUILD)/%.png
@@ -84,7 +84,7 @@ $(BUILD)/$(1)/$(2)/inputs.sha256: FORCE $(if $(3),$(BUILD)/$(1)/$(3)/$(3).odb) $
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
 	$$(call run_pnr,$(1),$(2),$(4),$(if $(3),$(BUILD)/$(1)/$(3)/$(3).odb))
-	@grep -h "^\(FLOORPLAN\|SPARES\|SCAN\|PLACE\|CTS\|CLOCK\|ROUTE\|ECO\|FINAL\)" $(BUILD)/$(1)/$(2)/$(2).log || true
+	@grep -h "^\(FLOORPLAN\|SPARES\|SCAN\|PLACE\|CTS\|CLOCK\|ROUTE\|ECO\|LEAKAGE\|FINAL\)" $(BUILD)/$(1)/$(2)/$(2).log || true
 	$(if $(filter place,$(2)),@sed -n '/Final congestion report/$(comma)/Total wirelength/p' $(BUILD)/$(1)/$(2)/$(2).log \
 	  | tee $(BUILD)/$(1)/$(2)/congestion.rpt | grep -v "^-")
 endef
@@ -120,7 +120,8 @@ $(call stage,$(1),cts,stitch,flow/cts.tcl,$(call sdc,$(1)) flow/clock_figures.tc
 $(call stage,$(1),grt,cts,flow/grt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),drt,grt,flow/drt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),eco,drt,flow/eco.tcl,$(call sdc,$(1)) flow/clock_figures.tcl $(ECO_INPUTS_$(1)))
-$(call stage,$(1),final,eco,flow/final.tcl,$(call sdc,$(1)) flow/clock_figures.tcl flow/spare_check.tcl)
+$(call stage,$(1),leakage,eco,flow/leakage.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
+$(call stage,$(1),final,leakage,flow/final.tcl,$(call sdc,$(1)) flow/clock_figures.tcl flow/spare_check.tcl)
 
 # The clock slew check only reads the tree, so it is no input of later stages, but global route waits for it.
 $(BUILD)/$(1)/cts/clock_slew.sha256: FORCE $(BUILD)/$(1)/cts/cts.odb
@@ -140,6 +141,7 @@ cts-$(1): $(BUILD)/$(1)/cts/cts.odb $(BUILD)/$(1)/cts/clock_slew.pass
 grt-$(1): $(BUILD)/$(1)/grt/grt.odb
 drt-$(1): $(BUILD)/$(1)/drt/drt.odb
 eco-$(1): $(BUILD)/$(1)/eco/eco.odb
+leakage-$(1): $(BUILD)/$(1)/leakage/leakage.odb
 final-$(1): $(BUILD)/$(1)/final/final.odb
 
 early-$(1): $(BUILD)/$(1)/place/place.odb
