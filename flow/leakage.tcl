@@ -47,9 +47,32 @@ set counts_before [vt_counts]
 set leakage_before [lmap corner $repair_corners { leakage_mw $corner }]
 
 # TARGETS
-# An endpoint already under a target is held at its slack, never made worse.
+# Every path through a changed cell keeps the margin. An endpoint already under a target is held at its
+# slack, never made worse.
 set setup_target [expr {min($leakage_setup_margin, $setup_before)}]
 set hold_target [expr {min($eco_hold_margin, $hold_before)}]
+
+proc through_slack {pins} {
+    set slack 1e30
+    foreach pin $pins {
+        if {[get_property $pin direction] eq "output"} {
+            set slack [expr {min($slack, [get_property $pin slack_max])}]
+        }
+    }
+    return $slack
+}
+
+# Output pins that drive the inputs of a cell, whose loads change with its master
+proc driver_pins {pins} {
+    set drivers {}
+    foreach pin $pins {
+        if {[get_property $pin direction] ne "input"} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+            lappend drivers $driver
+        }
+    }
+    return $drivers
+}
 
 # CANDIDATES
 # SLVT cells that are free to change: no dont_touch, no pin on a clock net, and an LVT twin of the same
@@ -75,32 +98,29 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr held
         continue
     }
-    set slack 1e30
-    foreach pin $pins {
-        if {[get_property $pin direction] eq "output"} {
-            set slack [expr {min($slack, [get_property $pin slack_max])}]
-        }
-    }
-    lappend candidates [list $inst $twin $slack]
+    lappend candidates [list $inst $twin [through_slack $pins] $pins]
 }
 set candidates [lsort -real -decreasing -index 2 $candidates]
 
 # SWAPS
-# Same footprint and pins, so the routes stand. A swap is taken back if either corner's worst setup or
-# hold slack falls under its target.
+# Same footprint and pins, so the routes stand. A swap is taken back if a path through the cell or its
+# drivers falls under the margin, or either corner's worst setup or hold slack under its target.
 set start [clock seconds]
 set swapped 0
 set reverted 0
 set skipped 0
 foreach candidate $candidates {
-    lassign $candidate inst twin slack
-    if {$slack < $setup_target} {
+    lassign $candidate inst twin - pins
+    if {[through_slack $pins] < $leakage_setup_margin} {
         incr skipped
         continue
     }
+    set drivers [driver_pins $pins]
+    set floor [expr {min($leakage_setup_margin, [through_slack $drivers])}]
     set master [$inst getMaster]
     $inst swapMaster $twin
-    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_target
+    if {[through_slack $pins] < $leakage_setup_margin || [through_slack $drivers] < $floor
+            || [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_target
             || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target} {
         $inst swapMaster $master
         incr reverted
