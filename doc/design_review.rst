@@ -8,7 +8,9 @@ to R2-5, a review of this specification added the rows marked S, and a review
 of the signed-off layouts, benches and notes added the rows marked RV. The plan
 of the 1.5 GHz grade (release 1.2) came with the risks marked SG, and a review of
 that plan, by a reviewer who had only the requirements and the plan, added the
-rows marked PR. Every
+rows marked PR. The plan of the area and power recovery (release 1.3) was
+worked through in the same way against the budgets and at mode changes, which
+added the rows marked RC. Every
 finding below has been fixed in the plan and the specification as written in
 the fix column. The last column names the test or run that covers it; a run
 is a plusargs entry of the top-level testbench.
@@ -302,3 +304,28 @@ is a plusargs entry of the top-level testbench.
      - minor
      - Flat timing lists each unannotated driver with its loads, followed across the partitions (a leaf input or memory pin, or a top output port), fails on any driver with a load, and counts the rest by class. Every signal net of two pins or more in each layout must also have a ``*D_NET`` in the SPEF read.
      - ``make test-flat-annotation`` (in CI) fails on a partition SPEF without ``_00001_`` and without ``psum_clamp`` and passes on the extracted ones; runs f7 and f8: 5,357 unannotated drivers, none with a load (5,026 spare-cell outputs, 13 open ties, 318 unused full-adder outputs), no net missing from a SPEF
+   * - RC-1
+     - The top's aim of half of release 1.2's 6,376 hold buffers is below what the sample inputs alone need: trial t1 found nine in a row on each of the 513, held in place by the locked 0 ps min input delay from the mean clock arrival against the sign-off's OCV on the capture clock. Moving the capture registers' leaves gains about one buffer inside the 33.3 ps port-register bound, and moving the inputs' clock reference would credit the neighbour with our insertion, which the requirements bound only from above.
+     - serious
+     - The clock reference of the ports stays the sign-off's mean arrival. The hold census puts every hold cell into a group by the path it serves and counts apart the groups that a locked figure holds: the top's sample inputs (0 ps min delay against the capture clock's OCV) and every memory input (the memories' 50 ps library hold). The aim of half applies to the rest.
+     - ``make hold-census`` (in CI), runs hc1 (release 1.2) and hc2
+   * - RC-2
+     - The partition is one layout in four places. A Vt back-swap that spends the partition run's own slack can leave the flat worst endpoints (the recurrence in ``u_part2``, the far partition's seed registers) negative in the shared layout.
+     - serious
+     - The leakage stage keeps every endpoint at the ECO margin plus the gap that flat timing read below the level alone, and flat timing runs at both clocks, SS setup and FF hold, before the views are written. Flat timing also times a gate's inputs one at a time, as sign-off does, since the router's model of inputs that switch together read SLVT cells inside the partition instances up to 21 ps slower than sign-off and the partition alone.
+     - runs vt1, f9 and f10
+   * - RC-3
+     - The path that relaxed the top's synthesis has no register between ``rst_n``, the bypass and the sync-reset logic. A register after the multiplexer moves every reset release a cycle, one taken from the synchroniser puts the multiplexer inside the crossing, and a duplicated synchroniser can release its copies a cycle apart.
+     - moderate
+     - No RTL change. Synthesis reads a constraint of its own that cuts setup paths from the reset pins; its estimate had put a whole ``clk`` period on the port path under the pins' delay bound as it turned to the other clock's registers. The router and sign-off still read the functional constraints, which bound the wire to each synchroniser's first flop.
+     - run rs1 (synthesis log of the top at 666.667 ps, met by its estimate with the clock as given)
+   * - RC-4
+     - Hold repair put off until after routing is credited at global route: a Q to SI hop at -5 ps with an 8 ps estimate error has no buffer there but gets it back on extracted wires, so the count at global route falls while the final one does not.
+     - moderate
+     - Every trial is judged by the hold cells of the final netlist after repair on extracted wires, counted by the census.
+     - runs hx1, sc1 and int1 to int6 (final netlists)
+   * - RC-5
+     - New partition layouts with the top runs still reading release 1.2's partition reports would pass ``levels`` and the partitions' power against layouts that are no longer the ones handed over.
+     - moderate
+     - ``make signoff`` runs both partition configurations before the top's, in the same build, and each top configuration names the partition report at its own clock.
+     - ``levels`` lines of the release 1.3 sign-off runs

@@ -201,19 +201,22 @@ proc free_test_controls {} {
 
 # HOLD REPAIR
 # Hold padding is built from the kit's delay cells. A BUFx2 gives 13 ps at FF against 34 ps for an
-# HB4xp67 of 1.4 times its area, so the small plain buffers are barred while hold is repaired.
-proc bar_small_buffers {} {
-    global small_buffers
+# HB4xp67 of 1.4 times its area, so the small plain buffers are barred while hold is repaired. The delay
+# cells stay barred for every other repair, which took them for slew buffers on long wires (run int5).
+proc use_hold_cells {} {
+    global small_buffers hold_cells
+    unset_dont_use $hold_cells
     set_dont_use [get_lib_cells $small_buffers]
 }
 
-proc free_small_buffers {} {
-    global small_buffers
+proc use_plain_buffers {} {
+    global small_buffers hold_cells
     unset_dont_use [get_lib_cells $small_buffers]
+    set_dont_use $hold_cells
 }
 
 proc repair_hold {margin} {
-    bar_small_buffers
+    use_hold_cells
     repair_timing -hold -hold_margin $margin
-    free_small_buffers
+    use_plain_buffers
 }

@@ -181,8 +181,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-# Hold repair may use the kit's delay cells, which the weak-cell bar leaves out.
-unset_dont_use $hold_cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $placed_hold_margin

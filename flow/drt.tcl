@@ -29,9 +29,9 @@ puts "ROUTE before repair"
 report_worst_slack -max
 report_worst_slack -min
 set start [clock seconds]
-bar_small_buffers
+use_hold_cells
 repair_extracted_timing $setup_margin $hold_margin [list -ext_model_file $platform/rcx_patterns.rules]
-free_small_buffers
+use_plain_buffers
 puts "ROUTE repair on extracted wires [expr {[clock seconds] - $start}] s"
 set violations [finish_detailed_route]
 puts "ROUTE router violations $violations"

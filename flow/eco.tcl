@@ -9,7 +9,6 @@ set ::clock_tree_built 1
 read_constraints
 free_test_controls
 set_propagated_clock [all_clocks]
-unset_dont_use $hold_cells
 set_thread_count $::env(THREADS)
 if {[info exists repair_effort]} {
     set_repair_effort $repair_effort
@@ -105,9 +104,9 @@ set violations 0
 if {$repair} {
     set start [clock seconds]
     remove_fillers
-    bar_small_buffers
+    use_hold_cells
     repair_extracted_timing $setup_target $hold_target [list -ext_model_file $platform/rcx_patterns.rules]
-    free_small_buffers
+    use_plain_buffers
     set violations [finish_detailed_route]
     filler_placement $fill_cells
     global_connect

@@ -4,7 +4,6 @@ set ::clock_tree_built 1
 read_constraints
 free_test_controls
 set_propagated_clock [all_clocks]
-unset_dont_use $hold_cells
 set_thread_count $::env(THREADS)
 if {[info exists repair_effort]} {
     set_repair_effort $repair_effort

@@ -92,7 +92,9 @@ set clock_memories {fakeram_256x128}
 set clock_memory_pin clk
 set memory_leaf_sinks_max 0              ;# every memory gets a leaf buffer of its own
 set setup_margin 12                  ;# flat timing across both levels read 11 ps worse than this level alone (run f3)
-set placed_hold_margin -3            ;# placement and global-route estimates read hold up to 3.4 ps off extraction
+# Of the hold cells that the clock stage put in at -3 ps, half had 3 ps or more of slack without them on
+# extracted wires and a tenth 18 ps (run int4), so before routing only ends beyond -10 ps are padded.
+set placed_hold_margin -10
 set hold_margin 3                    ;# sign-off 0.7 ps and flat timing up to 2.3 ps below this level on extracted wires
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
