@@ -1342,7 +1342,7 @@ test-handoff-check: handoff-check-$(HANDOFF_SET)
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and then on the top, and the project's own
 # checks. Every step runs, and the target fails at the end if any failed.
-SIGNOFF_OWN_CHECKS := flat-timing flat-timing-spec scan-shift-bf_partition scan-shift-whitby_bf reset-xcheck vt unit-equiv
+SIGNOFF_OWN_CHECKS := flat-timing flat-timing-spec scan-shift-bf_partition scan-shift-whitby_bf reset-xcheck vt unit-equiv hold-census
 
 # Each level is signed off at the specification's clocks and at the 1.5 GHz grade. Both partition runs go side by
 # side, then both top runs, since each top configuration reads the partition's report at its own clock.
