@@ -587,19 +587,24 @@ are:
      - 12 ps
      - flat timing read the top's worst endpoints up to 11 ps below the top alone (run f3), and
        the partition's 5.4 ps below the partition alone (runs so14 and f6)
-   * - repair up to detailed routing, hold
-     - 8 ps
-     - 8 ps
-     - leaves the ECO margin after the fill and the final extraction
+   * - repair at the clock stage and global route, hold
+     - -3 ps
+     - -10 ps
+     - only ends beyond the estimate's error are padded before routing; half the cells that the
+       top's clock stage put in at -3 ps had 3 ps or more without them on extracted wires (run int4)
+   * - repair on extracted wires, hold
+     - 3 ps
+     - 3 ps
+     - sign-off read hold 0.3 to 0.7 ps below the flow, and flat timing up to 2.3 ps below a
+       level alone (runs so16 to so19, f7)
    * - ECO, setup
      - 8 ps
      - 5 ps
      - sign-off read the top's setup 2.8 ps below the flow (runs l11 and so7)
    * - ECO, hold
-     - 6 ps
-     - 5 ps
-     - sign-off read hold 0.5 to 0.7 ps below the flow (runs l8, so5, l11, so7), and flat timing can
-       read hold inside a partition a few ps lower than the partition alone
+     - 3 ps
+     - 3 ps
+     - as on extracted wires
    * - ECO, flat timing of both levels
      -
      - 3 ps setup and hold
@@ -609,6 +614,15 @@ The ECO stage runs on the routed layout of each level. At the top it reads flat 
 final partition and the routed top first, and an endpoint of the top that flat timing reads below
 3 ps raises the top's target by the difference. Endpoints inside a partition can only be mended in
 the partition, so they are reported and left to flat timing's own check.
+
+Hold is padded with the kit's delay cells (HB1xp67 to HB4xp67, RVT and LVT), which give up to
+34 ps at FF against 13 ps for a BUFx2 of 0.7 times the area. The small plain buffers are barred
+while hold is repaired, and the delay cells are barred for every other repair.
+
+After the ECO a leakage stage returns SLVT cells to their LVT twins, which have the same
+footprint, so that no wire changes. Each swap is kept only if every path through the cell keeps
+the ECO margin plus the gap that flat timing read below the level alone (5.4 ps in the partition,
+20.4 ps at the top), and hold its margin.
 
 Speed grade 1.5 GHz
 ~~~~~~~~~~~~~~~~~~~
@@ -708,6 +722,46 @@ Each changed unit is proved equal to its release 1.1 version from reset (a miter
 versions, with the outputs compared where they are read), and mutants are drawn afresh on the
 changed RTL. The benches and their vectors are those of release 1.1, unchanged. Three
 well-founded attempts that miss the grade would leave it listed with its best period and cause.
+
+
+Area and power recovery (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps the design, outline, memories, pins, grid, layers, spare clusters and
+revision ties of release 1.2, and both clocks on one set of layouts built at the grade. It
+recovers three costs of release 1.2's closure: 4,339 hold buffers in each partition and 6,376 at
+the top, a top netlist synthesized against a relaxed clock, and SLVT shares of 10.8% and 5.8%.
+
+We first counted every hold cell of release 1.2 by the path it serves, with the check that needs
+it and the cause read from its worst path (run hc1). Two groups are held in place by figures
+that the release may not change, so they are counted apart: the top's sample inputs, whose 0 ps
+min input delay from the mean clock arrival meets the capture clock's OCV without common path,
+and every memory input, which the memories' view gives a 50 ps hold. Of the rest, most cells
+were owed to the flow's 8 ps margin or to the estimate before routing, or sat on scan hops
+between flops of different clock leaves.
+
+The changes are:
+
+- Hold repair pads with delay cells, before routing only beyond the estimate's error, and to
+  3 ps on extracted wires (see "Timing closure").
+- Scan chains are stitched again after the clock tree, so that consecutive flops share a leaf
+  where they can. Each chain keeps its registers, ends, length and parity, a synchroniser's
+  second stage still follows its first, and the top's chains still run through the partitions
+  first. The clock stage writes the final ``scan_order.tsv``.
+- The top's synthesis reads a constraint of its own that cuts setup paths from the reset pins.
+  Its estimate had timed the port path under the pins' delay bound into registers of the other
+  clock and put a whole period on it, so it relaxed the clock. The router and sign-off still read
+  the functional constraints.
+- A leakage stage after the ECO, as in "Timing closure".
+- Flat timing times a gate's inputs one at a time, as sign-off does. The router's model of
+  inputs that switch together read SLVT cells inside the partition instances up to 21 ps slower
+  than the partition alone.
+- The top's channel between the table columns and the strip south of them are placed at 45%
+  density, since at 55% the new netlist left two M6 edges over capacity at global route.
+
+No RTL changes. The aim is at most half of release 1.2's hold cells at each level outside the
+groups counted apart, and cell area, power at both clocks and SLVT share at or below release
+1.2's. The sign-off configurations carry release 1.2's cell area and power as goals.
 
 Scan
 ~~~~

@@ -98,3 +98,16 @@ hc1,818a916,whitby_bf,hold census,,,11.9,,,547.0,6376,"hold cells by path: sampl
 rs1,76bc5cf,whitby_bf,synthesis,-27.3,-48,,,,7327,11166,"ideal clocks and fan-out wires; the synthesis estimate meets 666.667 ps by 7.5 ps with the clock as given (release 1.2: -116.8 ps and a relaxed clock); SLVT 3.1%"
 rs1,76bc5cf,whitby_bf,cts,1.2,0.0,-2.4,,,2684.5,17469,"rs1 netlist on release 1.2's partition abstract; 3,553 hold buffers; SLVT 2.8%"
 rs1,76bc5cf,whitby_bf,grt,-16.4,-73.5,6.7,1,,2909.3,20107,"stage failed on one gcell edge over capacity east of the east table column; setup repair reached +18 ps and was taken back for hold; 5,877 hold buffers; SLVT 3.1%"
+hx1,517db2f,bf_partition,final,9.2,0.0,6.0,0,0,6547.0,42204,"delay cells for hold, BUFx2 to BUFx4 barred, -3 ps before routing and 3 ps after; 1,846 hold cells (release 1.2: 4,339)"
+hx1,517db2f,whitby_bf,final,15.6,0.0,7.5,0,0,2824.3,18730,"as above on release 1.2's top netlist; 4,378 hold cells (6,376)"
+hx2,517db2f,bf_partition,final,9.2,0.0,6.0,0,0,6547.2,42042,"hx1 with BUFx5 and BUFx6f barred as well; 1,684 hold cells, 327 of them BUFx8"
+hx2,517db2f,whitby_bf,final,16.9,0.0,7.5,0,0,2870.0,18320,"4,107 hold cells, 1,668 of them BUFx8; area above hx1, not kept"
+sc1,7b77d81,bf_partition,final,13.7,0.0,11.0,0,0,6673.4,43537,"scan restitch after the tree alone: 7,436 of 7,700 hops on one leaf; 3,179 hold cells, 215 on scan hops (1,743)"
+sc1,7b77d81,whitby_bf,final,13.5,0.0,9.0,0,0,2886.0,19733,"3,602 of 3,872 hops on one leaf; 5,498 hold cells, 203 on scan hops (1,256)"
+int1,e9a7dd8,whitby_bf,final,12.7,0.0,8.2,0,0,2808.4,18550,"hx1 with the top netlist of run rs1"
+int2,a512db2,bf_partition,final,12.7,0.0,9.6,0,0,6523.8,41743,"hx1 and the scan restitch; 1,301 hold cells"
+int2,a512db2,whitby_bf,grt,18.8,0.0,6.0,2,,2581.4,16505,"two M6 edges one track over capacity between the table columns; stage stopped"
+int4,4ae5aab,whitby_bf,final,9.0,0.0,4.5,0,0,2661.1,17077,"table channel and south strip at 45%; 2,955 hold cells, 1,551 outside the groups counted apart"
+int5,8799168,whitby_bf,final,-159.8,-476.0,5.4,0,0,2671.6,16757,"global route's slew repair put five HB1xp67 in a row on a seed generator wire; not kept"
+int6,09dcf97,bf_partition,final,8.9,0.0,10.3,0,0,6509.4,41967,"leakage stage 2,531 of 4,584 SLVT to LVT (SLVT 4.9%); 1,534 hold cells, 739 outside the memory inputs"
+int6,09dcf97,whitby_bf,final,25.3,0.0,7.5,0,0,2583.1,16741,"714 of 815 SLVT to LVT (0.6%); 2,919 hold cells, 1,409 outside the sample and memory inputs; flat +9.0 / +7.5 ps"
