@@ -16,33 +16,44 @@ grade's (``clk`` at 666.667 ps, ``axi_aclk`` at exactly twice that,
 1,333.334 ps), and the chip may run Whitby-BF at either. The layouts were built
 at the grade's clock.
 
+Release 1.3 recovers area and power on the same design (specification,
+section Area and power recovery (release 1.3)). Hold is repaired with delay
+cells, the scan chains are stitched again once the clock tree is built, the top
+is synthesized at the grade's clock, and a leakage stage returns SLVT cells to
+LVT where timing allows. The RTL, the ports, the outlines, the memories and the
+supply grid are those of release 1.2, and one set of layouts, built at the
+grade's clock, is still signed off at both clocks.
+
 Every figure below stands in a table that names the run which gave it, as
 listed in the run table (``runs/table.csv``). The figures are those of release
-1.2 (commit aa8de49), from one run on a fresh clone with an empty build folder.
+1.3 (commit a427603), from one run on a fresh clone with an empty build folder.
 It built both layouts, signed off each level at both clocks and timed both
-levels flat at both clocks, then went on to the release runs and the hand-off:
+levels flat at both clocks, then went on to the release runs, the hold census
+and the hand-off:
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
 
    * - run
      - what it is
-   * - so16
+   * - so20
      - sign-off of the partition at 740.7 ps, on its layout built in the same run
-   * - so17
+   * - so21
      - sign-off of the same partition layout at 666.667 ps
-   * - so18
+   * - so22
      - sign-off of the top at 740.7 ps, on the top's layout built in the same run
-   * - so19
+   * - so23
      - sign-off of the same top layout at 666.667 ps
-   * - f7
-     - flat timing across both levels at 666.667 ps, on the layouts of so16 to so19
-   * - f8
+   * - f9
+     - flat timing across both levels at 666.667 ps, on the layouts of so20 to so23
+   * - f10
      - flat timing across both levels at 740.7 ps, on the same layouts
-   * - r4
+   * - r5
      - ``signoff run --release`` on the same layouts, each level at both clocks
-   * - h5
+   * - h6
      - the hand-off views of both sets built from the same layouts and read back, the partition's LEF included
+   * - hc2
+     - the hold census of both final layouts (``make hold-census``), every hold cell counted by the path that it serves
 
 Timing tables give the two clocks side by side, the specification's first.
 Figures of the layouts themselves (the final DEF, the LEF and the final stage's
@@ -54,10 +65,93 @@ and budgets) carry no run.
 .. image:: images/whitby_bf.png
    :width: 600
 
-The picture is the merged GDS of release 1.2's layout (runs so18 and so19),
+The picture is the merged GDS of release 1.3's layout (runs so22 and so23),
 drawn by ``flow/gds_image.py`` with the supply layers above M7 left out and the
 top's spare-cell clusters framed in cyan. The partitions stand in the middle row, each with its eight banks in two
 columns, and the focus tables in the west column.
+
+Release 1.3
+-----------
+
+For the chip, release 1.3 differs from release 1.2 in these points:
+
+- New layouts. Both levels were built again at the grade's clock. The outlines,
+  the macros, the supply pins, the partition's pins and the slots of the sample
+  bus are unchanged. The cells, the top's spare clusters and the top pins that
+  the flow places have moved, so their positions below replace those of release
+  1.2. The beam bus moved most, from under the west end of ``u_part2`` to under
+  the east end of ``u_part1``, around the ``clk`` pin, and within the sample
+  bus some bits changed places inside their element's slot.
+- Fewer cells, less area and less power at both clocks, as the table below
+  gives. Hold cells account for most of the area saved, and they are now
+  almost all delay cells rather than buffers.
+- The scan order. Every chain keeps its ports, registers, length and parity,
+  but the flops stand in a new order, which the clock stage writes (see Scan).
+- The function, the ports, the registers and the ID register's revision byte
+  (``0x01``) are those of releases 1.1 and 1.2, so software cannot tell the
+  releases apart.
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - partition, 1.2
+     - partition, 1.3
+     - top, 1.2
+     - top, 1.3
+     - runs
+   * - cells
+     - 44,787
+     - 41,967
+     - 20,680
+     - 16,741
+     - so16, so18 (1.2), so20, so22 (1.3)
+   * - standard-cell area
+     - 6,755.4 um2
+     - 6,509.4 um2
+     - 2,973.1 um2
+     - 2,583.1 um2
+     - so16, so18 (1.2), so20, so22 (1.3)
+   * - hold cells
+     - 4,339
+     - 1,534
+     - 6,376
+     - 2,919
+     - hc1 (1.2), hc2 (1.3)
+   * - hold cell area
+     - 353.6 um2
+     - 108.2 um2
+     - 547.0 um2
+     - 202.6 um2
+     - hc1 (1.2), hc2 (1.3)
+   * - hold cells outside the groups that a locked figure holds (top's sample inputs, memory inputs)
+     - 2,535
+     - 739
+     - 2,992
+     - 1,409
+     - hc1 (1.2), hc2 (1.3)
+   * - power of the workload run at 740.7 ps
+     - 84.01 mW
+     - 83.48 mW
+     - 379.58 mW
+     - 374.92 mW
+     - so16, so18 (1.2), so20, so22 (1.3)
+   * - power of the workload run at 666.667 ps
+     - 91.00 mW
+     - 90.41 mW
+     - 410.54 mW
+     - 405.38 mW
+     - so17, so19 (1.2), so21, so23 (1.3)
+   * - leakage, included above
+     - 1.10 mW
+     - 1.08 mW
+     - 0.54 mW
+     - 0.53 mW
+     - so16, so18 (1.2), so20, so22 (1.3)
+
+The top's power includes its four partitions. Hold cells are counted in both
+modes and every corner on the final netlist, and the top's count leaves out the
+cells inside the partitions.
 
 Release 1.2
 -----------
@@ -81,7 +175,7 @@ For the chip, release 1.2 differs from release 1.1 in these points:
 - New layouts. Both levels were built again at the grade's clock. The outlines,
   the macros, the supply pins and the pin order of the sample bus are
   unchanged, but the cells, the spare clusters and the pins that the flow
-  places have moved, so their positions below replace those of release 1.1.
+  places moved.
 - The function, the ports, the registers and the ID register's revision byte
   (``0x01``) are those of release 1.1, so software cannot tell the releases
   apart, nor the clock at which a subsystem runs.
@@ -101,19 +195,19 @@ Outline and placement
      - 434.592 x 213.84
      - 92,933
      - 432.432 x 211.68
-     - so18, so19
+     - so22, so23
    * - ``bf_partition``
      - 82.08 x 181.44
      - 14,893
      - 79.92 x 179.28
-     - so16, so17
+     - so20, so21
 
 Both outlines have been fixed since RTL freeze. Positions below are in um from
 the die's south-west corner. The top's macros are placed by
 ``flow/whitby_bf/macros.tcl``, and the final DEF holds them here (the DEF
 writes R0 as N and MY as FN):
 
-.. list-table:: Macros in the final DEF of the top, runs so18 and so19
+.. list-table:: Macros in the final DEF of the top, runs so22 and so23
    :header-rows: 1
 
    * - instance
@@ -175,9 +269,11 @@ layers) and 2.16 um clear of the corners. Only ``clk`` is fixed by hand. The
 flow places every other pin within its edge or range, and the bits of a bus
 stand in the flow's order rather than in bit order, so each pin's position is
 read from the final DEF (``build/whitby_bf/final/final.def``) or the block's
-LEF. The positions below move whenever the top is placed again.
+LEF. The positions below move whenever the top is placed again. The flow keeps
+the pins that it places two tracks apart from each other but not from the
+hand-placed ``clk``, so ``beam_data[112]`` stands on the track next to it.
 
-.. list-table:: Top pins in the final DEF of runs so18 and so19, by edge from west to east and from south to north
+.. list-table:: Top pins in the final DEF of runs so22 and so23, by edge from west to east and from south to north
    :header-rows: 1
 
    * - edge, layer
@@ -185,7 +281,7 @@ LEF. The positions below move whenever the top is placed again.
      - pins
      - order
    * - north, M5 (x)
-     - 61.308
+     - 66.300
      - ``smp_valid``
      -
    * - north, M5 (x)
@@ -193,17 +289,17 @@ LEF. The positions below move whenever the top is placed again.
      - ``smp_data[511:0]``
      - element e (bits 16e+15:16e) over its partition, elements 0 to 31 from west to east
    * - south, M5 (x)
+     - 226.524
+     - ``beam_valid``
+     - south of the east end of ``u_part1``
+   * - south, M5 (x)
+     - 229.596 to 253.692
+     - ``beam_data[127:0]``, with ``clk`` among them (109 bits west of it and 19 east)
+     - flow's order, south of the east end of ``u_part1`` and of the channel east of it
+   * - south, M5 (x)
      - 250.764
      - ``clk``
-     - fixed, midway between ``u_part1`` and ``u_part2``
-   * - south, M5 (x)
-     - 257.052
-     - ``beam_valid``
-     - south of the west end of ``u_part2``
-   * - south, M5 (x)
-     - 261.948 to 287.196
-     - ``beam_data[127:0]``
-     - flow's order, south of the west end of ``u_part2``
+     - fixed, midway between ``u_part1`` and ``u_part2``, one track (0.048 um) from ``beam_data[112]``
    * - west, M4 (y)
      - 2.172
      - ``scan_in[8]``
@@ -213,33 +309,33 @@ LEF. The positions below move whenever the top is placed again.
      - ``scan_in[7:2]``
      - 7 to 2 from the south
    * - west, M4 (y)
-     - 39.900
+     - 33.180
      - ``scan_out[8]``
      -
    * - west, M4 (y)
-     - 41.148
+     - 43.068
      - ``rst_n``
      -
    * - west, M4 (y)
-     - 44.220
-     - ``s_axi_rresp[0]``
-     -
-   * - west, M4 (y)
-     - 45.084
+     - 43.164
      - ``scan_en``
      -
    * - west, M4 (y)
-     - 53.340
+     - 44.412
+     - ``s_axi_rresp[0]``
+     -
+   * - west, M4 (y)
+     - 50.268
      - ``test_mode``
      -
    * - west, M4 (y)
-     - 74.748 to 128.412
-     - the other 113 ``s_axi_*`` pins, ``axi_aresetn`` (120.828) and ``axi_aclk`` (122.940)
+     - 82.812 to 124.476
+     - the other 113 ``s_axi_*`` pins, ``axi_aresetn`` (106.524) and ``axi_aclk`` (114.012)
      - flow's order
    * - west, M4 (y)
      - 127.644 to 130.716
      - ``scan_out[7:0]``
-     - 1, 3, 2, 4, 7, 0, 6, 5 from the south, with eight ``s_axi_wdata`` pins (127.740 to 128.412) between 1 and 3
+     - 1, 3, 2, 4, 7, 0, 6, 5 from the south
    * - west, M4 (y)
      - 205.020 to 205.116
      - ``scan_in[1:0]``
@@ -250,7 +346,7 @@ over the partition that serves it. Element 8p+s of partition p has the slot from
 x0 + 10.26s + 0.1 to x0 + 10.26(s+1) - 0.1 um, where x0 is the partition's west
 edge.
 
-.. list-table:: Sample pins in the final DEF of runs so18 and so19, all 512 in their element's slot
+.. list-table:: Sample pins in the final DEF of runs so22 and so23, all 512 in their element's slot
    :header-rows: 1
 
    * - partition
@@ -278,8 +374,9 @@ Budgets
 -------
 
 Port budgets count from the mean clock arrival at the registers of the
-level, which the SDC takes from the layout at hand, and the port registers sit
-within 25 ps of that mean (see Clocks). Each budget is the time left to the
+level, which the SDC takes from the layout at hand. Flat timing finds the port
+registers within 25 ps of that mean, though sign-off reads 26.1 ps at the top
+(see Clocks). Each budget is the time left to the
 outside of the subsystem. The limits marked as the specification's
 are locked in sign-off, and the others are the project's.
 
@@ -358,8 +455,8 @@ specification's clock and 665 ps in the grade's, 0.97 ps less than the SDC
 gives.
 
 Inside the subsystem, the worst setup path at sign-off runs from the sample bus
-(``smp_data[510]``) into its capture register, which is where the sample bus
-has least to spare on our side. In release 1.1 it ran from ``smp_valid`` into
+(``smp_data[372]``) into its capture register, as in release 1.2, which is where
+the sample bus has least to spare on our side. In release 1.1 it ran from ``smp_valid`` into
 the clock gate of the capture registers, which now opens in every cycle that
 can accept a beat, whatever ``smp_valid`` is (specification, section Speed
 grade 1.5 GHz). Hold does not depend on the period, and the runs at both
@@ -373,61 +470,66 @@ clocks read the same hold slacks.
      - slack at 666.667 ps
      - corner
      - runs
-   * - inputs on ``clk``, setup (``smp_data[510]`` to ``u_capture.beat_data[510]``), sign-off
-     - +93.8 ps
-     - +19.7 ps
+   * - inputs on ``clk``, setup (``smp_data[372]`` to ``u_capture.beat_data[372]``), sign-off
+     - +100.8 ps
+     - +26.7 ps
      - SS
-     - so18, so19
-   * - inputs on ``clk``, setup (``u_capture.beat_data[501]``), flat
-     - +94.2 ps
-     - +20.2 ps
+     - so22, so23
+   * - inputs on ``clk``, setup (``u_capture.beat_data[378]``), flat
+     - +111.7 ps
+     - +37.7 ps
      - SS
-     - f8, f7
+     - f10, f9
    * - inputs on ``axi_aclk``, setup (``axi_aresetn`` to ``u_axi_reset.first_n``)
-     - +131.8 ps
-     - +57.8 ps
+     - +161.6 ps
+     - +87.5 ps
      - SS
-     - f8, f7
-   * - outputs on ``clk``, setup (``beam_data[71]``)
-     - +151.0 ps
-     - +77.0 ps
+     - f10, f9
+   * - outputs on ``clk``, setup (``beam_data[24]``)
+     - +187.0 ps
+     - +112.9 ps
      - SS
-     - f8, f7
+     - f10, f9
    * - outputs on ``axi_aclk``, setup (``scan_out[8]``)
-     - +444.8 ps
-     - +370.8 ps
+     - +393.4 ps
+     - +319.4 ps
      - SS
-     - f8, f7
+     - f10, f9
    * - inputs on ``clk``, hold
-     - +24.7 ps
-     - +24.7 ps
+     - +19.8 ps
+     - +19.8 ps
      - FF
-     - f8, f7
+     - f10, f9
    * - inputs on ``axi_aclk``, hold
-     - +11.8 ps
-     - +11.8 ps
+     - +12.9 ps
+     - +12.9 ps
      - FF
-     - f8, f7
+     - f10, f9
    * - outputs on ``clk``, hold
-     - +18.2 ps
-     - +18.2 ps
+     - +24.6 ps
+     - +24.6 ps
      - FF
-     - f8, f7
+     - f10, f9
    * - outputs on ``axi_aclk``, hold
-     - +36.2 ps
-     - +36.2 ps
+     - +36.4 ps
+     - +36.4 ps
      - FF
-     - f8, f7
-   * - whole subsystem, setup (``u_part2``, ``g_lane[1].u_lane.u_recurrence.phase_step[23]``)
-     - +85.2 ps
-     - +11.2 ps
+     - f10, f9
+   * - whole subsystem, setup (``g_lane[1].u_lane.u_rotator.qc_low[16]``, in ``u_part1`` at 740.7 ps and ``u_part2`` at 666.667 ps)
+     - +83.0 ps
+     - +9.0 ps
      - SS
-     - f8, f7
+     - f10, f9
    * - whole subsystem, hold
-     - +8.1 ps
-     - +8.1 ps
+     - +7.5 ps
+     - +7.5 ps
      - FF
-     - f8, f7
+     - f10, f9
+
+Flat timing times the related inputs of a gate one at a time, as sign-off does,
+since release 1.3. With the router's own model of inputs that switch together,
+it read the partition's SLVT cells up to 21 ps slower inside an instance than
+in the partition alone.
 
 Clocks
 ------
@@ -453,55 +555,55 @@ level's registers.
      - limit
      - runs
    * - ``clk`` insertion (34,251 flops and 36 SRAM clock pins)
-     - 338.0 to 384.0 ps, mean 354.6
-     - 218.1 to 246.5 ps, mean 229.8
+     - 356.2 to 416.0 ps, mean 369.5
+     - 219.9 to 268.1 ps, mean 231.4
      - at most 650 ps
-     - f8, f7
+     - f10, f9
    * - ``clk`` skew
-     - 46.0 ps
-     - 28.4 ps
+     - 59.8 ps
+     - 48.2 ps
      - at most 120 ps
-     - f8, f7
+     - f10, f9
    * - ``axi_aclk`` insertion (462 flops)
-     - 368.3 to 372.1 ps, mean 370.1
-     - 220.6 to 226.9 ps, mean 222.5
+     - 379.0 to 391.5 ps, mean 387.5
+     - 227.7 to 236.0 ps, mean 232.7
      - at most 650 ps
-     - f8, f7
+     - f10, f9
    * - ``axi_aclk`` skew
-     - 3.8 ps
-     - 6.3 ps
+     - 12.4 ps
+     - 8.3 ps
      - at most 120 ps
-     - f8, f7
+     - f10, f9
    * - ``clk`` mean at the top's registers
-     - 357.5 ps
-     - 228.5 ps
+     - 378.7 ps
+     - 235.9 ps
      -
-     - f8, f7
+     - f10, f9
    * - spread of the top's 654 ``clk`` port registers
-     - 19.5 ps
+     - 22.5 ps
+     - 14.8 ps
+     - within 25 ps
+     - f10, f9
+   * - ``clk`` mean at each partition's registers
+     - 364.4 to 372.8 ps
+     - 229.1 to 233.9 ps
+     -
+     - f10, f9
+   * - spread of each partition's 255 to 257 port registers
+     - 9.1 ps
+     - 9.2 ps
+     - within 25 ps
+     - f10, f9
+   * - ``axi_aclk`` mean at the top's registers
+     - 387.5 ps
+     - 232.7 ps
+     -
+     - f10, f9
+   * - spread of the top's 99 ``axi_aclk`` port registers
+     - 8.5 ps
      - 5.0 ps
      - within 25 ps
-     - f8, f7
-   * - ``clk`` mean at each partition's registers
-     - 351.5 to 357.6 ps
-     - 226.4 to 233.0 ps
-     -
-     - f8, f7
-   * - spread of each partition's 256 to 258 port registers
-     - 8.7 ps
-     - 8.3 ps
-     - within 25 ps
-     - f8, f7
-   * - ``axi_aclk`` mean at the top's registers
-     - 370.1 ps
-     - 222.5 ps
-     -
-     - f8, f7
-   * - spread of the top's 99 ``axi_aclk`` port registers
-     - 2.0 ps
-     - 4.4 ps
-     - within 25 ps
-     - f8, f7
+     - f10, f9
 
 The insertion splits between the levels as the final stage of each level
 reports it:
@@ -514,29 +616,30 @@ reports it:
      - FF
      - run
    * - top pin to the four partition clock pins
-     - 188.3 to 194.4 ps
-     - 123.9 to 130.5 ps
-     - so18, so19
+     - 200.4 to 208.4 ps
+     - 126.0 to 130.7 ps
+     - so22, so23
    * - partition clock pin to its registers
-     - 172.5 to 190.9 ps (skew 18.4 ps)
-     - 101.2 to 118.3 ps
-     - so16, so17
+     - 173.4 to 192.2 ps (skew 18.8 ps)
+     - 101.1 to 119.3 ps
+     - so20, so21
    * - partition clock pin to its eight banks
-     - 176.4 to 191.4 ps
-     - 105.1 to 117.9 ps
-     - so16, so17
+     - 176.9 to 192.6 ps
+     - 105.4 to 118.8 ps
+     - so20, so21
    * - top pin to the top's own registers
-     - 338.0 to 369.6 ps (skew 31.6 ps)
-     - 221.5 to 236.9 ps
-     - so18, so19
+     - 356.2 to 396.0 ps (skew 39.8 ps)
+     - 226.0 to 251.4 ps
+     - so22, so23
    * - top pin to the focus tables
-     - 374.0 to 384.0 ps
-     - 239.8 to 246.5 ps
-     - so18, so19
+     - 398.5 to 416.0 ps
+     - 249.4 to 268.1 ps
+     - so22, so23
 
 The specification's clocking plan gave 200 ps to the top and 350 ps to the
-partition. The partition pins see the edge before the 200 ps of that plan. At
-SS the partitions' registers see the edge level with the top's or ahead of them
+partition. At SS the partition pins see the edge up to 8.4 ps after the 200 ps
+of that plan, and the partition's own tree takes at most 192.6 ps of its
+350 ps. At SS the partitions' registers see the edge level with the top's or ahead of them
 (compare the means in the flat timing table).
 
 Sign-off measures each level alone, and at the top it times each partition by
@@ -553,35 +656,44 @@ follow the period:
      - limit at 740.7 ps, at 666.667 ps
      - runs
    * - ``clk`` mean arrival at SS, TT, FF
-     - 179.6, 134.5, 109.5 ps
-     - 357.8, 275.9, 229.8 ps
+     - 180.5, 135.2, 110.1 ps
+     - 383.1, 291.2, 239.7 ps
      -
-     - so16, so17, so18, so19
+     - so20, so21, so22, so23
    * - ``axi_aclk`` mean arrival at SS, TT, FF
      -
-     - 369.1, 275.3, 222.2 ps
+     - 385.8, 287.3, 232.0 ps
      -
-     - so18, so19
+     - so22, so23
    * - skew
-     - 18.3 ps
-     - 29.2 ps
+     - 18.7 ps
+     - 41.8 ps
      -
-     - so16, so17, so18, so19
+     - so20, so21, so22, so23
    * - port registers about the mean, ``clk``, SS
-     - 8.9 ps
-     - 18.3 ps
+     - 9.3 ps
+     - 26.1 ps
      - 37.0 ps, 33.3 ps (5% of the period)
-     - so16, so17, so18, so19
+     - so20, so21, so22, so23
    * - port registers about the mean, ``axi_aclk``, SS
      -
-     - 2.1 ps
+     - 8.6 ps
      - 74.1 ps, 66.7 ps (5% of the period)
-     - so18, so19
+     - so22, so23
    * - clock slew at TT
-     - 34.9 ps
-     - 30.2 ps
+     - 33.2 ps
+     - 32.2 ps
      - 60 ps, 60 ps
-     - so16, so17, so18, so19
+     - so20, so21, so22, so23
+
+At the top, sign-off finds the farthest ``clk`` port register
+(``u_capture.beat_data[390]``) 26.1 ps ahead of the mean at SS. That is within
+sign-off's limit of 5% of the period, but over the 25 ps that the
+specification allows port registers at SS and FF. Flat timing finds the top's
+``clk`` port registers within 22.5 ps of their mean at SS and 14.8 ps at FF, and
+its mean at the top's registers (378.7 ps at SS) lies 4.4 ps earlier than
+sign-off's (383.1 ps). In release 1.2 the two means were 0.3 ps apart. We have
+not traced which pins the two means take in.
 
 Alignment of ``axi_aclk`` to ``clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,15 +712,15 @@ clocks:
      - FF
      - runs
    * - at the top's registers, flat timing
-     - +12.6 ps
+     - +8.8 ps
      -
-     - -6.0 ps
-     - f8, f7
+     - -3.2 ps
+     - f10, f9
    * - at the top's registers, sign-off
-     - +11.4 ps
-     - -0.6 ps
-     - -7.5 ps
-     - so18, so19
+     - +2.6 ps
+     - -3.9 ps
+     - -7.7 ps
+     - so22, so23
 
 Every timing run drives the two pins with the same edge at the same instant.
 We have not measured how much skew between the ``clk`` and ``axi_aclk`` pins
@@ -644,7 +756,7 @@ The supply pins are VDD and VSS on M9, 80 straps each, 1.6 um wide and running
 north to south from y = 1.071 to 212.769 um. A VSS and a VDD strap form a pair
 1.1 um apart, and the pairs repeat every 5.4 um, with VSS centred at
 x = 3.08 + 5.4k um and VDD at x = 5.78 + 5.4k um for k = 0 to 79 (final DEF,
-runs so18 and so19). The chip's grid connects to these straps. No signal is routed on M8
+runs so22 and so23). The chip's grid connects to these straps. No signal is routed on M8
 or M9.
 
 .. list-table:: Top grid, from ``flow/whitby_bf/settings.tcl`` and ``flow/whitby_bf/pdn.tcl``
@@ -736,28 +848,28 @@ figures.
      - 0.72% (5.05 mV)
      - bank ``g_bank[5]``
      - 1%
-     - so16
+     - so20
    * - ``bf_partition``
      - 666.667 ps
      - 0.75% (5.26 mV)
      - 0.77% (5.38 mV)
      - bank ``g_bank[5]``
      - 1%
-     - so17
+     - so21
    * - ``whitby_bf``
      - 740.7 ps
-     - 0.81% (5.64 mV)
-     - 0.84% (5.88 mV)
+     - 0.80% (5.60 mV)
+     - 0.83% (5.84 mV)
      - over ``u_part3`` (VDD) and ``u_part2`` (VSS)
      - 1%
-     - so18
+     - so22
    * - ``whitby_bf``
      - 666.667 ps
-     - 0.87% (6.11 mV)
-     - 0.91% (6.37 mV)
+     - 0.87% (6.07 mV)
+     - 0.90% (6.32 mV)
      - over ``u_part3`` (VDD) and ``u_part2`` (VSS)
      - 1%
-     - so19
+     - so23
 
 At each clock, the worst drops of the two levels add to less than the 2%, and
 as they lie in different places, their sum is a bound. The drop at the grade
@@ -775,45 +887,45 @@ delays, so glitch power is left out.
    :header-rows: 1
 
    * - share
-     - partition, 740.7 ps, so16
-     - partition, 666.667 ps, so17
-     - top, 740.7 ps, so18
-     - top, 666.667 ps, so19
+     - partition, 740.7 ps, so20
+     - partition, 666.667 ps, so21
+     - top, 740.7 ps, so22
+     - top, 666.667 ps, so23
    * - clock network
-     - 4.61 mW
-     - 5.12 mW
-     - 3.22 mW
-     - 3.58 mW
+     - 4.62 mW
+     - 5.13 mW
+     - 2.76 mW
+     - 3.06 mW
    * - registers
-     - 16.47 mW
-     - 18.30 mW
-     - 4.95 mW
-     - 5.49 mW
+     - 16.50 mW
+     - 18.33 mW
+     - 4.96 mW
+     - 5.51 mW
    * - other logic
-     - 12.65 mW
-     - 14.05 mW
-     - 4.26 mW
-     - 4.74 mW
+     - 12.08 mW
+     - 13.41 mW
+     - 2.19 mW
+     - 2.43 mW
    * - macros
      - 50.28 mW (eight banks)
      - 53.53 mW (eight banks)
-     - 367.15 mW (four partitions at 84.01 mW each, four focus tables)
-     - 396.73 mW (four partitions at 91.00 mW each, four focus tables)
+     - 365.02 mW (four partitions at 83.48 mW each, four focus tables)
+     - 394.37 mW (four partitions at 90.41 mW each, four focus tables)
    * - leakage, included above
-     - 1.10 mW
-     - 1.10 mW
-     - 0.54 mW
-     - 0.54 mW
+     - 1.08 mW
+     - 1.08 mW
+     - 0.53 mW
+     - 0.53 mW
    * - total
-     - 84.01 mW
-     - 91.00 mW
-     - 379.58 mW
-     - 410.54 mW
+     - 83.48 mW
+     - 90.41 mW
+     - 374.92 mW
+     - 405.38 mW
    * - supply current at the typical 0.70 V, derived from the total and not measured
      -
      -
      - about 0.54 A
-     - about 0.59 A
+     - about 0.58 A
 
 Resets and frame alignment
 --------------------------
@@ -859,23 +971,23 @@ frame. The rules are in the specification (sections Resets and Schedules):
      - ``clk``
      - 8 ``clk`` cycles
      - ``u_core_reset.first_n``
-     - 201 ps
-     - +134.2 ps, +60.2 ps
-     - so18, so19
+     - 186 ps
+     - +123.7 ps, +49.7 ps
+     - so22, so23
    * - ``axi_aresetn``
      - ``axi_aclk``
      - 4 ``axi_aclk`` cycles
      - ``u_axi_reset.first_n``
-     - 190 ps
-     - +133.2 ps, +59.1 ps
-     - so18, so19
+     - 140 ps
+     - +164.1 ps, +90.1 ps
+     - so22, so23
 
 The functional SDC bounds the wire from each reset pin to its first stage to
 one ``clk`` period and gives the reset pins no hold check, since the
 synchronisers take any arrival. Each delay above is the arrival at the first
 stage less the input's external delay, read from the path report of the top's
 sign-off (functional mode, SS), and is the same at both clocks. Most of each
-delay is hold padding that scan shift needs. The sign-off counts the arrival
+delay is hold padding with delay cells that scan shift needs. The sign-off counts the arrival
 from the clock edge at the register that the input delay refers to, so the
 bound also takes in that register's clock arrival, and its slack shrinks with
 the period.
@@ -902,7 +1014,7 @@ Every scan flop passes QN to the next scan input, so a chain of odd parity
 (flops plus inverters) gives at ``scan_out`` the complement of the bits shifted
 in.
 
-.. list-table:: Chains of the final netlists, scan shift check in the run of so16 to so19
+.. list-table:: Chains of the final netlists, scan shift check in the run of so20 to so23
    :header-rows: 1
 
    * - top chain
@@ -977,11 +1089,17 @@ in.
      - 8,668
 
 A partition's even chains hold 964 flops (parity 0) and its odd chains 963
-(parity 1). The clock stage orders the flops of each chain by clock leaf, so that
-consecutive flops mostly share one, and writes the order to
-``build/<level>/cts/scan_order.tsv`` (chain, position from ``scan_in``,
-instance). Hold repair comes later and adds buffers and inverter pairs on the
-chain nets without changing the order.
+(parity 1). Release 1.3 keeps every chain's ports, registers, length and parity,
+and the top's chains still pass through the four partitions first.
+
+The order of the flops within a chain is new in release 1.3. The stitch stage
+after placement still writes a first order to
+``build/<level>/stitch/scan_order.tsv``, but the clock stage then orders the
+flops of each chain again by clock leaf, so that consecutive flops mostly share
+one, and writes the final order to ``build/<level>/cts/scan_order.tsv`` (chain,
+position from ``scan_in``, instance). Test patterns must follow that file,
+not the stitch stage's. Hold repair comes later and adds cells on the chain nets
+without changing the order.
 
 The scan shift check simulates each level's final netlist without cell delays,
 shifts random bits through every chain and compares them at ``scan_out``. It
@@ -994,18 +1112,22 @@ found no mismatch on any chain of either level.
      - partition
      - top
      - runs
+   * - hops between consecutive flops on one clock leaf, final order (as stitched after placement)
+     - 7,436 of 7,700 (5,597)
+     - 3,621 of 3,872 (2,671)
+     - the run of so20 to so23, clock stage
    * - bits checked on each chain
      - 1,024 to 1,026
      - as in the chains table
-     - the run of so16 to so19
+     - the run of so20 to so23
    * - setup at SS, shift mode (sign-off, the same at both clocks)
      - +6.75 ns
-     - +6.16 ns
-     - so16, so17, so18, so19
+     - +6.20 ns
+     - so20, so21, so22, so23
    * - hold at FF, shift mode (sign-off, the same at both clocks)
-     - +10.5 ps
-     - +7.5 ps
-     - so16, so17, so18, so19
+     - +10.0 ps
+     - +7.0 ps
+     - so20, so21, so22, so23
 
 No test patterns or fault coverage have been produced, and there is no
 constraint for the capture mode. Equivalence of the netlists with the RTL is
@@ -1017,8 +1139,8 @@ Partition abstract
 ``make abstract-bf_partition`` writes the partition's LEF and one Liberty view
 per corner (SS, TT, FF) from the final, routed partition (``flow/abstract.tcl``).
 The views in use were written at the build's clock, 666.667 ps, from the
-partition's layout of runs so16 and so17, and the top was built with them and
-signed off with them at both clocks (runs so18 and so19). The hand-off writes
+partition's layout of runs so20 and so21, and the top was built with them and
+signed off with them at both clocks (runs so22 and so23). The hand-off writes
 the partition's views again for each set at the set's clock (see Handoff
 views).
 
@@ -1033,7 +1155,7 @@ views).
 
 Every functional partition port is registered next to its pin, and the period
 of a boundary path is split as 60% outside the partition and 40% inside. The
-scan ports take the same split in release 1.2, since the chains run from
+scan ports take the same split since release 1.2, since the chains run from
 partition to partition. The budgets count from the partition's mean clock
 arrival at its registers (sign-off clock figures). In shift, every port has
 3 ns each way at 10 ns.
@@ -1051,7 +1173,7 @@ arrival at its registers (sign-off clock figures). In shift, every port has
      - 400.0 / 0 ps
      - 266.7 ps
 
-.. list-table:: Partition pins in the abstract LEF of runs so16 and so17, by edge from west to east and from south to north
+.. list-table:: Partition pins in the abstract LEF of runs so20 and so21, by edge from west to east and from south to north
    :header-rows: 1
 
    * - edge, layer
@@ -1137,28 +1259,30 @@ nearest cluster:
      - 80
      - 1,200
      - 123.64 um2
-     - 1.83%
-     - 15.95 um
+     - 1.90%
+     - 16.05 um
      - 20 um
-     - so16, so17
+     - so20, so21
    * - ``whitby_bf``
-     - 39
-     - 585
-     - 60.27 um2
+     - 34
+     - 510
+     - 52.55 um2
      - 2.03%
-     - 27.10 um
+     - 29.40 um
      - 35 um
-     - so18, so19
+     - so22, so23
 
-The subsystem holds 5,385 spare cells in all, 1,200 in each partition and 585
-at the top.
+The subsystem holds 5,310 spare cells in all, 1,200 in each partition and 510
+at the top. The top has five clusters fewer than in release 1.2. Its cells were
+placed again, one bin fewer holds enough cells for a cluster (33 against 34),
+and placement added one further cluster for a distant register instead of five.
 
 The ID register reads ``0x574246`` in bits 31 to 8 and the revision in bits 7
-to 0, ``0x01`` in releases 1.1 and 1.2 (Whitby-BF interface). Each of the eight revision
+to 0, ``0x01`` in releases 1.1 to 1.3 (Whitby-BF interface). Each of the eight revision
 bits has a tie-high and a tie-low cell side by side at the top
 (``u_axi.u_revision.g_bit[n].u_high`` and ``u_low``), and only the cell that
 gives the bit's value drives the read logic. The final stage of the top found
-the eight pairs with one cell of each connected (runs so18 and so19). A revision moves
+the eight pairs with one cell of each connected (runs so22 and so23). A revision moves
 each changed bit's net to the other cell of its pair, so software can tell a
 block changed in metal from the original by reading ID. Such a change alters
 the block's GDS, netlists and parasitics but leaves the outline and every cell
@@ -1200,15 +1324,15 @@ estimates:
    * - DRC windows checked
      - 36 of 171
      - 194 of 968
-     - so16, so17, so18, so19
+     - so20, so21, so22, so23
    * - rules with markers that stock blocks break too, not judged
      - 11
-     - 15
-     - so16, so17, so18, so19
+     - 14
+     - so20, so21, so22, so23
    * - extracted wire capacitance, every corner
-     - 31.21 pF
-     - 33.80 pF
-     - so16, so17, so18, so19
+     - 31.88 pF
+     - 29.81 pF
+     - so20, so21, so22, so23
 
 Not measured: the skew between the ``clk`` and ``axi_aclk`` pins that the
 crossing tolerates, dynamic IR drop, the chip's drop down to the M9 straps,
@@ -1218,7 +1342,7 @@ Handoff views
 -------------
 
 ``make handoff`` writes the views that the chip team integrates, in one set
-for each clock that release 1.2 signs off:
+for each clock that the release signs off:
 
 .. list-table:: Hand-off sets
    :header-rows: 1
