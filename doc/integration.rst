@@ -253,7 +253,10 @@ row (25.92 um) holds the seed bus pipeline, the partial capture, the combiner
 and the beam output registers. The north strip above it (6.48 um) holds the
 sample capture registers. The west column (69.12 um) holds the AXI4-Lite block,
 the seed generator and the four focus tables (16.72 x 84 um each), mirrored so
-that their pins face east.
+that their pins face east. Since release 1.3 the channel between the two table
+columns and the strip south of the tables are placed at 45% density, because
+at a higher density the seed generator's select wires left two M6 edges over
+capacity where they cross the east column (run int2).
 
 The top routes signals on M2 to M7 and crosses the partitions on M7 only. M8
 and M9 carry supply only. A partition routes up to M6, and its abstract blocks
@@ -821,7 +824,7 @@ A partition has M1 and M2 rails every 0.54 um, M5 straps as at the top, and
 M6 straps (0.288 um, 0.096 um apart, every 5.4 um) that are its supply pins.
 There are 34 VDD and 34 VSS pins running east to west from x = 1.08 to 81.0 um,
 with VSS centred at y = 1.593 + 5.4k um and VDD at y = 1.977 + 5.4k um in the
-partition (abstract LEF of runs so16 and so17, read back in run h5). Sign-off feeds each
+partition (abstract LEF of runs so20 and so21, read back in run h6). Sign-off feeds each
 partition pin at its middle, so the top grid puts an M7 pair on the middle of
 every pin and an M8
 pair over every pin row.
@@ -1389,7 +1392,7 @@ obstructions with that layout and with the abstract held in the top's database.
 The reports are in ``build/handoff/<set>/check``. Each view, what it contains
 and where its figures come from is listed in the record of run h1.
 
-Both sets passed the read-back in every mode and corner (run h5). Hold does not
+Both sets passed the read-back in every mode and corner (run h6). Hold does not
 depend on the period, and the LEF checks read the same layout in both sets:
 
 .. list-table:: Hand-off read-back
@@ -1400,22 +1403,22 @@ depend on the period, and the LEF checks read the same layout in both sets:
      - set ``grade`` (666.667 ps)
      - run
    * - least port slack, netlists flat, setup at SS
-     - +91.1 ps (sample bus)
-     - +17.0 ps (sample bus)
-     - h5
+     - +101.6 ps (sample bus)
+     - +27.6 ps (sample bus)
+     - h6
    * - least port slack, netlists flat, hold at FF
-     - +7.3 ps (beam bus outputs)
-     - +7.3 ps (beam bus outputs)
-     - h5
+     - +6.3 ps (beam bus outputs)
+     - +6.3 ps (beam bus outputs)
+     - h6
    * - Liberty view against the flat netlists, largest difference (the check allows 5 ps)
-     - 1.5 ps at SS, ``scan_in`` on ``clk``
-     - 1.6 ps at SS, ``scan_in`` on ``clk``
-     - h5
+     - 2.0 ps at SS, ``scan_in`` on ``clk``
+     - 2.0 ps at SS, ``scan_in`` on ``clk``
+     - h6
    * - partition LEF: outline, pins and supply pins against the final layout and the top's abstract
      - equal: 82.08 x 181.44 um, 263 pins in 329 shapes, 34 VDD and 34 VSS pins on M6
      - equal, as in the set ``spec``
-     - h5
+     - h6
    * - partition LEF: obstructions
      - the whole outline on M1 to M6 and the six Vt layers, the layers that the layout occupies
      - as in the set ``spec``
-     - h5
+     - h6
