@@ -378,8 +378,8 @@ Budgets
 
 Port budgets count from the mean clock arrival at the registers of the
 level, which the SDC takes from the layout at hand. Flat timing finds the port
-registers within 25 ps of that mean, though sign-off reads 26.1 ps at the top
-(see Clocks). Each budget is the time left to the
+registers within 25 ps of that mean, though sign-off reads more at the top (see
+Clocks). Each budget is the time left to the
 outside of the subsystem. The limits marked as the specification's
 are locked in sign-off, and the others are the project's.
 
@@ -640,9 +640,9 @@ reports it:
      - so22, so23
 
 The specification's clocking plan gave 200 ps to the top and 350 ps to the
-partition. At SS the partition pins see the edge up to 8.4 ps after the 200 ps
-of that plan, and the partition's own tree takes at most 192.6 ps of its
-350 ps. At SS the partitions' registers see the edge level with the top's or ahead of them
+partition. At SS the partition pins see the edge a few picoseconds after the
+200 ps of that plan, and the partition's own tree stays well inside its 350 ps.
+The partitions' registers see the edge ahead of the top's registers at SS
 (compare the means in the flat timing table).
 
 Sign-off measures each level alone, and at the top it times each partition by
@@ -690,13 +690,12 @@ follow the period:
      - so20, so21, so22, so23
 
 At the top, sign-off finds the farthest ``clk`` port register
-(``u_capture.beat_data[390]``) 26.1 ps ahead of the mean at SS. That is within
-sign-off's limit of 5% of the period, but over the 25 ps that the
-specification allows port registers at SS and FF. Flat timing finds the top's
-``clk`` port registers within 22.5 ps of their mean at SS and 14.8 ps at FF, and
-its mean at the top's registers (378.7 ps at SS) lies 4.4 ps earlier than
-sign-off's (383.1 ps). In release 1.2 the two means were 0.3 ps apart. We have
-not traced which pins the two means take in.
+(``u_capture.beat_data[390]``) further ahead of the mean at SS than the 25 ps
+that the specification allows port registers, though within sign-off's own
+limit of 5% of the period. Flat timing finds the same registers within 25 ps of
+their mean at SS and FF, and its mean at the top's registers at SS is earlier
+than sign-off's (compare the two tables). In release 1.2 the two means nearly
+agreed. We have not traced which pins each of them takes in.
 
 Alignment of ``axi_aclk`` to ``clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1158,8 +1157,8 @@ views).
 
 Every functional partition port is registered next to its pin, and the period
 of a boundary path is split as 60% outside the partition and 40% inside. The
-scan ports take the same split since release 1.2, since the chains run from
-partition to partition. The budgets count from the partition's mean clock
+scan ports have taken the same split since release 1.2, because the chains run
+from partition to partition. The budgets count from the partition's mean clock
 arrival at its registers (sign-off clock figures). In shift, every port has
 3 ns each way at 10 ns.
 
@@ -1278,7 +1277,8 @@ nearest cluster:
 The subsystem holds 5,310 spare cells in all, 1,200 in each partition and 510
 at the top. The top has five clusters fewer than in release 1.2. Its cells were
 placed again, one bin fewer holds enough cells for a cluster (33 against 34),
-and placement added one further cluster for a distant register instead of five.
+and placement added one further cluster for a distant register instead of five
+(place stage, in the runs of so18 and so22).
 
 The ID register reads ``0x574246`` in bits 31 to 8 and the revision in bits 7
 to 0, ``0x01`` in releases 1.1 to 1.3 (Whitby-BF interface). Each of the eight revision
