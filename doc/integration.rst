@@ -458,12 +458,12 @@ specification's clock and 665 ps in the grade's, 0.97 ps less than the SDC
 gives.
 
 Inside the subsystem, the worst setup path at sign-off runs from the sample bus
-(``smp_data[372]``) into its capture register, as in release 1.2, which is where
-the sample bus has least to spare on our side. In release 1.1 it ran from ``smp_valid`` into
-the clock gate of the capture registers, which now opens in every cycle that
-can accept a beat, whatever ``smp_valid`` is (specification, section Speed
-grade 1.5 GHz). Hold does not depend on the period, and the runs at both
-clocks read the same hold slacks.
+(``smp_data[372]``) into its capture register, as in release 1.2, which is
+where the sample bus has least to spare on our side. In release 1.1 it ran from
+``smp_valid`` into the clock gate of the capture registers, which now opens in
+every cycle that can accept a beat, whatever ``smp_valid`` is (specification,
+section Speed grade 1.5 GHz). Hold does not depend on the period, and the runs
+at both clocks read the same hold slacks.
 
 .. list-table:: Margins left inside the subsystem
    :header-rows: 1
