@@ -1,55 +1,55 @@
 name,figure,value
 bf_partition,bench_beam_cycles_per_sample,8
-bf_partition,cell_area_um2,6755.44
+bf_partition,cell_area_um2,6509.4
 bf_partition,core_area_um2,14328.1
 bf_partition,die_area_um2,14892.6
 bf_partition,excepted_endpoints,0
 bf_partition,exceptions,4
-bf_partition,hold_slack_ns,0.010545
+bf_partition,hold_slack_ns,0.010046
 bf_partition,period_ns,0.7407
-bf_partition,power_mw,84.0094
-bf_partition,setup_slack_ns,0.045984
+bf_partition,power_mw,83.4793
+bf_partition,setup_slack_ns,0.044045
 bf_partition,synth_cells,37379
 bf_partition,timed_endpoints,32128
-bf_partition,wire_length_um,208784
+bf_partition,wire_length_um,213030
 bf_partition_grade,bench_beam_cycles_per_sample,8
-bf_partition_grade,cell_area_um2,6755.44
+bf_partition_grade,cell_area_um2,6509.4
 bf_partition_grade,core_area_um2,14328.1
 bf_partition_grade,die_area_um2,14892.6
 bf_partition_grade,excepted_endpoints,0
 bf_partition_grade,exceptions,4
-bf_partition_grade,hold_slack_ns,0.010545
+bf_partition_grade,hold_slack_ns,0.010046
 bf_partition_grade,period_ns,0.666667
-bf_partition_grade,power_mw,90.9999
-bf_partition_grade,setup_slack_ns,0.016371
+bf_partition_grade,power_mw,90.4127
+bf_partition_grade,setup_slack_ns,0.013636
 bf_partition_grade,synth_cells,37379
 bf_partition_grade,timed_endpoints,32128
-bf_partition_grade,wire_length_um,208784
+bf_partition_grade,wire_length_um,213030
 whitby_bf,bench_beam_cycles_per_sample,8
-whitby_bf,cell_area_um2,2973.08
+whitby_bf,cell_area_um2,2583.09
 whitby_bf,core_area_um2,91537.2
 whitby_bf,die_area_um2,92933.2
 whitby_bf,excepted_endpoints,8
 whitby_bf,exceptions,6
-whitby_bf,hold_slack_ns,0.007483
+whitby_bf,hold_slack_ns,0.007017
 whitby_bf,max_delays_ns,0.7407
 whitby_bf,period_ns,0.7407
-whitby_bf,power_mw,379.581
-whitby_bf,setup_slack_ns,0.093766
-whitby_bf,synth_cells,11170
+whitby_bf,power_mw,374.923
+whitby_bf,setup_slack_ns,0.100771
+whitby_bf,synth_cells,11158
 whitby_bf,timed_endpoints,18514
-whitby_bf,wire_length_um,211868
+whitby_bf,wire_length_um,189685
 whitby_bf_grade,bench_beam_cycles_per_sample,8
-whitby_bf_grade,cell_area_um2,2973.08
+whitby_bf_grade,cell_area_um2,2583.09
 whitby_bf_grade,core_area_um2,91537.2
 whitby_bf_grade,die_area_um2,92933.2
 whitby_bf_grade,excepted_endpoints,8
 whitby_bf_grade,exceptions,6
-whitby_bf_grade,hold_slack_ns,0.007483
+whitby_bf_grade,hold_slack_ns,0.007017
 whitby_bf_grade,max_delays_ns,0.666667
 whitby_bf_grade,period_ns,0.666667
-whitby_bf_grade,power_mw,410.543
-whitby_bf_grade,setup_slack_ns,0.019733
-whitby_bf_grade,synth_cells,11170
+whitby_bf_grade,power_mw,405.376
+whitby_bf_grade,setup_slack_ns,0.026738
+whitby_bf_grade,synth_cells,11158
 whitby_bf_grade,timed_endpoints,18514
-whitby_bf_grade,wire_length_um,211868
+whitby_bf_grade,wire_length_um,189685

@@ -111,3 +111,14 @@ int4,4ae5aab,whitby_bf,final,9.0,0.0,4.5,0,0,2661.1,17077,"table channel and sou
 int5,8799168,whitby_bf,final,-159.8,-476.0,5.4,0,0,2671.6,16757,"global route's slew repair put five HB1xp67 in a row on a seed generator wire; not kept"
 int6,09dcf97,bf_partition,final,8.9,0.0,10.3,0,0,6509.4,41967,"leakage stage 2,531 of 4,584 SLVT to LVT (SLVT 4.9%); 1,534 hold cells, 739 outside the memory inputs"
 int6,09dcf97,whitby_bf,final,25.3,0.0,7.5,0,0,2583.1,16741,"714 of 815 SLVT to LVT (0.6%); 2,919 hold cells, 1,409 outside the sample and memory inputs; flat +9.0 / +7.5 ps"
+so20,a427603,bf_partition,signoff,44.0,0.0,10.0,0,0,6509.4,41967,"SIGNOFF PASS (28 checks) at 740.7 ps from a fresh clone; power 83.48 mW, IR 0.72%, clock slew 33.2 ps, goals on cell area and power pass"
+so21,a427603,bf_partition,signoff,13.6,0.0,10.0,0,0,6509.4,41967,"SIGNOFF PASS (28 checks) at 666.667 ps; power 90.41 mW, IR 0.77%"
+so22,a427603,whitby_bf,signoff,100.8,0.0,7.0,0,0,2583.1,16741,"SIGNOFF PASS (29 checks with levels naming so20) at 740.7 ps; power 374.92 mW with the partitions, IR 0.83%"
+so23,a427603,whitby_bf,signoff,26.7,0.0,7.0,0,0,2583.1,16741,"SIGNOFF PASS (29 checks with levels naming so21) at 666.667 ps; power 405.38 mW, IR 0.90%"
+r5,a427603,both levels,release,,,,,,,,"signoff run --release on so20 to so23 layouts: SIGNOFF PASS for all four (partition 29 checks, top 30, lock included); mutants 29/30 and 14/20 (partition), 29/30 and 16/20 (top)"
+f9,a427603,both levels flat,final,9.0,0.0,7.5,,,,,"flat timing at 666.667 ps, inputs timed apart: SS setup +9.0 ps, FF hold +7.5 ps; clk insertion 356.2 to 416.0 ps at SS, skew 59.8 ps; 5,294 unannotated drivers, none loaded"
+f10,a427603,both levels flat,final,83.0,0.0,7.5,,,,,"flat timing at 740.7 ps on the same layouts"
+h6,a427603,whitby_bf,handoff,,,,,,,,"make handoff handoff-check, both sets: every mode and corner PASS, GDS and LEF PASS"
+hc2,a427603,bf_partition,hold census,,,,,,108.2,1534,"sample 41, scan hops 142, partition pins 112, memory inputs 795 (counted apart), inside units 444; 739 outside the groups counted apart (release 1.2: 2,535)"
+hc2,a427603,whitby_bf,hold census,,,,,,202.6,2919,"sample 1,112 and memory inputs 398 (counted apart), AXI 100, scan hops 159, partition pins 72, inside units 1,073, other 5; 1,409 outside (2,992)"
+me8,a427603,bf_partition,rehearsal signoff,,,,0,0,,,"clamp_collision rehearsal at the grade on release 1.3's layout with the so20/so21 records: SIGNOFF PASS (30 checks) with frozen 12/12, equiv 6/6, record 15/15"
