@@ -727,10 +727,14 @@ well-founded attempts that miss the grade would leave it listed with its best pe
 Area and power recovery (release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 keeps the design, outline, memories, pins, grid, layers, spare clusters and
-revision ties of release 1.2, and both clocks on one set of layouts built at the grade. It
+Release 1.3 keeps the design, outline, memories, pin sides and slots, grid, layers, the spare
+cells' mix and reach and the revision ties of release 1.2, and both clocks on one set of
+layouts built at the grade. It
 recovers three costs of release 1.2's closure: 4,339 hold buffers in each partition and 6,376 at
 the top, a top netlist synthesized against a relaxed clock, and SLVT shares of 10.8% and 5.8%.
+The pins that the design leaves to the pin placer and the spare clusters that the reach pass
+adds follow the new placement, so the top's beam bus moved about 30 um west and the top has 34
+clusters against 39.
 
 We first counted every hold cell of release 1.2 by the path it serves, with the check that needs
 it and the cause read from its worst path (run hc1). Two groups are held in place by figures
