@@ -78,8 +78,9 @@ Still open or noticed
 - The metal-only rehearsals went through the stage on these layouts (clamp_collision: 11 cells, 19
   nets, 112 s; revision_02: 4 cells, 4 nets), and ``make test-metal-eco`` refused all eight change
   files. The partition rehearsal passed sign-off at the grade with ``frozen`` 12 of 12, ``equiv`` 6
-  of 6 and ``record`` 15 of 15 (run me8, SIGNOFF PASS, 30 checks). Its run at 740.7 ps (me9) and the
-  top rehearsal's sign-off at the grade were not finished in this session.
+  of 6 and ``record`` 15 of 15 (run me8, SIGNOFF PASS, 30 checks), and at 740.7 ps with the same
+  counts (run me9, SIGNOFF PASS, 30 checks), one run at a time. The top rehearsal's sign-off at the
+  grade has not been run on these layouts.
 - The top's pins that the design leaves to the pin placer moved with the new netlist: 19 sample
   bits changed place inside their element's slot, ``smp_valid`` moved, and the beam bus moved about
   30 um west. Slots, sides and the clock pin are where the design puts them. Holding every pin at

@@ -122,3 +122,4 @@ h6,a427603,whitby_bf,handoff,,,,,,,,"make handoff handoff-check, both sets: ever
 hc2,a427603,bf_partition,hold census,,,,,,108.2,1534,"sample 41, scan hops 142, partition pins 112, memory inputs 795 (counted apart), inside units 444; 739 outside the groups counted apart (release 1.2: 2,535)"
 hc2,a427603,whitby_bf,hold census,,,,,,202.6,2919,"sample 1,112 and memory inputs 398 (counted apart), AXI 100, scan hops 159, partition pins 72, inside units 1,073, other 5; 1,409 outside (2,992)"
 me8,a427603,bf_partition,rehearsal signoff,,,,0,0,,,"clamp_collision rehearsal at the grade on release 1.3's layout with the so20/so21 records: SIGNOFF PASS (30 checks) with frozen 12/12, equiv 6/6, record 15/15"
+me9,a427603,bf_partition,rehearsal signoff,44.0,,,0,0,6509.4,,"clamp_collision rehearsal at 740.7 ps on release 1.3's layout: SIGNOFF PASS (30 checks) with frozen 12/12, equiv 6/6, record 15/15 (release 1.2's run me5 was killed for memory)"
