@@ -111,17 +111,17 @@ endef
 define level_rules
 $(call stage,$(1),floorplan,,flow/floorplan.tcl,$(call netlist,$(1)) $(call sdc,$(1)) $(BLOCKS_$(1)))
 $(call stage,$(1),macros,floorplan,flow/macros.tcl)
-$(call stage,$(1),pins,macros,flow/pins.tcl)
+$(call stage,$(1),pins,macros,flow/pins.tcl,flow/$(1)/pin_positions.tsv)
 $(call stage,$(1),pdn,pins,flow/pdn.tcl)
 $(call stage,$(1),scan,pdn,flow/scan_swap.tcl)
-$(call stage,$(1),place,scan,flow/place.tcl,$(call sdc,$(1)) flow/spares.tcl flow/spare_check.tcl)
+$(call stage,$(1),place,scan,flow/place.tcl,$(call sdc,$(1)) flow/spares.tcl flow/spare_check.tcl flow/$(1)/spare_cells.tsv)
 $(call stage,$(1),stitch,place,flow/scan_stitch.tcl,$(call sdc,$(1)) flow/scan_common.tcl)
 $(call stage,$(1),cts,stitch,flow/cts.tcl,$(call sdc,$(1)) flow/clock_figures.tcl flow/scan_common.tcl flow/scan_restitch.tcl)
 $(call stage,$(1),grt,cts,flow/grt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),drt,grt,flow/drt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),eco,drt,flow/eco.tcl,$(call sdc,$(1)) flow/clock_figures.tcl $(ECO_INPUTS_$(1)))
 $(call stage,$(1),leakage,eco,flow/leakage.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
-$(call stage,$(1),final,leakage,flow/final.tcl,$(call sdc,$(1)) flow/clock_figures.tcl flow/spare_check.tcl)
+$(call stage,$(1),final,leakage,flow/final.tcl,$(call sdc,$(1)) flow/clock_figures.tcl flow/spare_check.tcl flow/$(1)/spare_cells.tsv)
 
 # The clock slew check only reads the tree, so it is no input of later stages, but global route waits for it.
 $(BUILD)/$(1)/cts/clock_slew.sha256: FORCE $(BUILD)/$(1)/cts/cts.odb
@@ -232,6 +232,19 @@ test-check-floorplan:
 	  echo "check_floorplan.py passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan.py rejected the bad floorplan, as it must"; fi
 
+# The floorplan check must reject a layout with a pin off the frozen pin table: the partition's placed layout with
+# the first sample pin moved one track east.
+.PHONY: test-pin-table
+test-pin-table: $(BUILD)/bf_partition/stitch/stitch.odb
+	@mkdir -p $(BUILD)/test_pin_table
+	awk '/^    - smp_data\[0\] / { pin = 1 } pin && /\+ (PLACED|FIXED) \(/ { $$4 = $$4 + 144; pin = 0 } { print }' \
+	  $(BUILD)/bf_partition/stitch/stitch.def > $(BUILD)/test_pin_table/stitch.def
+	@if $(PYTHON) flow/check_floorplan.py --level bf_partition --settings flow/bf_partition/settings.tcl \
+	    --def $(BUILD)/test_pin_table/stitch.def > $(BUILD)/test_pin_table/check.log; then \
+	  echo "check_floorplan.py passed a pin off its table position"; exit 1; fi
+	grep "MISS   pin table: 1 pins off their table position \['smp_data\[0\]'\]" $(BUILD)/test_pin_table/check.log
+	@echo "check_floorplan.py rejected a pin off its table position, as it must"
+
 FORCE:
 
 # EQUIVALENCE
@@ -341,7 +354,7 @@ function: function-bf_partition function-whitby_bf
 # CONTINUOUS INTEGRATION
 # Model, vectors, function sign-off, the flow as far as it goes, its checks, early sign-off and equivalence.
 ci: model-test cases-check bank-latency function final-bf_partition final-whitby_bf check-bf_partition check-whitby_bf test-check-floorplan \
-    check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew test-spare-check test-metal-eco \
+    check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew test-spare-check test-pin-table test-metal-eco \
     unit-equiv test-unit-equiv grade-designs-check test-grade-designs-check test-flat-annotation hold-census test-hold-census \
     test-power-groups
 
@@ -395,7 +408,8 @@ bank-latency: $(KIT_SEQ_MODEL)
 	! grep -q "BENCH FAIL" $(BUILD)/bank_latency.log
 
 # SPARE CELL CHECK
-# The check that the place and final stages run must reject a register out of reach and a spare that moved.
+# The check that the place and final stages run must reject a register out of reach, a spare that moved and a
+# spare off the frozen table.
 SPARE_TEST := $(BUILD)/spare_test
 .PHONY: test-spare-check
 
@@ -417,7 +431,13 @@ test-spare-check: $(BUILD)/bf_partition/final/final.odb
 	@if $(call spare_check,moved,SPARE_PLACED=$(abspath $(SPARE_TEST)/moved/placed.tsv)); then \
 	  echo "the spare check passed a moved spare"; exit 1; fi
 	grep -q "1 spare cells differ" $(SPARE_TEST)/moved/check.log
-	@echo "the spare check rejected a 1 um reach and a moved spare, as it must"
+	mkdir -p $(SPARE_TEST)/frozen
+	awk -F'\t' -v OFS='\t' '/^#/ || $$1 == "cell" { print; next } !done { $$3 = sprintf("%.3f", $$3 + 0.054); done = 1 } { print }' \
+	  flow/bf_partition/spare_cells.tsv > $(SPARE_TEST)/frozen/spare_cells.tsv
+	@if $(call spare_check,frozen,SPARE_TABLE=$(abspath $(SPARE_TEST)/frozen/spare_cells.tsv)); then \
+	  echo "the spare check passed a spare off its table position"; exit 1; fi
+	grep -q "1 of 1200 tabled spare cells are missing or off their table position" $(SPARE_TEST)/frozen/check.log
+	@echo "the spare check rejected a 1 um reach, a moved spare and a spare off its table, as it must"
 
 # HOLD CELL CENSUS
 # Each hold cell of a level's final layout is sorted by the path that it serves and timed on extracted wires in

@@ -359,6 +359,44 @@ class Checker:
         self.expect(not wrong_layer, f"pins: {len(wrong_layer)} off their edge's layer {wrong_layer[:5]}")
         self.passes.append(f"pins: {sided} signal pins checked")
 
+    def pin_table(self, path):
+        """Every signal pin where the level's frozen pin table puts it: layer, centre and size."""
+        table, header = {}, None
+        for number, line in enumerate(open(path), 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if header is None:
+                header = fields
+                if header != ["pin", "layer", "x_um", "y_um", "width_um", "height_um", "status"]:
+                    raise ValueError(f"{path}:{number}: header {line.strip()!r}")
+                continue
+            if len(fields) != 7:
+                raise ValueError(f"{path}:{number}: not a pin line: {line.strip()!r}")
+            table[fields[0]] = (fields[1], *(float(v) for v in fields[2:6]))
+        if not table:
+            raise ValueError(f"{path}: no pins")
+        signal = {n: p for n, p in self.d["pins"].items() if p["use"] not in ("POWER", "GROUND")}
+        missing = sorted(set(table) - set(signal))
+        extra = sorted(set(signal) - set(table))
+        moved = []
+        for name in sorted(set(table) & set(signal)):
+            layer, x, y, w, h = table[name]
+            shapes = signal[name]["shapes"]
+            if len(shapes) != 1:
+                moved.append(name)
+                continue
+            slayer, x0, y0, x1, y1 = shapes[0]
+            x0, y0, x1, y1 = (v / self.dbu for v in (x0, y0, x1, y1))
+            if (slayer != layer or abs((x0 + x1) / 2 - x) > 5e-4 or abs((y0 + y1) / 2 - y) > 5e-4
+                    or abs(x1 - x0 - w) > 5e-4 or abs(y1 - y0 - h) > 5e-4):
+                moved.append(name)
+        self.expect(not missing, f"pin table: {len(missing)} tabled pins not in the layout {missing[:5]}")
+        self.expect(not extra, f"pin table: {len(extra)} layout pins not in the table {extra[:5]}")
+        self.expect(not moved, f"pin table: {len(moved)} pins off their table position {moved[:5]}")
+        if not (missing or extra or moved):
+            self.passes.append(f"pin table: {len(table)} pins at their table positions")
+
     def pin_centre(self, name):
         layer, x0, y0, x1, y1 = self.d["pins"][name]["shapes"][0]
         return ((x0 + x1) / 2 / self.dbu, (y0 + y1) / 2 / self.dbu)
@@ -555,10 +593,15 @@ def main():
         steps += [check.banks, check.partition_clock, check.band]
     if "partition_instances" in settings:
         steps += [check.top_macros, check.top_pins]
+    if "pin_table" in settings:
+        table_path = os.path.join(os.path.dirname(os.path.abspath(args.settings)), settings["pin_table"])
+        pin_table = lambda: check.pin_table(table_path)
+        pin_table.__name__ = "pin_table"
+        steps.append(pin_table)
     for step in steps:
         try:
             step()
-        except (KeyError, IndexError, ValueError, TypeError) as error:
+        except (KeyError, IndexError, ValueError, TypeError, OSError) as error:
             check.misses.append(f"{getattr(step, '__name__', 'scan')}: could not be judged ({error!r})")
 
     for line in check.passes:

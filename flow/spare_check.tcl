@@ -138,6 +138,54 @@ if {[info exists ::env(SPARE_PLACED)]} {
     }
 }
 
+# FROZEN CELLS
+# With a spare table in the settings (or SPARE_TABLE set, for the check's own test), every tabled cell must stand
+# where the table puts it, with its master and orientation.
+set table_path ""
+if {[info exists ::env(SPARE_TABLE)]} {
+    set table_path $::env(SPARE_TABLE)
+} elseif {[info exists spare_table]} {
+    set table_path $::env(FLOW_DIR)/$level/$spare_table
+}
+set frozen_count 0
+if {$table_path ne ""} {
+    set file [open $table_path]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    set misplaced 0
+    set header_seen 0
+    foreach line $lines {
+        if {[string match "#*" $line]} continue
+        if {!$header_seen} {
+            if {$line ne "cell\tmaster\tx_um\ty_um\torient"} { lappend failures "spare table $table_path: header '$line'" }
+            set header_seen 1
+            continue
+        }
+        set fields [split $line "\t"]
+        if {[llength $fields] != 5} {
+            lappend failures "spare table $table_path: not a spare-cell line: $line"
+            continue
+        }
+        lassign $fields name master_name x y orient
+        incr frozen_count
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            incr misplaced
+            continue
+        }
+        lassign [$inst getLocation] ix iy
+        if {[[$inst getMaster] getName] ne $master_name || $ix != [dbu $x] || $iy != [dbu $y] || [$inst getOrient] ne $orient} {
+            incr misplaced
+        }
+    }
+    if {$frozen_count == 0} {
+        lappend failures "spare table $table_path: no spare cells"
+    }
+    if {$misplaced} {
+        lappend failures "$misplaced of $frozen_count tabled spare cells are missing or off their table position"
+    }
+}
+
 # REPORT
 set report [open spares.rpt w]
 puts $report "spare_clusters [dict size $clusters]"
@@ -145,6 +193,7 @@ puts $report "spare_cells [llength $spares]"
 puts $report [format "spare_area_um2 %.2f" $spare_area]
 puts $report [format "spare_share_pct %.2f" [expr {100 * $spare_area / $cell_area}]]
 puts $report [format "spare_reach_um %.2f (bound %.2f, %s)" $worst $reach_bound $worst_register]
+puts $report "spare_frozen_cells $frozen_count"
 puts $report "revision_bits $revision_bits"
 puts $report "failures [llength $failures]"
 foreach failure $failures { puts $report "  $failure" }

@@ -21,9 +21,64 @@ foreach inst [$block getInsts] {
     dict lappend bins $key [list $x $y $area]
 }
 
+# FROZEN CLUSTERS
+# A level with spare_table_places set creates the cells of its spare table where the table puts them (release 1.2's
+# clusters, where its legaliser left them), so that a new netlist moves no spare; they are locked before
+# legalisation. The bins' search then does not run, and the reach pass below adds a cluster for any register that
+# the tabled ones miss. A level with a spare table alone builds its clusters from the bins, and the spare check
+# holds every tabled cell to its table position.
+set tabled [dict create]
 set clusters {}
 set sub_pitch [expr {$spare_pitch / 4}]
+if {[info exists spare_table] && [info exists spare_table_places] && $spare_table_places} {
+    set path $::env(FLOW_DIR)/$level/$spare_table
+    set file [open $path]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    set header {cell master x_um y_um orient}
+    set seen_header 0
+    foreach line $lines {
+        if {[string match "#*" $line]} continue
+        set fields [split $line "\t"]
+        if {!$seen_header} {
+            if {$fields ne $header} { error "$path: header '$line', expected '[join $header \t]'" }
+            set seen_header 1
+            continue
+        }
+        lassign $fields name master_name x y orient
+        if {[llength $fields] != 5 || ![regexp {^spare_([0-9]+_[0-9]+)_(tie|[a-z0-9]+_[0-9]+)$} $name -> tag]} {
+            error "$path: not a spare-cell line: $line"
+        }
+        dict lappend tabled $tag [list $master_name $name $x $y $orient]
+    }
+    if {![dict size $tabled]} { error "$path: no spare cells" }
+
+    # Each tabled cluster holds the mix and the tie, and its centre is the mean of its cells' centres.
+    set expected_mix {}
+    foreach {master_name count} $spare_mix {
+        for {set index 0} {$index < $count} {incr index} { lappend expected_mix $master_name }
+    }
+    lappend expected_mix $spare_tie
+    foreach tag [lsort -dictionary [dict keys $tabled]] {
+        set cells [dict get $tabled $tag]
+        if {[lsort [lmap cell $cells { lindex $cell 0 }]] ne [lsort $expected_mix]} {
+            error "$path: cluster $tag does not hold the spare mix and its tie"
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach cell $cells {
+            lassign $cell master_name name x y orient
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} { error "$path: master $master_name is not in the libraries" }
+            set sum_x [expr {$sum_x + $x + [microns [$master getWidth]] / 2}]
+            set sum_y [expr {$sum_y + $y + [microns [$master getHeight]] / 2}]
+        }
+        lappend clusters [list $tag [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+    }
+    puts "SPARES [llength $clusters] clusters from $spare_table"
+}
 foreach key [lsort -dictionary [dict keys $bins]] {
+    if {[dict size $tabled]} break
     set points [dict get $bins $key]
     if {[llength $points] < $spare_bin_cells} continue
     set subs [dict create]
@@ -157,9 +212,20 @@ foreach cluster $clusters {
     foreach member $members {
         lassign $member master name
         set inst [odb::dbInst_create $block $master $name]
-        $inst setOrient $orient
-        $inst setLocation [dbu $x] [dbu $y]
-        $inst setPlacementStatus PLACED
+        if {[dict exists $tabled $tag]} {
+            set entry [lsearch -inline -exact -index 1 [dict get $tabled $tag] $name]
+            if {$entry eq "" || [lindex $entry 0] ne [$master getName]} {
+                error "spare table: no $name of [$master getName] in cluster $tag"
+            }
+            lassign $entry - - cell_x cell_y cell_orient
+            $inst setOrient $cell_orient
+            $inst setLocation [dbu $cell_x] [dbu $cell_y]
+            $inst setPlacementStatus LOCKED
+        } else {
+            $inst setOrient $orient
+            $inst setLocation [dbu $x] [dbu $y]
+            $inst setPlacementStatus PLACED
+        }
         set x [expr {$x + [microns [$master getWidth]]}]
         if {$master eq $tie_master && [string match *_tie $name]} {
             [$inst findITerm L] connect $tie_net
