@@ -329,3 +329,8 @@ is a plusargs entry of the top-level testbench.
      - moderate
      - ``make signoff`` runs both partition configurations before the top's, in the same build, and each top configuration names the partition report at its own clock.
      - ``levels`` lines of the release 1.3 sign-off runs
+   * - RC-6
+     - Release 1.3's top layout left 314 of its 780 pins to the pin placer, which moved them with the new netlist (the beam bus about 30 um west), and its spare clusters followed the new placement (34 against 39), although the release keeps pins and spare clusters.
+     - major
+     - Frozen pin and spare tables from release 1.2's layouts: every pin placed from its table, the top's spares created from theirs; the floorplan and spare checks fail a pin or spare off its table.
+     - ``make test-pin-table``, ``make test-spare-check``, run fp1

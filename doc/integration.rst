@@ -82,6 +82,10 @@ For the chip, release 1.3 differs from release 1.2 in these points:
   1.2. The beam bus moved most, from under the west end of ``u_part2`` to under
   the east end of ``u_part1``, around the ``clk`` pin, and within the sample
   bus some bits changed places inside their element's slot.
+- After release 1.3 the flow holds every pin and spare cell at release 1.2's
+  position (frozen tables), so the next release puts the beam bus, the sample
+  bits and the other moved pins back where release 1.2 had them. Layouts built
+  so (run fp1) are not yet released; the positions below are release 1.3's.
 - Fewer cells, less area and less power at both clocks, as the table below
   gives. Hold cells account for most of the area saved, and they are now
   almost all delay cells rather than buffers.

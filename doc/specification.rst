@@ -732,9 +732,15 @@ cells' mix and reach and the revision ties of release 1.2, and both clocks on on
 layouts built at the grade. It
 recovers three costs of release 1.2's closure: 4,339 hold buffers in each partition and 6,376 at
 the top, a top netlist synthesized against a relaxed clock, and SLVT shares of 10.8% and 5.8%.
-The pins that the design leaves to the pin placer and the spare clusters that the reach pass
-adds follow the new placement, so the top's beam bus moved about 30 um west and the top has 34
-clusters against 39.
+In release 1.3's layouts the pins that the design leaves to the pin placer and the spare
+clusters followed the new placement, so the top's beam bus moved about 30 um west and the top
+had 34 clusters against 39. The flow after release 1.3 holds both at release 1.2's positions:
+each level's pins stage places every pin from a frozen pin table, and the top creates release
+1.2's spare cells from a frozen spare table before legalisation, adding a cluster only for a
+register that they leave out of reach. The partition's own bins give release 1.2's clusters
+unchanged, and its spare check holds them to the table. The tables are written once from
+release 1.2's layouts and committed; the floorplan and spare checks fail a pin or spare cell
+off its table.
 
 We first counted every hold cell of release 1.2 by the path it serves, with the check that needs
 it and the cause read from its worst path (run hc1). Two groups are held in place by figures

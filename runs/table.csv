@@ -123,3 +123,8 @@ hc2,a427603,bf_partition,hold census,,,,,,108.2,1534,"sample 41, scan hops 142, 
 hc2,a427603,whitby_bf,hold census,,,,,,202.6,2919,"sample 1,112 and memory inputs 398 (counted apart), AXI 100, scan hops 159, partition pins 72, inside units 1,073, other 5; 1,409 outside (2,992)"
 me8,a427603,bf_partition,rehearsal signoff,,,,0,0,,,"clamp_collision rehearsal at the grade on release 1.3's layout with the so20/so21 records: SIGNOFF PASS (30 checks) with frozen 12/12, equiv 6/6, record 15/15"
 me9,a427603,bf_partition,rehearsal signoff,44.0,,,0,0,6509.4,,"clamp_collision rehearsal at 740.7 ps on release 1.3's layout: SIGNOFF PASS (30 checks) with frozen 12/12, equiv 6/6, record 15/15 (release 1.2's run me5 was killed for memory)"
+fp1,7487779,bf_partition,final,8.9,0.0,10.3,0,0,6509.4,41967,"pins from the frozen table; final netlist and DEF byte-identical to release 1.3's (so20, so21)"
+fp1,7487779,whitby_bf,final,25.9,0.0,7.1,0,0,2623.5,17259,"780 pins at release 1.2's places (314 had moved); 41 spare clusters (39 from the frozen table, 2 by reach) against 34; 3,225 hold cells, 1,500 outside the groups counted apart (aim 1,496), 119 on beam_data outputs by the estimate (CI dry run census)"
+so24,7487779,whitby_bf,signoff,97.5,0.0,6.9,0,0,2623.5,17259,"SIGNOFF FAIL at 740.7 ps: 28 passed, levels failed (partition GDS merged again, its date differs from the GDS that so20 judged); power 40.94 mW leaves the partitions out; --only levels passed with release 1.3's partition GDS"
+so25,7487779,whitby_bf,signoff,23.5,0.0,6.9,0,0,2623.5,17259,"SIGNOFF FAIL at 666.667 ps: 28 passed, levels failed as so24; power 43.65 mW leaves the partitions out; --only levels passed with release 1.3's partition GDS"
+me10,7487779,whitby_bf,rehearsal signoff,23.5,,6.9,0,0,2623.5,,"revision_02 rehearsal at the grade on fp1's top: SIGNOFF FAIL, 30 passed (frozen 11/11, equiv 6/6, record 16/16 against so25's figures), levels failed as so24; --only levels passed with release 1.3's partition GDS"
