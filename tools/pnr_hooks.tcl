@@ -9,12 +9,17 @@ proc use_extraction_rules {rules} {
     set_extraction_rules_file $rules
 }
 
-# Repair on extracted wires, then routing and extraction again, for as many rounds as pay
-proc repair_extracted_timing {setup_margin hold_margin extraction} {
-    repair_routed_timing \
-        -setup_margin $setup_margin \
-        -hold_margin $hold_margin \
-        -extract_args $extraction
+# Repair on extracted wires, then routing and extraction again, for as many rounds as pay.
+# With hold_ends "missed", hold padding goes only to ends below the hold margin. By default the repair
+# also pads ends that already meet it, keeping slack in hand.
+proc repair_extracted_timing {setup_margin hold_margin extraction {hold_ends all}} {
+    set options [list -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction]
+    if {$hold_ends eq "missed"} {
+        lappend options -hold_args {-hold_missed_only}
+    } elseif {$hold_ends ne "all"} {
+        error "repair_extracted_timing: hold_ends is all or missed, not $hold_ends"
+    }
+    repair_routed_timing {*}$options
 }
 
 # Mends the router's remaining markers and returns their count
