@@ -445,7 +445,7 @@ test-spare-check: $(BUILD)/bf_partition/final/final.odb
 # rule on final.odb starts synthesis again. CI builds them before.
 HOLD_CENSUS_MODES := func shift
 HOLD_CENSUS_CORNERS := FF SS TT
-HOLD_CENSUS_STAGES := cts/cts.v grt/grt.def drt/drt.v
+HOLD_CENSUS_STAGES := cts/cts.v grt/grt.def drt/drt.v eco/eco.def
 HOLD_CENSUS_FINAL_bf_partition ?= $(BUILD)/bf_partition/final
 HOLD_CENSUS_FINAL_whitby_bf ?= $(BUILD)/whitby_bf/final
 HOLD_CENSUS_OPTIONS_whitby_bf := --top

@@ -30,7 +30,7 @@ report_worst_slack -max
 report_worst_slack -min
 set start [clock seconds]
 use_hold_cells
-repair_extracted_timing $setup_margin $hold_margin [list -ext_model_file $platform/rcx_patterns.rules]
+repair_extracted_timing $setup_margin $hold_margin [list -ext_model_file $platform/rcx_patterns.rules] $extracted_hold_ends
 use_plain_buffers
 puts "ROUTE repair on extracted wires [expr {[clock seconds] - $start}] s"
 set violations [finish_detailed_route]

@@ -105,7 +105,7 @@ if {$repair} {
     set start [clock seconds]
     remove_fillers
     use_hold_cells
-    repair_extracted_timing $setup_target $hold_target [list -ext_model_file $platform/rcx_patterns.rules]
+    repair_extracted_timing $setup_target $hold_target [list -ext_model_file $platform/rcx_patterns.rules] $extracted_hold_ends
     use_plain_buffers
     set violations [finish_detailed_route]
     filler_placement $fill_cells

@@ -81,6 +81,7 @@ set memory_leaf_sinks_max 0              ;# every memory gets a leaf buffer of i
 set setup_margin 6                   ;# flat timing read setup 5.4 ps below the partition alone (runs so14, f6)
 set placed_hold_margin -3            ;# placement and global-route estimates read hold up to 3.4 ps off extraction
 set hold_margin 3                    ;# sign-off 0.7 ps and flat timing up to 2.3 ps below this level on extracted wires
+set extracted_hold_ends all         ;# the partition keeps release 1.3's signed-off layout
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set small_buffers {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_*}

@@ -99,6 +99,9 @@ set setup_margin 12                  ;# flat timing across both levels read 11 p
 # extracted wires and a tenth 18 ps (run int4), so before routing only ends beyond -10 ps are padded.
 set placed_hold_margin -10
 set hold_margin 3                    ;# sign-off 0.7 ps and flat timing up to 2.3 ps below this level on extracted wires
+# On extracted wires the repair padded ends that already met the margin: 119 of the beam bus outputs got a
+# delay cell at 13 ps of slack (census of the frozen-pin layout), so padding there goes only to ends that miss it.
+set extracted_hold_ends missed
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set small_buffers {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_*}
