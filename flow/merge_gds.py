@@ -53,7 +53,11 @@ def main():
             copied += 1
     print(f"merge_gds: {copied} pin shapes copied to drawing layers")
 
-    layout.write(words["out"])
+    # No dates are written, so that the same layout gives the same file and a sign-off report that names
+    # its hash still holds for a GDS merged again.
+    save = pya.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(words["out"], save)
     print(f"merge_gds: wrote {words['out']}, {len(empty)} cells without layout")
 
 
