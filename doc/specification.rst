@@ -596,7 +596,8 @@ are:
      - 3 ps
      - 3 ps
      - sign-off read hold 0.3 to 0.7 ps below the flow, and flat timing up to 2.3 ps below a
-       level alone (runs so16 to so19, f7)
+       level alone (runs so16 to so19, f7). The top pads only ends below the margin, and there
+       sign-off read one ``axi_aclk`` to ``clk`` path 7.1 ps below the flow (run sp1)
    * - ECO, setup
      - 8 ps
      - 5 ps
@@ -753,7 +754,9 @@ between flops of different clock leaves.
 The changes are:
 
 - Hold repair pads with delay cells, before routing only beyond the estimate's error, and to
-  3 ps on extracted wires (see "Timing closure").
+  3 ps on extracted wires (see "Timing closure"). At the top the repair on extracted wires pads
+  only ends below that margin, since by default it also padded ends that met it (119 beam bus
+  outputs at 13 ps). The partition keeps the default, and with it release 1.3's first layout.
 - Scan chains are stitched again after the clock tree, so that consecutive flops share a leaf
   where they can. Each chain keeps its registers, ends, length and parity, a synchroniser's
   second stage still follows its first, and the top's chains still run through the partitions

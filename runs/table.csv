@@ -128,3 +128,6 @@ fp1,7487779,whitby_bf,final,25.9,0.0,7.1,0,0,2623.5,17259,"780 pins at release 1
 so24,7487779,whitby_bf,signoff,97.5,0.0,6.9,0,0,2623.5,17259,"SIGNOFF FAIL at 740.7 ps: 28 passed, levels failed (partition GDS merged again, its date differs from the GDS that so20 judged); power 40.94 mW leaves the partitions out; --only levels passed with release 1.3's partition GDS"
 so25,7487779,whitby_bf,signoff,23.5,0.0,6.9,0,0,2623.5,17259,"SIGNOFF FAIL at 666.667 ps: 28 passed, levels failed as so24; power 43.65 mW leaves the partitions out; --only levels passed with release 1.3's partition GDS"
 me10,7487779,whitby_bf,rehearsal signoff,23.5,,6.9,0,0,2623.5,,"revision_02 rehearsal at the grade on fp1's top: SIGNOFF FAIL, 30 passed (frozen 11/11, equiv 6/6, record 16/16 against so25's figures), levels failed as so24; --only levels passed with release 1.3's partition GDS"
+fp2,8552fd6,bf_partition,final,8.9,0.0,10.3,0,0,6509.4,41967,"extracted_hold_ends all; final netlist and DEF byte-identical to release 1.3's and fp1's"
+fp2,8552fd6,whitby_bf,final,25.8,0.0,5.8,0,0,2526.6,15582,"hold padding on extracted wires only below the 3 ps margin: 51 cells at routing and 99 at the ECO stage against 1,827; 1,548 hold cells, 524 outside the groups counted apart (fp1 3,225 and 1,500); SLVT 84 cells"
+sp1,8552fd6,whitby_bf,signoff slack,21.6,,1.5,,,,,"--only slack at 666.667 ps on fp2's top: PASS 36/36; worst hold u_axi.stage[80] (axi_aclk) to u_access.write_data[80] (clk), 7.1 ps below the flow's +8.65 ps"
