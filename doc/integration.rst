@@ -26,7 +26,8 @@ grade's clock, is still signed off at both clocks.
 
 Every figure below stands in a table that names the run which gave it, as
 listed in the run table (``runs/table.csv``). The figures are those of release
-1.3 (commit a427603), from one run on a fresh clone with an empty build folder.
+1.3 (runs made at commit 05593c0), from one run on a fresh clone with an empty
+build folder.
 It built both layouts, signed off each level at both clocks and timed both
 levels flat at both clocks, then went on to the release runs, the hold census
 and the hand-off:
@@ -36,23 +37,23 @@ and the hand-off:
 
    * - run
      - what it is
-   * - so20
+   * - so26
      - sign-off of the partition at 740.7 ps, on its layout built in the same run
-   * - so21
+   * - so27
      - sign-off of the same partition layout at 666.667 ps
-   * - so22
+   * - so28
      - sign-off of the top at 740.7 ps, on the top's layout built in the same run
-   * - so23
+   * - so29
      - sign-off of the same top layout at 666.667 ps
-   * - f9
-     - flat timing across both levels at 666.667 ps, on the layouts of so20 to so23
-   * - f10
+   * - f11
+     - flat timing across both levels at 666.667 ps, on the layouts of so26 to so29
+   * - f12
      - flat timing across both levels at 740.7 ps, on the same layouts
-   * - r5
+   * - r6
      - ``signoff run --release`` on the same layouts, each level at both clocks
-   * - h6
+   * - h7
      - the hand-off views of both sets built from the same layouts and read back, the partition's LEF included
-   * - hc2
+   * - hc3
      - the hold census of both final layouts (``make hold-census``), every hold cell counted by the path that it serves
 
 Timing tables give the two clocks side by side, the specification's first.
@@ -65,7 +66,7 @@ and budgets) carry no run.
 .. image:: images/whitby_bf.png
    :width: 600
 
-The picture is the merged GDS of release 1.3's layout (runs so22 and so23),
+The picture is the merged GDS of release 1.3's layout (runs so28 and so29),
 drawn by ``flow/gds_image.py`` with the supply layers above M7 left out and the
 top's spare-cell clusters framed in cyan. The partitions stand in the middle row, each with its eight banks in two
 columns, and the focus tables in the west column.
@@ -76,21 +77,20 @@ Release 1.3
 For the chip, release 1.3 differs from release 1.2 in these points:
 
 - New layouts. Both levels were built again at the grade's clock. The outlines,
-  the macros, the supply pins, the partition's pins and the slots of the sample
-  bus are unchanged. The cells, the top's spare clusters and the top pins that
-  the flow places have moved, so their positions below replace those of release
-  1.2. The beam bus moved most, from under the west end of ``u_part2`` to under
-  the east end of ``u_part1``, around the ``clk`` pin, and within the sample
-  bus some bits changed places inside their element's slot.
-- After release 1.3 the flow holds every pin and spare cell at release 1.2's
-  position (frozen tables), so the next release puts the beam bus, the sample
-  bits and the other moved pins back where release 1.2 had them. Layouts built
-  so (run fp1) are not yet released; the positions below are release 1.3's.
+  the macros, the supply pins and every pin of both levels stand where release
+  1.2 put them, from frozen tables, and so do release 1.2's 39 spare clusters
+  at the top, with two more that the reach pass added. The cells have moved.
+- A first layout of release 1.3 (commit 61f49c4, runs so20 to so23) let the pin
+  placer move 314 top pins, the beam bus about 30 um west, and had 34 spare
+  clusters. It is withdrawn, and its positions must not be used.
 - Fewer cells, less area and less power at both clocks, as the table below
   gives. Hold cells account for most of the area saved, and they are now
   almost all delay cells rather than buffers.
-- The scan order. Every chain keeps its ports, registers, length and parity,
-  but the flops stand in a new order, which the clock stage writes (see Scan).
+- The scan order. Every chain keeps its ports, but the flops stand in a new
+  order, which the clock stage writes (see Scan). At the top, chain 2 holds
+  one register fewer and chain 3 one more than in release 1.2, so both have a
+  new length and parity, and the patterns of those two chains must follow.
+  The other chains keep their length and parity.
 - The function, the ports, the registers and the ID register's revision byte
   (``0x01``) are those of releases 1.1 and 1.2, so software cannot tell the
   releases apart.
@@ -108,50 +108,50 @@ For the chip, release 1.3 differs from release 1.2 in these points:
      - 44,787
      - 41,967
      - 20,680
-     - 16,741
-     - so16, so18 (1.2), so20, so22 (1.3)
+     - 15,582
+     - so16, so18 (1.2), so26, so28 (1.3)
    * - standard-cell area
      - 6,755.4 um2
      - 6,509.4 um2
      - 2,973.1 um2
-     - 2,583.1 um2
-     - so16, so18 (1.2), so20, so22 (1.3)
+     - 2,526.6 um2
+     - so16, so18 (1.2), so26, so28 (1.3)
    * - hold cells
      - 4,339
      - 1,534
      - 6,376
-     - 2,919
-     - hc1 (1.2), hc2 (1.3)
+     - 1,548
+     - hc1 (1.2), hc3 (1.3)
    * - hold cell area
      - 353.6 um2
      - 108.2 um2
      - 547.0 um2
-     - 202.6 um2
-     - hc1 (1.2), hc2 (1.3)
+     - 122.7 um2
+     - hc1 (1.2), hc3 (1.3)
    * - hold cells outside the groups that a locked figure holds (top's sample inputs, memory inputs)
      - 2,535
      - 739
      - 2,992
-     - 1,409
-     - hc1 (1.2), hc2 (1.3)
+     - 524
+     - hc1 (1.2), hc3 (1.3)
    * - power of the workload run at 740.7 ps
      - 84.01 mW
      - 83.48 mW
      - 379.58 mW
-     - 374.92 mW
-     - so16, so18 (1.2), so20, so22 (1.3)
+     - 374.69 mW
+     - so16, so18 (1.2), so26, so28 (1.3)
    * - power of the workload run at 666.667 ps
      - 91.00 mW
      - 90.41 mW
      - 410.54 mW
-     - 405.38 mW
-     - so17, so19 (1.2), so21, so23 (1.3)
+     - 405.12 mW
+     - so17, so19 (1.2), so27, so29 (1.3)
    * - leakage, included above
      - 1.10 mW
      - 1.08 mW
      - 0.54 mW
      - 0.53 mW
-     - so16, so18 (1.2), so20, so22 (1.3)
+     - so16, so18 (1.2), so26, so28 (1.3)
 
 The top's power includes its four partitions. Hold cells are counted in both
 modes and every corner on the final netlist, and the top's count leaves out the
@@ -199,19 +199,19 @@ Outline and placement
      - 434.592 x 213.84
      - 92,933
      - 432.432 x 211.68
-     - so22, so23
+     - so28, so29
    * - ``bf_partition``
      - 82.08 x 181.44
      - 14,893
      - 79.92 x 179.28
-     - so20, so21
+     - so26, so27
 
 Both outlines have been fixed since RTL freeze. Positions below are in um from
 the die's south-west corner. The top's macros are placed by
 ``flow/whitby_bf/macros.tcl``, and the final DEF holds them here (the DEF
 writes R0 as N and MY as FN):
 
-.. list-table:: Macros in the final DEF of the top, runs so22 and so23
+.. list-table:: Macros in the final DEF of the top, runs so28 and so29
    :header-rows: 1
 
    * - instance
@@ -272,15 +272,16 @@ Pins
 Signal pins are on M5 on the north and south edges and on M4 on the west edge.
 Each is a rectangle at the die edge, 0.024 um wide and 0.084 um deep. Pin
 centres are at least two tracks apart (0.096 um, on tracks of 0.048 um on both
-layers) and 2.16 um clear of the corners. Only ``clk`` is fixed by hand. The
-flow places every other pin within its edge or range, and the bits of a bus
-stand in the flow's order rather than in bit order, so each pin's position is
-read from the final DEF (``build/whitby_bf/final/final.def``) or the block's
-LEF. The positions below move whenever the top is placed again. The flow keeps
-the pins that it places two tracks apart from each other but not from the
-hand-placed ``clk``, so ``beam_data[112]`` stands on the track next to it.
+layers) and 2.16 um clear of the corners. Every pin stands where release 1.2
+put it, from the frozen table ``flow/whitby_bf/pin_positions.tsv``, and the
+floorplan check fails a layout with a pin off that table. Within a bus the
+bits stand in the order that release 1.2's pin placer chose rather than in bit
+order, so each pin's position is read from the table, the final DEF
+(``build/whitby_bf/final/final.def``) or the block's LEF. Release 1.3's first
+layout (runs so22 and so23) had 314 pins elsewhere, the beam bus about 30 um
+west; those positions are withdrawn.
 
-.. list-table:: Top pins in the final DEF of runs so22 and so23, by edge from west to east and from south to north
+.. list-table:: Top pins in the final DEF of runs so28 and so29, by edge from west to east and from south to north
    :header-rows: 1
 
    * - edge, layer
@@ -288,7 +289,7 @@ hand-placed ``clk``, so ``beam_data[112]`` stands on the track next to it.
      - pins
      - order
    * - north, M5 (x)
-     - 66.300
+     - 61.308
      - ``smp_valid``
      -
    * - north, M5 (x)
@@ -296,17 +297,17 @@ hand-placed ``clk``, so ``beam_data[112]`` stands on the track next to it.
      - ``smp_data[511:0]``
      - element e (bits 16e+15:16e) over its partition, elements 0 to 31 from west to east
    * - south, M5 (x)
-     - 226.524
-     - ``beam_valid``
-     - south of the east end of ``u_part1``
-   * - south, M5 (x)
-     - 229.596 to 253.692
-     - ``beam_data[127:0]``, with ``clk`` among them (109 bits west of it and 19 east)
-     - flow's order, south of the east end of ``u_part1`` and of the channel east of it
-   * - south, M5 (x)
      - 250.764
      - ``clk``
-     - fixed, midway between ``u_part1`` and ``u_part2``, one track (0.048 um) from ``beam_data[112]``
+     - fixed, midway between ``u_part1`` and ``u_part2``
+   * - south, M5 (x)
+     - 257.052
+     - ``beam_valid``
+     - south of the west end of ``u_part2``
+   * - south, M5 (x)
+     - 261.948 to 287.196
+     - ``beam_data[127:0]``
+     - flow's order, south of the west end of ``u_part2``
    * - west, M4 (y)
      - 2.172
      - ``scan_in[8]``
@@ -316,33 +317,33 @@ hand-placed ``clk``, so ``beam_data[112]`` stands on the track next to it.
      - ``scan_in[7:2]``
      - 7 to 2 from the south
    * - west, M4 (y)
-     - 33.180
+     - 39.900
      - ``scan_out[8]``
      -
    * - west, M4 (y)
-     - 43.068
+     - 41.148
      - ``rst_n``
      -
    * - west, M4 (y)
-     - 43.164
-     - ``scan_en``
-     -
-   * - west, M4 (y)
-     - 44.412
+     - 44.220
      - ``s_axi_rresp[0]``
      -
    * - west, M4 (y)
-     - 50.268
+     - 45.084
+     - ``scan_en``
+     -
+   * - west, M4 (y)
+     - 53.340
      - ``test_mode``
      -
    * - west, M4 (y)
-     - 82.812 to 124.476
-     - the other 113 ``s_axi_*`` pins, ``axi_aresetn`` (106.524) and ``axi_aclk`` (114.012)
+     - 74.748 to 128.412
+     - the other 113 ``s_axi_*`` pins, ``axi_aresetn`` (120.828) and ``axi_aclk`` (122.940)
      - flow's order
    * - west, M4 (y)
      - 127.644 to 130.716
      - ``scan_out[7:0]``
-     - 1, 3, 2, 4, 7, 0, 6, 5 from the south
+     - 1, 3, 2, 4, 7, 0, 6, 5 from the south, with eight ``s_axi_wdata`` pins (127.740 to 128.412) between 1 and 3
    * - west, M4 (y)
      - 205.020 to 205.116
      - ``scan_in[1:0]``
@@ -353,7 +354,7 @@ over the partition that serves it. Element 8p+s of partition p has the slot from
 x0 + 10.26s + 0.1 to x0 + 10.26(s+1) - 0.1 um, where x0 is the partition's west
 edge.
 
-.. list-table:: Sample pins in the final DEF of runs so22 and so23, all 512 in their element's slot
+.. list-table:: Sample pins in the final DEF of runs so28 and so29, all 512 in their element's slot
    :header-rows: 1
 
    * - partition
@@ -381,9 +382,9 @@ Budgets
 -------
 
 Port budgets count from the mean clock arrival at the registers of the
-level, which the SDC takes from the layout at hand. Flat timing finds the port
-registers within 25 ps of that mean, though sign-off reads more at the top (see
-Clocks). Each budget is the time left to the
+level, which the SDC takes from the layout at hand. Flat timing and sign-off
+both find the port registers within 25 ps of that mean (see Clocks). Each
+budget is the time left to the
 outside of the subsystem. The limits marked as the specification's
 are locked in sign-off, and the others are the project's.
 
@@ -461,12 +462,14 @@ the 100 ps of chains 0 to 7. That entry is 740 ps in the configuration at the
 specification's clock and 665 ps in the grade's, 0.97 ps less than the SDC
 gives.
 
-Inside the subsystem, the worst setup path at sign-off runs from the sample bus
-(``smp_data[372]``) into its capture register, as in release 1.2, which is
-where the sample bus has least to spare on our side. In release 1.1 it ran from
-``smp_valid`` into the clock gate of the capture registers, which now opens in
-every cycle that can accept a beat, whatever ``smp_valid`` is (specification,
-section Speed grade 1.5 GHz). Hold does not depend on the period, and the runs
+Inside the subsystem, the worst setup path at sign-off now runs between two of
+the top's own registers (``u_status.frame[12]`` to
+``gen_schedule[2].u_schedule.exact``). In release 1.2 it ran from the sample
+bus into its capture register. The sample bus has least to spare from
+``smp_valid`` into ``u_capture.holdoff[1]``, at sign-off and in flat timing
+alike. In release 1.1 the worst path ran from ``smp_valid`` into the clock gate
+of the capture registers, which now opens in every cycle that can accept a
+beat, whatever ``smp_valid`` is (specification, section Speed grade 1.5 GHz). Hold does not depend on the period, and the runs
 at both clocks read the same hold slacks.
 
 .. list-table:: Margins left inside the subsystem
@@ -477,61 +480,66 @@ at both clocks read the same hold slacks.
      - slack at 666.667 ps
      - corner
      - runs
-   * - inputs on ``clk``, setup (``smp_data[372]`` to ``u_capture.beat_data[372]``), sign-off
-     - +100.8 ps
-     - +26.7 ps
+   * - top, setup (``u_status.frame[12]`` to ``gen_schedule[2].u_schedule.exact``), sign-off
+     - +95.6 ps
+     - +21.6 ps
      - SS
-     - so22, so23
-   * - inputs on ``clk``, setup (``u_capture.beat_data[378]``), flat
-     - +111.7 ps
-     - +37.7 ps
+     - so28, so29
+   * - inputs on ``clk``, setup (``smp_valid`` to ``u_capture.holdoff[1]``), sign-off
+     - +119.9 ps
+     - +45.9 ps
      - SS
-     - f10, f9
+     - so28, so29
+   * - inputs on ``clk``, setup (``u_capture.holdoff[1]``), flat
+     - +125.0 ps
+     - +51.0 ps
+     - SS
+     - f12, f11
    * - inputs on ``axi_aclk``, setup (``axi_aresetn`` to ``u_axi_reset.first_n``)
-     - +161.6 ps
-     - +87.5 ps
+     - +175.7 ps
+     - +101.7 ps
      - SS
-     - f10, f9
-   * - outputs on ``clk``, setup (``beam_data[24]``)
-     - +187.0 ps
-     - +112.9 ps
+     - f12, f11
+   * - outputs on ``clk``, setup (``beam_valid``)
+     - +177.8 ps
+     - +103.8 ps
      - SS
-     - f10, f9
+     - f12, f11
    * - outputs on ``axi_aclk``, setup (``scan_out[8]``)
-     - +393.4 ps
-     - +319.4 ps
+     - +414.1 ps
+     - +340.1 ps
      - SS
-     - f10, f9
-   * - inputs on ``clk``, hold
-     - +19.8 ps
-     - +19.8 ps
+     - f12, f11
+   * - inputs on ``clk``, hold (``u_capture.beat_data[27]``)
+     - +2.7 ps
+     - +2.7 ps
      - FF
-     - f10, f9
+     - f12, f11
    * - inputs on ``axi_aclk``, hold
-     - +12.9 ps
-     - +12.9 ps
+     - +6.0 ps
+     - +6.0 ps
      - FF
-     - f10, f9
+     - f12, f11
    * - outputs on ``clk``, hold
-     - +24.6 ps
-     - +24.6 ps
+     - +16.1 ps
+     - +16.1 ps
      - FF
-     - f10, f9
+     - f12, f11
    * - outputs on ``axi_aclk``, hold
-     - +36.4 ps
-     - +36.4 ps
+     - +45.8 ps
+     - +45.8 ps
      - FF
-     - f10, f9
-   * - whole subsystem, setup (``g_lane[1].u_lane.u_rotator.qc_low[16]``, in ``u_part1`` at 740.7 ps and ``u_part2`` at 666.667 ps)
+     - f12, f11
+   * - whole subsystem, setup (``g_lane[1].u_lane.u_rotator.qc_low[16]``, in ``u_part1`` at 740.7 ps and ``u_part0`` at 666.667 ps)
      - +83.0 ps
      - +9.0 ps
      - SS
-     - f10, f9
-   * - whole subsystem, hold
-     - +7.5 ps
-     - +7.5 ps
+     - f12, f11
+   * - whole subsystem, hold (the sample bus input above)
+     - +2.7 ps
+     - +2.7 ps
      - FF
-     - f10, f9
+     - f12, f11
 
 Flat timing times the related inputs of a gate one at a time, as sign-off does,
 since release 1.3. With the router's own model of inputs that switch together,
@@ -562,55 +570,55 @@ level's registers.
      - limit
      - runs
    * - ``clk`` insertion (34,251 flops and 36 SRAM clock pins)
-     - 356.2 to 416.0 ps, mean 369.5
-     - 219.9 to 268.1 ps, mean 231.4
+     - 326.2 to 375.4 ps, mean 340.1
+     - 195.4 to 243.1 ps, mean 211.1
      - at most 650 ps
-     - f10, f9
+     - f12, f11
    * - ``clk`` skew
-     - 59.8 ps
-     - 48.2 ps
+     - 49.1 ps
+     - 47.7 ps
      - at most 120 ps
-     - f10, f9
+     - f12, f11
    * - ``axi_aclk`` insertion (462 flops)
-     - 379.0 to 391.5 ps, mean 387.5
-     - 227.7 to 236.0 ps, mean 232.7
+     - 353.9 to 359.2 ps, mean 356.7
+     - 210.4 to 218.5 ps, mean 214.1
      - at most 650 ps
-     - f10, f9
+     - f12, f11
    * - ``axi_aclk`` skew
-     - 12.4 ps
-     - 8.3 ps
+     - 5.2 ps
+     - 8.1 ps
      - at most 120 ps
-     - f10, f9
+     - f12, f11
    * - ``clk`` mean at the top's registers
-     - 378.7 ps
-     - 235.9 ps
+     - 343.7 ps
+     - 214.0 ps
      -
-     - f10, f9
+     - f12, f11
    * - spread of the top's 654 ``clk`` port registers
-     - 22.5 ps
-     - 14.8 ps
+     - 16.0 ps
+     - 12.3 ps
      - within 25 ps
-     - f10, f9
+     - f12, f11
    * - ``clk`` mean at each partition's registers
-     - 364.4 to 372.8 ps
-     - 229.1 to 233.9 ps
+     - 334.2 to 344.8 ps
+     - 204.6 to 215.5 ps
      -
-     - f10, f9
+     - f12, f11
    * - spread of each partition's 255 to 257 port registers
      - 9.1 ps
      - 9.2 ps
      - within 25 ps
-     - f10, f9
+     - f12, f11
    * - ``axi_aclk`` mean at the top's registers
-     - 387.5 ps
-     - 232.7 ps
+     - 356.7 ps
+     - 214.1 ps
      -
-     - f10, f9
+     - f12, f11
    * - spread of the top's 99 ``axi_aclk`` port registers
-     - 8.5 ps
-     - 5.0 ps
+     - 2.6 ps
+     - 4.4 ps
      - within 25 ps
-     - f10, f9
+     - f12, f11
 
 The insertion splits between the levels as the final stage of each level
 reports it:
@@ -623,31 +631,31 @@ reports it:
      - FF
      - run
    * - top pin to the four partition clock pins
-     - 200.4 to 208.4 ps
-     - 126.0 to 130.7 ps
-     - so22, so23
+     - 169.9 to 180.3 ps
+     - 101.4 to 112.2 ps
+     - so28, so29
    * - partition clock pin to its registers
      - 173.4 to 192.2 ps (skew 18.8 ps)
      - 101.1 to 119.3 ps
-     - so20, so21
+     - so26, so27
    * - partition clock pin to its eight banks
      - 176.9 to 192.6 ps
      - 105.4 to 118.8 ps
-     - so20, so21
+     - so26, so27
    * - top pin to the top's own registers
-     - 356.2 to 396.0 ps (skew 39.8 ps)
-     - 226.0 to 251.4 ps
-     - so22, so23
+     - 327.7 to 358.5 ps (skew 30.8 ps)
+     - 202.6 to 228.6 ps
+     - so28, so29
    * - top pin to the focus tables
-     - 398.5 to 416.0 ps
-     - 249.4 to 268.1 ps
-     - so22, so23
+     - 359.3 to 375.4 ps
+     - 228.7 to 243.1 ps
+     - so28, so29
 
 The specification's clocking plan gave 200 ps to the top and 350 ps to the
-partition. At SS the partition pins see the edge a few picoseconds after the
-200 ps of that plan, and the partition's own tree stays well inside its 350 ps.
-The partitions' registers see the edge ahead of the top's registers at SS
-(compare the means in the flat timing table).
+partition. At SS the partition pins see the edge inside the 200 ps of that
+plan, and the partition's own tree stays well inside its 350 ps. At SS the
+means of the four partitions' registers lie on both sides of the mean at the
+top's registers (flat timing table).
 
 Sign-off measures each level alone, and at the top it times each partition by
 its Liberty view, so the top's figures cover its own registers. The runs at
@@ -664,42 +672,42 @@ follow the period:
      - runs
    * - ``clk`` mean arrival at SS, TT, FF
      - 180.5, 135.2, 110.1 ps
-     - 383.1, 291.2, 239.7 ps
+     - 349.9, 266.3, 219.6 ps
      -
-     - so20, so21, so22, so23
+     - so26, so27, so28, so29
    * - ``axi_aclk`` mean arrival at SS, TT, FF
      -
-     - 385.8, 287.3, 232.0 ps
+     - 355.6, 264.8, 213.7 ps
      -
-     - so22, so23
+     - so28, so29
    * - skew
      - 18.7 ps
-     - 41.8 ps
+     - 28.7 ps
      -
-     - so20, so21, so22, so23
+     - so26, so27, so28, so29
    * - port registers about the mean, ``clk``, SS
      - 9.3 ps
-     - 26.1 ps
+     - 16.6 ps
      - 37.0 ps, 33.3 ps (5% of the period)
-     - so20, so21, so22, so23
+     - so26, so27, so28, so29
    * - port registers about the mean, ``axi_aclk``, SS
      -
-     - 8.6 ps
+     - 2.4 ps
      - 74.1 ps, 66.7 ps (5% of the period)
-     - so22, so23
+     - so28, so29
    * - clock slew at TT
      - 33.2 ps
-     - 32.2 ps
+     - 30.2 ps
      - 60 ps, 60 ps
-     - so20, so21, so22, so23
+     - so26, so27, so28, so29
 
 At the top, sign-off finds the farthest ``clk`` port register
-(``u_capture.beat_data[390]``) further ahead of the mean at SS than the 25 ps
-that the specification allows port registers, though within sign-off's own
-limit of 5% of the period. Flat timing finds the same registers within 25 ps of
-their mean at SS and FF, and its mean at the top's registers at SS is earlier
-than sign-off's (compare the two tables). In release 1.2 the two means nearly
-agreed. We have not traced which pins each of them takes in.
+(``u_capture.beat_data[289]``) 16.6 ps ahead of the mean at SS, within the
+25 ps that the specification allows port registers and within sign-off's own
+limit of 5% of the period. Flat timing finds the same registers within 16.0 ps
+of their mean at SS and 12.3 ps at FF. Its mean at the top's registers at SS is
+earlier than sign-off's (compare the two tables). In release 1.2 the two means
+nearly agreed. We have not traced which pins each of them takes in.
 
 Alignment of ``axi_aclk`` to ``clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -718,15 +726,15 @@ clocks:
      - FF
      - runs
    * - at the top's registers, flat timing
-     - +8.8 ps
+     - +13.0 ps
      -
-     - -3.2 ps
-     - f10, f9
+     - +0.1 ps
+     - f12, f11
    * - at the top's registers, sign-off
-     - +2.6 ps
-     - -3.9 ps
-     - -7.7 ps
-     - so22, so23
+     - +5.7 ps
+     - -1.5 ps
+     - -5.9 ps
+     - so28, so29
 
 Every timing run drives the two pins with the same edge at the same instant.
 We have not measured how much skew between the ``clk`` and ``axi_aclk`` pins
@@ -762,7 +770,7 @@ The supply pins are VDD and VSS on M9, 80 straps each, 1.6 um wide and running
 north to south from y = 1.071 to 212.769 um. A VSS and a VDD strap form a pair
 1.1 um apart, and the pairs repeat every 5.4 um, with VSS centred at
 x = 3.08 + 5.4k um and VDD at x = 5.78 + 5.4k um for k = 0 to 79 (final DEF,
-runs so22 and so23). The chip's grid connects to these straps. No signal is routed on M8
+runs so28 and so29). The chip's grid connects to these straps. No signal is routed on M8
 or M9.
 
 .. list-table:: Top grid, from ``flow/whitby_bf/settings.tcl`` and ``flow/whitby_bf/pdn.tcl``
@@ -827,7 +835,7 @@ A partition has M1 and M2 rails every 0.54 um, M5 straps as at the top, and
 M6 straps (0.288 um, 0.096 um apart, every 5.4 um) that are its supply pins.
 There are 34 VDD and 34 VSS pins running east to west from x = 1.08 to 81.0 um,
 with VSS centred at y = 1.593 + 5.4k um and VDD at y = 1.977 + 5.4k um in the
-partition (abstract LEF of runs so20 and so21, read back in run h6). Sign-off feeds each
+partition (abstract LEF of runs so26 and so27, read back in run h7). Sign-off feeds each
 partition pin at its middle, so the top grid puts an M7 pair on the middle of
 every pin and an M8
 pair over every pin row.
@@ -854,28 +862,28 @@ figures.
      - 0.72% (5.05 mV)
      - bank ``g_bank[5]``
      - 1%
-     - so20
+     - so26
    * - ``bf_partition``
      - 666.667 ps
      - 0.75% (5.26 mV)
      - 0.77% (5.38 mV)
      - bank ``g_bank[5]``
      - 1%
-     - so21
+     - so27
    * - ``whitby_bf``
      - 740.7 ps
      - 0.80% (5.60 mV)
      - 0.83% (5.84 mV)
      - over ``u_part3`` (VDD) and ``u_part2`` (VSS)
      - 1%
-     - so22
+     - so28
    * - ``whitby_bf``
      - 666.667 ps
      - 0.87% (6.07 mV)
      - 0.90% (6.32 mV)
      - over ``u_part3`` (VDD) and ``u_part2`` (VSS)
      - 1%
-     - so23
+     - so29
 
 At each clock, the worst drops of the two levels add to less than the 2%, and
 as they lie in different places, their sum is a bound. The drop at the grade
@@ -893,25 +901,25 @@ delays, so glitch power is left out.
    :header-rows: 1
 
    * - share
-     - partition, 740.7 ps, so20
-     - partition, 666.667 ps, so21
-     - top, 740.7 ps, so22
-     - top, 666.667 ps, so23
+     - partition, 740.7 ps, so26
+     - partition, 666.667 ps, so27
+     - top, 740.7 ps, so28
+     - top, 666.667 ps, so29
    * - clock network
      - 4.62 mW
      - 5.13 mW
-     - 2.76 mW
-     - 3.06 mW
+     - 2.69 mW
+     - 2.99 mW
    * - registers
      - 16.50 mW
      - 18.33 mW
-     - 4.96 mW
-     - 5.51 mW
+     - 4.93 mW
+     - 5.48 mW
    * - other logic
      - 12.08 mW
      - 13.41 mW
-     - 2.19 mW
-     - 2.43 mW
+     - 2.05 mW
+     - 2.28 mW
    * - macros
      - 50.28 mW (eight banks)
      - 53.53 mW (eight banks)
@@ -925,8 +933,8 @@ delays, so glitch power is left out.
    * - total
      - 83.48 mW
      - 90.41 mW
-     - 374.92 mW
-     - 405.38 mW
+     - 374.69 mW
+     - 405.12 mW
    * - supply current at the typical 0.70 V, derived from the total and not measured
      -
      -
@@ -977,16 +985,16 @@ frame. The rules are in the specification (sections Resets and Schedules):
      - ``clk``
      - 8 ``clk`` cycles
      - ``u_core_reset.first_n``
-     - 186 ps
-     - +123.7 ps, +49.7 ps
-     - so22, so23
+     - 142 ps
+     - +196.7 ps, +122.6 ps
+     - so28, so29
    * - ``axi_aresetn``
      - ``axi_aclk``
      - 4 ``axi_aclk`` cycles
      - ``u_axi_reset.first_n``
-     - 140 ps
-     - +164.1 ps, +90.1 ps
-     - so22, so23
+     - 159 ps
+     - +178.3 ps, +104.3 ps
+     - so28, so29
 
 The functional SDC bounds the wire from each reset pin to its first stage to
 one ``clk`` period and gives the reset pins no hold check, since the
@@ -1020,7 +1028,7 @@ Every scan flop passes QN to the next scan input, so a chain of odd parity
 (flops plus inverters) gives at ``scan_out`` the complement of the bits shifted
 in.
 
-.. list-table:: Chains of the final netlists, scan shift check in the run of so20 to so23
+.. list-table:: Chains of the final netlists, scan shift check in the run of so26 to so29
    :header-rows: 1
 
    * - top chain
@@ -1047,17 +1055,17 @@ in.
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - 4 x 964
-     - 428
-     - 4,284
-     - 0
-     - 1,024
+     - 427
+     - 4,283
+     - 1
+     - 1,026
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 4 x 963
-     - 427
-     - 4,279
-     - 1
-     - 1,034
+     - 428
+     - 4,280
+     - 0
+     - 1,032
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - 4 x 964
@@ -1095,8 +1103,14 @@ in.
      - 8,668
 
 A partition's even chains hold 964 flops (parity 0) and its odd chains 963
-(parity 1). Release 1.3 keeps every chain's ports, registers, length and parity,
-and the top's chains still pass through the four partitions first.
+(parity 1). Release 1.3 keeps every chain's ports, and the top's chains still
+pass through the four partitions first. The top's chain 2 now holds one of the
+top's registers fewer than in release 1.2 and chain 3 one more, so chain 2 has
+parity 1 and chain 3 parity 0. The stitch after placement gives each chain a
+band of 427 or 428 of the top's 3,419 ``clk`` registers, in the order of the
+``scan_in`` pins from south to north, and chains 2 and 3 now take each other's
+band size. Why the order differs from release 1.2's with the pins at release
+1.2's places was not traced. The other chains keep their length and parity.
 
 The order of the flops within a chain is new in release 1.3. The stitch stage
 after placement still writes a first order to
@@ -1120,20 +1134,20 @@ found no mismatch on any chain of either level.
      - runs
    * - hops between consecutive flops on one clock leaf, final order (as stitched after placement)
      - 7,436 of 7,700 (5,597)
-     - 3,621 of 3,872 (2,671)
-     - the run of so20 to so23, clock stage
+     - 3,596 of 3,872 (2,528)
+     - the run of so26 to so29, clock stage
    * - bits checked on each chain
      - 1,024 to 1,026
      - as in the chains table
-     - the run of so20 to so23
+     - the run of so26 to so29
    * - setup at SS, shift mode (sign-off, the same at both clocks)
      - +6.75 ns
-     - +6.20 ns
-     - so20, so21, so22, so23
+     - +6.25 ns
+     - so26, so27, so28, so29
    * - hold at FF, shift mode (sign-off, the same at both clocks)
      - +10.0 ps
-     - +7.0 ps
-     - so20, so21, so22, so23
+     - +1.5 ps
+     - so26, so27, so28, so29
 
 No test patterns or fault coverage have been produced, and there is no
 constraint for the capture mode. Equivalence of the netlists with the RTL is
@@ -1145,8 +1159,8 @@ Partition abstract
 ``make abstract-bf_partition`` writes the partition's LEF and one Liberty view
 per corner (SS, TT, FF) from the final, routed partition (``flow/abstract.tcl``).
 The views in use were written at the build's clock, 666.667 ps, from the
-partition's layout of runs so20 and so21, and the top was built with them and
-signed off with them at both clocks (runs so22 and so23). The hand-off writes
+partition's layout of runs so26 and so27, and the top was built with them and
+signed off with them at both clocks (runs so28 and so29). The hand-off writes
 the partition's views again for each set at the set's clock (see Handoff
 views).
 
@@ -1179,7 +1193,7 @@ arrival at its registers (sign-off clock figures). In shift, every port has
      - 400.0 / 0 ps
      - 266.7 ps
 
-.. list-table:: Partition pins in the abstract LEF of runs so20 and so21, by edge from west to east and from south to north
+.. list-table:: Partition pins in the abstract LEF of runs so26 and so27, by edge from west to east and from south to north
    :header-rows: 1
 
    * - edge, layer
@@ -1268,28 +1282,29 @@ nearest cluster:
      - 1.90%
      - 16.05 um
      - 20 um
-     - so20, so21
+     - so26, so27
    * - ``whitby_bf``
-     - 34
-     - 510
-     - 52.55 um2
-     - 2.03%
-     - 29.40 um
+     - 41
+     - 615
+     - 63.36 um2
+     - 2.51%
+     - 27.19 um
      - 35 um
-     - so22, so23
+     - so28, so29
 
-The subsystem holds 5,310 spare cells in all, 1,200 in each partition and 510
-at the top. The top has five clusters fewer than in release 1.2. Its cells were
-placed again, one bin fewer holds enough cells for a cluster (33 against 34),
-and placement added one further cluster for a distant register instead of five
-(place stage, in the runs of so18 and so22).
+The subsystem holds 1,200 spare cells in each partition and 615 at the top. The
+top keeps release 1.2's 39 clusters, which placement reads from a frozen table,
+and the reach pass of placement added two more for distant registers (clusters
+056_003 and 023_003, for registers 37.5 um and 31.3 um from the nearest
+cluster), so the top has 41 clusters (place stage, in the run of so28 and
+so29).
 
 The ID register reads ``0x574246`` in bits 31 to 8 and the revision in bits 7
 to 0, ``0x01`` in releases 1.1 to 1.3 (Whitby-BF interface). Each of the eight revision
 bits has a tie-high and a tie-low cell side by side at the top
 (``u_axi.u_revision.g_bit[n].u_high`` and ``u_low``), and only the cell that
 gives the bit's value drives the read logic. The final stage of the top found
-the eight pairs with one cell of each connected (runs so22 and so23). A revision moves
+the eight pairs with one cell of each connected (runs so28 and so29). A revision moves
 each changed bit's net to the other cell of its pair, so software can tell a
 block changed in metal from the original by reading ID. Such a change alters
 the block's GDS, netlists and parasitics but leaves the outline and every cell
@@ -1331,15 +1346,15 @@ estimates:
    * - DRC windows checked
      - 36 of 171
      - 194 of 968
-     - so20, so21, so22, so23
+     - so26, so27, so28, so29
    * - rules with markers that stock blocks break too, not judged
      - 11
-     - 14
-     - so20, so21, so22, so23
+     - 15
+     - so26, so27, so28, so29
    * - extracted wire capacitance, every corner
      - 31.88 pF
-     - 29.81 pF
-     - so20, so21, so22, so23
+     - 29.42 pF
+     - so26, so27, so28, so29
 
 Not measured: the skew between the ``clk`` and ``axi_aclk`` pins that the
 crossing tolerates, dynamic IR drop, the chip's drop down to the M9 straps,
@@ -1396,7 +1411,7 @@ obstructions with that layout and with the abstract held in the top's database.
 The reports are in ``build/handoff/<set>/check``. Each view, what it contains
 and where its figures come from is listed in the record of run h1.
 
-Both sets passed the read-back in every mode and corner (run h6). Hold does not
+Both sets passed the read-back in every mode and corner (run h7). Hold does not
 depend on the period, and the LEF checks read the same layout in both sets:
 
 .. list-table:: Hand-off read-back
@@ -1407,22 +1422,22 @@ depend on the period, and the LEF checks read the same layout in both sets:
      - set ``grade`` (666.667 ps)
      - run
    * - least port slack, netlists flat, setup at SS
-     - +101.6 ps (sample bus)
-     - +27.6 ps (sample bus)
-     - h6
+     - +121.5 ps (sample bus)
+     - +47.4 ps (sample bus)
+     - h7
    * - least port slack, netlists flat, hold at FF
-     - +6.3 ps (beam bus outputs)
-     - +6.3 ps (beam bus outputs)
-     - h6
+     - +5.9 ps (sample bus, beam bus outputs and AXI4-Lite inputs)
+     - +5.9 ps (sample bus, beam bus outputs and AXI4-Lite inputs)
+     - h7
    * - Liberty view against the flat netlists, largest difference (the check allows 5 ps)
-     - 2.0 ps at SS, ``scan_in`` on ``clk``
-     - 2.0 ps at SS, ``scan_in`` on ``clk``
-     - h6
+     - 1.6 ps at SS, ``scan_in`` on ``clk``
+     - 1.6 ps at SS, ``scan_in`` on ``clk``
+     - h7
    * - partition LEF: outline, pins and supply pins against the final layout and the top's abstract
      - equal: 82.08 x 181.44 um, 263 pins in 329 shapes, 34 VDD and 34 VSS pins on M6
      - equal, as in the set ``spec``
-     - h6
+     - h7
    * - partition LEF: obstructions
      - the whole outline on M1 to M6 and the six Vt layers, the layers that the layout occupies
      - as in the set ``spec``
-     - h6
+     - h7

@@ -733,9 +733,10 @@ cells' mix and reach and the revision ties of release 1.2, and both clocks on on
 layouts built at the grade. It
 recovers three costs of release 1.2's closure: 4,339 hold buffers in each partition and 6,376 at
 the top, a top netlist synthesized against a relaxed clock, and SLVT shares of 10.8% and 5.8%.
-In release 1.3's layouts the pins that the design leaves to the pin placer and the spare
+In a first build of release 1.3 the pins that the design left to the pin placer and the spare
 clusters followed the new placement, so the top's beam bus moved about 30 um west and the top
-had 34 clusters against 39. The flow after release 1.3 holds both at release 1.2's positions:
+had 34 clusters against 39. That build is withdrawn, and the flow holds both at release 1.2's
+positions:
 each level's pins stage places every pin from a frozen pin table, and the top creates release
 1.2's spare cells from a frozen spare table before legalisation, adding a cluster only for a
 register that they leave out of reach. The partition's own bins give release 1.2's clusters

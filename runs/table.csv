@@ -131,3 +131,12 @@ me10,7487779,whitby_bf,rehearsal signoff,23.5,,6.9,0,0,2623.5,,"revision_02 rehe
 fp2,8552fd6,bf_partition,final,8.9,0.0,10.3,0,0,6509.4,41967,"extracted_hold_ends all; final netlist and DEF byte-identical to release 1.3's and fp1's"
 fp2,8552fd6,whitby_bf,final,25.8,0.0,5.8,0,0,2526.6,15582,"hold padding on extracted wires only below the 3 ps margin: 51 cells at routing and 99 at the ECO stage against 1,827; 1,548 hold cells, 524 outside the groups counted apart (fp1 3,225 and 1,500); SLVT 84 cells"
 sp1,8552fd6,whitby_bf,signoff slack,21.6,,1.5,,,,,"--only slack at 666.667 ps on fp2's top: PASS 36/36; worst hold u_axi.stage[80] (axi_aclk) to u_access.write_data[80] (clk), 7.1 ps below the flow's +8.65 ps"
+so26,05593c0,bf_partition,signoff,44.0,0.0,10.0,0,0,6509.4,41967,"SIGNOFF PASS (28 checks) at 740.7 ps from a fresh clone; layout byte-identical to so20's; power 83.48 mW, IR 0.72%, clock slew 33.2 ps, goals pass"
+so27,05593c0,bf_partition,signoff,13.6,0.0,10.0,0,0,6509.4,41967,"SIGNOFF PASS (28 checks) at 666.667 ps; power 90.41 mW, IR 0.77%"
+so28,05593c0,whitby_bf,signoff,95.6,0.0,1.5,0,0,2526.6,15582,"SIGNOFF PASS (29 checks with levels naming so26) at 740.7 ps; pins and spares at release 1.2's places; power 374.69 mW with the partitions, IR 0.83%; port registers 16.6 ps from the mean; worst hold axi_aclk to clk"
+so29,05593c0,whitby_bf,signoff,21.6,0.0,1.5,0,0,2526.6,15582,"SIGNOFF PASS (29 checks with levels naming so27) at 666.667 ps; power 405.12 mW, IR 0.90%"
+f11,05593c0,both levels flat,final,9.0,0.0,2.7,,,,,"flat timing at 666.667 ps: SS setup +9.0 ps, FF hold +2.7 ps (sample inputs); clk insertion 326.2 to 375.4 ps at SS, skew 49.1 ps; 5,398 unannotated drivers, none loaded"
+f12,05593c0,both levels flat,final,83.0,0.0,2.7,,,,,"flat timing at 740.7 ps on the same layouts; top clk port registers 16.0 ps from the mean at SS"
+h7,05593c0,whitby_bf,handoff,,,,,,,,"make handoff handoff-check, both sets: every mode and corner PASS, GDS and LEF PASS"
+hc3,05593c0,bf_partition,hold census,,,,,,108.2,1534,"the same layout as hc2: 739 outside the groups counted apart (release 1.2: 2,535)"
+hc3,05593c0,whitby_bf,hold census,,,,,,122.7,1548,"sample 553 and memory inputs 471 (counted apart), AXI 62, scan hops 98, partition pins 0, inside units 360, other 4; 524 outside (2,992)"
