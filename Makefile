@@ -115,7 +115,7 @@ $(call stage,$(1),pins,macros,flow/pins.tcl,flow/$(1)/pin_positions.tsv)
 $(call stage,$(1),pdn,pins,flow/pdn.tcl)
 $(call stage,$(1),scan,pdn,flow/scan_swap.tcl)
 $(call stage,$(1),place,scan,flow/place.tcl,$(call sdc,$(1)) flow/spares.tcl flow/spare_check.tcl flow/$(1)/spare_cells.tsv)
-$(call stage,$(1),stitch,place,flow/scan_stitch.tcl,$(call sdc,$(1)) flow/scan_common.tcl)
+$(call stage,$(1),stitch,place,flow/scan_stitch.tcl,$(call sdc,$(1)) flow/scan_common.tcl flow/$(1)/scan_chains.tsv)
 $(call stage,$(1),cts,stitch,flow/cts.tcl,$(call sdc,$(1)) flow/clock_figures.tcl flow/scan_common.tcl flow/scan_restitch.tcl)
 $(call stage,$(1),grt,cts,flow/grt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
 $(call stage,$(1),drt,grt,flow/drt.tcl,$(call sdc,$(1)) flow/clock_figures.tcl)
@@ -356,7 +356,7 @@ function: function-bf_partition function-whitby_bf
 ci: model-test cases-check bank-latency function final-bf_partition final-whitby_bf check-bf_partition check-whitby_bf test-check-floorplan \
     check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew test-spare-check test-pin-table test-metal-eco \
     unit-equiv test-unit-equiv grade-designs-check test-grade-designs-check test-flat-annotation hold-census test-hold-census \
-    test-power-groups
+    test-power-groups scan-chains-check test-scan-shift
 
 # GRADE DESIGN DESCRIPTIONS
 # The 1.5 GHz grade's design descriptions are written from the levels' own by designs/make_grade.py.
@@ -826,17 +826,26 @@ endef
 scan-shift-bf_partition scan-shift-whitby_bf: scan-shift-%: $(SCAN_KIT)
 	@mkdir -p $(SCAN)/$*
 	$(PYTHON) flow/scan_chains.py --netlist $(SCAN_NETLIST_$*) $(addprefix --block ,$(SCAN_BLOCKS_$*)) \
-	  --report $(SCAN)/$*/chains.rpt --plusargs $(SCAN)/$*/chains.args
+	  --expect flow/$*/scan_chains.tsv --report $(SCAN)/$*/chains.rpt --plusargs $(SCAN)/$*/chains.args
 	$(call scan_build,$(SCAN)/$*,$*,$(SCAN_NETLIST_$*),$(SCAN_BLOCKS_$*))
 	$(call scan_run,$(SCAN)/$*,$(SCAN)/$*/chains.args) || { tail -n 30 $(SCAN)/$*/sim.log; exit 1; }
 	@grep "^SCAN chain" $(SCAN)/$*/sim.log
 	@cat $(SCAN)/$*/sim.time
 	@grep -x "SCAN PASS: [0-9]* chains" $(SCAN)/$*/sim.log
 
+# Each level's chains against its frozen chain table (release 1.2's own registers, length and parity of each chain),
+# from the final netlists as they lie; the scan shift check runs the same comparison before it simulates.
+.PHONY: scan-chains-check
+scan-chains-check:
+	$(PYTHON) flow/scan_chains.py --netlist $(SCAN_NETLIST_bf_partition) --expect flow/bf_partition/scan_chains.tsv
+	$(PYTHON) flow/scan_chains.py --netlist $(SCAN_NETLIST_whitby_bf) --block $(SCAN_NETLIST_bf_partition) \
+	  --expect flow/whitby_bf/scan_chains.tsv
+
 # The mutant swaps the SI nets of two scan flops in a copy of the partition netlist. The trace must reject it, and
 # the bench, given the chain table of the real netlist, must fail on mismatches rather than on a build or a table.
 SCAN_MUTANT := $(SCAN)/mutant
 SCAN_MUTANT_FLOPS ?= 1000 3000
+TCLSH ?= tclsh
 
 test-scan-shift: $(SCAN_KIT)
 	@mkdir -p $(SCAN_MUTANT)
@@ -853,6 +862,14 @@ test-scan-shift: $(SCAN_KIT)
 	@diff $(SCAN_NETLIST_bf_partition) $(SCAN_MUTANT)/final.v || true
 	@if $(PYTHON) flow/scan_chains.py --netlist $(SCAN_MUTANT)/final.v; then \
 	  echo "scan_chains.py passed a netlist with two chain links swapped"; exit 1; fi
+	awk -F'\t' -v OFS='\t' '$$1 == "0" { $$2++; $$3++; $$4 = 1 - $$4 } $$1 == "1" { $$2--; $$3--; $$4 = 1 - $$4 } { print }' \
+	  flow/bf_partition/scan_chains.tsv > $(SCAN_MUTANT)/scan_chains.tsv
+	@if $(PYTHON) flow/scan_chains.py --netlist $(SCAN_NETLIST_bf_partition) --expect $(SCAN_MUTANT)/scan_chains.tsv \
+	  > $(SCAN_MUTANT)/expect.log; then echo "scan_chains.py passed chains that differ from the chain table"; exit 1; fi
+	@test "$$(grep -c '^SCAN FAIL: chain [01]: ' $(SCAN_MUTANT)/expect.log)" -eq 6 \
+	  || { cat $(SCAN_MUTANT)/expect.log; echo "the chain table check did not name the six misses"; exit 1; }
+	@grep "^SCAN FAIL" $(SCAN_MUTANT)/expect.log
+	$(TCLSH) tests/scan_bands.tcl
 	$(call scan_build,$(SCAN_MUTANT),bf_partition,$(SCAN_MUTANT)/final.v,)
 	@if $(call scan_run,$(SCAN_MUTANT),$(SCAN_MUTANT)/chains.args); then \
 	  echo "the scan shift check passed a netlist with two chain links swapped"; exit 1; fi

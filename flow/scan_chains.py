@@ -313,6 +313,43 @@ def load(path, blocks):
     return module
 
 
+# CHAIN TABLE
+def read_expected(path):
+    """Rows of a frozen chain table: chain, own registers, length, parity."""
+    rows = {}
+    header = None
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if header is None:
+            header = fields
+            if header != ["chain", "own_registers", "length", "parity"]:
+                raise ValueError(f"line {number}: header {line.strip()!r}")
+            continue
+        if len(fields) != 4 or not all(field.isdigit() for field in fields):
+            raise ValueError(f"line {number}: not a chain line: {line.strip()!r}")
+        chain, own, length, parity = map(int, fields)
+        if chain in rows:
+            raise ValueError(f"line {number}: chain {chain} listed twice")
+        rows[chain] = {"registers": own, "length": length, "parity": parity}
+    if not rows:
+        raise ValueError("no chains")
+    return rows
+
+
+def compare(chains, expected):
+    misses = []
+    traced = {row["chain"]: row for row in chains}
+    if sorted(traced) != sorted(expected):
+        misses.append(f"chains {sorted(traced)} traced, the table lists {sorted(expected)}")
+    for chain in sorted(set(traced) & set(expected)):
+        for key, label in (("registers", "own registers"), ("length", "length"), ("parity", "parity")):
+            if traced[chain][key] != expected[chain][key]:
+                misses.append(f"chain {chain}: {label} {traced[chain][key]}, the table gives {expected[chain][key]}")
+    return misses
+
+
 # MAIN
 def main():
     parser = argparse.ArgumentParser(description="Length and inversion parity of each scan chain of a netlist")
@@ -321,6 +358,9 @@ def main():
                         help="netlist of a hardened block that the top instantiates")
     parser.add_argument("--plusargs", help="file for the bench's +chains, +length<k> and +invert<k>")
     parser.add_argument("--report", help="table of the chains")
+    parser.add_argument("--expect", metavar="TABLE",
+                        help="frozen chain table (flow/freeze_tables.py chains): each chain's own registers, length and "
+                             "parity must equal the table's")
     arguments = parser.parse_args()
 
     try:
@@ -336,6 +376,20 @@ def main():
     except (OSError, NetlistError, ValueError, KeyError) as error:
         print(f"SCAN FAIL: {error}")
         return 1
+
+    if arguments.expect:
+        try:
+            expected = read_expected(arguments.expect)
+        except (OSError, ValueError) as error:
+            print(f"SCAN FAIL: chain table {arguments.expect}: {error}")
+            return 1
+        misses = compare(chains, expected)
+        for miss in misses:
+            print(f"SCAN FAIL: {miss}")
+        if misses:
+            return 1
+        print(f"SCAN {module.name}: {len(chains)} chains equal the chain table {arguments.expect} "
+              f"in own registers, length and parity")
 
     lines = [f"{'chain':>5} {'own registers':>13} {'inverters':>9} {'blocks':>6} {'length':>6} {'parity':>6}"]
     for row in chains:

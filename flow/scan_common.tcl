@@ -94,3 +94,68 @@ proc remove_if_unloaded {inst} {
         }
     }
 }
+
+# CHAIN TABLE
+# A level's frozen chain table gives each chain the number of the level's own registers that it takes.
+proc read_scan_chain_table {path} {
+    set own [dict create]
+    set handle [open $path]
+    set header ""
+    set number 0
+    while {[gets $handle line] >= 0} {
+        incr number
+        if {[string match "#*" $line]} continue
+        set fields [split $line "\t"]
+        if {$header eq ""} {
+            set header $fields
+            if {$header ne {chain own_registers length parity}} {
+                close $handle
+                error "$path:$number: header '$line' is not chain, own_registers, length, parity"
+            }
+            continue
+        }
+        if {[llength $fields] != 4 || ![string is digit -strict [lindex $fields 0]]
+                || ![string is digit -strict [lindex $fields 1]]} {
+            close $handle
+            error "$path:$number: not a chain line: $line"
+        }
+        dict set own [lindex $fields 0] [lindex $fields 1]
+    }
+    close $handle
+    if {![dict size $own]} {
+        error "$path: no chains"
+    }
+    return $own
+}
+
+# Bands of registers, taken in order, each holding exactly its size. A register listed in second_of brings its
+# second stage into the same band and counts two; where only one place is left, it waits for the next band and the
+# next single register fills the place.
+proc fill_bands {registers sizes second_of} {
+    set bands {}
+    set rest $registers
+    foreach size $sizes {
+        set band {}
+        set count 0
+        set waiting {}
+        while {$count < $size} {
+            if {![llength $rest]} {
+                error "chain table: a band of $size registers got only $count, with none left"
+            }
+            set rest [lassign $rest register]
+            set cost [expr {[dict exists $second_of $register] ? 2 : 1}]
+            if {$count + $cost > $size} {
+                lappend waiting $register
+                continue
+            }
+            lappend band $register
+            incr count $cost
+        }
+        set rest [concat $waiting $rest]
+        lappend bands $band
+    }
+    if {[llength $rest]} {
+        error "chain table: [llength $rest] registers are left over after bands of {$sizes}"
+    }
+    return $bands
+}

@@ -46,10 +46,19 @@ foreach first $first_stages {
 set seconds [dict values $second_of]
 
 # CHAINS BY LOCATION
-# The chains of one clock take bands of equal register count, from south to north in the order of their scan_in pins.
+# The chains of one clock take bands of registers from south to north in the order of their scan_in pins: of equal
+# register count, or with a chain table of the count that the table gives each chain, second stages included, so
+# that every chain keeps its length and parity wherever the synchronisers are placed.
 # A chain that first runs through the blocks enters its band from the east, so that it ends near its west pins.
 set chains [dict create]
 set clocks_used [lsort -unique $scan_chain_clocks]
+if {[info exists scan_chain_table]} {
+    set table_own [read_scan_chain_table $::env(FLOW_DIR)/$level/$scan_chain_table]
+    if {[lsort -integer [dict keys $table_own]] ne [lsort -integer [lsearch -all $scan_chain_clocks *]]} {
+        error "chain table $scan_chain_table: chains {[dict keys $table_own]}, [llength $scan_chain_clocks] expected"
+    }
+    puts "SCAN chain sizes from $scan_chain_table"
+}
 foreach clock $clocks_used {
     set indices {}
     for {set k 0} {$k < [llength $scan_chain_clocks]} {incr k} {
@@ -62,11 +71,25 @@ foreach clock $clocks_used {
     set flops [lmap item [lsort -real -index 1 [lmap inst $flops { list $inst [lindex [centre $inst] 1] }]] { lindex $item 0 }]
     set count [llength $indices]
     set total [llength $flops]
+    if {[info exists table_own]} {
+        set sizes [lmap k $indices { dict get $table_own $k }]
+        set wanted [tcl::mathop::+ {*}$sizes]
+        if {$wanted != [llength [dict get $flops_of $clock]]} {
+            error "chain table $scan_chain_table: chains on $clock take $wanted registers, the netlist has\
+                [llength [dict get $flops_of $clock]]"
+        }
+        set bands [fill_bands $flops $sizes $second_of]
+    } else {
+        set bands {}
+        for {set band 0} {$band < $count} {incr band} {
+            set begin [expr {$band * $total / $count}]
+            set end [expr {($band + 1) * $total / $count - 1}]
+            lappend bands [lrange $flops $begin $end]
+        }
+    }
     for {set band 0} {$band < $count} {incr band} {
-        set begin [expr {$band * $total / $count}]
-        set end [expr {($band + 1) * $total / $count - 1}]
         set order {}
-        set snaked [snake [lrange $flops $begin $end] $scan_column_width]
+        set snaked [snake [lindex $bands $band] $scan_column_width]
         if {[llength $scan_chain_blocks] && [lindex $indices $band] < $block_chain_count} {
             set snaked [lreverse $snaked]
         }
@@ -115,6 +138,9 @@ dict for {k order} [lsort -integer -stride 2 -index 0 $chains] {
         } elseif {[llength [$old getITerms]] + [llength [$old getBTerms]] == 0} {
             odb::dbNet_destroy $old
         }
+    }
+    if {[info exists table_own] && [llength $order] != [dict get $table_own $k]} {
+        error "chain $k: [llength $order] registers, the chain table gives [dict get $table_own $k]"
     }
     puts $report "chain $k scan_in\[$k\] blocks {$blocks} registers [llength $order]"
     puts "SCAN chain $k: {$blocks}, then [llength $order] registers"
