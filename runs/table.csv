@@ -142,3 +142,4 @@ hc3,05593c0,bf_partition,hold census,,,,,,108.2,1534,"the same layout as hc2: 73
 hc3,05593c0,whitby_bf,hold census,,,,,,122.7,1548,"sample 553 and memory inputs 471 (counted apart), AXI 62, scan hops 98, partition pins 0, inside units 360, other 4; 524 outside (2,992)"
 r6,05593c0,both levels,release,,,,,,,,"signoff run --release on so26 to so29 layouts: SIGNOFF PASS for all four (partition 29 checks, top 30, lock included); mutants 29/30 and 14/20 (partition), 29/30 and 16/20 (top); the top's pair was run again after the disk filled"
 me11,05593c0,whitby_bf,rehearsal signoff,21.6,,1.5,0,0,2526.6,,"revision_02 rehearsal at the grade on release 1.3's top: SIGNOFF PASS (31 checks) with frozen 11/11, equiv 6/6, levels naming so27, record 16/16 against so29; run again after the disk filled"
+xg1,05593c0,whitby_bf,hold gap,,,1.5,,,,,"the top's worst sign-off hold path at FF in the router's timer: +8.65 ps on its own extraction (one or two corners, coupling kept or grounded), +1.50 ps on sign-off's SPEF; capture clock 228.09 against 234.39 ps, the clk trunk read lighter by the flow's extraction"
