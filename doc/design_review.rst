@@ -334,3 +334,13 @@ is a plusargs entry of the top-level testbench.
      - major
      - Frozen pin and spare tables from release 1.2's layouts: every pin placed from its table, the top's spares created from theirs; the floorplan and spare checks fail a pin or spare off its table.
      - ``make test-pin-table``, ``make test-spare-check``, run fp1
+   * - RC-7
+     - Release 1.3's top built at 05593c0 kept its pins and spares but not its chains: chains 2 and 3 had 4,283 flops with parity 1 and 4,280 with parity 0, against release 1.2's 4,284 with 0 and 4,279 with 1. The stitch split the top's ``clk`` registers other than synchroniser second stages into bands of equal count and put each second stage behind its first, so a chain's length followed the band in which the synchronisers' first stages were placed; they moved from chain 3's band to chain 2's.
+     - major
+     - A frozen chain table for each level, written from release 1.2's scan shift chain tables, gives each chain its own register count, second stages included; the stitch fills its bands to those counts (a first stage that would overfill a band waits for the next) and stops on a table that the registers cannot fill. The scan shift check and ``make scan-chains-check`` fail a final netlist whose chains differ from the table in own registers, length or parity.
+     - ``make scan-chains-check`` (in CI, which fails the top built at 05593c0 on chains 2 and 3), ``make test-scan-shift`` (in CI: a table with two chains changed is refused, and ``tests/scan_bands.tcl``), runs so30 to so33
+   * - RC-8
+     - Sign-off read the top's worst hold path (``axi_aclk`` to ``clk``) 7.1 ps below the flow, more than the 3 ps margin on extracted wires, so that the top passed hold at sign-off by +1.5 ps only; flat timing's mean ``clk`` arrival was 6.2 ps below sign-off's.
+     - moderate
+     - Traced, not mended: the router's timer on sign-off's SPEF gives sign-off's slack, and on the flow's own extraction reads the ``clk`` trunk 6.3 ps faster to the capture register (two corners loaded, cut resistances and coupling capacitance were ruled out). The margin stays at 3 ps in release 1.3; timing the top's final repair on sign-off's extractor, or a margin of the measured gap, is left to a later release.
+     - run xg1

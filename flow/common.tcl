@@ -177,10 +177,18 @@ proc write_stage_report {name corners {extra {}}} {
 # Port delays count from the mean clock arrival, which the SDC reads from the parasitics at hand,
 # so it is read again after each change of parasitics. Its loads then need the parasitics again.
 proc read_port_budgets {} {
+    global flow_hold_uncertainty
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
     free_test_controls
     set_propagated_clock [all_clocks]
+    # A pair of clocks whose hold the flow's extraction reads above sign-off's takes more hold uncertainty in the
+    # flow alone, so that repair pads its paths by the gap; sign-off reads the SDC's own figure.
+    if {[info exists flow_hold_uncertainty]} {
+        foreach {from to value} $flow_hold_uncertainty {
+            set_clock_uncertainty -hold -from [get_clocks $from] -to [get_clocks $to] $value
+        }
+    }
 }
 
 # The flow leaves the test controls free, so that repair buffers their nets and later steps see shift paths.

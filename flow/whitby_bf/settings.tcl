@@ -103,6 +103,10 @@ set hold_margin 3                    ;# sign-off 0.7 ps and flat timing up to 2.
 # On extracted wires the repair padded ends that already met the margin: 119 of the beam bus outputs got a
 # delay cell at 13 ps of slack (census of the frozen-pin layout), so padding there goes only to ends that miss it.
 set extracted_hold_ends missed
+# Sign-off's extraction reads the clk trunk to the capture registers of axi_aclk to clk paths 6.3 ps later than the
+# flow's, and those paths 7.1 ps below the flow (runs sp1 and xg1; sign-off -1.5 ps on the top built at 925c18b).
+# The flow times them with the SDC's 10 ps hold uncertainty plus that gap.
+set flow_hold_uncertainty {axi_aclk clk 17.1}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set small_buffers {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_*}
