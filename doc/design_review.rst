@@ -342,5 +342,5 @@ is a plusargs entry of the top-level testbench.
    * - RC-8
      - Sign-off read the top's worst hold path (``axi_aclk`` to ``clk``) 7.1 ps below the flow, more than the 3 ps margin on extracted wires, so that the top passed hold at sign-off by +1.5 ps only; flat timing's mean ``clk`` arrival was 6.2 ps below sign-off's.
      - moderate
-     - Traced, not mended: the router's timer on sign-off's SPEF gives sign-off's slack, and on the flow's own extraction reads the ``clk`` trunk 6.3 ps faster to the capture register (two corners loaded, cut resistances and coupling capacitance were ruled out). The margin stays at 3 ps in release 1.3; timing the top's final repair on sign-off's extractor, or a margin of the measured gap, is left to a later release.
-     - run xg1
+     - Traced: the router's timer on sign-off's SPEF gives sign-off's slack, and on the flow's own extraction reads the ``clk`` trunk 6.3 ps faster to the capture register (two corners loaded, cut resistances and coupling capacitance were ruled out). A top built with the chain table failed hold at sign-off by 1.5 ps on nine such ends. The top's flow now times ``axi_aclk`` to ``clk`` paths with the SDC's 10 ps of hold uncertainty plus the measured 7.1 ps; sign-off reads the SDC's own. The flow's extraction itself is unchanged, and flat timing still reads the trunk lighter.
+     - runs xg1 and sp2, so32 and so33

@@ -143,3 +143,4 @@ hc3,05593c0,whitby_bf,hold census,,,,,,122.7,1548,"sample 553 and memory inputs 
 r6,05593c0,both levels,release,,,,,,,,"signoff run --release on so26 to so29 layouts: SIGNOFF PASS for all four (partition 29 checks, top 30, lock included); mutants 29/30 and 14/20 (partition), 29/30 and 16/20 (top); the top's pair was run again after the disk filled"
 me11,05593c0,whitby_bf,rehearsal signoff,21.6,,1.5,0,0,2526.6,,"revision_02 rehearsal at the grade on release 1.3's top: SIGNOFF PASS (31 checks) with frozen 11/11, equiv 6/6, levels naming so27, record 16/16 against so29; run again after the disk filled"
 xg1,05593c0,whitby_bf,hold gap,,,1.5,,,,,"the top's worst sign-off hold path at FF in the router's timer: +8.65 ps on its own extraction (one or two corners, coupling kept or grounded), +1.50 ps on sign-off's SPEF; capture clock 228.09 against 234.39 ps, the clk trunk read lighter by the flow's extraction"
+sp2,925c18b,whitby_bf,signoff slack,28.0,,-1.5,,,,,"--only slack at 666.667 ps on the top built with the chain table (clean run stopped): FAIL, hold -1.5 ps on 9 of 9,075 ends, all u_axi.stage to u_access.write_data (axi_aclk to clk), which the flow read at +5.4 ps or more"

@@ -84,7 +84,10 @@ registers than sign-off's extraction does. Loading two corners is not the cause 
 are the cut resistances (3) or grounded coupling capacitance (4). The flow's 3 ps hold margin on
 extracted wires was set from an earlier gap of 0.7 ps between the flow and sign-off.
 
-Not done: the repair on extracted wires and flat timing still use the flow's extraction. A later
-release can time the top's final repair on the parasitics of sign-off's extractor, or raise the
-margin on ``clk`` capture paths of the top by the measured 6.3 ps; either needs a new top layout
-and new sign-off runs. Release 1.3 keeps the margin and passes hold at sign-off.
+What followed: a top built with the frozen chain table (commit 925c18b) read +5.4 ps of hold in the
+flow and failed sign-off's slack check at the grade by 1.5 ps on nine ``u_access.write_data`` ends,
+all ``axi_aclk`` to ``clk`` (``signoff run --only slack``, run sp2). From commit dd6df50 the top's
+flow times that pair of clocks with 17.1 ps of hold uncertainty, the SDC's 10 ps plus the 7.1 ps
+measured here, in every stage that reads the port budgets; in the router's timer the path above
+then reads +1.55 ps on the flow's extraction. Sign-off reads the SDC's own 10 ps. The flow's
+extraction itself is unchanged, and flat timing still reads the trunk lighter than sign-off.
