@@ -26,7 +26,7 @@ grade's clock, is still signed off at both clocks.
 
 Every figure below stands in a table that names the run which gave it, as
 listed in the run table (``runs/table.csv``). The figures are those of release
-1.3 (runs made at commit 05593c0), from one run on a fresh clone with an empty
+1.3 (runs made at commit dd6df50), from one run on a fresh clone with an empty
 build folder.
 It built both layouts, signed off each level at both clocks and timed both
 levels flat at both clocks, then went on to the release runs, the hold census
@@ -37,23 +37,23 @@ and the hand-off:
 
    * - run
      - what it is
-   * - so26
+   * - so30
      - sign-off of the partition at 740.7 ps, on its layout built in the same run
-   * - so27
+   * - so31
      - sign-off of the same partition layout at 666.667 ps
-   * - so28
+   * - so32
      - sign-off of the top at 740.7 ps, on the top's layout built in the same run
-   * - so29
+   * - so33
      - sign-off of the same top layout at 666.667 ps
-   * - f11
-     - flat timing across both levels at 666.667 ps, on the layouts of so26 to so29
-   * - f12
+   * - f13
+     - flat timing across both levels at 666.667 ps, on the layouts of so30 to so33
+   * - f14
      - flat timing across both levels at 740.7 ps, on the same layouts
-   * - r6
+   * - r7
      - ``signoff run --release`` on the same layouts, each level at both clocks
-   * - h7
+   * - h8
      - the hand-off views of both sets built from the same layouts and read back, the partition's LEF included
-   * - hc3
+   * - hc4
      - the hold census of both final layouts (``make hold-census``), every hold cell counted by the path that it serves
 
 Timing tables give the two clocks side by side, the specification's first.
@@ -66,7 +66,7 @@ and budgets) carry no run.
 .. image:: images/whitby_bf.png
    :width: 600
 
-The picture is the merged GDS of release 1.3's layout (runs so28 and so29),
+The picture is the merged GDS of release 1.3's layout (runs so32 and so33),
 drawn by ``flow/gds_image.py`` with the supply layers above M7 left out and the
 top's spare-cell clusters framed in cyan. The partitions stand in the middle row, each with its eight banks in two
 columns, and the focus tables in the west column.
@@ -83,14 +83,16 @@ For the chip, release 1.3 differs from release 1.2 in these points:
 - A first layout of release 1.3 (commit 61f49c4, runs so20 to so23) let the pin
   placer move 314 top pins, the beam bus about 30 um west, and had 34 spare
   clusters. It is withdrawn, and its positions must not be used.
+- A second build of release 1.3 (commit 46d3bf5, runs so26 to so29, made at
+  commit 05593c0) is withdrawn too, because its top scan chains 2 and 3 held
+  one register fewer and one more than release 1.2's (4,283 flops with parity
+  1 and 4,280 with parity 0).
 - Fewer cells, less area and less power at both clocks, as the table below
   gives. Hold cells account for most of the area saved, and they are now
   almost all delay cells rather than buffers.
-- The scan order. Every chain keeps its ports, but the flops stand in a new
-  order, which the clock stage writes (see Scan). At the top, chain 2 holds
-  one register fewer and chain 3 one more than in release 1.2, so both have a
-  new length and parity, and the patterns of those two chains must follow.
-  The other chains keep their length and parity.
+- The scan order. Every chain keeps its ports, its length and its parity.
+  Only the order of the flops within each chain is new, as the clock stage
+  writes it (see Scan).
 - The function, the ports, the registers and the ID register's revision byte
   (``0x01``) are those of releases 1.1 and 1.2, so software cannot tell the
   releases apart.
@@ -108,50 +110,50 @@ For the chip, release 1.3 differs from release 1.2 in these points:
      - 44,787
      - 41,967
      - 20,680
-     - 15,582
-     - so16, so18 (1.2), so26, so28 (1.3)
+     - 15,630
+     - so16, so18 (1.2), so30, so32 (1.3)
    * - standard-cell area
      - 6,755.4 um2
      - 6,509.4 um2
      - 2,973.1 um2
-     - 2,526.6 um2
-     - so16, so18 (1.2), so26, so28 (1.3)
+     - 2,531.0 um2
+     - so16, so18 (1.2), so30, so32 (1.3)
    * - hold cells
      - 4,339
      - 1,534
      - 6,376
-     - 1,548
-     - hc1 (1.2), hc3 (1.3)
+     - 1,604
+     - hc1 (1.2), hc4 (1.3)
    * - hold cell area
      - 353.6 um2
      - 108.2 um2
      - 547.0 um2
-     - 122.7 um2
-     - hc1 (1.2), hc3 (1.3)
+     - 129.1 um2
+     - hc1 (1.2), hc4 (1.3)
    * - hold cells outside the groups that a locked figure holds (top's sample inputs, memory inputs)
      - 2,535
      - 739
      - 2,992
-     - 524
-     - hc1 (1.2), hc3 (1.3)
+     - 517
+     - hc1 (1.2), hc4 (1.3)
    * - power of the workload run at 740.7 ps
      - 84.01 mW
      - 83.48 mW
      - 379.58 mW
-     - 374.69 mW
-     - so16, so18 (1.2), so26, so28 (1.3)
+     - 374.75 mW
+     - so16, so18 (1.2), so30, so32 (1.3)
    * - power of the workload run at 666.667 ps
      - 91.00 mW
      - 90.41 mW
      - 410.54 mW
-     - 405.12 mW
-     - so17, so19 (1.2), so27, so29 (1.3)
+     - 405.18 mW
+     - so17, so19 (1.2), so31, so33 (1.3)
    * - leakage, included above
      - 1.10 mW
      - 1.08 mW
      - 0.54 mW
      - 0.53 mW
-     - so16, so18 (1.2), so26, so28 (1.3)
+     - so16, so18 (1.2), so30, so32 (1.3)
 
 The top's power includes its four partitions. Hold cells are counted in both
 modes and every corner on the final netlist, and the top's count leaves out the
@@ -199,19 +201,19 @@ Outline and placement
      - 434.592 x 213.84
      - 92,933
      - 432.432 x 211.68
-     - so28, so29
+     - so32, so33
    * - ``bf_partition``
      - 82.08 x 181.44
      - 14,893
      - 79.92 x 179.28
-     - so26, so27
+     - so30, so31
 
 Both outlines have been fixed since RTL freeze. Positions below are in um from
 the die's south-west corner. The top's macros are placed by
 ``flow/whitby_bf/macros.tcl``, and the final DEF holds them here (the DEF
 writes R0 as N and MY as FN):
 
-.. list-table:: Macros in the final DEF of the top, runs so28 and so29
+.. list-table:: Macros in the final DEF of the top, runs so32 and so33
    :header-rows: 1
 
    * - instance
@@ -281,7 +283,7 @@ order, so each pin's position is read from the table, the final DEF
 layout (runs so22 and so23) had 314 pins elsewhere, the beam bus about 30 um
 west; those positions are withdrawn.
 
-.. list-table:: Top pins in the final DEF of runs so28 and so29, by edge from west to east and from south to north
+.. list-table:: Top pins in the final DEF of runs so32 and so33, by edge from west to east and from south to north
    :header-rows: 1
 
    * - edge, layer
@@ -354,7 +356,7 @@ over the partition that serves it. Element 8p+s of partition p has the slot from
 x0 + 10.26s + 0.1 to x0 + 10.26(s+1) - 0.1 um, where x0 is the partition's west
 edge.
 
-.. list-table:: Sample pins in the final DEF of runs so28 and so29, all 512 in their element's slot
+.. list-table:: Sample pins in the final DEF of runs so32 and so33, all 512 in their element's slot
    :header-rows: 1
 
    * - partition
@@ -462,15 +464,16 @@ the 100 ps of chains 0 to 7. That entry is 740 ps in the configuration at the
 specification's clock and 665 ps in the grade's, 0.97 ps less than the SDC
 gives.
 
-Inside the subsystem, the worst setup path at sign-off now runs between two of
-the top's own registers (``u_status.frame[12]`` to
-``gen_schedule[2].u_schedule.exact``). In release 1.2 it ran from the sample
-bus into its capture register. The sample bus has least to spare from
-``smp_valid`` into ``u_capture.holdoff[1]``, at sign-off and in flat timing
-alike. In release 1.1 the worst path ran from ``smp_valid`` into the clock gate
-of the capture registers, which now opens in every cycle that can accept a
-beat, whatever ``smp_valid`` is (specification, section Speed grade 1.5 GHz). Hold does not depend on the period, and the runs
-at both clocks read the same hold slacks.
+Inside the subsystem, the worst setup path at sign-off runs from the sample bus
+into its capture register (``smp_valid`` to ``u_capture.holdoff[1]``), as it
+did in release 1.2. Flat timing finds the sample bus's least margin on the same
+path. The worst path between two of the top's own registers
+(``u_seed_gen.gen_calc[3].u_calc.value_saved[10]`` to
+``u_seed_gen.seed_data[215]``) has 1.4 ps more. In release 1.1 the worst path
+ran from ``smp_valid`` into the clock gate of the capture registers, which now
+opens in every cycle that can accept a beat, whatever ``smp_valid`` is
+(specification, section Speed grade 1.5 GHz). Hold does not depend on the
+period, and the runs at both clocks read the same hold slacks.
 
 .. list-table:: Margins left inside the subsystem
    :header-rows: 1
@@ -480,66 +483,66 @@ at both clocks read the same hold slacks.
      - slack at 666.667 ps
      - corner
      - runs
-   * - top, setup (``u_status.frame[12]`` to ``gen_schedule[2].u_schedule.exact``), sign-off
-     - +95.6 ps
-     - +21.6 ps
+   * - top, setup (``u_seed_gen.gen_calc[3].u_calc.value_saved[10]`` to ``u_seed_gen.seed_data[215]``), sign-off
+     - +101.0 ps
+     - +27.0 ps
      - SS
-     - so28, so29
+     - so32, so33
    * - inputs on ``clk``, setup (``smp_valid`` to ``u_capture.holdoff[1]``), sign-off
-     - +119.9 ps
-     - +45.9 ps
+     - +99.6 ps
+     - +25.6 ps
      - SS
-     - so28, so29
+     - so32, so33
    * - inputs on ``clk``, setup (``u_capture.holdoff[1]``), flat
-     - +125.0 ps
-     - +51.0 ps
+     - +106.5 ps
+     - +32.5 ps
      - SS
-     - f12, f11
+     - f14, f13
    * - inputs on ``axi_aclk``, setup (``axi_aresetn`` to ``u_axi_reset.first_n``)
-     - +175.7 ps
-     - +101.7 ps
+     - +190.3 ps
+     - +116.2 ps
      - SS
-     - f12, f11
+     - f14, f13
    * - outputs on ``clk``, setup (``beam_valid``)
-     - +177.8 ps
-     - +103.8 ps
+     - +180.9 ps
+     - +106.9 ps
      - SS
-     - f12, f11
+     - f14, f13
    * - outputs on ``axi_aclk``, setup (``scan_out[8]``)
-     - +414.1 ps
-     - +340.1 ps
+     - +410.5 ps
+     - +336.5 ps
      - SS
-     - f12, f11
-   * - inputs on ``clk``, hold (``u_capture.beat_data[27]``)
-     - +2.7 ps
-     - +2.7 ps
+     - f14, f13
+   * - inputs on ``clk``, hold (``u_capture.beat_data[222]``)
+     - +3.1 ps
+     - +3.1 ps
      - FF
-     - f12, f11
+     - f14, f13
    * - inputs on ``axi_aclk``, hold
-     - +6.0 ps
-     - +6.0 ps
+     - +5.6 ps
+     - +5.6 ps
      - FF
-     - f12, f11
+     - f14, f13
    * - outputs on ``clk``, hold
-     - +16.1 ps
-     - +16.1 ps
+     - +20.2 ps
+     - +20.2 ps
      - FF
-     - f12, f11
+     - f14, f13
    * - outputs on ``axi_aclk``, hold
-     - +45.8 ps
-     - +45.8 ps
+     - +37.3 ps
+     - +37.3 ps
      - FF
-     - f12, f11
-   * - whole subsystem, setup (``g_lane[1].u_lane.u_rotator.qc_low[16]``, in ``u_part1`` at 740.7 ps and ``u_part0`` at 666.667 ps)
+     - f14, f13
+   * - whole subsystem, setup (``g_lane[1].u_lane.u_rotator.qc_low[16]``, in ``u_part0`` at 740.7 ps and ``u_part3`` at 666.667 ps)
      - +83.0 ps
      - +9.0 ps
      - SS
-     - f12, f11
+     - f14, f13
    * - whole subsystem, hold (the sample bus input above)
-     - +2.7 ps
-     - +2.7 ps
+     - +3.1 ps
+     - +3.1 ps
      - FF
-     - f12, f11
+     - f14, f13
 
 Flat timing times the related inputs of a gate one at a time, as sign-off does,
 since release 1.3. With the router's own model of inputs that switch together,
@@ -570,55 +573,55 @@ level's registers.
      - limit
      - runs
    * - ``clk`` insertion (34,251 flops and 36 SRAM clock pins)
-     - 326.2 to 375.4 ps, mean 340.1
-     - 195.4 to 243.1 ps, mean 211.1
+     - 324.8 to 375.6 ps, mean 340.1
+     - 195.1 to 243.2 ps, mean 211.1
      - at most 650 ps
-     - f12, f11
+     - f14, f13
    * - ``clk`` skew
-     - 49.1 ps
-     - 47.7 ps
+     - 50.8 ps
+     - 48.0 ps
      - at most 120 ps
-     - f12, f11
+     - f14, f13
    * - ``axi_aclk`` insertion (462 flops)
-     - 353.9 to 359.2 ps, mean 356.7
-     - 210.4 to 218.5 ps, mean 214.1
+     - 354.5 to 360.1 ps, mean 357.3
+     - 211.3 to 218.4 ps, mean 214.4
      - at most 650 ps
-     - f12, f11
+     - f14, f13
    * - ``axi_aclk`` skew
-     - 5.2 ps
-     - 8.1 ps
+     - 5.5 ps
+     - 7.1 ps
      - at most 120 ps
-     - f12, f11
+     - f14, f13
    * - ``clk`` mean at the top's registers
-     - 343.7 ps
-     - 214.0 ps
+     - 343.1 ps
+     - 213.6 ps
      -
-     - f12, f11
+     - f14, f13
    * - spread of the top's 654 ``clk`` port registers
-     - 16.0 ps
-     - 12.3 ps
+     - 18.3 ps
+     - 12.6 ps
      - within 25 ps
-     - f12, f11
+     - f14, f13
    * - ``clk`` mean at each partition's registers
-     - 334.2 to 344.8 ps
-     - 204.6 to 215.5 ps
+     - 334.1 to 345.0 ps
+     - 204.3 to 215.4 ps
      -
-     - f12, f11
+     - f14, f13
    * - spread of each partition's 255 to 257 port registers
      - 9.1 ps
      - 9.2 ps
      - within 25 ps
-     - f12, f11
+     - f14, f13
    * - ``axi_aclk`` mean at the top's registers
-     - 356.7 ps
-     - 214.1 ps
+     - 357.3 ps
+     - 214.4 ps
      -
-     - f12, f11
+     - f14, f13
    * - spread of the top's 99 ``axi_aclk`` port registers
-     - 2.6 ps
-     - 4.4 ps
+     - 2.7 ps
+     - 4.1 ps
      - within 25 ps
-     - f12, f11
+     - f14, f13
 
 The insertion splits between the levels as the final stage of each level
 reports it:
@@ -631,25 +634,25 @@ reports it:
      - FF
      - run
    * - top pin to the four partition clock pins
-     - 169.9 to 180.3 ps
-     - 101.4 to 112.2 ps
-     - so28, so29
+     - 169.7 to 180.4 ps
+     - 101.2 to 112.2 ps
+     - so32, so33
    * - partition clock pin to its registers
      - 173.4 to 192.2 ps (skew 18.8 ps)
      - 101.1 to 119.3 ps
-     - so26, so27
+     - so30, so31
    * - partition clock pin to its eight banks
      - 176.9 to 192.6 ps
      - 105.4 to 118.8 ps
-     - so26, so27
+     - so30, so31
    * - top pin to the top's own registers
-     - 327.7 to 358.5 ps (skew 30.8 ps)
-     - 202.6 to 228.6 ps
-     - so28, so29
+     - 324.8 to 358.5 ps (skew 33.7 ps)
+     - 203.7 to 228.0 ps
+     - so32, so33
    * - top pin to the focus tables
-     - 359.3 to 375.4 ps
-     - 228.7 to 243.1 ps
-     - so28, so29
+     - 359.2 to 375.6 ps
+     - 228.6 to 243.2 ps
+     - so32, so33
 
 The specification's clocking plan gave 200 ps to the top and 350 ps to the
 partition. At SS the partition pins see the edge inside the 200 ps of that
@@ -672,40 +675,40 @@ follow the period:
      - runs
    * - ``clk`` mean arrival at SS, TT, FF
      - 180.5, 135.2, 110.1 ps
-     - 349.9, 266.3, 219.6 ps
+     - 351.7, 267.5, 220.5 ps
      -
-     - so26, so27, so28, so29
+     - so30, so31, so32, so33
    * - ``axi_aclk`` mean arrival at SS, TT, FF
      -
-     - 355.6, 264.8, 213.7 ps
+     - 355.7, 264.9, 213.8 ps
      -
-     - so28, so29
+     - so32, so33
    * - skew
      - 18.7 ps
-     - 28.7 ps
+     - 32.4 ps
      -
-     - so26, so27, so28, so29
+     - so30, so31, so32, so33
    * - port registers about the mean, ``clk``, SS
      - 9.3 ps
-     - 16.6 ps
+     - 21.7 ps
      - 37.0 ps, 33.3 ps (5% of the period)
-     - so26, so27, so28, so29
+     - so30, so31, so32, so33
    * - port registers about the mean, ``axi_aclk``, SS
      -
-     - 2.4 ps
+     - 2.8 ps
      - 74.1 ps, 66.7 ps (5% of the period)
-     - so28, so29
+     - so32, so33
    * - clock slew at TT
      - 33.2 ps
-     - 30.2 ps
+     - 30.1 ps
      - 60 ps, 60 ps
-     - so26, so27, so28, so29
+     - so30, so31, so32, so33
 
 At the top, sign-off finds the farthest ``clk`` port register
-(``u_capture.beat_data[289]``) 16.6 ps ahead of the mean at SS, within the
+(``u_capture.beat_data[75]``) 21.7 ps ahead of the mean at SS, within the
 25 ps that the specification allows port registers and within sign-off's own
-limit of 5% of the period. Flat timing finds the same registers within 16.0 ps
-of their mean at SS and 12.3 ps at FF. Its mean at the top's registers at SS is
+limit of 5% of the period. Flat timing finds the same registers within 18.3 ps
+of their mean at SS and 12.6 ps at FF. Its mean at the top's registers at SS is
 earlier than sign-off's (compare the two tables). In release 1.2 the two means
 nearly agreed. We have not traced which pins each of them takes in.
 
@@ -726,15 +729,15 @@ clocks:
      - FF
      - runs
    * - at the top's registers, flat timing
-     - +13.0 ps
+     - +14.2 ps
      -
-     - +0.1 ps
-     - f12, f11
+     - +0.8 ps
+     - f14, f13
    * - at the top's registers, sign-off
-     - +5.7 ps
-     - -1.5 ps
-     - -5.9 ps
-     - so28, so29
+     - +4.0 ps
+     - -2.6 ps
+     - -6.7 ps
+     - so32, so33
 
 Every timing run drives the two pins with the same edge at the same instant.
 We have not measured how much skew between the ``clk`` and ``axi_aclk`` pins
@@ -770,7 +773,7 @@ The supply pins are VDD and VSS on M9, 80 straps each, 1.6 um wide and running
 north to south from y = 1.071 to 212.769 um. A VSS and a VDD strap form a pair
 1.1 um apart, and the pairs repeat every 5.4 um, with VSS centred at
 x = 3.08 + 5.4k um and VDD at x = 5.78 + 5.4k um for k = 0 to 79 (final DEF,
-runs so28 and so29). The chip's grid connects to these straps. No signal is routed on M8
+runs so32 and so33). The chip's grid connects to these straps. No signal is routed on M8
 or M9.
 
 .. list-table:: Top grid, from ``flow/whitby_bf/settings.tcl`` and ``flow/whitby_bf/pdn.tcl``
@@ -835,7 +838,7 @@ A partition has M1 and M2 rails every 0.54 um, M5 straps as at the top, and
 M6 straps (0.288 um, 0.096 um apart, every 5.4 um) that are its supply pins.
 There are 34 VDD and 34 VSS pins running east to west from x = 1.08 to 81.0 um,
 with VSS centred at y = 1.593 + 5.4k um and VDD at y = 1.977 + 5.4k um in the
-partition (abstract LEF of runs so26 and so27, read back in run h7). Sign-off feeds each
+partition (abstract LEF of runs so30 and so31, read back in run h8). Sign-off feeds each
 partition pin at its middle, so the top grid puts an M7 pair on the middle of
 every pin and an M8
 pair over every pin row.
@@ -862,28 +865,28 @@ figures.
      - 0.72% (5.05 mV)
      - bank ``g_bank[5]``
      - 1%
-     - so26
+     - so30
    * - ``bf_partition``
      - 666.667 ps
      - 0.75% (5.26 mV)
      - 0.77% (5.38 mV)
      - bank ``g_bank[5]``
      - 1%
-     - so27
+     - so31
    * - ``whitby_bf``
      - 740.7 ps
      - 0.80% (5.60 mV)
      - 0.83% (5.84 mV)
      - over ``u_part3`` (VDD) and ``u_part2`` (VSS)
      - 1%
-     - so28
+     - so32
    * - ``whitby_bf``
      - 666.667 ps
      - 0.87% (6.07 mV)
      - 0.90% (6.32 mV)
      - over ``u_part3`` (VDD) and ``u_part2`` (VSS)
      - 1%
-     - so29
+     - so33
 
 At each clock, the worst drops of the two levels add to less than the 2%, and
 as they lie in different places, their sum is a bound. The drop at the grade
@@ -901,10 +904,10 @@ delays, so glitch power is left out.
    :header-rows: 1
 
    * - share
-     - partition, 740.7 ps, so26
-     - partition, 666.667 ps, so27
-     - top, 740.7 ps, so28
-     - top, 666.667 ps, so29
+     - partition, 740.7 ps, so30
+     - partition, 666.667 ps, so31
+     - top, 740.7 ps, so32
+     - top, 666.667 ps, so33
    * - clock network
      - 4.62 mW
      - 5.13 mW
@@ -918,8 +921,8 @@ delays, so glitch power is left out.
    * - other logic
      - 12.08 mW
      - 13.41 mW
-     - 2.05 mW
-     - 2.28 mW
+     - 2.11 mW
+     - 2.34 mW
    * - macros
      - 50.28 mW (eight banks)
      - 53.53 mW (eight banks)
@@ -933,8 +936,8 @@ delays, so glitch power is left out.
    * - total
      - 83.48 mW
      - 90.41 mW
-     - 374.69 mW
-     - 405.12 mW
+     - 374.75 mW
+     - 405.18 mW
    * - supply current at the typical 0.70 V, derived from the total and not measured
      -
      -
@@ -985,16 +988,16 @@ frame. The rules are in the specification (sections Resets and Schedules):
      - ``clk``
      - 8 ``clk`` cycles
      - ``u_core_reset.first_n``
-     - 142 ps
-     - +196.7 ps, +122.6 ps
-     - so28, so29
+     - 138 ps
+     - +197.2 ps, +123.2 ps
+     - so32, so33
    * - ``axi_aresetn``
      - ``axi_aclk``
      - 4 ``axi_aclk`` cycles
      - ``u_axi_reset.first_n``
-     - 159 ps
-     - +178.3 ps, +104.3 ps
-     - so28, so29
+     - 143 ps
+     - +193.3 ps, +119.3 ps
+     - so32, so33
 
 The functional SDC bounds the wire from each reset pin to its first stage to
 one ``clk`` period and gives the reset pins no hold check, since the
@@ -1028,7 +1031,7 @@ Every scan flop passes QN to the next scan input, so a chain of odd parity
 (flops plus inverters) gives at ``scan_out`` the complement of the bits shifted
 in.
 
-.. list-table:: Chains of the final netlists, scan shift check in the run of so26 to so29
+.. list-table:: Chains of the final netlists, scan shift check in the run of so30 to so33
    :header-rows: 1
 
    * - top chain
@@ -1055,17 +1058,17 @@ in.
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - 4 x 964
-     - 427
-     - 4,283
-     - 1
-     - 1,026
+     - 428
+     - 4,284
+     - 0
+     - 1,024
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 4 x 963
-     - 428
-     - 4,280
-     - 0
-     - 1,032
+     - 427
+     - 4,279
+     - 1
+     - 1,034
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - 4 x 964
@@ -1103,14 +1106,15 @@ in.
      - 8,668
 
 A partition's even chains hold 964 flops (parity 0) and its odd chains 963
-(parity 1). Release 1.3 keeps every chain's ports, and the top's chains still
-pass through the four partitions first. The top's chain 2 now holds one of the
-top's registers fewer than in release 1.2 and chain 3 one more, so chain 2 has
-parity 1 and chain 3 parity 0. The stitch after placement gives each chain a
-band of 427 or 428 of the top's 3,419 ``clk`` registers, in the order of the
-``scan_in`` pins from south to north, and chains 2 and 3 now take each other's
-band size. Why the order differs from release 1.2's with the pins at release
-1.2's places was not traced. The other chains keep their length and parity.
+(parity 1). Release 1.3 keeps every chain's ports, length and parity, and the
+top's chains still pass through the four partitions first. Each level holds
+release 1.2's chains in a frozen chain table (``flow/<level>/scan_chains.tsv``,
+written by ``flow/freeze_tables.py`` from release 1.2's scan shift chain
+tables), which gives every chain its count of own registers, its length and its
+parity. The stitch after placement fills each chain's band of the top's 3,419
+``clk`` registers to the table's count (427 or 428), in the order of the
+``scan_in`` pins from south to north, and the scan shift check fails a netlist
+whose chains differ from the table.
 
 The order of the flops within a chain is new in release 1.3. The stitch stage
 after placement still writes a first order to
@@ -1134,20 +1138,20 @@ found no mismatch on any chain of either level.
      - runs
    * - hops between consecutive flops on one clock leaf, final order (as stitched after placement)
      - 7,436 of 7,700 (5,597)
-     - 3,596 of 3,872 (2,528)
-     - the run of so26 to so29, clock stage
+     - 3,596 of 3,872 (2,530)
+     - the run of so30 to so33, clock stage
    * - bits checked on each chain
      - 1,024 to 1,026
      - as in the chains table
-     - the run of so26 to so29
+     - the run of so30 to so33
    * - setup at SS, shift mode (sign-off, the same at both clocks)
      - +6.75 ns
-     - +6.25 ns
-     - so26, so27, so28, so29
+     - +6.33 ns
+     - so30, so31, so32, so33
    * - hold at FF, shift mode (sign-off, the same at both clocks)
      - +10.0 ps
-     - +1.5 ps
-     - so26, so27, so28, so29
+     - +0.7 ps
+     - so30, so31, so32, so33
 
 No test patterns or fault coverage have been produced, and there is no
 constraint for the capture mode. Equivalence of the netlists with the RTL is
@@ -1159,8 +1163,8 @@ Partition abstract
 ``make abstract-bf_partition`` writes the partition's LEF and one Liberty view
 per corner (SS, TT, FF) from the final, routed partition (``flow/abstract.tcl``).
 The views in use were written at the build's clock, 666.667 ps, from the
-partition's layout of runs so26 and so27, and the top was built with them and
-signed off with them at both clocks (runs so28 and so29). The hand-off writes
+partition's layout of runs so30 and so31, and the top was built with them and
+signed off with them at both clocks (runs so32 and so33). The hand-off writes
 the partition's views again for each set at the set's clock (see Handoff
 views).
 
@@ -1193,7 +1197,7 @@ arrival at its registers (sign-off clock figures). In shift, every port has
      - 400.0 / 0 ps
      - 266.7 ps
 
-.. list-table:: Partition pins in the abstract LEF of runs so26 and so27, by edge from west to east and from south to north
+.. list-table:: Partition pins in the abstract LEF of runs so30 and so31, by edge from west to east and from south to north
    :header-rows: 1
 
    * - edge, layer
@@ -1282,29 +1286,29 @@ nearest cluster:
      - 1.90%
      - 16.05 um
      - 20 um
-     - so26, so27
+     - so30, so31
    * - ``whitby_bf``
      - 41
      - 615
      - 63.36 um2
-     - 2.51%
-     - 27.19 um
+     - 2.50%
+     - 27.13 um
      - 35 um
-     - so28, so29
+     - so32, so33
 
 The subsystem holds 1,200 spare cells in each partition and 615 at the top. The
 top keeps release 1.2's 39 clusters, which placement reads from a frozen table,
 and the reach pass of placement added two more for distant registers (clusters
 056_003 and 023_003, for registers 37.5 um and 31.3 um from the nearest
-cluster), so the top has 41 clusters (place stage, in the run of so28 and
-so29).
+cluster), so the top has 41 clusters (place stage, in the run of so32 and
+so33).
 
 The ID register reads ``0x574246`` in bits 31 to 8 and the revision in bits 7
 to 0, ``0x01`` in releases 1.1 to 1.3 (Whitby-BF interface). Each of the eight revision
 bits has a tie-high and a tie-low cell side by side at the top
 (``u_axi.u_revision.g_bit[n].u_high`` and ``u_low``), and only the cell that
 gives the bit's value drives the read logic. The final stage of the top found
-the eight pairs with one cell of each connected (runs so28 and so29). A revision moves
+the eight pairs with one cell of each connected (runs so32 and so33). A revision moves
 each changed bit's net to the other cell of its pair, so software can tell a
 block changed in metal from the original by reading ID. Such a change alters
 the block's GDS, netlists and parasitics but leaves the outline and every cell
@@ -1346,15 +1350,15 @@ estimates:
    * - DRC windows checked
      - 36 of 171
      - 194 of 968
-     - so26, so27, so28, so29
+     - so30, so31, so32, so33
    * - rules with markers that stock blocks break too, not judged
      - 11
      - 15
-     - so26, so27, so28, so29
+     - so30, so31, so32, so33
    * - extracted wire capacitance, every corner
      - 31.88 pF
-     - 29.42 pF
-     - so26, so27, so28, so29
+     - 29.69 pF
+     - so30, so31, so32, so33
 
 Not measured: the skew between the ``clk`` and ``axi_aclk`` pins that the
 crossing tolerates, dynamic IR drop, the chip's drop down to the M9 straps,
@@ -1411,7 +1415,7 @@ obstructions with that layout and with the abstract held in the top's database.
 The reports are in ``build/handoff/<set>/check``. Each view, what it contains
 and where its figures come from is listed in the record of run h1.
 
-Both sets passed the read-back in every mode and corner (run h7). Hold does not
+Both sets passed the read-back in every mode and corner (run h8). Hold does not
 depend on the period, and the LEF checks read the same layout in both sets:
 
 .. list-table:: Hand-off read-back
@@ -1422,22 +1426,22 @@ depend on the period, and the LEF checks read the same layout in both sets:
      - set ``grade`` (666.667 ps)
      - run
    * - least port slack, netlists flat, setup at SS
-     - +121.5 ps (sample bus)
-     - +47.4 ps (sample bus)
-     - h7
+     - +103.4 ps (sample bus)
+     - +29.3 ps (sample bus)
+     - h8
    * - least port slack, netlists flat, hold at FF
-     - +5.9 ps (sample bus, beam bus outputs and AXI4-Lite inputs)
-     - +5.9 ps (sample bus, beam bus outputs and AXI4-Lite inputs)
-     - h7
+     - +5.4 ps (sample bus)
+     - +5.4 ps (sample bus)
+     - h8
    * - Liberty view against the flat netlists, largest difference (the check allows 5 ps)
      - 1.6 ps at SS, ``scan_in`` on ``clk``
      - 1.6 ps at SS, ``scan_in`` on ``clk``
-     - h7
+     - h8
    * - partition LEF: outline, pins and supply pins against the final layout and the top's abstract
      - equal: 82.08 x 181.44 um, 263 pins in 329 shapes, 34 VDD and 34 VSS pins on M6
      - equal, as in the set ``spec``
-     - h7
+     - h8
    * - partition LEF: obstructions
      - the whole outline on M1 to M6 and the six Vt layers, the layers that the layout occupies
      - as in the set ``spec``
-     - h7
+     - h8

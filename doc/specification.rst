@@ -597,7 +597,10 @@ are:
      - 3 ps
      - sign-off read hold 0.3 to 0.7 ps below the flow, and flat timing up to 2.3 ps below a
        level alone (runs so16 to so19, f7). The top pads only ends below the margin, and there
-       sign-off read one ``axi_aclk`` to ``clk`` path 7.1 ps below the flow (run sp1)
+       sign-off read one ``axi_aclk`` to ``clk`` path 7.1 ps below the flow (run sp1), because
+       the flow's extraction reads the ``clk`` trunk lighter (run xg1). The top's flow therefore
+       times ``axi_aclk`` to ``clk`` hold with 17.1 ps of uncertainty, the specification's 10 ps
+       plus that gap; sign-off reads the specification's 10 ps
    * - ECO, setup
      - 8 ps
      - 5 ps
@@ -785,7 +788,11 @@ Full scan in shift mode with both clocks at 10 ns and ``scan_en`` and
 west edge to ``scan_out[7:0]`` on its east edge, and 9 at the top. Top chain k
 (0 to 7) runs from ``scan_in[k]`` through chain k of ``u_part0`` to
 ``u_part3``, as the RTL connects them, and then through a band of the top's
-``clk`` registers from east to west to ``scan_out[k]``. The partitions come
+``clk`` registers from east to west to ``scan_out[k]``. Each chain keeps the
+length and parity of release 1.2: a frozen chain table of each level gives
+the number of the level's own registers in every chain, and the stitch fills
+each band to it, a synchroniser's second stage counted in its first stage's
+band. The partitions come
 first because sign-off compares every input of a hardened partition with the
 RTL, and accepts rewiring by scan stitching only at the top's ports. Chain 8
 holds the ``axi_aclk`` registers.

@@ -2,8 +2,8 @@ Runs so20 to so23, r5, f9, f10, h6, hc2: release 1.3
 =====================================================
 
 This build of release 1.3 is withdrawn: its top let the pin placer move 314 pins and built 34
-spare clusters against release 1.2's 39. Release 1.3 is the build of runs so26 to so29
-(``runs/so26_so29_release13.rst``). The figures below stay as the record of this build.
+spare clusters against release 1.2's 39. Release 1.3 is the build of runs so30 to so33
+(``runs/so30_so33_release13.rst``); the build of runs so26 to so29 is withdrawn as well. The figures below stay as the record of this build.
 
 Release 1.3 is release 1.2's design with area and power recovered: hold cells by cause, scan
 chains stitched again after the clock tree, the top's synthesis at the grade's clock and a leakage

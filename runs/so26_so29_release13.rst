@@ -1,6 +1,10 @@
 Runs so26 to so29, r6, f11, f12, h7, hc3, me11: release 1.3
 =============================================================
 
+This build of release 1.3 is withdrawn: its top scan chains 2 and 3 had one register fewer and one
+more than release 1.2's. Release 1.3 is the build of runs so30 to so33
+(``runs/so30_so33_release13.rst``). The figures below stay as the record of this build.
+
 Release 1.3 is release 1.2's design with area and power recovered (specification, section "Area
 and power recovery (release 1.3)"). Its first build (commit 61f49c4, runs so20 to so23) let the
 pin placer move 314 top pins and built 34 top spare clusters against 39, so it is withdrawn. The

@@ -144,3 +144,14 @@ r6,05593c0,both levels,release,,,,,,,,"signoff run --release on so26 to so29 lay
 me11,05593c0,whitby_bf,rehearsal signoff,21.6,,1.5,0,0,2526.6,,"revision_02 rehearsal at the grade on release 1.3's top: SIGNOFF PASS (31 checks) with frozen 11/11, equiv 6/6, levels naming so27, record 16/16 against so29; run again after the disk filled"
 xg1,05593c0,whitby_bf,hold gap,,,1.5,,,,,"the top's worst sign-off hold path at FF in the router's timer: +8.65 ps on its own extraction (one or two corners, coupling kept or grounded), +1.50 ps on sign-off's SPEF; capture clock 228.09 against 234.39 ps, the clk trunk read lighter by the flow's extraction"
 sp2,925c18b,whitby_bf,signoff slack,28.0,,-1.5,,,,,"--only slack at 666.667 ps on the top built with the chain table (clean run stopped): FAIL, hold -1.5 ps on 9 of 9,075 ends, all u_axi.stage to u_access.write_data (axi_aclk to clk), which the flow read at +5.4 ps or more"
+sp3,dd6df50,whitby_bf,signoff slack,25.6,,0.7,,,,,"--only slack at 666.667 ps on the clean run's top (rel17) before its full sign-off: PASS; worst hold u_seed_gen.seed_data[23] to gen_south[0].u_south_port.seed_data[23] (clk to clk, unshared trunk branches), which the flow reads at +5.84 ps; u_axi.stage to u_access.write_data ends now +4.7 ps or more"
+so30,dd6df50,bf_partition,signoff,44.0,0.0,10.0,0,0,6509.4,41967,"SIGNOFF PASS (28 checks) at 740.7 ps from a fresh clone; layout byte-identical to so26's; power 83.48 mW, IR 0.72%, clock slew 33.2 ps, goals pass"
+so31,dd6df50,bf_partition,signoff,13.6,0.0,10.0,0,0,6509.4,41967,"SIGNOFF PASS (28 checks) at 666.667 ps; power 90.41 mW, IR 0.77%"
+so32,dd6df50,whitby_bf,signoff,99.6,0.0,0.7,0,0,2531.0,15630,"SIGNOFF PASS (29 checks with levels naming so30) at 740.7 ps; every scan chain at release 1.2's length and parity; power 374.75 mW with the partitions, IR 0.83%; port registers 21.7 ps from the mean; worst hold u_seed_gen.seed_data[23] to gen_south[0].u_south_port.seed_data[23]"
+so33,dd6df50,whitby_bf,signoff,25.6,0.0,0.7,0,0,2531.0,15630,"SIGNOFF PASS (29 checks with levels naming so31) at 666.667 ps; power 405.18 mW, IR 0.90%"
+f13,dd6df50,both levels flat,final,9.0,0.0,3.1,,,,,"flat timing at 666.667 ps: SS setup +9.0 ps, FF hold +3.1 ps (sample inputs); clk insertion 324.8 to 375.6 ps at SS, skew 50.8 ps; 5,397 unannotated drivers, none loaded"
+f14,dd6df50,both levels flat,final,83.0,0.0,3.1,,,,,"flat timing at 740.7 ps on the same layouts; top clk port registers 18.3 ps from the mean at SS"
+h8,dd6df50,whitby_bf,handoff,,,,,,,,"make handoff handoff-check, both sets: every mode and corner PASS, GDS and LEF PASS"
+hc4,dd6df50,bf_partition,hold census,,,,,,108.2,1534,"the same layout as hc3: 739 outside the groups counted apart (release 1.2: 2,535)"
+hc4,dd6df50,whitby_bf,hold census,,,,,,129.1,1604,"sample 543 and memory inputs 544 (counted apart), AXI 63, scan hops 92, partition pins 0, inside units 359, other 3; 517 outside (2,992)"
+r7,dd6df50,both levels,release,,,,,,,,"signoff run --release on so30 to so33 layouts: SIGNOFF PASS for all four (partition 29 checks, top 30, lock and record included); mutants 29/30 and 14/20 (partition), 29/30 and 16/20 (top)"
