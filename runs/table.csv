@@ -155,3 +155,4 @@ h8,dd6df50,whitby_bf,handoff,,,,,,,,"make handoff handoff-check, both sets: ever
 hc4,dd6df50,bf_partition,hold census,,,,,,108.2,1534,"the same layout as hc3: 739 outside the groups counted apart (release 1.2: 2,535)"
 hc4,dd6df50,whitby_bf,hold census,,,,,,129.1,1604,"sample 543 and memory inputs 544 (counted apart), AXI 63, scan hops 92, partition pins 0, inside units 359, other 3; 517 outside (2,992)"
 r7,dd6df50,both levels,release,,,,,,,,"signoff run --release on so30 to so33 layouts: SIGNOFF PASS for all four (partition 29 checks, top 30, lock and record included); mutants 29/30 and 14/20 (partition), 29/30 and 16/20 (top)"
+me12,dd6df50,whitby_bf,rehearsal signoff,25.6,,0.7,0,0,2531.0,,"revision_02 rehearsal at the grade on release 1.3's top: SIGNOFF PASS (31 checks) with frozen 11/11, equiv 6/6, levels naming so31, record 16/16 against so33"
