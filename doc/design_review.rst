@@ -92,7 +92,7 @@ is a plusargs entry of the top-level testbench.
    * - R2-5
      - An AXI reset clears the schedule controls, yet the plan says the datapath keeps running, so the model and the RTL can disagree on the beam.
      - serious
-     - One outcome: an AXI reset deactivates and disarms every user from the next decided frame, seen by the core within 6 cycles; tables, sample history and ``beam_valid`` continue.
+     - One outcome, stated in the specification under "AXI reset". The core holds every user disarmed while it sees the AXI reset, and the next decided frame has every user inactive unless an arm applies there. Tables, sample history and ``beam_valid`` continue.
      - run ``test=axi_reset``: AXI reset alone in mid-traffic
    * - S-1
      - A subsystem whose reset release lands one edge later than another's takes the next beat as frame 0, and its frame count stays one behind, so a common START applies one frame apart.
@@ -147,7 +147,7 @@ is a plusargs entry of the top-level testbench.
    * - S-11
      - The clear of STATUS had no defined edge, and a drop at that edge left DROP_COUNT undefined.
      - minor
-     - The clear acts at one edge before the write response; an event at that edge keeps the bit, and DROP_COUNT becomes 1.
+     - The specification gives the clear edge and the outcome of an event at it under "Clocks and crossings".
      - run ``test=drops``
    * - S-12
      - With ``LANES`` = 2 the acceptance rule and the timing table no longer hold.

@@ -964,15 +964,16 @@ frame. The rules are in the specification (sections Resets and Schedules):
 - Software writes CTRL, LENGTH and DWELL, then writes the same future frame
   number to START of that user in every subsystem. The arm applies at the first
   decided frame F+1 with (F+1 - START) mod 2^32 < 2^31. A beat sampled at least
-  4 cycles after the START write response always sees the arm, so START lies
-  far enough ahead that every write response comes at least 4 cycles before
-  the beat of frame START-1.
+  4 ``clk`` cycles after the START write response always sees the arm, so START
+  lies far enough ahead that every write response comes at least 4 ``clk``
+  cycles before the beat of frame START-1.
 - STATUS.LATE_START is set in a subsystem whose arm applied at another frame,
   and FRAME reads its frame count, so software can compare the 16.
 - ``beam_valid`` follows ``smp_valid`` by 36 cycles in every subsystem and for
   every frame.
-- An AXI reset deactivates and disarms every user within 6 ``clk`` cycles, and
-  software arms all 16 again with a common START after it.
+- An AXI reset disarms every user, and the next frame that a beat decides has
+  every user inactive unless an arm applies there. Software arms all 16 again
+  with a common START after the reset.
 
 .. list-table:: Reset pins
    :header-rows: 1

@@ -290,7 +290,7 @@ Register map
      - USER_STATE
      - RO
      - 0
-     - 3:0 armed, 7:4 active, bit u for user u
+     - 3:0 armed, 7:4 active in the last decided frame, bit u for user u
    * - 0x0100 + 0x10u
      - CTRL[u]
      - RW
@@ -317,18 +317,36 @@ Register map
      - none
      - 32 bits of entry e of user u's table, w = 0 low
 
-A read returns the state of the core at one edge between the read's address
-handshake and its response. STATUS, DROP_COUNT, FRAME and USER_STATE belong to
-the core and are cleared by
-a core reset. The other registers belong to the AXI4-Lite block and are
-cleared by an AXI reset. Unused bits read as zero.
+STATUS, DROP_COUNT, FRAME and USER_STATE belong to the core and are cleared by
+a core reset. A read of one of them returns the value in the ``clk`` cycle
+before the edge at which ``s_axi_rvalid`` rises. The other registers belong to
+the AXI4-Lite block and are cleared by an AXI reset. Unused bits read as zero.
 
-STATUS bits:
+The STATUS bits are sticky. Each register below shows its event from the edge
+given, where t is the edge at which the top samples the beat concerned at
+``smp_valid`` and u or l is the user or lane.
 
-- DROP: a beat came less than 8 cycles after the last accepted beat.
-- CLAMP: a partial of an active user arrived with its clamp flag.
-- SEED_SAT: the seed generator saturated a delay seed of an active user.
-- LATE_START: an arm applied at a frame other than its START.
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - event
+     - shown from edge
+   * - STATUS.DROP, DROP_COUNT
+     - the beat came less than 8 cycles after the last accepted beat
+     - t+1
+   * - STATUS.CLAMP
+     - a partial of an active user in lane l, for the beat's frame, arrived with its clamp flag
+     - t+29+2l (t+35 for lane 3)
+   * - STATUS.SEED_SAT
+     - the seed generator saturated a delay seed of active user u for the frame that the beat decides
+     - t+7+2u (t+13 for user 3)
+   * - STATUS.LATE_START
+     - the beat applied an arm at a frame other than its START
+     - t+1
+   * - FRAME
+     - the beat was accepted
+     - t+1
 
 Table access
 ~~~~~~~~~~~~
@@ -361,8 +379,8 @@ Where requests meet
      - the later beat is dropped and counted
    * - AXI write and read in the same cycle
      - the write first
-   * - STATUS clear and a new event in the same cycle
-     - the bit stays set
+   * - STATUS clear and an event that the register shows at the clearing edge
+     - the bit stays set, and a drop leaves DROP_COUNT at 1. The clear acts at the edge after the one at which ``s_axi_bvalid`` rises
    * - START written while the user is armed
      - the new value replaces the old, and the user stays armed
    * - core reset during an accepted table access

@@ -273,11 +273,14 @@ The state of frame F+1 is decided when beat F is accepted:
 
 Frame F+1 of an active user uses table entry e. A START write arms the user
 between its address handshake and its write response: a beat sampled before
-the handshake never sees the arm, and a beat sampled at least 4 cycles after
-the response always does. CTRL, LENGTH and DWELL are read when the arm applies,
-so software writes them before START. So software writes the same future frame
-number to all 16 subsystems, and all start or change the schedule in the same
-frame. A START in the past applies at the next frame.
+the handshake never sees the arm, and a beat sampled at least 4 ``clk`` cycles
+after the response always does. CTRL, LENGTH and DWELL are read when the arm
+applies, and a write to one of them follows the same window: a beat sampled
+before the write's address handshake never uses it, and one sampled at least
+4 ``clk`` cycles after its response always does. Software writes them before
+START. So software writes the same future frame number to all 16 subsystems,
+and all start or change the schedule in the same frame. A START in the past
+applies at the next frame.
 
 An arm that applies at a frame other than START sets the sticky status bit
 LATE_START, so software sees that a subsystem started late.
@@ -407,23 +410,27 @@ AXI reset
 ~~~~~~~~~
 
 Let a be the first rising edge of ``axi_aclk`` at which ``axi_aresetn`` is
-sampled low.
+sampled low, and a' the first at which it is sampled high again.
 
 - From edge a+2 of ``axi_aclk`` the AXI4-Lite block is in reset: every output
   is low, the registers take their reset values and a half-staged table entry
   is cleared.
 - The core sees the AXI reset as a level, from at most 6 ``clk`` cycles after
   edge a until at most 6 cycles after edge a'. While it sees it, every user is
-  held disarmed and inactive, and the STATUS clear toggle is followed without
-  acting. A beat accepted 6 or more ``clk`` cycles after edge a therefore
-  decides the next frame with every user inactive, and a beat accepted before
-  edge a+4 decides it as usual. Frames already decided keep their seeds. The
-  tables, the sample history, STATUS and ``beam_valid`` continue, and users
-  start again when software arms them after the reset.
+  held disarmed, and the next frame that a beat decides has every user inactive
+  unless an arm applies there. The first beat accepted 3 or more ``clk``
+  cycles after edge a decides that frame, and a beat accepted earlier decides
+  the next frame as usual. The STATUS clear toggle is followed without acting.
+  Frames already decided keep their seeds. The tables, the sample history,
+  STATUS and ``beam_valid`` continue, and users start again when software arms
+  them after the reset.
 - A table write in flight when the AXI reset arrives leaves the entry either
   fully written or unchanged, and gives no response.
-- The first request after the reset is accepted from edge a'+2 of ``axi_aclk``,
-  where a' is the first edge at which ``axi_aresetn`` is sampled high again.
+- The block raises ``s_axi_awready``, ``s_axi_wready`` or ``s_axi_arready``
+  at edge a'+2 of ``axi_aclk`` at the earliest, so a request that waits from
+  edge a' has its handshake at edge a'+3. The core stops seeing the reset
+  before any request can reach it, and a START accepted after the reset always
+  arms its user.
 - The minimum length of ``axi_aresetn`` low is 4 cycles of ``axi_aclk``.
 
 Both resets together act as each alone.
@@ -443,9 +450,10 @@ core. So:
 
 - Core events (drops, clamps, seed saturation) set sticky bits and a counter
   in the core domain, which the AXI block reads. A write of 1 to a STATUS bit
-  clears it once, through a toggle that the core detects, at one edge before
-  the write response. An event at that same edge wins: the bit stays set, and
-  a drop at the edge that clears DROP leaves DROP_COUNT at 1.
+  clears it once, through a toggle that the core detects, at the edge after
+  the one at which ``s_axi_bvalid`` rises. An event that the register shows at
+  that same edge keeps the bit set, and a drop shown there leaves DROP_COUNT
+  at 1.
 - A table access and a START arm are held by the AXI block as a level request,
   with address and data stable, until the core answers with a level
   acknowledge; the AXI block then drops the request and the core drops the
