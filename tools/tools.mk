@@ -36,6 +36,8 @@ SYNTH_RC = $(ASAP7_DIR)/setRC.tcl
 # The platform's weak cells, flops without a scan twin (SDFH has QN only), falling-edge and
 # asynchronous flops, latches and scan cells.
 SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* SDF*
+# The top's core reset synchroniser has a falling-edge second stage, which stays out of the chains.
+SYNTH_DONT_USE_whitby_bf ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASR* DHL* DLL* SDF*
 
 # LEVELS
 SYNTH_MACROS_bf_partition ?= fakeram7_128x64
@@ -44,6 +46,7 @@ SYNTH_PARTITION_LIB ?=
 SYNTH_LIBS_whitby_bf ?= $(SYNTH_PARTITION_LIB)
 SYNTH_BLACKBOXES_whitby_bf ?= $(if $(SYNTH_PARTITION_LIB),,bf_partition)
 SYNTH_SDC_COMMON = $(CONSTRAINTS_DIR)/common.sdc $(CONSTRAINTS_DIR)/period.sdc
+SYNTH_SDC_whitby_bf = $(CONSTRAINTS_DIR)/crossing.sdc
 func_sdc = $(CONSTRAINTS_DIR)/$(1).func.sdc
 # A level's synthesis-only constraints, where it has them, source its func SDC and add to it.
 synth_sdc = $(or $(wildcard $(CONSTRAINTS_DIR)/$(1).synth.sdc),$(call func_sdc,$(1)))
@@ -53,14 +56,14 @@ synth_dir = $(BUILD_DIR)/$(1)/synth
 define synth
 	@mkdir -p $(call synth_dir,$(1))
 	cp $(call synth_sdc,$(1)) $(call synth_dir,$(1))/synth.sdc
-	cp $(SYNTH_SDC_COMMON) $(call func_sdc,$(1)) $(call synth_dir,$(1))/
+	cp $(SYNTH_SDC_COMMON) $(SYNTH_SDC_$(1)) $(call func_sdc,$(1)) $(call synth_dir,$(1))/
 	$(GATESYN) --run-record $(call synth_dir,$(1))/run.json $(TOOLS_DIR)/synth.tcl \
 	  -top $(1) -out $(call synth_dir,$(1)) -threads $(SYNTH_THREADS) -effort $(SYNTH_EFFORT) \
 	  -libs "$(SYNTH_CELL_LIBS)" \
 	  -macros "$(foreach macro,$(SYNTH_MACROS_$(1)),$(ASAP7_LIB_DIR)/$(macro).lib) $(SYNTH_LIBS_$(1))" \
 	  -lefs "$(SYNTH_LEFS) $(foreach macro,$(SYNTH_MACROS_$(1)),$(ASAP7_LEF_DIR)/$(macro).lef)" \
 	  -rc $(SYNTH_RC) -figures "$(SYNTH_FIGURES)" -slvt_max $(SYNTH_SLVT_MAX) \
-	  -dont_use "$(SYNTH_DONT_USE)" -blackboxes "$(SYNTH_BLACKBOXES_$(1))" \
+	  -dont_use "$(or $(SYNTH_DONT_USE_$(1)),$(SYNTH_DONT_USE))" -blackboxes "$(SYNTH_BLACKBOXES_$(1))" \
 	  -sdc $(call synth_sdc,$(1)) -sdc_dir /opt/signoff -files "$(RTL_FILES_$(1))" \
 	  > $(call synth_dir,$(1))/synth.log 2>&1 \
 	  || { tail -n 30 $(call synth_dir,$(1))/synth.log; exit 1; }
@@ -68,6 +71,6 @@ define synth
 endef
 
 .SECONDEXPANSION:
-$(BUILD_DIR)/%/synth/synth.v: $$(RTL_FILES_$$*) $$(call synth_sdc,$$*) $$(call func_sdc,$$*) $$(SYNTH_SDC_COMMON) $$(PERIOD_STAMP) \
+$(BUILD_DIR)/%/synth/synth.v: $$(RTL_FILES_$$*) $$(call synth_sdc,$$*) $$(call func_sdc,$$*) $$(SYNTH_SDC_COMMON) $$(SYNTH_SDC_$$*) $$(PERIOD_STAMP) \
                               $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 	$(call synth,$*)
