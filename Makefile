@@ -27,7 +27,8 @@ RTL_FILES_whitby_bf ?= $(RTL_FILES)
 
 # LEVEL INPUTS
 netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth/synth.v)
-sdc = $(CONSTRAINTS_DIR)/$(1).func.sdc $(CONSTRAINTS_DIR)/common.sdc $(CONSTRAINTS_DIR)/period.sdc $(PERIOD_STAMP)
+sdc = $(CONSTRAINTS_DIR)/$(1).func.sdc $(CONSTRAINTS_DIR)/common.sdc $(CONSTRAINTS_DIR)/period.sdc $(SDC_$(1)) $(PERIOD_STAMP)
+SDC_whitby_bf := $(CONSTRAINTS_DIR)/crossing.sdc
 ABSTRACT := $(BUILD)/bf_partition/abstract
 ABSTRACT_FILES := $(ABSTRACT)/bf_partition.lef $(foreach corner,$(CORNERS),$(ABSTRACT)/bf_partition_$(corner).lib)
 BLOCKS_bf_partition :=
@@ -356,7 +357,7 @@ function: function-bf_partition function-whitby_bf
 ci: model-test cases-check bank-latency function final-bf_partition final-whitby_bf check-bf_partition check-whitby_bf test-check-floorplan \
     check-slack early-bf_partition early-whitby_bf equiv test-clamp-parity test-cts-slew test-spare-check test-pin-table test-metal-eco \
     unit-equiv test-unit-equiv grade-designs-check test-grade-designs-check test-flat-annotation hold-census test-hold-census \
-    test-power-groups scan-chains-check test-scan-shift
+    test-power-groups scan-chains-check test-scan-shift axi-handshake test-axi-handshake
 
 # GRADE DESIGN DESCRIPTIONS
 # The 1.5 GHz grade's design descriptions are written from the levels' own by designs/make_grade.py.
@@ -716,6 +717,39 @@ test-clamp-parity: $(XCHECK_KIT_MODELS)
 	  || { echo "the patched run failed for another reason as well"; exit 1; }
 	@echo "the clamp run rejected the patched RTL, as it must"
 
+# AXI HANDSHAKES AT RESETS
+# The bench takes a transfer only at a real handshake around an AXI reset, and finds none while the core is in
+# reset. It must pass the RTL and fail a copy of it into which the patch puts back both faults: a transfer taken
+# without a handshake, and a ready raised from the core reset of the edge before.
+AXI_HANDSHAKE := $(BUILD)/axi_handshake
+AXI_HANDSHAKE_PATCH := tests/patches/axi_handshake_faults.patch
+AXI_HANDSHAKE_BENCH := tb/axi_reset_handshake_tb.sv
+.PHONY: axi-handshake test-axi-handshake
+
+# axi_handshake_run(WORK, RTL FILES)
+define axi_handshake_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) $(sort $(wildcard models/*.v)) $(XCHECK_KIT_MODELS) $(AXI_HANDSHAKE_BENCH) > $(1)/files.f
+	$(call sim,$(1),$(1)/files.f,axi_reset_handshake_tb,1,) || true
+	@grep "^AXI_RESET_HANDSHAKE\|^SUMMARY" $(1)/sim.log || { tail -n 20 $(1)/sim.log; echo "$(1): the run ended without a result"; exit 1; }
+endef
+
+axi-handshake: $(XCHECK_KIT_MODELS)
+	$(call axi_handshake_run,$(AXI_HANDSHAKE)/real,$(XCHECK_RTL))
+	@grep -qx "SUMMARY: 2 passed, 0 failed" $(AXI_HANDSHAKE)/real/sim.log || { echo "the AXI handshake bench fails"; exit 1; }
+
+test-axi-handshake: $(XCHECK_KIT_MODELS)
+	@rm -rf $(AXI_HANDSHAKE)/patched && mkdir -p $(AXI_HANDSHAKE)/patched
+	cp -r rtl $(AXI_HANDSHAKE)/patched/
+	patch -p1 -d $(AXI_HANDSHAKE)/patched --forward --batch < $(AXI_HANDSHAKE_PATCH) > $(AXI_HANDSHAKE)/patch.log 2>&1 \
+	  || { cat $(AXI_HANDSHAKE)/patch.log; echo "AXI handshake: the patch does not apply"; exit 1; }
+	$(call axi_handshake_run,$(AXI_HANDSHAKE)/patched,$(addprefix $(AXI_HANDSHAKE)/patched/,$(XCHECK_RTL)))
+	@grep -q "^AXI_RESET_HANDSHAKE FAIL write_at_axi_reset: " $(AXI_HANDSHAKE)/patched/sim.log \
+	  || { echo "the bench passed a transfer taken without a handshake"; exit 1; }
+	@grep -q "^AXI_RESET_HANDSHAKE FAIL ready_in_core_reset: .* handshake at clk edge [0-9]* in core reset" $(AXI_HANDSHAKE)/patched/sim.log \
+	  || { echo "the bench passed a handshake in core reset"; exit 1; }
+	@echo "the AXI handshake bench rejected both faults, as it must"
+
 # CLOCK SLEW CHECK
 # The clock slew check must stop the top's clock stage when two focus tables hang on one register leaf, as
 # they did before the fix of run so11. The stage is rebuilt in a scratch folder from the stitched database,
@@ -900,16 +934,21 @@ flat_session = cd $(1) && env FLOW_DIR=$(ROOT)/flow CORNER=$(2) $(4) \
   $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/flat_timing.tcl > $(3) 2>&1 \
   || { tail -n 20 $(3); echo "flat timing $(2): $(3) ended in an error"; exit 1; }
 
+# Each level's parasitics come from OpenROAD's extraction of its DEF, which gives sign-off's SPEF.
+# flat_extract(FOLDER, LEVEL, DEF)
+flat_extract = cd $(1) && env FLOW_HOME=$(FLOW_HOME) LEFS="$(GDS_LEFS) $(abspath $(GDS_LEFS_$(2)))" DEF=$(abspath $(3)) \
+  SPEF=$(2).spef $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/extract.tcl > extract_$(2).log 2>&1 \
+  || { tail -n 20 extract_$(2).log; echo "flat timing: extraction of $(2) ended in an error"; exit 1; }
+
 # flat_run(CORNER, FOLDER, REPORT)
 define flat_run
 	@rm -rf $(2) $(3) && mkdir -p $(2)
 	@for file in $(FLAT_LAYOUTS); do test -s $$file || { echo "flat timing $(1): $$file is missing"; exit 1; }; done
 	@date +%s > $(2)/start
 	@sha256sum $(abspath $(FLAT_LAYOUTS)) > $(2)/layouts.sha256
-	$(foreach level,$(LEVELS),$(call flat_session,$(2),$(1),extract_$(level).log,LEVEL=$(level) FLAT_STEP=extract \
-	  LAYOUT_DB=$(abspath $(FLAT_FINAL_$(level)))/final.odb SPEF=$(level).spef)
+	$(foreach level,$(LEVELS),$(call flat_extract,$(2),$(level),$(FLAT_FINAL_$(level))/final.def)
 	)
-	$(call flat_session,$(2),$(1),timing.log,LEVEL=whitby_bf FLAT_STEP=time \
+	$(call flat_session,$(2),$(1),timing.log,LEVEL=whitby_bf \
 	  PARTITION_NETLIST=$(abspath $(FLAT_FINAL_bf_partition))/final.v TOP_NETLIST=$(abspath $(FLAT_FINAL_whitby_bf))/final.v \
 	  PARTITION_SPEF=$(FLAT_PARTITION_SPEF) TOP_SPEF=whitby_bf.spef \
 	  SDC=$(abspath $(firstword $(call sdc,whitby_bf))) FIGURES=figures.txt)
@@ -922,18 +961,60 @@ define flat_run
 endef
 
 # Flat timing ahead of the top's ECO, from the final partition and the routed top
-$(ECO_FLAT)/%/endpoints.txt: $(BUILD)/bf_partition/final/final.odb $(BUILD)/whitby_bf/drt/drt.odb flow/flat_timing.tcl
+$(ECO_FLAT)/%/endpoints.txt: $(BUILD)/bf_partition/final/final.odb $(BUILD)/whitby_bf/drt/drt.odb flow/flat_timing.tcl flow/extract.tcl
 	@rm -rf $(@D) && mkdir -p $(@D)
-	$(call flat_session,$(@D),$*,extract_bf_partition.log,LEVEL=bf_partition FLAT_STEP=extract \
-	  LAYOUT_DB=$(abspath $(BUILD)/bf_partition/final/final.odb) SPEF=bf_partition.spef)
-	$(call flat_session,$(@D),$*,extract_whitby_bf.log,LEVEL=whitby_bf FLAT_STEP=extract \
-	  LAYOUT_DB=$(abspath $(BUILD)/whitby_bf/drt/drt.odb) SPEF=whitby_bf.spef)
-	$(call flat_session,$(@D),$*,timing.log,LEVEL=whitby_bf FLAT_STEP=time \
+	$(call flat_extract,$(@D),bf_partition,$(BUILD)/bf_partition/final/final.def)
+	$(call flat_extract,$(@D),whitby_bf,$(BUILD)/whitby_bf/drt/drt.def)
+	$(call flat_session,$(@D),$*,timing.log,LEVEL=whitby_bf \
 	  PARTITION_NETLIST=$(abspath $(BUILD)/bf_partition/final/final.v) TOP_NETLIST=$(abspath $(BUILD)/whitby_bf/drt/drt.v) \
 	  PARTITION_SPEF=bf_partition.spef TOP_SPEF=whitby_bf.spef SDC=$(abspath $(firstword $(call sdc,whitby_bf))) \
 	  FIGURES=figures.txt ENDPOINTS=endpoints.txt.new)
 	@mv $@.new $@
 	@echo "flat timing $* ahead of the ECO: $$(($$(wc -l < $@) - 1)) endpoints below the margins"
+
+# PIN SKEW
+# The skew between the clk and axi_aclk pins that the paths between the two clocks tolerate each way, on top of
+# the specification's 25 ps of setup and 10 ps of hold uncertainty, timed on the parasitics of each top sign-off
+# run at SS and FF. Each must reach the budget that crossing.sdc times and the integration notes give.
+PIN_SKEW := $(BUILD)/pin_skew
+PIN_SKEW_BUDGET_PS ?= 20
+PIN_SKEW_CORNERS := SS FF
+PIN_SKEW_RUNS := whitby_bf:740.7 whitby_bf_grade:666.667
+PIN_SKEW_SIGNOFF ?= $(BUILD)/signoff
+PIN_SKEW_UNCERTAINTY := SETUP_UNCERTAINTY=25 HOLD_UNCERTAINTY=10
+.PHONY: pin-skew test-pin-skew
+
+# pin_skew_session(CONFIGURATION, PERIOD, CORNER)
+define pin_skew_session
+	@test -s $(PIN_SKEW_SIGNOFF)/$(1)/parasitics/$(3).spef \
+	  || { echo "pin skew: no sign-off parasitics $(PIN_SKEW_SIGNOFF)/$(1)/parasitics/$(3).spef"; exit 1; }
+	cd $(PIN_SKEW) && env LEVEL=whitby_bf FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) CORNER=$(3) CLK_PERIOD_PS=$(2) $(PIN_SKEW_UNCERTAINTY) \
+	  SDC=$(abspath $(firstword $(call sdc,whitby_bf))) PREVIOUS_DB=$(abspath $(BUILD)/whitby_bf/final/final.odb) \
+	  SPEF=$(abspath $(PIN_SKEW_SIGNOFF)/$(1)/parasitics/$(3).spef) $(ENV_whitby_bf) \
+	  $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/pin_skew.tcl > $(1)_$(3).log 2>&1 \
+	  || { tail -n 20 $(PIN_SKEW)/$(1)_$(3).log; exit 1; }
+
+endef
+
+pin-skew: $(BUILD)/whitby_bf/final/final.odb
+	@mkdir -p $(PIN_SKEW)
+	$(foreach run,$(PIN_SKEW_RUNS),$(foreach corner,$(PIN_SKEW_CORNERS),$(call pin_skew_session,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(corner))))
+	$(PYTHON) flow/check_pin_skew.py --budget $(PIN_SKEW_BUDGET_PS) --report $(PIN_SKEW)/pin_skew.rpt \
+	  $(foreach run,$(PIN_SKEW_RUNS),$(foreach corner,$(PIN_SKEW_CORNERS),$(word 1,$(subst :, ,$(run)))_$(corner)=$(PIN_SKEW)/$(word 1,$(subst :, ,$(run)))_$(corner).log))
+
+# The check must refuse a budget that the layout misses, a log without its figures, and an unparsed line.
+test-pin-skew:
+	@test -s $(PIN_SKEW)/pin_skew.rpt || { echo "test-pin-skew: run make pin-skew first"; exit 1; }
+	@mkdir -p $(PIN_SKEW)/test
+	@if $(PYTHON) flow/check_pin_skew.py --budget 1000 --report $(PIN_SKEW)/test/budget.rpt \
+	    whitby_bf_SS=$(PIN_SKEW)/whitby_bf_SS.log > /dev/null; then echo "the check passed a budget of 1000 ps"; exit 1; fi
+	@grep "^PIN_SKEW" $(PIN_SKEW)/whitby_bf_SS.log | grep -v tolerated > $(PIN_SKEW)/test/short.log
+	@if $(PYTHON) flow/check_pin_skew.py --budget 0 --report $(PIN_SKEW)/test/short.rpt \
+	    whitby_bf_SS=$(PIN_SKEW)/test/short.log > /dev/null; then echo "the check passed a log without its tolerances"; exit 1; fi
+	@{ grep "^PIN_SKEW" $(PIN_SKEW)/whitby_bf_SS.log; echo "PIN_SKEW SS 740.700 something else"; } > $(PIN_SKEW)/test/odd.log
+	@if $(PYTHON) flow/check_pin_skew.py --budget 0 --report $(PIN_SKEW)/test/odd.rpt \
+	    whitby_bf_SS=$(PIN_SKEW)/test/odd.log > /dev/null 2>&1; then echo "the check passed an unparsed line"; exit 1; fi
+	@echo "the pin skew check refused all three, as it must"
 
 # Every corner runs, and the target fails after the last if any missed.
 flat-timing:
@@ -1379,7 +1460,7 @@ test-handoff-check: handoff-check-$(HANDOFF_SET)
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and then on the top, and the project's own
 # checks. Every step runs, and the target fails at the end if any failed.
-SIGNOFF_OWN_CHECKS := flat-timing flat-timing-spec scan-shift-bf_partition scan-shift-whitby_bf reset-xcheck vt unit-equiv hold-census
+SIGNOFF_OWN_CHECKS := flat-timing flat-timing-spec scan-shift-bf_partition scan-shift-whitby_bf reset-xcheck axi-handshake pin-skew vt unit-equiv hold-census
 
 # Each level is signed off at the specification's clocks and at the 1.5 GHz grade. Both partition runs go side by
 # side, then both top runs, since each top configuration reads the partition's report at its own clock.

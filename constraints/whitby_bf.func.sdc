@@ -5,6 +5,7 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name axi_aclk -period $axi_period -waveform [list 0 $clk_period] [get_ports axi_aclk]
 
 source [file join [file dirname [info script]] common.sdc]
+source [file join [file dirname [info script]] crossing.sdc]
 
 # TEST CONTROLS
 # test_mode is 0 in functional operation, which keeps the reset synchronisers in circuit.

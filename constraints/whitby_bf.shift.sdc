@@ -3,6 +3,7 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name axi_aclk -period 10000 [get_ports axi_aclk]
 
 source [file join [file dirname [info script]] common.sdc]
+source [file join [file dirname [info script]] crossing.sdc]
 
 # TEST CONTROLS
 # test_mode is 1 in scan shift, which bypasses the reset synchronisers.

@@ -9,3 +9,10 @@ source [file join [file dirname [info script]] whitby_bf.func.sdc]
 # synchroniser stages by a bare wire, which the layout still bounds by the func mode's set_max_delay.
 # The estimate takes only a false path from the whole port: one through the bypass or to the registers left it as it was.
 set_false_path -setup -from [get_ports {rst_n axi_aresetn}]
+
+# CORE RESET AHEAD
+# The core synchroniser's falling-edge second stage reaches the AXI4-Lite block's registers in half a clk
+# period, from the west column, where the clk tree ends up to 90 ps after the axi_aclk registers (run ck1).
+# Synthesis times clocks as ideal, so the path takes that skew here as uncertainty, and the reset's view enters
+# the block's next-state logic last.
+set_clock_uncertainty -setup 135 -fall_from [get_clocks clk] -rise_to [get_clocks axi_aclk]

@@ -36,6 +36,7 @@
     "top": "whitby_bf_tb",
     "files": [
       "rtl/reset_sync.sv",
+      "rtl/core_reset_sync.sv",
       "rtl/table_ram.sv",
       "rtl/bf_capture.sv",
       "rtl/bf_status.sv",

@@ -19,6 +19,7 @@
     "rtl/bf_lane.sv",
     "rtl/bf_partition.sv",
     "rtl/reset_sync.sv",
+    "rtl/core_reset_sync.sv",
     "rtl/table_ram.sv",
     "rtl/bf_capture.sv",
     "rtl/bf_status.sv",

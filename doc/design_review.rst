@@ -10,7 +10,10 @@ of the 1.5 GHz grade (release 1.2) came with the risks marked SG, and a review o
 that plan, by a reviewer who had only the requirements and the plan, added the
 rows marked PR. The plan of the area and power recovery (release 1.3) was
 worked through in the same way against the budgets and at mode changes, which
-added the rows marked RC. Every
+added the rows marked RC. The change of the AXI4-Lite block and the core reset
+synchroniser for release 1.4 was worked through edge by edge, in both phases of
+``clk`` against ``axi_aclk``, by a reviewer who had only the requirements and
+the changed sections, which added the rows marked HR. Every
 finding below has been fixed in the plan and the specification as written in
 the fix column. The last column names the test or run that covers it; a run
 is a plusargs entry of the top-level testbench.
@@ -344,3 +347,23 @@ is a plusargs entry of the top-level testbench.
      - moderate
      - Traced: the router's timer on sign-off's SPEF gives sign-off's slack, and on the flow's own extraction reads the ``clk`` trunk 6.3 ps faster to the capture register (two corners loaded, cut resistances and coupling capacitance were ruled out). A top built with the chain table failed hold at sign-off by 1.5 ps on nine such ends. The top's flow now times ``axi_aclk`` to ``clk`` paths with the SDC's 10 ps of hold uncertainty plus the measured 7.1 ps; sign-off reads the SDC's own. The flow's extraction itself is unchanged, and flat timing still reads the trunk lighter.
      - runs xg1 and sp2, so32 and so33
+   * - HR-1
+     - The core synchroniser's falling-edge second stage is on no scan chain, against full scan. Placed in a chain behind the first stage it would pass its bit on in the same cycle, and at a chain's head it would sample ``scan_in`` at the falling edge at which the tester drives it.
+     - moderate
+     - Kept out of the chains on purpose, and named in the flow's settings with its reason. The third register follows the first stage, so every chain keeps its length and parity. In ``test_mode`` both bypasses select the pin, so the stage's output reaches no logic that a test observes, and only the flop's own faults go untested. The floorplan check accepts only the registers that the settings name and fails any other flop left plain.
+     - the top's floorplan check, ``make scan-chains-check`` and the scan shift check (runs so34 to so37)
+   * - HR-2
+     - The path from the falling-edge second stage into the AXI4-Lite block has half a ``clk`` period between the two clocks (333.3 ps at the grade), which the sentence in Clocks and crossings did not allow for. Missed, the block sees a core reset one edge late, raises ready at n+1 and meets its handshake at n+3, the fault that the change removes.
+     - moderate
+     - The specification names the path and its half period. The AXI4-Lite block works out its next state and readies twice, with the reset seen and not, and the view of the reset picks one last, so one multiplexer follows the bypass. Synthesis, which times clocks as ideal, gives the path 90 ps more uncertainty for the clk tree's late end in the west column. Sign-off times it at both clocks, fall to rise, with the pin skew budget and OCV, and the pin skew check takes it in with every other path between the clocks.
+     - runs so34 to so37, ps1
+   * - HR-3
+     - In the phase where n is an ``axi_aclk`` edge, a ready raised at edge n meets its handshake at edge n+2, the core's first edge in reset.
+     - minor
+     - No fix exists: the core's edges are held by the locked testbench, the first stage may not feed logic, and a ready gated by the second stage within the cycle breaks the 650 ps output budget and the rule that outputs change at ``axi_aclk`` edges. The specification states that such a request counts as accepted before the reset and is served after it with its normal response.
+     - ``make axi-handshake`` (``ready_in_core_reset``: rst_n falling 0 to 7 cycles after the request, so both phases, each request's response and data checked)
+   * - HR-4
+     - With address and data taken apart, a handshake of one channel alone (a master's reset that drops its valids at different times) leaves the block waiting for the other channel, or writing stale data. The two ready flops could also resolve a late-settling second stage apart. A handshake at the block's own reset edge a+2 must not be taken either.
+     - minor
+     - The two write readies rise and fall together, and the block leaves an accept state only at an edge at which the valids are high with the readies (both valids for a write). The lines are loaded in every accept cycle, and only the load at the handshake is used. A handshake at edge a+2 or later is not taken, as the specification says. The readies are kept as two registers, since one would change chain 8 from its table. Their parting needs the second stage to settle more than half a ``clk`` period late, after the first stage had half a period, the risk that every register fed by a synchroniser takes.
+     - ``make axi-handshake`` (``write_at_axi_reset``: valids dropped and lines changed under the reset, every entry read back)

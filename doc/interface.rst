@@ -251,8 +251,18 @@ address outside the map, or with a misaligned address, is answered with
 SLVERR (``2'b10``), reads give zero, and writes change nothing. Other accesses
 get OKAY. Writes to read-only registers are ignored with OKAY.
 
-While the core is in reset the block holds ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` low.
+A transfer is taken only at a handshake, an edge of ``axi_aclk`` at which
+ready is high with the read's valid, or the two write readies, which rise and
+fall together, with both of the write's valids. A master that drops its
+valids in an AXI reset while ready is high transfers nothing, and the block
+uses none of the lines that change under the reset.
+
+At a core reset (n and m as in the specification, section Core reset, in edges
+of ``clk``) the block raises no ready at an ``axi_aclk`` edge from n+1 to m, so
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low in every
+cycle that starts at such an edge and no handshake takes place at edges n+3 to
+m+2. The core is in reset at edges n+2 to m+1. A request whose handshake falls
+at edge n+2 or earlier is served after the reset.
 
 Register map
 ~~~~~~~~~~~~

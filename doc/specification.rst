@@ -377,8 +377,12 @@ Resets
 ``rst_n`` (core) and ``axi_aresetn`` (AXI) are active low and asynchronous at
 the pins. Each goes into the D input of a two-flop synchroniser in its own
 clock domain, with no asynchronous clear, so that both assertion and release
-are clocked. Every other register resets synchronously. In ``test_mode`` each
-synchroniser is bypassed by its reset pin.
+are clocked. The core's synchroniser takes its second stage on the falling
+edge of ``clk``, and a register on the next rising edge gives the core's logic
+its reset. The AXI4-Lite block reads the second stage, so it sees a core reset
+one ``clk`` edge before the core's logic does. The first stage has half a
+``clk`` period to settle. Every other register resets synchronously. In
+``test_mode`` each synchroniser is bypassed by its reset pin.
 
 Core reset
 ~~~~~~~~~~
@@ -399,11 +403,15 @@ and m the first at which it is sampled high again.
   are; the banks' old words are masked.
 - Beats sampled at edges n+2 to m+5 are ignored and not counted as dropped.
   The first beat accepted after the reset is one sampled at edge m+6 or later.
-- While the core is in reset, the AXI4-Lite block holds ``s_axi_awready``,
-  ``s_axi_wready`` and ``s_axi_arready`` low. A table access that it had
-  accepted before the reset stays pending and is served after the reset ends,
-  with its normal response. A START write that the core had not served stays
-  pending in the same way (see Schedules).
+- The AXI4-Lite block raises no ready at an ``axi_aclk`` edge from n+1 to m,
+  so ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low in
+  every cycle that starts at such an edge, and no handshake takes place at
+  edges n+3 to m+2. A handshake at edge n+2 ends a cycle that started before
+  the block could see the reset, and the block treats it as a request accepted
+  before the reset. A table access that it had accepted before the reset stays
+  pending and is served after the reset ends, with its normal response. A
+  START write that the core had not served stays pending in the same way (see
+  Schedules).
 - The minimum length of ``rst_n`` low is 8 cycles of ``clk``.
 
 AXI reset
@@ -425,7 +433,8 @@ sampled low, and a' the first at which it is sampled high again.
   STATUS and ``beam_valid`` continue, and users start again when software arms
   them after the reset.
 - A table write in flight when the AXI reset arrives leaves the entry either
-  fully written or unchanged, and gives no response.
+  fully written or unchanged, and gives no response. A write whose handshake
+  falls at edge a+2 or later is not taken.
 - The block raises ``s_axi_awready``, ``s_axi_wready`` or ``s_axi_arready``
   at edge a'+2 of ``axi_aclk`` at the earliest, so a request that waits from
   edge a' has its handshake at edge a'+3. The core stops seeing the reset
@@ -442,7 +451,11 @@ Clocks and crossings
 AXI4-Lite block, which ``axi_aclk`` (exactly twice the ``clk`` period) drives. Both come from the same source, and every
 rising edge of ``axi_aclk`` coincides with a rising edge of ``clk``. The
 crossing is synchronous and fully timed, with no synchroniser and no false
-path. A path between them is timed at its real edge pair, one ``clk`` period.
+path. A path between them is timed at its real edge pair, one ``clk`` period,
+except the path from the core synchroniser's falling-edge second stage into the
+AXI4-Lite block, which has half a ``clk`` period. Its launch and capture come
+from the two pins, so it takes their skew (see Clocks in the integration
+notes) and any distortion of the ``clk`` duty cycle from its half period.
 
 A one-cycle event of the core would be missed by ``axi_aclk`` in every other
 cycle, and a one-cycle request of the AXI block would be seen twice by the
@@ -800,7 +813,13 @@ west edge to ``scan_out[7:0]`` on its east edge, and 9 at the top. Top chain k
 length and parity of release 1.2: a frozen chain table of each level gives
 the number of the level's own registers in every chain, and the stitch fills
 each band to it, a synchroniser's second stage counted in its first stage's
-band. The partitions come
+band. The core synchroniser's falling-edge second stage is the one register
+on no chain. Among rising-edge flops it would pass its bit on within the same
+cycle, so a chain's length in shift cycles would no longer be its register
+count. The third register takes its place behind the first stage, so every
+chain keeps its length and parity. In ``test_mode`` both bypasses select the
+pin, so the second stage's output reaches no logic that a test observes. The
+partitions come
 first because sign-off compares every input of a hardened partition with the
 RTL, and accepts rewiring by scan stitching only at the top's ports. Chain 8
 holds the ``axi_aclk`` registers.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -450,7 +451,14 @@ class Checker:
         twins = tcl_words(self.s["scan_flops"])
         plain = [twins[i] for i in range(0, len(twins), 2)]
         scan = [twins[i] for i in range(1, len(twins), 2)]
-        left = [n for n, c in self.d["components"].items() if c["master"].startswith(tuple(plain))]
+        patterns = tcl_words(self.s.get("scan_excluded", ""))
+        kept = {n for n, c in self.d["components"].items()
+                if c["master"].startswith(tuple(plain)) and any(fnmatch.fnmatchcase(n, p) for p in patterns)}
+        left = [n for n, c in self.d["components"].items() if c["master"].startswith(tuple(plain)) and n not in kept]
+        unmatched = [p for p in patterns if not any(fnmatch.fnmatchcase(n, p) for n in kept)]
+        self.expect(not unmatched, f"scan: {len(unmatched)} patterns of scan_excluded match no plain register {unmatched}")
+        if patterns:
+            self.passes.append(f"scan: {len(kept)} registers kept out of the chains by the settings")
         # Spare flops stand outside the chains with their scan pins tied, and are checked by the spare check.
         flops = {n for n, c in self.d["components"].items()
                  if c["master"].startswith(tuple(scan)) and not n.startswith("spare_")}

@@ -193,14 +193,14 @@ proc read_port_budgets {} {
 
 # The flow leaves the test controls free, so that repair buffers their nets and later steps see shift paths.
 # Sign-off holds them by case analysis in each mode. The reset pins have no hold check in the functional
-# mode, but scan shift times them as data into the synchronisers' first stages, so the flow checks hold there.
-# Behind the test bypass they reach only the scan flops' data inputs, which shift leaves untimed.
+# mode, but scan shift times them as data into the synchronisers' first stages and, through the test bypass,
+# into the scan flops' data inputs (sign-off read -3.2 ps at FF on one such end of the top, run gx1), so the
+# flow checks hold on both.
 proc free_test_controls {} {
     global synchroniser_inputs synchroniser_bypass_pins
     unset_case_analysis [get_ports {scan_en test_mode}]
     if {[llength $synchroniser_inputs]} {
         unset_path_exceptions -hold -from [get_ports $synchroniser_inputs]
-        set_false_path -hold -from [get_ports $synchroniser_inputs] -through [get_pins $synchroniser_bypass_pins]
         # The bypass passes a reset pin on only with test_mode high, which the functional clock never times, so
         # those paths leave setup repair too. Left in, they took the top's repair 75 ps short at 666.667 ps.
         set_false_path -setup -from [get_ports $synchroniser_inputs] -through [get_pins $synchroniser_bypass_pins]

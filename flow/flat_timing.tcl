@@ -1,22 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 set corner $::env(CORNER)
 
-# EXTRACTION
-# The platform's rules hold a single model, so both corners are timed on the same wires. Every signal net of
-# the layout with two pins or more is listed beside the SPEF, for the check to find each one in the SPEF read.
-if {$::env(FLAT_STEP) eq "extract"} {
-    read_db $::env(LAYOUT_DB)
-    extract_for_timing $platform/rcx_patterns.rules
-    write_spef $::env(SPEF)
-    set listing [open [file rootname $::env(SPEF)].nets w]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { puts $listing [$net getName] }
-    }
-    close $listing
-    exit
-}
-
 # LIBRARIES
 # The flat design holds the memories of both levels.
 set partition_settings [interp create]

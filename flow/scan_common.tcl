@@ -128,6 +128,28 @@ proc read_scan_chain_table {path} {
     return $own
 }
 
+# The register that follows a synchroniser's first stage in its chain: the stage that its output feeds, or where
+# that stage is a falling-edge flop, which stays out of the chains, the rising-edge stage behind it.
+proc synchroniser_follower {block first} {
+    set output [[$first findITerm QN] getNet]
+    for {set hop 0} {$hop < 2} {incr hop} {
+        set follower ""
+        foreach inst [$block getInsts] {
+            set data [$inst findITerm D]
+            if {$data eq "NULL" || $inst eq $first || [string match spare_* [$inst getName]]} continue
+            if {[source_net [$data getNet]] eq $output} {
+                set follower $inst
+                break
+            }
+        }
+        if {$follower eq "" || [string match {SDF*} [[$follower getMaster] getName]]} {
+            return $follower
+        }
+        set output [[$follower findITerm QN] getNet]
+    }
+    return ""
+}
+
 # Bands of registers, taken in order, each holding exactly its size. A register listed in second_of brings its
 # second stage into the same band and counts two; where only one place is left, it waits for the next band and the
 # next single register fills the place.

@@ -134,7 +134,7 @@ dict for {k order} $chains {
         set inst [lindex $order $index]
         if {[dict exists $input_nets [source_net [[$inst findITerm D] getNet]]]} {
             set second [lindex $order [incr index]]
-            if {$second eq "" || [source_net [[$second findITerm D] getNet]] ne [[$inst findITerm QN] getNet]} {
+            if {$second eq "" || $second ne [synchroniser_follower $block $inst]} {
                 error "chain $k: synchroniser [$inst getName] is not followed by its second stage"
             }
             lappend units [list $inst $second]

@@ -31,17 +31,12 @@ dict for {clock flops} $flops_of {
 # A synchroniser's second stage follows its first in the chain, so that no chain ends on a first stage.
 set second_of [dict create]
 foreach first $first_stages {
-    set output [[$first findITerm QN] getNet]
-    foreach inst [$block getInsts] {
-        if {![string match {SDF*} [[$inst getMaster] getName]] || $inst eq $first} continue
-        if {[source_net [[$inst findITerm D] getNet]] eq $output} {
-            dict set second_of $first $inst
-        }
-    }
-    if {![dict exists $second_of $first]} {
+    set second [synchroniser_follower $block $first]
+    if {$second eq ""} {
         error "no second stage found behind [$first getName]"
     }
-    puts "SCAN synchroniser [$first getName] -> [[dict get $second_of $first] getName]"
+    dict set second_of $first $second
+    puts "SCAN synchroniser [$first getName] -> [$second getName]"
 }
 set seconds [dict values $second_of]
 

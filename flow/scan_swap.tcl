@@ -13,9 +13,25 @@ if {$scan_enable eq "NULL"} {
 # SI loops back to the flop's own QN until the chains are stitched after global placement.
 set swapped [dict create]
 set kept [dict create]
+set excluded {}
+set found {}
+if {[info exists scan_excluded]} {
+    set excluded $scan_excluded
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    set pattern ""
+    foreach candidate $excluded {
+        if {[string match $candidate [$inst getName]]} {
+            set pattern $candidate
+        }
+    }
+    if {$pattern ne "" && [$master isSequential]} {
+        dict incr kept "$name, [$inst getName] (kept out of the chains)"
+        lappend found $pattern
+        continue
+    }
     set twin ""
     foreach {plain scan} $scan_flops {
         if {[string match ${plain}* $name]} {
@@ -59,7 +75,16 @@ dict for {pair count} $swapped {
     incr total $count
 }
 dict for {name count} $kept {
-    puts $report [format "kept    %7d  %s (no scan twin)" $count $name]
+    if {[string match "*(kept out of the chains)" $name]} {
+        puts $report [format "kept    %7d  %s" $count $name]
+    } else {
+        puts $report [format "kept    %7d  %s (no scan twin)" $count $name]
+    }
+}
+foreach pattern $excluded {
+    if {$pattern ni $found} {
+        error "scan_excluded: $pattern matches no register of this level"
+    }
 }
 close $report
 puts "SCAN swapped $total flops, [tcl::mathop::+ 0 {*}[dict values $kept]] sequential cells kept"

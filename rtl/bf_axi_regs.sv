@@ -3,7 +3,7 @@ module bf_axi_regs (
   input  logic             axi_aclk,
   input  logic             reset_n,
   input  logic             scan_en,
-  input  logic             core_reset_n,
+  input  logic             core_reset_ahead_n,
   input  logic [15:0]      s_axi_awaddr,
   input  logic             s_axi_awvalid,
   output logic             s_axi_awready,
@@ -79,6 +79,16 @@ module bf_axi_regs (
   logic [31:0]      read_value;
   logic [1:0]       read_response;
   logic             write_execute;
+  logic             write_handshake;
+  logic             read_handshake;
+  logic             write_request;
+  logic             read_request;
+  state_t           running_state;
+  state_t           stopping_state;
+  logic             running_write_ready;
+  logic             running_read_ready;
+  logic             stopping_write_ready;
+  logic             stopping_read_ready;
 
   // ADDRESS DECODE
   assign aligned = (address[1:0] == 2'b00);
@@ -102,14 +112,98 @@ module bf_axi_regs (
       merge[8*index +: 8] = bytes[index] ? data[8*index +: 8] : old[8*index +: 8];
   endfunction
 
-  // TRANSFER CONTROL
+  // HANDSHAKES
+  // The two write readies rise and fall together, and a write is taken only where both valids are high with
+  // them. A master in reset drops its valids without a handshake, so nothing is taken then.
+  assign write_handshake = s_axi_awvalid && s_axi_wvalid && s_axi_awready && s_axi_wready;
+  assign read_handshake = s_axi_arvalid && s_axi_arready;
+
+  assign write_request = mapped && ((table_space && field == 2'd3) || (user_space && field == 2'd3));
+  assign read_request = mapped && table_space;
+
+  // NEXT STATE AND READIES
   // A new transfer waits for the core to drop the acknowledge of the previous request.
+  always_comb begin
+    running_state = state;
+    running_write_ready = s_axi_awready;
+    running_read_ready = s_axi_arready;
+    case (state)
+      IDLE: begin
+        if (!acknowledge && s_axi_awvalid && s_axi_wvalid) begin
+          running_state = WRITE_ACCEPT;
+          running_write_ready = 1'b1;
+        end else if (!acknowledge && s_axi_arvalid) begin
+          running_state = READ_ACCEPT;
+          running_read_ready = 1'b1;
+        end
+      end
+      WRITE_ACCEPT: begin
+        if (write_handshake) begin
+          running_state = WRITE_EXECUTE;
+          running_write_ready = 1'b0;
+        end
+      end
+      WRITE_EXECUTE: running_state = write_request ? WRITE_WAIT : WRITE_RESPONSE;
+      WRITE_WAIT: begin
+        if (acknowledge)
+          running_state = WRITE_RESPONSE;
+      end
+      WRITE_RESPONSE: begin
+        if (s_axi_bready)
+          running_state = IDLE;
+      end
+      READ_ACCEPT: begin
+        if (read_handshake) begin
+          running_state = READ_EXECUTE;
+          running_read_ready = 1'b0;
+        end
+      end
+      READ_EXECUTE: running_state = read_request ? READ_WAIT : READ_RESPONSE;
+      READ_WAIT: begin
+        if (acknowledge)
+          running_state = READ_RESPONSE;
+      end
+      READ_RESPONSE: begin
+        if (s_axi_rready)
+          running_state = IDLE;
+      end
+      default: running_state = IDLE;
+    endcase
+  end
+
+  // With the core going into reset no ready is raised, and one that has had no handshake is taken back.
+  always_comb begin
+    stopping_state = running_state;
+    stopping_write_ready = running_write_ready;
+    stopping_read_ready = running_read_ready;
+    if ((state == IDLE) || ((state == WRITE_ACCEPT) && !write_handshake) || ((state == READ_ACCEPT) && !read_handshake)) begin
+      stopping_state = IDLE;
+      stopping_write_ready = 1'b0;
+      stopping_read_ready = 1'b0;
+    end
+  end
+
+  // TRANSFER CONTROL
+  // core_reset_ahead_n falls a clk edge before the core's logic sees its reset, so a ready raised while it is
+  // high meets its handshake no later than the core's first edge in reset. It comes from the falling edge of
+  // clk, with half a period to get here, so it picks between the two next states last.
   always_ff @(posedge axi_aclk) begin
     if (!reset_n) begin
       state <= IDLE;
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
+    end else begin
+      state <= core_reset_ahead_n ? running_state : stopping_state;
+      s_axi_awready <= core_reset_ahead_n ? running_write_ready : stopping_write_ready;
+      s_axi_wready <= core_reset_ahead_n ? running_write_ready : stopping_write_ready;
+      s_axi_arready <= core_reset_ahead_n ? running_read_ready : stopping_read_ready;
+    end
+  end
+
+  // RESPONSES AND REQUESTS
+  always_ff @(posedge axi_aclk) begin
+    if (!reset_n) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
       s_axi_rvalid <= 1'b0;
@@ -118,31 +212,14 @@ module bf_axi_regs (
       request_write <= 1'b0;
     end else begin
       case (state)
-        IDLE: begin
-          if (core_reset_n && !acknowledge && s_axi_awvalid && s_axi_wvalid) begin
-            s_axi_awready <= 1'b1;
-            s_axi_wready <= 1'b1;
-            state <= WRITE_ACCEPT;
-          end else if (core_reset_n && !acknowledge && s_axi_arvalid) begin
-            s_axi_arready <= 1'b1;
-            state <= READ_ACCEPT;
-          end
-        end
-        WRITE_ACCEPT: begin
-          s_axi_awready <= 1'b0;
-          s_axi_wready <= 1'b0;
-          state <= WRITE_EXECUTE;
-        end
         WRITE_EXECUTE: begin
-          if (mapped && ((table_space && field == 2'd3) || (user_space && field == 2'd3))) begin
+          if (write_request) begin
             request <= 1'b1;
             request_arm <= user_space;
             request_write <= 1'b1;
-            state <= WRITE_WAIT;
           end else begin
             s_axi_bresp <= mapped ? OKAY : SLVERR;
             s_axi_bvalid <= 1'b1;
-            state <= WRITE_RESPONSE;
           end
         end
         WRITE_WAIT: begin
@@ -150,53 +227,40 @@ module bf_axi_regs (
             request <= 1'b0;
             s_axi_bresp <= OKAY;
             s_axi_bvalid <= 1'b1;
-            state <= WRITE_RESPONSE;
           end
         end
         WRITE_RESPONSE: begin
-          if (s_axi_bready) begin
+          if (s_axi_bready)
             s_axi_bvalid <= 1'b0;
-            state <= IDLE;
-          end
-        end
-        READ_ACCEPT: begin
-          s_axi_arready <= 1'b0;
-          state <= READ_EXECUTE;
         end
         READ_EXECUTE: begin
-          if (mapped && table_space) begin
+          if (read_request) begin
             request <= 1'b1;
             request_arm <= 1'b0;
             request_write <= 1'b0;
-            state <= READ_WAIT;
           end else begin
             s_axi_rvalid <= 1'b1;
-            state <= READ_RESPONSE;
           end
         end
         READ_WAIT: begin
           if (acknowledge) begin
             request <= 1'b0;
             s_axi_rvalid <= 1'b1;
-            state <= READ_RESPONSE;
           end
         end
         READ_RESPONSE: begin
-          if (s_axi_rready) begin
+          if (s_axi_rready)
             s_axi_rvalid <= 1'b0;
-            state <= IDLE;
-          end
         end
         default: begin
-          state <= IDLE;
         end
       endcase
     end
   end
 
   // TRANSFER CAPTURE
-  // The master holds address and data until the handshake, which is the edge that leaves the
-  // accept state.
+  // The lines are loaded in every cycle of an accept state, and the block moves on only from the load at
+  // the handshake.
   clock_gate u_capture_gate (
     .clk(axi_aclk),
     .enable((state == WRITE_ACCEPT) || (state == READ_ACCEPT) || !reset_n),
@@ -284,7 +348,7 @@ module bf_axi_regs (
   // Unwritten bytes keep the register's own value, and its unused bits stay zero.
   assign merged = merge(table_space ? stage[field] : register_value, write_data, strobe);
 
-  assign read_load = ((state == READ_EXECUTE) && !(mapped && table_space))
+  assign read_load = ((state == READ_EXECUTE) && !read_request)
                    || ((state == READ_WAIT) && acknowledge);
   assign read_value = (state == READ_WAIT) ? core_read_data : (mapped ? register_value : 32'd0);
   assign read_response = (mapped || (state == READ_WAIT)) ? OKAY : SLVERR;

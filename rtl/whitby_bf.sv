@@ -35,6 +35,7 @@ module whitby_bf (
 );
 
   logic              core_reset_n;
+  logic              core_reset_ahead_n;
   logic              axi_reset_n;
   logic              beat_valid;
   logic [511:0]      beat_data;
@@ -92,11 +93,12 @@ module whitby_bf (
   logic [3:0][7:0]   chain;
 
   // RESETS
-  reset_sync u_core_reset (
+  core_reset_sync u_core_reset (
     .clk(clk),
     .reset_pin_n(rst_n),
     .test_mode(test_mode),
-    .reset_n(core_reset_n)
+    .reset_n(core_reset_n),
+    .reset_ahead_n(core_reset_ahead_n)
   );
 
   reset_sync u_axi_reset (
@@ -330,7 +332,7 @@ module whitby_bf (
     .axi_aclk(axi_aclk),
     .reset_n(axi_reset_n),
     .scan_en(scan_en),
-    .core_reset_n(core_reset_n),
+    .core_reset_ahead_n(core_reset_ahead_n),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

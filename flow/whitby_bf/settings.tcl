@@ -85,7 +85,10 @@ set scan_chain_clocks {clk clk clk clk clk clk clk clk axi_aclk}
 set scan_chain_blocks {u_part0 u_part1 u_part2 u_part3}
 set block_chain_count 8
 set synchroniser_inputs {rst_n axi_aresetn}
-set synchroniser_bypass_pins {u_core_reset.u_bypass/Y u_axi_reset.u_bypass/Y}
+set synchroniser_bypass_pins {u_core_reset.u_bypass/Y u_core_reset.u_ahead_bypass/Y u_axi_reset.u_bypass/Y}
+# The core synchroniser's falling-edge second stage stays out of the chains, since a chain of rising-edge
+# flops would shift through it in half a cycle. Its first stage is followed by the rising-edge third.
+set scan_excluded {u_core_reset.second_n*}
 set scan_column_width 4.0
 
 # CLOCK TREE AND REPAIR
@@ -105,8 +108,8 @@ set hold_margin 3                    ;# sign-off 0.7 ps and flat timing up to 2.
 set extracted_hold_ends missed
 # Sign-off's extraction reads the clk trunk to the capture registers of axi_aclk to clk paths 6.3 ps later than the
 # flow's, and those paths 7.1 ps below the flow (runs sp1 and xg1; sign-off -1.5 ps on the top built at 925c18b).
-# The flow times them with the SDC's 10 ps hold uncertainty plus that gap.
-set flow_hold_uncertainty {axi_aclk clk 17.1}
+# The flow times them with the SDC's 30 ps hold uncertainty (10 ps and the 20 ps pin skew budget) plus that gap.
+set flow_hold_uncertainty {axi_aclk clk 37.1}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set small_buffers {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_*}
