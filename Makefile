@@ -269,7 +269,8 @@ test-equiv: $(EQUIV_NETLIST_bf_partition) $(EQUIV_NETLIST_whitby_bf)
 
 # UNIT EQUIVALENCE
 # Every RTL unit that differs from release 1.1 is listed in tests/equiv/units.txt and proved equal to its
-# release 1.1 copy, after the copies are checked against the release commit.
+# release 1.1 copy, after the copies are checked against the release commit, or listed in
+# tests/equiv/changed.txt as changed on purpose, with the bench that judges it.
 UNIT_EQUIV := $(BUILD)/unit_equiv
 UNIT_EQUIV_TIMEOUT ?= 900
 UNIT_EQUIV_DEPTH ?=
@@ -310,6 +311,12 @@ endef
 # opens in cycles without a beat, and the copy check must fail on an edited copy and in a clone without the
 # release commit.
 test-unit-equiv: unit-equiv
+	@mkdir -p $(UNIT_EQUIV)/changed
+	grep -v "^whitby_bf " tests/equiv/changed.txt > $(UNIT_EQUIV)/changed/changed.txt
+	@if UNIT_EQUIV_CHANGED=$(UNIT_EQUIV)/changed/changed.txt $(PYTHON) tests/equiv/gen_release.py --check \
+	    > $(UNIT_EQUIV)/changed.log 2>&1; then echo "the copy check passed a changed unit listed nowhere"; exit 1; fi
+	@grep "rtl/whitby_bf.sv differs from release 1.1 and is listed neither" $(UNIT_EQUIV)/changed.log \
+	  || { cat $(UNIT_EQUIV)/changed.log; echo "the copy check failed for another reason"; exit 1; }
 	$(foreach mutant,$(UNIT_EQUIV_MUTANTS),$(call unit_equiv_mutant,$(firstword $(subst :, ,$(mutant))),$(word 2,$(subst :, ,$(mutant)))))
 	@mkdir -p $(UNIT_EQUIV)/unobserved
 	sed 's/beat_data:beat_valid$$/-/' tests/equiv/units.txt > $(UNIT_EQUIV)/unobserved/units.txt
