@@ -725,9 +725,11 @@ test-clamp-parity: $(XCHECK_KIT_MODELS)
 	@echo "the clamp run rejected the patched RTL, as it must"
 
 # AXI HANDSHAKES AT RESETS
-# The bench takes a transfer only at a real handshake around an AXI reset, and finds none while the core is in
-# reset. It must pass the RTL and fail a copy of it into which the patch puts back both faults: a transfer taken
-# without a handshake, and a ready raised from the core reset of the edge before.
+# The bench takes a transfer only at a real handshake around an AXI reset, finds none while the core is in
+# reset, and holds read data while rvalid waits. It must pass the RTL and fail a copy of it into which the patch
+# puts back both faults of release 1.3 (a transfer taken without a handshake, and a ready raised from the core
+# reset of the edge before), and a copy that loads read data in every state, a mutant that the locked testbench
+# let survive (run r8).
 AXI_HANDSHAKE := $(BUILD)/axi_handshake
 AXI_HANDSHAKE_PATCH := tests/patches/axi_handshake_faults.patch
 AXI_HANDSHAKE_BENCH := tb/axi_reset_handshake_tb.sv
@@ -743,7 +745,7 @@ endef
 
 axi-handshake: $(XCHECK_KIT_MODELS)
 	$(call axi_handshake_run,$(AXI_HANDSHAKE)/real,$(XCHECK_RTL))
-	@grep -qx "SUMMARY: 2 passed, 0 failed" $(AXI_HANDSHAKE)/real/sim.log || { echo "the AXI handshake bench fails"; exit 1; }
+	@grep -qx "SUMMARY: 3 passed, 0 failed" $(AXI_HANDSHAKE)/real/sim.log || { echo "the AXI handshake bench fails"; exit 1; }
 
 test-axi-handshake: $(XCHECK_KIT_MODELS)
 	@rm -rf $(AXI_HANDSHAKE)/patched && mkdir -p $(AXI_HANDSHAKE)/patched
@@ -755,7 +757,14 @@ test-axi-handshake: $(XCHECK_KIT_MODELS)
 	  || { echo "the bench passed a transfer taken without a handshake"; exit 1; }
 	@grep -q "^AXI_RESET_HANDSHAKE FAIL ready_in_core_reset: .* handshake at clk edge [0-9]* in core reset" $(AXI_HANDSHAKE)/patched/sim.log \
 	  || { echo "the bench passed a handshake in core reset"; exit 1; }
-	@echo "the AXI handshake bench rejected both faults, as it must"
+	@rm -rf $(AXI_HANDSHAKE)/mutant && mkdir -p $(AXI_HANDSHAKE)/mutant/rtl
+	sed -e 's/assign read_load = ((state == READ_EXECUTE) \&\& !read_request)/assign read_load = (1'"'"'b1 \&\& !read_request)/' \
+	  rtl/bf_axi_regs.sv > $(AXI_HANDSHAKE)/mutant/rtl/bf_axi_regs.sv
+	@! cmp -s rtl/bf_axi_regs.sv $(AXI_HANDSHAKE)/mutant/rtl/bf_axi_regs.sv || { echo "AXI handshake: the mutant edit changed nothing"; exit 1; }
+	$(call axi_handshake_run,$(AXI_HANDSHAKE)/mutant,$(patsubst rtl/bf_axi_regs.sv,$(AXI_HANDSHAKE)/mutant/rtl/bf_axi_regs.sv,$(XCHECK_RTL)))
+	@grep -q "^AXI_RESET_HANDSHAKE FAIL read_held: read of FRAME: rdata" $(AXI_HANDSHAKE)/mutant/sim.log \
+	  || { echo "the bench passed read data that changes while rvalid waits"; exit 1; }
+	@echo "the AXI handshake bench rejected both faults and the read data mutant, as it must"
 
 # CLOCK SLEW CHECK
 # The clock slew check must stop the top's clock stage when two focus tables hang on one register leaf, as

@@ -701,6 +701,83 @@ module axi_reset_handshake_tb;
       end
   endtask
 
+  // READ DATA HELD
+  // A read of FRAME is answered while beats go on, and the master keeps rready low for a while. AXI holds
+  // rdata and rresp from the edge at which rvalid rises until the handshake, whatever the core does.
+  localparam logic [15:0] FRAME_ADDRESS = 16'h000C;
+  bit beats_on = 1'b0;
+
+  always @(negedge clk) begin
+    int count;
+    if (!beats_on) begin
+      smp_valid <= 1'b0;
+      count = 0;
+    end else begin
+      smp_valid <= (count == 0);
+      count = (count + 1) % 8;
+    end
+  end
+
+  task automatic case_read_held();
+    logic [31:0] held;
+    logic [1:0] held_response;
+    logic [31:0] later;
+    logic [1:0] response;
+    bit complete;
+    bit taken;
+    bit answered;
+    int waited;
+    bring_up();
+    step_name = "read of FRAME with rready held low";
+    beats_on = 1'b1;
+    repeat (64) drive_point();
+
+    s_axi_araddr = FRAME_ADDRESS;
+    s_axi_arvalid = 1'b1;
+    waited = 0;
+    do begin
+      sample_point();
+      taken = s_axi_arready === 1'b1;
+      drive_point();
+      waited++;
+    end while (!taken && waited < TIMEOUT_CYCLES);
+    s_axi_arvalid = 1'b0;
+    waited = 0;
+    do begin
+      sample_point();
+      answered = s_axi_rvalid === 1'b1;
+      held = s_axi_rdata;
+      held_response = s_axi_rresp;
+      if (!answered)
+        drive_point();
+      waited++;
+    end while (!answered && waited < TIMEOUT_CYCLES);
+    if (!answered) begin
+      fail("read of FRAME: no response");
+      beats_on = 1'b0;
+      return;
+    end
+    for (int cycle = 0; cycle < 40; cycle++) begin
+      drive_point();
+      sample_point();
+      if (s_axi_rvalid !== 1'b1)
+        fail($sformatf("read of FRAME: rvalid fell %0d cycles after it rose, without a handshake", cycle + 1));
+      if (s_axi_rdata !== held || s_axi_rresp !== held_response)
+        fail($sformatf("read of FRAME: rdata %h rresp %b %0d cycles after rvalid rose, %h %b when it rose",
+                       s_axi_rdata, s_axi_rresp, cycle + 1, held, held_response));
+    end
+    drive_point();
+    s_axi_rready = 1'b1;
+    drive_point();
+    s_axi_rready = 1'b0;
+
+    // The beats went on meanwhile, so a second read must give a later frame.
+    axi_read(FRAME_ADDRESS, later, response, complete);
+    if (complete && !(later > held))
+      fail($sformatf("read of FRAME: %h after %h, so no beat was counted during the wait", later, held));
+    beats_on = 1'b0;
+  endtask
+
   // CASES
   int passed = 0;
   int failed = 0;
@@ -736,6 +813,11 @@ module axi_reset_handshake_tb;
     if (selected == "" || selected == "ready_in_core_reset") begin
       start_case("ready_in_core_reset");
       case_ready_in_core_reset();
+      finish_case();
+    end
+    if (selected == "" || selected == "read_held") begin
+      start_case("read_held");
+      case_read_held();
       finish_case();
     end
     if (passed + failed == 0) begin
