@@ -24,36 +24,43 @@ LVT where timing allows. The RTL, the ports, the outlines, the memories and the
 supply grid are those of release 1.2, and one set of layouts, built at the
 grade's clock, is still signed off at both clocks.
 
+Release 1.4 mends the AXI4-Lite block at both resets (specification, sections
+Core reset and AXI reset) and gives the paths between ``clk`` and ``axi_aclk``
+a pin skew budget (see Clocks). The partition's layout is that of release 1.3,
+and the top's layout is new.
+
 Every figure below stands in a table that names the run which gave it, as
 listed in the run table (``runs/table.csv``). The figures are those of release
-1.3 (runs made at commit dd6df50), from one run on a fresh clone with an empty
+1.4 (runs made at commit 9a95cb6), from one run on a fresh clone with an empty
 build folder.
 It built both layouts, signed off each level at both clocks and timed both
-levels flat at both clocks, then went on to the release runs, the hold census
-and the hand-off:
+levels flat at both clocks, then went on to the release runs, the pin skew
+measurement, the hold census and the hand-off:
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
 
    * - run
      - what it is
-   * - so30
+   * - so34
      - sign-off of the partition at 740.7 ps, on its layout built in the same run
-   * - so31
+   * - so35
      - sign-off of the same partition layout at 666.667 ps
-   * - so32
+   * - so36
      - sign-off of the top at 740.7 ps, on the top's layout built in the same run
-   * - so33
+   * - so37
      - sign-off of the same top layout at 666.667 ps
-   * - f13
-     - flat timing across both levels at 666.667 ps, on the layouts of so30 to so33
-   * - f14
+   * - f15
+     - flat timing across both levels at 666.667 ps, on the layouts of so34 to so37
+   * - f16
      - flat timing across both levels at 740.7 ps, on the same layouts
-   * - r7
+   * - r8
      - ``signoff run --release`` on the same layouts, each level at both clocks
-   * - h8
+   * - ps1
+     - the pin skew that the paths between ``clk`` and ``axi_aclk`` tolerate (``make pin-skew``), on the top's layout at both clocks
+   * - h9
      - the hand-off views of both sets built from the same layouts and read back, the partition's LEF included
-   * - hc4
+   * - hc5
      - the hold census of both final layouts (``make hold-census``), every hold cell counted by the path that it serves
 
 Timing tables give the two clocks side by side, the specification's first.
@@ -66,10 +73,100 @@ and budgets) carry no run.
 .. image:: images/whitby_bf.png
    :width: 600
 
-The picture is the merged GDS of release 1.3's layout (runs so32 and so33),
+The picture is the merged GDS of release 1.4's layout (runs so36 and so37),
 drawn by ``flow/gds_image.py`` with the supply layers above M7 left out and the
 top's spare-cell clusters framed in cyan. The partitions stand in the middle row, each with its eight banks in two
 columns, and the focus tables in the west column.
+
+Release 1.4
+-----------
+
+For the chip, release 1.4 differs from release 1.3 in these points:
+
+- The AXI4-Lite block takes a transfer only at a handshake, and it raises no
+  ready while the core is in reset, so no handshake falls at edges n+3 to m+2
+  of a core reset (specification, sections Core reset and AXI reset).
+- The core reset synchroniser takes its second stage on the falling edge of
+  ``clk``, and a third register gives the core's logic its reset. The
+  AXI4-Lite block reads the second stage, so it sees a core reset one ``clk``
+  edge before the core's logic does. The path from that stage into the block
+  has half a ``clk`` period.
+- A pin skew budget. The chip must bring ``clk`` and ``axi_aclk`` to their
+  pins within 20 ps of each other (see Pin skew under Clocks).
+- A new top layout on the partition of release 1.3. The outline, the macros,
+  the supply pins and every pin of the top stand where release 1.3 put them,
+  and so do release 1.2's 39 spare clusters, with one more that the reach pass
+  added. The cells and the clock tree have moved. Sign-off's mean ``clk``
+  arrival at the top's registers at SS is 387.8 ps (so36) against 351.7 ps
+  (so32), see Clocks.
+- The falling-edge stage is on no scan chain, and the third register takes its
+  place, so every chain keeps its ports, length and parity (see Scan).
+- More cells, area and power at the top, as the table below gives. Hold cells
+  account for most of the added cells and area.
+- The ports, the register map and the ID register's revision byte (``0x01``)
+  are those of release 1.3, so software cannot tell the releases apart.
+
+.. list-table:: Release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - partition, 1.3
+     - partition, 1.4
+     - top, 1.3
+     - top, 1.4
+     - runs
+   * - cells
+     - 41,967
+     - 41,967
+     - 15,630
+     - 16,225
+     - so30, so32 (1.3), so34, so36 (1.4)
+   * - standard-cell area
+     - 6,509.4 um2
+     - 6,509.4 um2
+     - 2,531.0 um2
+     - 2,577.5 um2
+     - so30, so32 (1.3), so34, so36 (1.4)
+   * - hold cells
+     - 1,534
+     - 1,534
+     - 1,604
+     - 2,214
+     - hc4 (1.3), hc5 (1.4)
+   * - hold cell area
+     - 108.2 um2
+     - 108.2 um2
+     - 129.1 um2
+     - 171.7 um2
+     - hc4 (1.3), hc5 (1.4)
+   * - hold cells outside the groups that a locked figure holds (top's sample inputs, memory inputs)
+     - 739
+     - 739
+     - 517
+     - 1,227
+     - hc4 (1.3), hc5 (1.4)
+   * - power of the workload run at 740.7 ps
+     - 83.48 mW
+     - 83.48 mW
+     - 374.75 mW
+     - 375.31 mW
+     - so30, so32 (1.3), so34, so36 (1.4)
+   * - power of the workload run at 666.667 ps
+     - 90.41 mW
+     - 90.41 mW
+     - 405.18 mW
+     - 405.81 mW
+     - so31, so33 (1.3), so35, so37 (1.4)
+   * - leakage, included above
+     - 1.08 mW
+     - 1.08 mW
+     - 0.53 mW
+     - 0.53 mW
+     - so30, so32 (1.3), so34, so36 (1.4)
+
+The top's power includes its four partitions. Hold cells are counted in both
+modes and every corner on the final netlist, and the top's count leaves out the
+cells inside the partitions.
 
 Release 1.3
 -----------
@@ -87,77 +184,16 @@ For the chip, release 1.3 differs from release 1.2 in these points:
   commit 05593c0) is withdrawn too, because its top scan chains 2 and 3 held
   one register fewer and one more than release 1.2's (4,283 flops with parity
   1 and 4,280 with parity 0).
-- Fewer cells, less area and less power at both clocks, as the table below
-  gives. Hold cells account for most of the area saved, and they are now
-  almost all delay cells rather than buffers.
+- Fewer cells, less area and less power at both clocks than release 1.2
+  (release 1.3's figures are in the table under Release 1.4). Hold cells
+  account for most of the area saved, and they are now almost all delay cells
+  rather than buffers.
 - The scan order. Every chain keeps its ports, its length and its parity.
   Only the order of the flops within each chain is new, as the clock stage
   writes it (see Scan).
 - The function, the ports, the registers and the ID register's revision byte
   (``0x01``) are those of releases 1.1 and 1.2, so software cannot tell the
   releases apart.
-
-.. list-table:: Release 1.3 against release 1.2
-   :header-rows: 1
-
-   * - figure
-     - partition, 1.2
-     - partition, 1.3
-     - top, 1.2
-     - top, 1.3
-     - runs
-   * - cells
-     - 44,787
-     - 41,967
-     - 20,680
-     - 15,630
-     - so16, so18 (1.2), so30, so32 (1.3)
-   * - standard-cell area
-     - 6,755.4 um2
-     - 6,509.4 um2
-     - 2,973.1 um2
-     - 2,531.0 um2
-     - so16, so18 (1.2), so30, so32 (1.3)
-   * - hold cells
-     - 4,339
-     - 1,534
-     - 6,376
-     - 1,604
-     - hc1 (1.2), hc4 (1.3)
-   * - hold cell area
-     - 353.6 um2
-     - 108.2 um2
-     - 547.0 um2
-     - 129.1 um2
-     - hc1 (1.2), hc4 (1.3)
-   * - hold cells outside the groups that a locked figure holds (top's sample inputs, memory inputs)
-     - 2,535
-     - 739
-     - 2,992
-     - 517
-     - hc1 (1.2), hc4 (1.3)
-   * - power of the workload run at 740.7 ps
-     - 84.01 mW
-     - 83.48 mW
-     - 379.58 mW
-     - 374.75 mW
-     - so16, so18 (1.2), so30, so32 (1.3)
-   * - power of the workload run at 666.667 ps
-     - 91.00 mW
-     - 90.41 mW
-     - 410.54 mW
-     - 405.18 mW
-     - so17, so19 (1.2), so31, so33 (1.3)
-   * - leakage, included above
-     - 1.10 mW
-     - 1.08 mW
-     - 0.54 mW
-     - 0.53 mW
-     - so16, so18 (1.2), so30, so32 (1.3)
-
-The top's power includes its four partitions. Hold cells are counted in both
-modes and every corner on the final netlist, and the top's count leaves out the
-cells inside the partitions.
 
 Release 1.2
 -----------
@@ -201,19 +237,19 @@ Outline and placement
      - 434.592 x 213.84
      - 92,933
      - 432.432 x 211.68
-     - so32, so33
+     - so36, so37
    * - ``bf_partition``
      - 82.08 x 181.44
      - 14,893
      - 79.92 x 179.28
-     - so30, so31
+     - so34, so35
 
 Both outlines have been fixed since RTL freeze. Positions below are in um from
 the die's south-west corner. The top's macros are placed by
 ``flow/whitby_bf/macros.tcl``, and the final DEF holds them here (the DEF
 writes R0 as N and MY as FN):
 
-.. list-table:: Macros in the final DEF of the top, runs so32 and so33
+.. list-table:: Macros in the final DEF of the top, runs so36 and so37
    :header-rows: 1
 
    * - instance
@@ -283,7 +319,7 @@ order, so each pin's position is read from the table, the final DEF
 layout (runs so22 and so23) had 314 pins elsewhere, the beam bus about 30 um
 west; those positions are withdrawn.
 
-.. list-table:: Top pins in the final DEF of runs so32 and so33, by edge from west to east and from south to north
+.. list-table:: Top pins in the final DEF of runs so36 and so37, by edge from west to east and from south to north
    :header-rows: 1
 
    * - edge, layer
@@ -356,7 +392,7 @@ over the partition that serves it. Element 8p+s of partition p has the slot from
 x0 + 10.26s + 0.1 to x0 + 10.26(s+1) - 0.1 um, where x0 is the partition's west
 edge.
 
-.. list-table:: Sample pins in the final DEF of runs so32 and so33, all 512 in their element's slot
+.. list-table:: Sample pins in the final DEF of runs so36 and so37, all 512 in their element's slot
    :header-rows: 1
 
    * - partition
@@ -449,11 +485,19 @@ are locked in sign-off, and the others are the project's.
      - 3 / 0 ns
      - 3 / 0 ns
      - the specification's
+   * - clock pins
+     - ``clk``, ``axi_aclk``
+     - both
+     - func, shift
+     - arrivals within 20 ps of each other, either way
+     -
+     - project's
 
 ``test_mode`` and ``scan_en`` are held at 0 in the functional mode and at 1 in
 shift, and have no budget. Every input is driven by ``BUFx4_ASAP7_75t_L`` and
 every output loads 4 fF (the specification's). The SDC adds 25 ps of setup and
-10 ps of hold uncertainty to both clocks, and derates cells and wires by 5%
+10 ps of hold uncertainty to both clocks, 20 ps more each on paths between
+them for the pin skew budget (see Clocks), and derates cells and wires by 5%
 each way (10% on the SRAM macros). The budgets of the sample bus, the beam
 bus, the AXI4-Lite ports and chains 0 to 7 are the same at both clocks. Those of
 chain 8 and the resets follow the period, since the SDC derives them from the
@@ -464,16 +508,19 @@ the 100 ps of chains 0 to 7. That entry is 740 ps in the configuration at the
 specification's clock and 665 ps in the grade's, 0.97 ps less than the SDC
 gives.
 
-Inside the subsystem, the worst setup path at sign-off runs from the sample bus
-into its capture register (``smp_valid`` to ``u_capture.holdoff[1]``), as it
-did in release 1.2. Flat timing finds the sample bus's least margin on the same
-path. The worst path between two of the top's own registers
-(``u_seed_gen.gen_calc[3].u_calc.value_saved[10]`` to
-``u_seed_gen.seed_data[215]``) has 1.4 ps more. In release 1.1 the worst path
-ran from ``smp_valid`` into the clock gate of the capture registers, which now
-opens in every cycle that can accept a beat, whatever ``smp_valid`` is
-(specification, section Speed grade 1.5 GHz). Hold does not depend on the
-period, and the runs at both clocks read the same hold slacks.
+At the specification's clock, the worst setup path inside the subsystem is the
+half-period path from the core synchroniser's falling-edge second stage into
+the AXI4-Lite block (``u_core_reset.second_n`` to ``u_axi.state[3]``), in
+sign-off and in flat timing alike. At the grade, sign-off's worst path runs
+from the frame count to a schedule register (``u_status.frame[11]`` to
+``gen_schedule[1].u_schedule.exact``), with the sample bus's capture
+(``smp_valid`` to ``u_capture.holdoff[1]``) 2.7 ps behind it, and flat
+timing's worst lies inside the partitions. Flat timing finds the sample bus's
+least margin on the same path as sign-off. The clock gate of the capture
+registers opens in every cycle that can accept a beat, whatever ``smp_valid``
+is (specification, section Speed grade 1.5 GHz), so ``smp_valid`` does not
+reach it. Hold does not depend on the period, and the runs at both clocks read
+the same hold slacks.
 
 .. list-table:: Margins left inside the subsystem
    :header-rows: 1
@@ -483,66 +530,71 @@ period, and the runs at both clocks read the same hold slacks.
      - slack at 666.667 ps
      - corner
      - runs
-   * - top, setup (``u_seed_gen.gen_calc[3].u_calc.value_saved[10]`` to ``u_seed_gen.seed_data[215]``), sign-off
-     - +101.0 ps
-     - +27.0 ps
+   * - top, setup (``u_core_reset.second_n`` to ``u_axi.state[3]``, half a ``clk`` period), sign-off
+     - +61.5 ps
+     - +24.5 ps
      - SS
-     - so32, so33
+     - so36, so37
+   * - top, setup (``u_status.frame[11]`` to ``gen_schedule[1].u_schedule.exact``), sign-off
+     - +91.8 ps
+     - +17.7 ps
+     - SS
+     - so36, so37
    * - inputs on ``clk``, setup (``smp_valid`` to ``u_capture.holdoff[1]``), sign-off
-     - +99.6 ps
-     - +25.6 ps
+     - +94.5 ps
+     - +20.5 ps
      - SS
-     - so32, so33
+     - so36, so37
    * - inputs on ``clk``, setup (``u_capture.holdoff[1]``), flat
-     - +106.5 ps
-     - +32.5 ps
+     - +102.1 ps
+     - +28.0 ps
      - SS
-     - f14, f13
+     - f16, f15
    * - inputs on ``axi_aclk``, setup (``axi_aresetn`` to ``u_axi_reset.first_n``)
-     - +190.3 ps
-     - +116.2 ps
+     - +161.7 ps
+     - +87.7 ps
      - SS
-     - f14, f13
-   * - outputs on ``clk``, setup (``beam_valid``)
-     - +180.9 ps
-     - +106.9 ps
+     - f16, f15
+   * - outputs on ``clk``, setup (``beam_data[104]``)
+     - +175.8 ps
+     - +101.8 ps
      - SS
-     - f14, f13
+     - f16, f15
    * - outputs on ``axi_aclk``, setup (``scan_out[8]``)
-     - +410.5 ps
-     - +336.5 ps
+     - +406.4 ps
+     - +332.3 ps
      - SS
-     - f14, f13
-   * - inputs on ``clk``, hold (``u_capture.beat_data[222]``)
-     - +3.1 ps
-     - +3.1 ps
+     - f16, f15
+   * - inputs on ``clk``, hold (``u_capture.beat_data[268]``)
+     - +5.6 ps
+     - +5.6 ps
      - FF
-     - f14, f13
+     - f16, f15
    * - inputs on ``axi_aclk``, hold
-     - +5.6 ps
-     - +5.6 ps
+     - +9.8 ps
+     - +9.8 ps
      - FF
-     - f14, f13
+     - f16, f15
    * - outputs on ``clk``, hold
-     - +20.2 ps
-     - +20.2 ps
+     - +26.9 ps
+     - +26.9 ps
      - FF
-     - f14, f13
+     - f16, f15
    * - outputs on ``axi_aclk``, hold
-     - +37.3 ps
-     - +37.3 ps
+     - +39.6 ps
+     - +39.6 ps
      - FF
-     - f14, f13
-   * - whole subsystem, setup (``g_lane[1].u_lane.u_rotator.qc_low[16]``, in ``u_part0`` at 740.7 ps and ``u_part3`` at 666.667 ps)
-     - +83.0 ps
-     - +9.0 ps
+     - f16, f15
+   * - whole subsystem, setup (``u_axi.state[3]`` at 740.7 ps, ``g_lane[0].u_lane.u_farrow.g_component[0].u_second.high_product[13]`` in a partition at 666.667 ps)
+     - +61.6 ps
+     - +13.6 ps
      - SS
-     - f14, f13
+     - f16, f15
    * - whole subsystem, hold (the sample bus input above)
-     - +3.1 ps
-     - +3.1 ps
+     - +5.6 ps
+     - +5.6 ps
      - FF
-     - f14, f13
+     - f16, f15
 
 Flat timing times the related inputs of a gate one at a time, as sign-off does,
 since release 1.3. With the router's own model of inputs that switch together,
@@ -572,56 +624,56 @@ level's registers.
      - FF
      - limit
      - runs
-   * - ``clk`` insertion (34,251 flops and 36 SRAM clock pins)
-     - 324.8 to 375.6 ps, mean 340.1
-     - 195.1 to 243.2 ps, mean 211.1
+   * - ``clk`` insertion (34,252 flops and 36 SRAM clock pins)
+     - 367.7 to 423.8 ps, mean 380.5
+     - 231.7 to 275.8 ps, mean 246.2
      - at most 650 ps
-     - f14, f13
+     - f16, f15
    * - ``clk`` skew
-     - 50.8 ps
-     - 48.0 ps
+     - 56.2 ps
+     - 44.1 ps
      - at most 120 ps
-     - f14, f13
+     - f16, f15
    * - ``axi_aclk`` insertion (462 flops)
-     - 354.5 to 360.1 ps, mean 357.3
-     - 211.3 to 218.4 ps, mean 214.4
+     - 379.7 to 387.8 ps, mean 383.0
+     - 228.5 to 235.8 ps, mean 231.0
      - at most 650 ps
-     - f14, f13
+     - f16, f15
    * - ``axi_aclk`` skew
-     - 5.5 ps
-     - 7.1 ps
+     - 8.2 ps
+     - 7.3 ps
      - at most 120 ps
-     - f14, f13
+     - f16, f15
    * - ``clk`` mean at the top's registers
-     - 343.1 ps
-     - 213.6 ps
+     - 387.9 ps
+     - 248.9 ps
      -
-     - f14, f13
+     - f16, f15
    * - spread of the top's 654 ``clk`` port registers
-     - 18.3 ps
-     - 12.6 ps
+     - 19.9 ps
+     - 9.0 ps
      - within 25 ps
-     - f14, f13
+     - f16, f15
    * - ``clk`` mean at each partition's registers
-     - 334.1 to 345.0 ps
-     - 204.3 to 215.4 ps
+     - 375.6 to 384.5 ps
+     - 241.0 to 249.8 ps
      -
-     - f14, f13
+     - f16, f15
    * - spread of each partition's 255 to 257 port registers
-     - 9.1 ps
-     - 9.2 ps
+     - 8.8 ps
+     - 9.3 ps
      - within 25 ps
-     - f14, f13
+     - f16, f15
    * - ``axi_aclk`` mean at the top's registers
-     - 357.3 ps
-     - 214.4 ps
+     - 383.0 ps
+     - 231.0 ps
      -
-     - f14, f13
+     - f16, f15
    * - spread of the top's 99 ``axi_aclk`` port registers
-     - 2.7 ps
-     - 4.1 ps
+     - 4.9 ps
+     - 3.8 ps
      - within 25 ps
-     - f14, f13
+     - f16, f15
 
 The insertion splits between the levels as the final stage of each level
 reports it:
@@ -634,31 +686,32 @@ reports it:
      - FF
      - run
    * - top pin to the four partition clock pins
-     - 169.7 to 180.4 ps
-     - 101.2 to 112.2 ps
-     - so32, so33
+     - 207.4 to 214.5 ps
+     - 133.9 to 141.2 ps
+     - so36, so37
    * - partition clock pin to its registers
      - 173.4 to 192.2 ps (skew 18.8 ps)
      - 101.1 to 119.3 ps
-     - so30, so31
+     - so34, so35
    * - partition clock pin to its eight banks
      - 176.9 to 192.6 ps
      - 105.4 to 118.8 ps
-     - so30, so31
+     - so34, so35
    * - top pin to the top's own registers
-     - 324.8 to 358.5 ps (skew 33.7 ps)
-     - 203.7 to 228.0 ps
-     - so32, so33
+     - 365.9 to 404.4 ps (skew 38.5 ps)
+     - 237.6 to 262.6 ps
+     - so36, so37
    * - top pin to the focus tables
-     - 359.2 to 375.6 ps
-     - 228.6 to 243.2 ps
-     - so32, so33
+     - 403.8 to 422.7 ps
+     - 254.4 to 274.2 ps
+     - so36, so37
 
 The specification's clocking plan gave 200 ps to the top and 350 ps to the
-partition. At SS the partition pins see the edge inside the 200 ps of that
-plan, and the partition's own tree stays well inside its 350 ps. At SS the
-means of the four partitions' registers lie on both sides of the mean at the
-top's registers (flat timing table).
+partition. At SS the partition pins see the edge up to 14.5 ps after the
+200 ps of that plan, and the partition's own tree stays well inside its
+350 ps, so every sink sees the edge well inside the 650 ps bound. At SS the
+means of the four partitions' registers lie 3.4 to 12.3 ps before the mean at
+the top's registers, and at FF on both sides of it (flat timing table).
 
 Sign-off measures each level alone, and at the top it times each partition by
 its Liberty view, so the top's figures cover its own registers. The runs at
@@ -675,42 +728,42 @@ follow the period:
      - runs
    * - ``clk`` mean arrival at SS, TT, FF
      - 180.5, 135.2, 110.1 ps
-     - 351.7, 267.5, 220.5 ps
+     - 387.8, 299.1, 248.9 ps
      -
-     - so30, so31, so32, so33
+     - so34, so35, so36, so37
    * - ``axi_aclk`` mean arrival at SS, TT, FF
      -
-     - 355.7, 264.9, 213.8 ps
+     - 383.0, 286.0, 231.1 ps
      -
-     - so32, so33
+     - so36, so37
    * - skew
      - 18.7 ps
-     - 32.4 ps
+     - 40.3 ps
      -
-     - so30, so31, so32, so33
+     - so34, so35, so36, so37
    * - port registers about the mean, ``clk``, SS
      - 9.3 ps
-     - 21.7 ps
+     - 19.9 ps
      - 37.0 ps, 33.3 ps (5% of the period)
-     - so30, so31, so32, so33
+     - so34, so35, so36, so37
    * - port registers about the mean, ``axi_aclk``, SS
      -
-     - 2.8 ps
+     - 4.9 ps
      - 74.1 ps, 66.7 ps (5% of the period)
-     - so32, so33
+     - so36, so37
    * - clock slew at TT
      - 33.2 ps
-     - 30.1 ps
+     - 30.5 ps
      - 60 ps, 60 ps
-     - so30, so31, so32, so33
+     - so34, so35, so36, so37
 
 At the top, sign-off finds the farthest ``clk`` port register
-(``u_capture.beat_data[75]``) 21.7 ps ahead of the mean at SS, within the
+(``u_capture.beat_data[190]``) 19.9 ps ahead of the mean at SS, within the
 25 ps that the specification allows port registers and within sign-off's own
-limit of 5% of the period. Flat timing finds the same registers within 18.3 ps
-of their mean at SS and 12.6 ps at FF. Its mean at the top's registers at SS is
-earlier than sign-off's (compare the two tables). In release 1.2 the two means
-nearly agreed. We have not traced which pins each of them takes in.
+limit of 5% of the period. Flat timing reads the same parasitics as sign-off
+(its SPEF of the top equals sign-off's but for the date), finds the same
+registers within 19.9 ps of their mean at SS and 9.0 ps at FF, and puts the
+mean at the top's registers within 0.1 ps of sign-off's at SS and FF.
 
 Alignment of ``axi_aclk`` to ``clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -729,20 +782,61 @@ clocks:
      - FF
      - runs
    * - at the top's registers, flat timing
-     - +14.2 ps
+     - -4.9 ps
      -
-     - +0.8 ps
-     - f14, f13
+     - -17.9 ps
+     - f16, f15
    * - at the top's registers, sign-off
-     - +4.0 ps
-     - -2.6 ps
-     - -6.7 ps
-     - so32, so33
+     - -4.9 ps
+     - -13.0 ps
+     - -17.8 ps
+     - so36, so37
 
-Every timing run drives the two pins with the same edge at the same instant.
-We have not measured how much skew between the ``clk`` and ``axi_aclk`` pins
-the crossing paths tolerate, so the chip's tree must bring both pins to the
-same arrival.
+Pin skew
+~~~~~~~~
+
+The chip must bring ``clk`` and ``axi_aclk`` to their pins within 20 ps of
+each other, either way, at every corner. The constraints time the paths
+between the two clocks with that budget on top of the specification's
+uncertainty (``constraints/crossing.sdc``: 45 ps of setup and 30 ps of hold
+uncertainty on them, in both modes), so sign-off holds the layout to it.
+``make pin-skew`` measures the skew that those paths tolerate beyond the
+specification's 25 ps and 10 ps, on sign-off's parasitics of each top run, as
+the least slack of each kind with the budget taken off. A later ``axi_aclk``
+costs hold on paths into ``axi_aclk`` and setup on paths into ``clk``, an
+earlier one the other two:
+
+.. list-table:: Pin skew tolerated, run ps1 on the layouts of so36 and so37
+   :header-rows: 1
+
+   * - clock, corner
+     - ``axi_aclk`` later than ``clk`` by at most
+     - ``axi_aclk`` earlier than ``clk`` by at most
+     - bound by
+   * - 740.7 ps, SS
+     - 96.1 ps
+     - 81.6 ps
+     - hold into ``axi_aclk``; setup into ``axi_aclk``
+   * - 740.7 ps, FF
+     - 54.6 ps
+     - 36.4 ps
+     - hold into ``axi_aclk``; hold into ``clk``
+   * - 666.667 ps, SS
+     - 54.2 ps
+     - 44.6 ps
+     - setup into ``clk``; setup into ``axi_aclk``
+   * - 666.667 ps, FF
+     - 54.6 ps
+     - 36.4 ps
+     - hold into ``axi_aclk``; hold into ``clk``
+
+The least, 36.4 ps for an early ``axi_aclk`` at FF, is on
+``u_axi.dwell[7]`` to ``gen_schedule[0].u_schedule.dwell_copy[7]``. The
+setup into ``axi_aclk`` at SS is, at both clocks, the half-period path from the
+core synchroniser's falling-edge second stage into the AXI4-Lite block
+(specification, Clocks and crossings), which also takes any distortion of the
+``clk`` duty cycle. Shift mode is held to the same budget by sign-off and was
+not measured apart.
 
 The neighbours' 650 ps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -755,7 +849,7 @@ A neighbour's budgets count from its own port registers, as ours do. If the
 chip delivered the same edge to our ``clk`` pin and to a neighbour's clock pin,
 the two references would differ by the difference of the two blocks' mean
 register arrivals. For a neighbour whose registers see the edge at the bound,
-that is 650 ps less our mean at the top's registers, close to the whole 300 ps
+that is 650 ps less our mean at the top's registers, some 260 ps of the 300 ps
 of the sample bus, which cannot absorb it together with the channelizer's
 clock-to-output delay and the wire. Every minimum delay is 0, so an offset the
 other way costs hold margin instead. The chip's tree therefore balances the
@@ -773,7 +867,7 @@ The supply pins are VDD and VSS on M9, 80 straps each, 1.6 um wide and running
 north to south from y = 1.071 to 212.769 um. A VSS and a VDD strap form a pair
 1.1 um apart, and the pairs repeat every 5.4 um, with VSS centred at
 x = 3.08 + 5.4k um and VDD at x = 5.78 + 5.4k um for k = 0 to 79 (final DEF,
-runs so32 and so33). The chip's grid connects to these straps. No signal is routed on M8
+runs so36 and so37). The chip's grid connects to these straps. No signal is routed on M8
 or M9.
 
 .. list-table:: Top grid, from ``flow/whitby_bf/settings.tcl`` and ``flow/whitby_bf/pdn.tcl``
@@ -838,7 +932,7 @@ A partition has M1 and M2 rails every 0.54 um, M5 straps as at the top, and
 M6 straps (0.288 um, 0.096 um apart, every 5.4 um) that are its supply pins.
 There are 34 VDD and 34 VSS pins running east to west from x = 1.08 to 81.0 um,
 with VSS centred at y = 1.593 + 5.4k um and VDD at y = 1.977 + 5.4k um in the
-partition (abstract LEF of runs so30 and so31, read back in run h8). Sign-off feeds each
+partition (abstract LEF of runs so34 and so35, read back in run h9). Sign-off feeds each
 partition pin at its middle, so the top grid puts an M7 pair on the middle of
 every pin and an M8
 pair over every pin row.
@@ -865,28 +959,28 @@ figures.
      - 0.72% (5.05 mV)
      - bank ``g_bank[5]``
      - 1%
-     - so30
+     - so34
    * - ``bf_partition``
      - 666.667 ps
      - 0.75% (5.26 mV)
      - 0.77% (5.38 mV)
      - bank ``g_bank[5]``
      - 1%
-     - so31
+     - so35
    * - ``whitby_bf``
      - 740.7 ps
      - 0.80% (5.60 mV)
      - 0.83% (5.84 mV)
      - over ``u_part3`` (VDD) and ``u_part2`` (VSS)
      - 1%
-     - so32
+     - so36
    * - ``whitby_bf``
      - 666.667 ps
      - 0.87% (6.07 mV)
      - 0.90% (6.32 mV)
      - over ``u_part3`` (VDD) and ``u_part2`` (VSS)
      - 1%
-     - so33
+     - so37
 
 At each clock, the worst drops of the two levels add to less than the 2%, and
 as they lie in different places, their sum is a bound. The drop at the grade
@@ -904,20 +998,20 @@ delays, so glitch power is left out.
    :header-rows: 1
 
    * - share
-     - partition, 740.7 ps, so30
-     - partition, 666.667 ps, so31
-     - top, 740.7 ps, so32
-     - top, 666.667 ps, so33
+     - partition, 740.7 ps, so34
+     - partition, 666.667 ps, so35
+     - top, 740.7 ps, so36
+     - top, 666.667 ps, so37
    * - clock network
      - 4.62 mW
      - 5.13 mW
-     - 2.69 mW
-     - 2.99 mW
+     - 3.24 mW
+     - 3.59 mW
    * - registers
      - 16.50 mW
      - 18.33 mW
-     - 4.93 mW
-     - 5.48 mW
+     - 4.95 mW
+     - 5.49 mW
    * - other logic
      - 12.08 mW
      - 13.41 mW
@@ -926,8 +1020,8 @@ delays, so glitch power is left out.
    * - macros
      - 50.28 mW (eight banks)
      - 53.53 mW (eight banks)
-     - 365.02 mW (four partitions at 83.48 mW each, four focus tables)
-     - 394.37 mW (four partitions at 90.41 mW each, four focus tables)
+     - 365.03 mW (four partitions at 83.48 mW each, four focus tables)
+     - 394.38 mW (four partitions at 90.41 mW each, four focus tables)
    * - leakage, included above
      - 1.08 mW
      - 1.08 mW
@@ -936,8 +1030,8 @@ delays, so glitch power is left out.
    * - total
      - 83.48 mW
      - 90.41 mW
-     - 374.75 mW
-     - 405.18 mW
+     - 375.31 mW
+     - 405.81 mW
    * - supply current at the typical 0.70 V, derived from the total and not measured
      -
      -
@@ -989,16 +1083,16 @@ frame. The rules are in the specification (sections Resets and Schedules):
      - ``clk``
      - 8 ``clk`` cycles
      - ``u_core_reset.first_n``
-     - 138 ps
-     - +197.2 ps, +123.2 ps
-     - so32, so33
+     - 173 ps
+     - +130.5 ps, +56.5 ps
+     - so36, so37
    * - ``axi_aresetn``
      - ``axi_aclk``
      - 4 ``axi_aclk`` cycles
      - ``u_axi_reset.first_n``
-     - 143 ps
-     - +193.3 ps, +119.3 ps
-     - so32, so33
+     - 147 ps
+     - +161.3 ps, +87.3 ps
+     - so36, so37
 
 The functional SDC bounds the wire from each reset pin to its first stage to
 one ``clk`` period and gives the reset pins no hold check, since the
@@ -1013,8 +1107,11 @@ the period.
 Scan
 ----
 
-Every flop of the design is a scan flop, and the chains are stitched after
-placement and again by clock leaf once the clock tree is built. The spare
+Every flop of the design but the core synchroniser's falling-edge second stage
+(``u_core_reset.second_n``) is a scan flop, and the chains are stitched after
+placement and again by clock leaf once the clock tree is built. The
+falling-edge stage is on no chain, and the third register takes its place
+behind the first stage (specification, section Scan). The spare
 flops have their clock and scan pins tied and stay out of the chains (see
 Spare cells and revision). In scan shift ``test_mode`` and
 ``scan_en`` are both 1 and both clocks run at 10 ns (100 MHz). ``scan_en`` selects the scan inputs and opens every clock
@@ -1032,7 +1129,7 @@ Every scan flop passes QN to the next scan input, so a chain of odd parity
 (flops plus inverters) gives at ``scan_out`` the complement of the bits shifted
 in.
 
-.. list-table:: Chains of the final netlists, scan shift check in the run of so30 to so33
+.. list-table:: Chains of the final netlists, scan shift check in the run of so34 to so37
    :header-rows: 1
 
    * - top chain
@@ -1107,22 +1204,22 @@ in.
      - 8,668
 
 A partition's even chains hold 964 flops (parity 0) and its odd chains 963
-(parity 1). Release 1.3 keeps every chain's ports, length and parity, and the
-top's chains still pass through the four partitions first. Each level holds
+(parity 1). Every chain keeps the ports, length and parity of release 1.2, and
+the top's chains pass through the four partitions first. Each level holds
 release 1.2's chains in a frozen chain table (``flow/<level>/scan_chains.tsv``,
 written by ``flow/freeze_tables.py`` from release 1.2's scan shift chain
 tables), which gives every chain its count of own registers, its length and its
 parity. The stitch after placement fills each chain's band of the top's 3,419
-``clk`` registers to the table's count (427 or 428), in the order of the
-``scan_in`` pins from south to north, and the scan shift check fails a netlist
-whose chains differ from the table.
+``clk`` registers on chains to the table's count (427 or 428), in the order of
+the ``scan_in`` pins from south to north, and the scan shift check fails a
+netlist whose chains differ from the table.
 
-The order of the flops within a chain is new in release 1.3. The stitch stage
-after placement still writes a first order to
-``build/<level>/stitch/scan_order.tsv``, but the clock stage then orders the
-flops of each chain again by clock leaf, so that consecutive flops mostly share
-one, and writes the final order to ``build/<level>/cts/scan_order.tsv`` (chain,
-position from ``scan_in``, instance). Test patterns must follow that file,
+The stitch stage after placement writes a first order of the flops within a
+chain to ``build/<level>/stitch/scan_order.tsv``, but the clock stage then
+orders the flops of each chain again by clock leaf, so that consecutive flops
+mostly share one, and writes the final order to
+``build/<level>/cts/scan_order.tsv`` (chain, position from ``scan_in``,
+instance). Test patterns must follow that file,
 not the stitch stage's. Hold repair comes later and adds cells on the chain nets
 without changing the order.
 
@@ -1139,20 +1236,24 @@ found no mismatch on any chain of either level.
      - runs
    * - hops between consecutive flops on one clock leaf, final order (as stitched after placement)
      - 7,436 of 7,700 (5,597)
-     - 3,596 of 3,872 (2,530)
-     - the run of so30 to so33, clock stage
+     - 3,613 of 3,872 (2,568)
+     - the run of so34 to so37, clock stage
    * - bits checked on each chain
      - 1,024 to 1,026
      - as in the chains table
-     - the run of so30 to so33
+     - the run of so34 to so37
    * - setup at SS, shift mode (sign-off, the same at both clocks)
      - +6.75 ns
-     - +6.33 ns
-     - so30, so31, so32, so33
+     - +4.83 ns
+     - so34, so35, so36, so37
    * - hold at FF, shift mode (sign-off, the same at both clocks)
      - +10.0 ps
-     - +0.7 ps
-     - so30, so31, so32, so33
+     - +6.8 ps
+     - so34, so35, so36, so37
+
+The top's least setup in shift is the half-period path from the falling-edge
+stage to the third register (``u_core_reset.second_n`` to
+``u_core_reset.third_n``).
 
 No test patterns or fault coverage have been produced, and there is no
 constraint for the capture mode. Equivalence of the netlists with the RTL is
@@ -1164,8 +1265,8 @@ Partition abstract
 ``make abstract-bf_partition`` writes the partition's LEF and one Liberty view
 per corner (SS, TT, FF) from the final, routed partition (``flow/abstract.tcl``).
 The views in use were written at the build's clock, 666.667 ps, from the
-partition's layout of runs so30 and so31, and the top was built with them and
-signed off with them at both clocks (runs so32 and so33). The hand-off writes
+partition's layout of runs so34 and so35, and the top was built with them and
+signed off with them at both clocks (runs so36 and so37). The hand-off writes
 the partition's views again for each set at the set's clock (see Handoff
 views).
 
@@ -1198,7 +1299,7 @@ arrival at its registers (sign-off clock figures). In shift, every port has
      - 400.0 / 0 ps
      - 266.7 ps
 
-.. list-table:: Partition pins in the abstract LEF of runs so30 and so31, by edge from west to east and from south to north
+.. list-table:: Partition pins in the abstract LEF of runs so34 and so35, by edge from west to east and from south to north
    :header-rows: 1
 
    * - edge, layer
@@ -1287,29 +1388,28 @@ nearest cluster:
      - 1.90%
      - 16.05 um
      - 20 um
-     - so30, so31
+     - so34, so35
    * - ``whitby_bf``
-     - 41
-     - 615
-     - 63.36 um2
-     - 2.50%
-     - 27.13 um
+     - 40
+     - 600
+     - 61.82 um2
+     - 2.40%
+     - 26.74 um
      - 35 um
-     - so32, so33
+     - so36, so37
 
-The subsystem holds 1,200 spare cells in each partition and 615 at the top. The
+The subsystem holds 1,200 spare cells in each partition and 600 at the top. The
 top keeps release 1.2's 39 clusters, which placement reads from a frozen table,
-and the reach pass of placement added two more for distant registers (clusters
-056_003 and 023_003, for registers 37.5 um and 31.3 um from the nearest
-cluster), so the top has 41 clusters (place stage, in the run of so32 and
-so33).
+and the reach pass of placement added one more for a distant register (cluster
+023_003, for a register 33.4 um from the nearest cluster), so the top has 40
+clusters (place stage, in the run of so36 and so37).
 
 The ID register reads ``0x574246`` in bits 31 to 8 and the revision in bits 7
-to 0, ``0x01`` in releases 1.1 to 1.3 (Whitby-BF interface). Each of the eight revision
+to 0, ``0x01`` in releases 1.1 to 1.4 (Whitby-BF interface). Each of the eight revision
 bits has a tie-high and a tie-low cell side by side at the top
 (``u_axi.u_revision.g_bit[n].u_high`` and ``u_low``), and only the cell that
 gives the bit's value drives the read logic. The final stage of the top found
-the eight pairs with one cell of each connected (runs so32 and so33). A revision moves
+the eight pairs with one cell of each connected (runs so36 and so37). A revision moves
 each changed bit's net to the other cell of its pair, so software can tell a
 block changed in metal from the original by reading ID. Such a change alters
 the block's GDS, netlists and parasitics but leaves the outline and every cell
@@ -1351,19 +1451,18 @@ estimates:
    * - DRC windows checked
      - 36 of 171
      - 194 of 968
-     - so30, so31, so32, so33
+     - so34, so35, so36, so37
    * - rules with markers that stock blocks break too, not judged
      - 11
      - 15
-     - so30, so31, so32, so33
+     - so34, so35, so36, so37
    * - extracted wire capacitance, every corner
      - 31.88 pF
-     - 29.69 pF
-     - so30, so31, so32, so33
+     - 29.44 pF
+     - so34, so35, so36, so37
 
-Not measured: the skew between the ``clk`` and ``axi_aclk`` pins that the
-crossing tolerates, dynamic IR drop, the chip's drop down to the M9 straps,
-test patterns and fault coverage, and timing in a capture mode.
+Not measured: dynamic IR drop, the chip's drop down to the M9 straps, test
+patterns and fault coverage, and timing in a capture mode.
 
 Handoff views
 -------------
@@ -1416,7 +1515,7 @@ obstructions with that layout and with the abstract held in the top's database.
 The reports are in ``build/handoff/<set>/check``. Each view, what it contains
 and where its figures come from is listed in the record of run h1.
 
-Both sets passed the read-back in every mode and corner (run h8). Hold does not
+Both sets passed the read-back in every mode and corner (run h9). Hold does not
 depend on the period, and the LEF checks read the same layout in both sets:
 
 .. list-table:: Hand-off read-back
@@ -1427,22 +1526,22 @@ depend on the period, and the LEF checks read the same layout in both sets:
      - set ``grade`` (666.667 ps)
      - run
    * - least port slack, netlists flat, setup at SS
-     - +103.4 ps (sample bus)
-     - +29.3 ps (sample bus)
-     - h8
+     - +96.2 ps (sample bus)
+     - +22.1 ps (sample bus)
+     - h9
    * - least port slack, netlists flat, hold at FF
-     - +5.4 ps (sample bus)
-     - +5.4 ps (sample bus)
-     - h8
+     - +9.3 ps (beam bus)
+     - +9.3 ps (beam bus)
+     - h9
    * - Liberty view against the flat netlists, largest difference (the check allows 5 ps)
-     - 1.6 ps at SS, ``scan_in`` on ``clk``
-     - 1.6 ps at SS, ``scan_in`` on ``clk``
-     - h8
+     - 1.8 ps at SS, ``scan_in`` on ``clk``
+     - 1.8 ps at SS, ``scan_in`` on ``clk``
+     - h9
    * - partition LEF: outline, pins and supply pins against the final layout and the top's abstract
      - equal: 82.08 x 181.44 um, 263 pins in 329 shapes, 34 VDD and 34 VSS pins on M6
      - equal, as in the set ``spec``
-     - h8
+     - h9
    * - partition LEF: obstructions
      - the whole outline on M1 to M6 and the six Vt layers, the layers that the layout occupies
      - as in the set ``spec``
-     - h8
+     - h9

@@ -156,3 +156,19 @@ hc4,dd6df50,bf_partition,hold census,,,,,,108.2,1534,"the same layout as hc3: 73
 hc4,dd6df50,whitby_bf,hold census,,,,,,129.1,1604,"sample 543 and memory inputs 544 (counted apart), AXI 63, scan hops 92, partition pins 0, inside units 359, other 3; 517 outside (2,992)"
 r7,dd6df50,both levels,release,,,,,,,,"signoff run --release on so30 to so33 layouts: SIGNOFF PASS for all four (partition 29 checks, top 30, lock and record included); mutants 29/30 and 14/20 (partition), 29/30 and 16/20 (top)"
 me12,dd6df50,whitby_bf,rehearsal signoff,25.6,,0.7,0,0,2531.0,,"revision_02 rehearsal at the grade on release 1.3's top: SIGNOFF PASS (31 checks) with frozen 11/11, equiv 6/6, levels naming so31, record 16/16 against so33"
+ab1,c63f361,whitby_bf,rtl bench,,,,,,,,"tb/axi_reset_handshake_tb.sv on release 1.3's RTL: both cases FAIL (entry B written at an AXI reset; handshakes at n+3 of a core reset); on 9a95cb6 both PASS"
+ck1,9a95cb6,whitby_bf,cts and grt,-31.4,,,1,,,,"half-cycle path u_core_reset.second_n to u_axi.state[3] at global route with the 20 ps budget; clk tree 89 ps late at the stage; handshake loads deepened the tree to 17 levels (mean 435 ps at SS)"
+gx1,9a95cb6,whitby_bf,signoff slack,15.8,0.0,-0.8,0,,2526.3,15544,"flow +3.0 ps hold, sign-off -0.76 ps at FF (u_seed_gen.seed_data[127]); router extraction reads 2,400 ends 0.60 ps high on average, worst 6.2 ps; then shift FF -3.2 ps through the test bypass"
+sp7,9a95cb6,whitby_bf,signoff slack,17.7,0.0,6.8,0,,2577.5,16225,"slack, power, clocks PASS at both clocks on the layout of 9a95cb6 (development build); power 375.31 and 405.81 mW"
+so34,9a95cb6,bf_partition,signoff,44.0,0.0,10.0,0,0,6509.4,41967,"SIGNOFF PASS (28 checks) at 740.7 ps; release 1.3's layout byte for byte; power 83.48 mW, IR 0.72%"
+so35,9a95cb6,bf_partition,signoff,13.6,0.0,10.0,0,0,6509.4,41967,"SIGNOFF PASS (28 checks) at 666.667 ps; power 90.41 mW, IR 0.77%"
+so36,9a95cb6,whitby_bf,signoff,61.5,0.0,6.8,0,0,2577.5,16225,"SIGNOFF PASS (29 checks with levels naming so34) at 740.7 ps; power 375.31 mW, IR 0.83%"
+so37,9a95cb6,whitby_bf,signoff,17.7,0.0,6.8,0,0,2577.5,16225,"SIGNOFF PASS (29 checks with levels naming so35) at 666.667 ps; power 405.81 mW, IR 0.90%"
+f15,9a95cb6,both levels flat,final,13.6,0.0,5.6,,,,,"flat timing at 666.667 ps on OpenROAD's extraction: clk insertion 367.7 to 423.8 ps at SS, skew 56.2 ps; top mean 387.9 ps (sign-off 387.8)"
+f16,9a95cb6,both levels flat,final,61.6,0.0,5.6,,,,,"flat timing at 740.7 ps on the same layouts; top clk port registers 19.9 ps from the mean at SS"
+ps1,9a95cb6,whitby_bf,pin skew,,,,,,,,"PASS against 20 ps: axi_aclk early at most 36.4 ps and late 54.6 ps at FF; 44.6 ps early at SS at the grade (half-cycle reset path)"
+hc5,9a95cb6,bf_partition,hold census,,,,,,108.2,1534,"the same layout as hc4: 739 outside the groups counted apart"
+hc5,9a95cb6,whitby_bf,hold census,,,,,,,2214,"sample 589 and memory inputs 398 (counted apart), AXI 58, scan hops 167, partition pins 0, inside units 994, other 8; 1,227 outside"
+h9,9a95cb6,whitby_bf,handoff,,,,,,,,"make handoff handoff-check, both sets: every mode and corner PASS, GDS and LEF PASS"
+r8,9a95cb6,both levels,release,,,,,,,,"signoff run --release on so34 to so37 layouts: SIGNOFF PASS for all four (partition 29 checks, top 30); mutants 29/30 and 14/20 (partition), 28/30 and 16/20 (top; survivor bf_axi_regs.sv:351 read_load, killed by the bench's read_held case)"
+me13,9a95cb6,whitby_bf,rehearsal signoff,17.7,,6.8,0,0,2577.5,,"revision_02 rehearsal at the grade on release 1.4's top: SIGNOFF PASS (31 checks) with frozen 11/11, equiv 6/6, levels naming so35, record 16/16 against so37"
