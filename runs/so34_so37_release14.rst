@@ -157,7 +157,8 @@ Own checks
   rehearsal passed sign-off at both clocks (runs me8 and me9), so those runs stand for it.
 
 CI (``.ci/run`` on a clean clone of 39ce3cb, empty HOME) passed in 24.9 minutes, beside the top's
-release and rehearsal runs. Two earlier dry runs failed and were mended (70b5351: the clamp parity
+release and rehearsal runs, and on a clean clone of 03dc2f7 (the records and the bench's read_held
+case) in 18.4 minutes. Two earlier dry runs failed and were mended (70b5351: the clamp parity
 patch no longer applied; 570e89e: the unit proofs' copy check, as above).
 
 Still open or noticed
